@@ -1,0 +1,440 @@
+Interface of the host-link terminator
+=====================================
+
+The host-link terminator (``hlt``) has four interfaces: the PHY receive and transmit flit buses, the memory-controller command and read-response ports, an 8-bit register ring, and scan. This document gives what is seen at these ports and in the ring-visible registers, in enough detail to verify the block from it. The derivation of sizes and the implementation are in the specification (*Specification of the host-link terminator*).
+
+Ports
+-----
+
+Every port except the ring ports is sampled or driven on the rising edge of ``clk``. The ring ports use ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.1 GHz in functional mode
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, synchronous, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     - Ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset, synchronous to ``ring_clk``, active low
+   * - ``phy_rx_valid``
+     - in
+     - 1
+     - A received flit is on ``phy_rx_flit``
+   * - ``phy_rx_flit``
+     - in
+     - 512
+     - Received flit
+   * - ``phy_tx_valid``
+     - out
+     - 1
+     - A flit is on ``phy_tx_flit``; the PHY takes it in this cycle
+   * - ``phy_tx_flit``
+     - out
+     - 512
+     - Transmitted flit
+   * - ``mc_cmd_valid``
+     - out
+     - 1
+     - A command is offered
+   * - ``mc_cmd_ready``
+     - in
+     - 1
+     - The controller takes the command in a cycle with both valid and ready high
+   * - ``mc_cmd_write``
+     - out
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``mc_cmd_addr``
+     - out
+     - 40
+     - 64-byte line address
+   * - ``mc_cmd_tag``
+     - out
+     - 8
+     - Local tag of a read; 0 for a write
+   * - ``mc_cmd_wdata``
+     - out
+     - 512
+     - Write data, byte ``b`` on bits ``8b+7:8b``; 0 for a read
+   * - ``mc_cmd_wbe``
+     - out
+     - 64
+     - Byte enables of a write, bit ``b`` for byte ``b``; 0 for a read
+   * - ``mc_rsp_valid``
+     - in
+     - 1
+     - A read response is offered
+   * - ``mc_rsp_ready``
+     - out
+     - 1
+     - The block takes the response in a cycle with both valid and ready high
+   * - ``mc_rsp_tag``
+     - in
+     - 8
+     - Local tag of the read
+   * - ``mc_rsp_data``
+     - in
+     - 512
+     - Read data, byte ``b`` on bits ``8b+7:8b``
+   * - ``mc_rsp_error``
+     - in
+     - 1
+     - The controller reports an uncorrectable error for this line
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - A ring byte is on ``ring_in_data``
+   * - ``ring_in_data``
+     - in
+     - 8
+     - Ring byte from the upstream node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - A ring byte is on ``ring_out_data``
+   * - ``ring_out_data``
+     - out
+     - 8
+     - Ring byte to the downstream node
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 17
+     - Scan chain inputs; chain 16 is the ring-clock chain
+   * - ``scan_out``
+     - out
+     - 17
+     - Scan chain outputs
+
+The PHY ports are grouped in 16 lanes. Lane ``L`` carries bits ``32L+31`` to ``32L`` of both flit buses.
+
+Flit format
+-----------
+
+Every flit is 512 bits. Bits 31 to 0 are the header, slot ``s`` (0 to 6) occupies bits ``64s+95`` to ``64s+32``, and bits 511 to 480 hold the CRC.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - kind
+     - 0 idle, 1 init, 2 command, 3 data
+   * - 11:2
+     - seq
+     - Sequence number of a command or data flit; 0 in idle flits; bit 2 is the *up* flag in init flits
+   * - 21:12
+     - ack
+     - Cumulative acknowledgement: every flit with a sequence number before ``ack`` has been accepted
+   * - 22
+     - nak
+     - 1 asks the receiver to replay from ``ack``
+   * - 25:23
+     - slots
+     - Number of used slots, 0 to 7, counted from slot 0
+   * - 28:26
+     - cmd_credit
+     - Command-flit credits returned with this flit, 0 to 7
+   * - 31:29
+     - data_credit
+     - Data-flit credits returned with this flit, 0 to 7
+
+Sequence numbers are 10 bits and count modulo 1024. The credit fields are non-zero only in command and data flits, which are the sequenced kinds. Fields not used by a kind are 0 when sent and ignored when received.
+
+The CRC is the CRC-32 of IEEE 802.3 over bits 479 to 0, taken as 60 bytes with byte ``k`` on bits ``8k+7:8k``, byte 0 first and each byte least significant bit first: the reflected polynomial 0xEDB88320, an initial value of 0xFFFFFFFF and a final complement. It equals zlib's ``crc32`` of those 60 bytes. Bit ``i`` of that value is flit bit ``480+i``.
+
+Received command slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+A command flit from the host carries at most two commands. A read takes one slot. A write takes two adjacent slots: the command, then its 64 byte enables (bit ``b`` for byte ``b``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - op
+     - 1 read, 2 write; 0 and 3 are not used
+   * - 17:2
+     - host_tag
+     - Tag of the host, returned with the response
+   * - 57:18
+     - addr
+     - 64-byte line address
+   * - 63:58
+     - reserved
+     - 0
+
+Slots are taken in order from slot 0 up to ``slots - 1``. A slot whose op is 0 or 3, a write whose byte-enable slot lies at or beyond ``slots``, and every command after the second are dropped and each counted once in SLOT_ERRORS. The other commands of the flit are issued.
+
+Write data
+~~~~~~~~~~
+
+Data flits from the host carry write data as a stream of 64-bit words, slot 0 first, ``slots`` words per flit. Each write takes the next eight words of the stream, in the order of the write commands. Word ``w`` of a line holds bytes ``8w+7`` to ``8w`` and goes to ``mc_cmd_wdata[64w+63:64w]``. A line may start in one data flit and end in the next. The host may send a data flit before the command flit of its write.
+
+Transmitted command slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command flit from the block carries up to seven response headers in slots 0 to ``slots - 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - op
+     - 1 read response, 2 write completion
+   * - 17:2
+     - host_tag
+     - Tag of the command
+   * - 18
+     - error
+     - Read response only: ``mc_rsp_error`` of the line
+   * - 63:19
+     - reserved
+     - 0
+
+Read data follows in data flits from the block, eight words a line, in the order of the read-response headers, words packed as for write data. The header of a read response is always sent before the first word of its line. A data flit may carry the end of one line and the start of the next.
+
+Link layer
+----------
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset the link is *down*. While it is down, the block sends an init flit with the *up* flag at 0 at every opportunity that pacing allows, accepts no command or data flit and ignores every ack and nak field. The first init flit with a good CRC that the block receives, with either value of the flag, brings the link *up*. Both directions then start at sequence number 0 with empty replay buffers. While the link is up, received init flits are ignored and the block sends none.
+
+A host that is up and receives an init flit with the flag at 0 must take it as a reset of the block: it restarts at sequence 0, empties its replay buffer, sets its credits to zero and answers with one init flit with the flag at 1.
+
+Receiving
+~~~~~~~~~
+
+A received flit whose CRC is wrong is dropped and counted in CRC_ERRORS. Of the flits with a good CRC:
+
+* the ack and nak fields are used whatever the kind, as described under *Acknowledgement*, once the link is up;
+* a command or data flit whose sequence number equals the expected one is accepted, and the expected number advances by one;
+* one whose number is behind the expected one (``(expected - seq) mod 1024`` from 1 to 512) is a replay of an accepted flit, and is dropped and counted in DUPLICATES;
+* one whose number is ahead (``(seq - expected) mod 1024`` from 1 to 511) is dropped and counted in SEQ_ERRORS.
+
+A bad CRC or a flit ahead sends one NAK, and every later flit is dropped until the expected number arrives. No further NAK is sent until a flit has been accepted. Idle flits are never counted as errors for their sequence number.
+
+Acknowledgement
+~~~~~~~~~~~~~~~
+
+Every flit that the block sends carries in ``ack`` the expected receive sequence number at the time it is sent. The flit that carries a NAK has ``nak`` set; it is the first flit sent after the error is found, and only that flit has it. When an acknowledgement is due (``ack`` has changed since the last flit sent, or a NAK is waiting) and no other flit is ready, the block sends an idle flit.
+
+A received ack or nak field whose value lies in the outstanding window, from the oldest unacknowledged sequence number to the next one to be sent, frees every flit before it. A value outside the window is ignored. A nak within the window also starts a replay from that number; a nak received during a replay starts the replay again from its own number at the next flit. Each nak that starts or restarts a replay is counted in NAKS_RECEIVED.
+
+Replay
+~~~~~~
+
+Sent command and data flits are kept until they are acknowledged. A replay sends them again from the requested number up to the newest, with the ``ack`` and ``nak`` fields and the CRC of the time of sending and every other field unchanged. No new sequenced flit is sent during a replay. A replay is also started from the oldest unacknowledged flit when no acknowledgement has advanced the window for REPLAY_TIMEOUT cycles while flits are outstanding, and is then counted in REPLAY_TIMEOUTS. The timer restarts when the window advances and when a replay starts.
+
+At most REPLAY_WINDOW flits are outstanding. When the window is full, only replays, idle flits and no new sequenced flits are sent.
+
+Pacing
+~~~~~~
+
+``phy_tx_valid`` is high in at most 10 of any 11 consecutive cycles.
+
+Credits
+~~~~~~~
+
+The host needs a command credit to send a command flit and a data credit to send a data flit. The block's pools are 36 command credits and 28 data credits. After the link comes up the host holds no credits, and the block grants the full pools as increments in its first sequenced flits, up to seven of each kind in a flit. A credit is returned when the command layer takes the flit from staging, and a returned credit is sent in the next sequenced flit that goes out. When credits are due and no response is waiting, an empty command flit (``slots`` = 0) carries them. Replayed flits return nothing new: a host counts the credits of each sequence number once.
+
+A command or data flit that is accepted while its staging ring is full is dropped and counted in PROTOCOL_ERRORS. This happens only if the host sends without credit.
+
+Controller ports
+----------------
+
+Commands
+~~~~~~~~
+
+Commands are offered in host order: the order of the command flits, and within a flit the order of the slots. One command is taken in each cycle in which ``mc_cmd_valid`` and ``mc_cmd_ready`` are high. While ``mc_cmd_valid`` is high and ``mc_cmd_ready`` is low, the command and all its fields stay unchanged.
+
+A read is given the next local tag in order, 0 to 255 and round again. A read waits when 256 reads are outstanding; a tag becomes free when its response has been sent to the host. A write waits until its whole line has been received. A write is complete when the controller takes it, and its write completion is then queued for the host.
+
+The block issues commands to one line in host order and does not compare addresses. A read and a write to the same line in flight are therefore ordered by the controller, which must complete commands to one line in the order it takes them.
+
+Latency
+~~~~~~~
+
+With no command waiting in the command layer and ``mc_cmd_ready`` high, the first command of a command flit is on the controller pins 7 cycles after the cycle in which the flit is on ``phy_rx_flit`` with ``phy_rx_valid``, and the second command 8 cycles after. For a write whose line completes in a later data flit, the count starts with the data flit that completes it. The count assumes that the flit is accepted and that its staging ring is empty, so the flit bypasses staging.
+
+Read responses
+~~~~~~~~~~~~~~
+
+``mc_rsp_ready`` is low in reset and may be low in any cycle. A response is taken in a cycle with ``mc_rsp_valid`` and ``mc_rsp_ready`` high. A response whose tag is not allocated, or whose tag already holds data that has not been sent, is dropped and counted in STALE_RESPONSES. Read data is sent to the host in the order of the reads, with the host tag of each restored, whatever the order of the responses.
+
+Register ring
+-------------
+
+Packets
+~~~~~~~
+
+The ring moves packets of six bytes. ``ring_in_valid`` is high for the six bytes of a packet in consecutive cycles, and low for at least one cycle between packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Meaning
+   * - 0
+     - 7
+     - 1 response, 0 request
+   * - 0
+     - 6
+     - 1 write, 0 read
+   * - 0
+     - 5:0
+     - Node number; this block is node 1
+   * - 1
+     - 7:0
+     - Register address
+   * - 2 to 5
+     - 7:0
+     - Data, least significant byte first; 0 in a read request
+
+Every byte that passes the node is delayed by exactly one ``ring_clk`` cycle, valid included. A request for this node is removed from the ring, so no byte of it leaves the node. The node then accesses the register in the core clock domain and sends its response when ``ring_in_valid`` is low: byte 0 with bit 7 set, the address, and the register's value after the access (for a read, the value read; for a write, the value the register then holds). Bytes that arrive while the node sends a response are dropped, so the ring master must keep one request outstanding at a time. A request for another node and every response pass unchanged.
+
+After a ring reset, the node starts to parse packets only after a cycle in which ``ring_in_valid`` is low; a packet already in progress passes unchanged. ``ring_rst_n`` is registered twice before it reaches the node, so the node leaves reset two ``ring_clk`` cycles after ``ring_rst_n`` is sampled high. During a ring reset every byte passes unchanged, one cycle late.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits. Unused bits read 0. Addresses that are not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ID
+     - RO
+     - 0x484C5401
+     - Block identifier
+   * - 0x01
+     - STATUS
+     - RO
+     - 0
+     - Bit 0: link up. Bits 9:1: local tags in use, 0 to 256
+   * - 0x02
+     - REPLAY_TIMEOUT
+     - RW
+     - 512
+     - Bits 15:0: replay timer in core clock cycles
+   * - 0x03
+     - REPLAY_WINDOW
+     - RW
+     - 256
+     - Bits 8:0: largest number of outstanding sequenced flits. A written value of 0 or above 256 is stored as 256
+   * - 0x10
+     - CRC_ERRORS
+     - RC
+     - 0
+     - Received flits with a bad CRC
+   * - 0x11
+     - SEQ_ERRORS
+     - RC
+     - 0
+     - Received flits ahead of the expected sequence number
+   * - 0x12
+     - DUPLICATES
+     - RC
+     - 0
+     - Received flits behind the expected sequence number, dropped
+   * - 0x13
+     - PROTOCOL_ERRORS
+     - RC
+     - 0
+     - Accepted flits dropped because their staging ring was full, and received flits of kind command or data while the link is down
+   * - 0x14
+     - NAKS_RECEIVED
+     - RC
+     - 0
+     - NAKs that started or restarted a replay
+   * - 0x15
+     - REPLAY_TIMEOUTS
+     - RC
+     - 0
+     - Replays started by the replay timer
+   * - 0x16
+     - STALE_RESPONSES
+     - RC
+     - 0
+     - Read responses dropped by the reorder buffer
+   * - 0x17
+     - SLOT_ERRORS
+     - RC
+     - 0
+     - Command slots dropped by the command layer
+
+The counters (RC) are 16 bits in bits 15:0 and stop at 0xFFFF. A write of any value clears a counter to 0, and its response then carries 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read and a write to the same line in flight
+     - Issued in host order; the controller orders them
+   * - Two reads with the same host tag
+     - Both are served; the responses come back in host order with the same tag
+   * - A replay and a new flit ready in one cycle
+     - The replay flit is sent; new flits wait until the replay ends
+   * - A NAK received during a replay
+     - The replay restarts from the NAK's number at the next flit sent
+   * - An ack and a nak in one cycle
+     - A flit carries one field; the block receives at most one flit a cycle
+   * - A read response for a tag that is being released
+     - The tag already holds data, so the response is dropped and counted in STALE_RESPONSES; after release the tag is free, and a response for it is dropped and counted until it is allocated again
+   * - A ring read of a counter that is incremented in the same core cycle
+     - The read returns the value before that increment
+   * - A ring write that clears a counter in a cycle with an increment
+     - The counter is 0 after the write; that increment is lost
+   * - A configuration write during traffic
+     - Takes effect in the core cycle after the write. A new REPLAY_TIMEOUT applies from the next restart of the timer. A REPLAY_WINDOW below the number of outstanding flits only stops new sequenced flits until enough are acknowledged
+   * - Credits due while a replay runs
+     - They wait for the first new sequenced flit after the replay
+   * - Core reset alone (``rst_n``)
+     - Link state, credits, tags, staging, the reorder buffer's valid bits, the transmit queues and the registers return to reset. ``mc_cmd_valid`` and ``phy_tx_valid`` are low, ``mc_rsp_ready`` is low and received flits are dropped from the first cycle in which ``rst_n`` is sampled low until two cycles after it is sampled high. The link then initializes again. The ring keeps moving; a ring request that arrives during a core reset is answered once the reset ends
+   * - Ring reset alone (``ring_rst_n``)
+     - Only the ring node's parsing and response state is cleared. Bytes keep passing, one cycle late. A request removed before the reset may be lost without a response, and a write in progress may or may not take effect. Core traffic is not affected
+   * - A flit in the first cycle after a core reset ends
+     - Dropped, since the link is down; an init flit in that cycle is also dropped, and the host keeps sending init flits
+   * - A read response in the first cycle after a core reset ends
+     - Not taken: ``mc_rsp_ready`` is low until two cycles after ``rst_n`` is sampled high
+   * - A read response for a tag issued before a core reset
+     - Dropped and counted in STALE_RESPONSES while the tag is not allocated again. The controller fabric must be reset with the block, so such a response is a fault of the system

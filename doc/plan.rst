@@ -1,0 +1,269 @@
+Specification of the host-link terminator
+=========================================
+
+The host-link terminator (``hlt``) ends the host's serial memory link at the data-link layer of a DDR5 memory-expansion buffer chip. Flits from the PHY are checked, sequenced and acknowledged. Their commands are decoded and issued to the memory-controller fabric. Read data returns out of order by local tag, is put back into host order, and is packed into flits that are sent with a replay copy. The block is one flat level in ASAP7 with 11 SRAM macros, clocked at 1.1 GHz.
+
+The behaviour at the ports and registers is given in *Interface of the host-link terminator*, which this document does not repeat. Here are the structure, the sizes and their derivation, the clocking and the floorplan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - Core clock
+     - ``clk``
+     - 909 ps in ``func``, 10 ns in ``shift``
+     - All link, command, reorder, transmit and register logic
+   * - Ring clock
+     - ``ring_clk``
+     - 10 ns in both modes
+     - Ring node, asynchronous to ``clk``
+
+Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF, with 5% OCV early and late on cells and nets. Clock uncertainty is 27 ps for setup and 8 ps for hold. The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1, both clocks at 100 MHz).
+
+Both resets are synchronous and active low. ``rst_n`` is registered once at the west edge and once more for each unit (receive link, staging, command layer, reorder buffer, transmit link, registers), so every unit leaves reset two cycles after ``rst_n`` is sampled high. ``ring_rst_n`` is registered twice in the ring domain. The register configuration lives in the core domain and returns to its defaults with a core reset. The ring node's output register is never reset, so the ring keeps moving during a ring reset and no path runs from a ring input to a ring output without a register.
+
+``rst_n`` must be asserted only together with the controller fabric's reset, so no read is in flight across it (*Integration of the host-link terminator*).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Macros
+     - Function
+   * - Receive link
+     - ``hlt_rx_link``
+     - 
+     - Port registers, two-stage CRC check, link state, sequence and ACK/NAK tracking, duplicate drop
+   * - Staging
+     - ``hlt_rx_stage``
+     - 2 x 64x256
+     - Command and data rings, bypass, credit return
+   * - Command layer
+     - ``hlt_cmd``
+     - 1 x 256x34
+     - Slot decode, 7-to-8-word data gearbox, write join, local tags, tag map, controller command port
+   * - Reorder buffer
+     - ``hlt_rob``
+     - 4 x 256x128
+     - Read data by local tag, release in host order with the host tag
+   * - Transmit link
+     - ``hlt_tx_link``
+     - 4 x 256x128
+     - Response packing, 8-to-7-word data gearbox, replay buffer, replay-or-new select, CRC generation, pacing, port registers
+   * - Registers
+     - ``hlt_regs``
+     - 
+     - Configuration and error counters, core side of the ring crossing
+   * - Ring node
+     - ``hlt_ring_node``
+     - 
+     - Ring packet parsing and response, ring side of the crossing
+   * - Wrappers
+     - ``hlt_sram_256x128``, ``hlt_sram_64x256``, ``hlt_sram_256x34``, ``hlt_clock_gate``, ``hlt_sync``
+     - 
+     - Every SRAM, clock gate and synchronizer is instantiated through these
+
+Pipeline and command latency
+----------------------------
+
+The command latency counts from the cycle in which a flit is on the receive pins to the cycle in which its command is on the controller pins, with the command layer empty and the controller ready. Seven registers lie between the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Stage
+   * - 1
+     - Receive link
+     - Port register at the south edge
+   * - 2
+     - Receive link
+     - CRC partial sums (16 sums of 30 bits each), header decode
+   * - 3
+     - Receive link
+     - CRC final compare, sequence check, accept
+   * - 4
+     - Staging
+     - Command input register (bypass) or staging write
+   * - 5
+     - Command layer
+     - Slot select and decode, data gearbox
+   * - 6
+     - Command layer
+     - Tag allocation or write join, issue
+   * - 7
+     - Command layer
+     - Controller port register at the north edge
+
+The first command of a flit is on the pins in cycle 7 and the second in cycle 8, inside the limit of 8. A command flit carries at most two commands for this reason, since the controller port takes one command a cycle. The tag of a read is taken from the allocation pointer in stage 6, and the tag-map write is posted to a four-entry queue that drains in the tag map's write cycles, so issue never waits for the macro.
+
+The response path from the controller to the PHY has no latency limit and is pipelined for the clock: response intake register, reorder-buffer write, release read, tag-map read, packing, replay-or-new select, two CRC stages, port register.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+   * - ``fakeram7_64x256``
+     - 2
+     - Staging, side by side: one 512-bit flit (480 bits used) at each of 64 addresses. Addresses 0 to 35 form the command ring and 36 to 63 the data ring
+   * - ``fakeram7_256x34``
+     - 1
+     - Tag map: host tag (bits 15:0) by local tag
+   * - ``fakeram_256x128``
+     - 4
+     - Reorder buffer: 256 lines of 64 bytes by local tag, bits ``128m+127:128m`` of a line in macro ``m``
+   * - ``fakeram_256x128``
+     - 4
+     - Replay buffer: 256 flits by sequence number modulo 256, header and slots (480 bits) and 32 unused bits
+
+Each macro is single-port with a registered read: data addressed in cycle ``t`` appears on ``rd_out`` in cycle ``t+1`` and is undefined after a cycle without ``ce_in``. The kit gives them one typical view with a 218 ps read and 50 ps setup and hold, so their paths carry a 10% derate and every figure that rests on them is an estimate.
+
+A core-domain phase bit, cleared by reset and toggled every cycle, divides the cycles of the tag map and the reorder buffer into write cycles (phase 0) and read cycles (phase 1). The DDR5-4400 channel moves one 64-byte line every other cycle, so one read and one write slot in two cycles suffice for both. Staging is written in the arrival cycle of each flit that must be staged and read in the other cycles. The replay buffer is written for every new sequenced flit and read only during a replay, when no new flit is written.
+
+Replay depth
+~~~~~~~~~~~~
+
+``REPLAY_DEPTH`` is 256, the depth of the macros. The replay buffer must hold every flit sent during one link round trip. Transmit is paced to at most 10 flits in 11 cycles, one flit per nanosecond, so a round trip of ``T`` ns needs ``T`` entries plus the flits inside the block's own transmit and receive stages (12 entries). At 256 the link runs at full rate with a round trip of up to 244 ns. The REPLAY_WINDOW register lowers the usable depth to any value from 1 to 256. At 128, full rate needs a round trip under 116 ns, and the bench runs the replay case at that depth and round trip.
+
+Sequence numbers are 10 bits, two bits wider than the depth needs, so a duplicate is never taken for new data.
+
+Credits and staging
+-------------------
+
+The host sends command and data flits against two credit pools, one for each staging ring. A flit holds its credit from the moment the host sends it until the command layer takes it from staging (or from the bypass), so each ring holds at most its pool and never overflows. A flit bypasses staging only when the ring of its kind is empty and the command layer can take it; otherwise it is written to its ring in its arrival cycle. Write data therefore never waits behind a command flit, and the write at the head of the command order can always reach its line.
+
+The split of the 64 entries follows from the sustained workload of two reads to one write. At the DRAM rate of one line every other cycle, three commands (two reads and a write) take 6 cycles and need 1.5 command flits (two commands a flit) and 8/7 data flits. Command flits therefore arrive at 0.25 a cycle and data flits at 0.19 a cycle. A credit returns after the host's round trip (100 ns, 110 cycles) plus the block's receive pipeline, the time in staging and the wait for a transmit flit, about 130 cycles in all. The pools must cover one credit loop at these rates: 33 command and 25 data credits. The remaining 6 entries are shared in the same proportion, giving 36 command and 28 data entries.
+
+The receive bus cannot be stalled. While flits arrive back to back into a non-empty ring, staging reads get only the gap cycles, so the command layer is starved for about one credit round trip after an idle period. No fix is possible with single-port macros. The throughput window of the workload run starts after that round trip.
+
+Throughput
+~~~~~~~~~~
+
+The throughput figure is the controller port's traffic, write commands taken plus read responses taken, times 64 bytes, over the steady-state window of the workload run. The DRAM limit is 35.2 GB/s, and the goal is at least 34.5 GB/s. Pure writes at the DRAM rate need 0.25 command flits and 0.57 data flits a cycle, 0.82 in all, inside the 0.91 flits a cycle that the host's link gives. The transmit side needs 1/7 command flit and 8/7 data flits for each read line, and 1/7 command flit for each write, which at the workload's rate is 0.45 flits a cycle.
+
+Internal interfaces
+-------------------
+
+These signals connect the units in ``hlt``. All are in the core domain unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``rx_flit_valid``, ``rx_flit_is_data``, ``rx_flit[479:0]``
+     - receive link, staging
+     - An accepted command (``is_data`` 0) or data flit from register 3, header and slots; a one-cycle pulse
+   * - ``cmd_flit_valid``, ``cmd_flit_ready``, ``cmd_flit[479:0]``
+     - staging, command layer
+     - Command flits in order; taken when valid and ready are high. Register 4 drives valid and the flit
+   * - ``data_flit_valid``, ``data_flit_ready``, ``data_flit[479:0]``
+     - staging, command layer
+     - Data flits in order, likewise
+   * - ``credit_return_cmd``, ``credit_return_data``
+     - staging, transmit link
+     - One-cycle pulse for each flit taken by the command layer
+   * - ``link_up``
+     - receive link, all
+     - The link is up
+   * - ``rx_expected_seq[9:0]``
+     - receive link, transmit link
+     - Expected receive sequence number, sent as ``ack``
+   * - ``rx_nak_request``
+     - receive link, transmit link
+     - One-cycle pulse: send a NAK in the next flit
+   * - ``rx_ack_valid``, ``rx_ack_seq[9:0]``, ``rx_ack_nak``
+     - receive link, transmit link
+     - The ack and nak fields of a received flit with a good CRC while the link is up; a one-cycle pulse
+   * - ``phase``
+     - top, command layer and reorder buffer
+     - 0 in write cycles, 1 in read cycles of the tag map and reorder buffer
+   * - ``tag_alloc_ptr[8:0]``
+     - command layer, reorder buffer
+     - Next local tag to allocate, with a wrap bit. Tags from ``tag_release_ptr`` up to it are allocated
+   * - ``tag_release_ptr[8:0]``
+     - reorder buffer, command layer
+     - Next local tag to release, with a wrap bit
+   * - ``tagmap_rd``, ``tagmap_rd_addr[7:0]``, ``tagmap_rdata[33:0]``
+     - reorder buffer, command layer
+     - Tag-map read, raised only in a cycle with ``phase`` at 1; the data is on ``tagmap_rdata`` in the next cycle. A tag-map entry is written before its tag's read is issued, so it is always written before the reorder buffer reads it
+   * - ``wrcpl_valid``, ``wrcpl_ready``, ``wrcpl_host_tag[15:0]``
+     - command layer, transmit link
+     - Write completions, queued when the controller takes the write
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_host_tag[15:0]``, ``rsp_error``, ``rsp_data[511:0]``
+     - reorder buffer, transmit link
+     - Read lines in host order with the host tag restored
+   * - ``cfg_replay_timeout[15:0]``, ``cfg_replay_window[8:0]``
+     - registers, transmit link
+     - Configuration
+   * - ``ev_*``
+     - units, registers
+     - One-cycle pulses that increment the error counters
+   * - ``ring_req``, ``ring_write``, ``ring_addr[7:0]``, ``ring_wdata[31:0]``
+     - ring node (ring domain), registers
+     - Request of the crossing: the ring node holds address, data and write steady while ``ring_req`` is high
+   * - ``regs_ack``, ``regs_rdata[31:0]``
+     - registers, ring node (ring domain)
+     - Acknowledge of the crossing: the registers hold the data steady while ``regs_ack`` is high
+
+The crossing is a four-phase handshake. The registers synchronize ``ring_req`` with ``hlt_sync``, perform the access once on its rise, and raise ``regs_ack``, which falls once ``ring_req`` has fallen. The ring node synchronizes ``regs_ack``, takes the data, and drops ``ring_req``. It raises the next request only once the synchronized acknowledge is low. Either side's reset returns its half to idle, and the other half follows: a core reset during a request repeats the access after the reset, and a ring reset drops the request. The held address, data and write signals and the held read data are qualified by the synchronized request and acknowledge.
+
+Clock gating and scan
+---------------------
+
+Every flip-flop is a scan flop (``SDFH*``, which has only QN, so chains invert). Core flops form 16 chains of near-equal length, stitched by placement after the first global placement. Ring-domain flops form chain 16. No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Clock gates are the kit's ``ICGx1`` behind ``hlt_clock_gate``, with the test enable tied to ``scan_en``. Wide registers that load only with a valid flit or line are gated: the receive port and pipeline registers, the staging bypass register, the command layer's flit and data registers, the controller port's data register, the response intake and the transmit flit registers.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input and output delay
+     - Left inside at 909 ps
+   * - PHY receive and transmit
+     - 590 ps
+     - 292 ps less skew and derate: a port register at the pin
+   * - Controller
+     - 410 ps
+     - 472 ps
+   * - Other functional ports (``rst_n``, scan ports in ``func``)
+     - 410 ps
+     - 472 ps
+   * - Ring
+     - 5 ns against ``ring_clk``
+     - 5 ns
+   * - Every port in ``shift``
+     - 5 ns against the 10 ns shift clock
+     - 5 ns
+
+Port delays count from the mean clock arrival at the port registers, so those registers sit at their edge and the tree keeps their skew within the sign-off window (5% of the period or 30 ps). Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs loaded with 5 fF. Stage margins at placement, clock tree and global route are at most 72 ps (8% of the period).
+
+The macros' 50 ps hold plus 8 ps of uncertainty exceeds a scan flop's clock-to-output at FF by about 20 ps, so each of the 1,676 macro input pins needs one or two hold buffers. The cell estimate and the channel widths include them.
+
+Floorplan
+---------
+
+Standard cells are estimated at 8,400 um2 after synthesis with scan, including about 2,500 hold cells at the macro inputs. The macros cover 14,722 um2 (eight 16.72 by 84 um, two 33.25 by 46.8 um and one 8.93 by 42 um). At 52% utilization of the synthesized netlist with scan flops, the core is about 44,500 um2, a 2:1 rectangle of about 298 by 149 um. The clock tree and repair add 7 to 10 points afterwards. The outline is fixed from the measured area at RTL freeze.
+
+The macros form one band across the middle of the core in mirrored pairs, whose pins (all on the macros' left edges, in M4) face a shared channel that holds their input and output registers and hold buffers. The macros block M1 to M4, so M5 to M7 run over the band. From west to east: the tag map and the staging pair, below the command pins in the north-west; the replay pairs in the middle, above the middle of the south edge; the reorder pairs in the east, below the read-response pins in the north-east. The replay read bus reaches lanes 0 and 15, so it is registered once before the replay-or-new select. The south band holds the PHY port registers in lane order, the receive CRC check and the transmit CRC and select. The north band holds the controller port registers, command issue and response intake. Clock, reset, ring and scan pins and the ring node are at the west end.
+
+Pins: PHY buses on the south edge in lane order, lane 0 at the west end, the receive and transmit bits of one lane together; controller ports on the north edge; clocks, resets, ring and scan on the west edge. Signals route on M1 to M7. Power uses the M1 rails, straps on M2 to M7 as the grid needs, and M8 and M9; the block's power pins are on M9. Static IR drop must stay under 3% on each rail with 6 mW for each 256x128 macro, 5 mW for each 64x256 and 2 mW for the 256x34.
