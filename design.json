@@ -1,12 +1,12 @@
 {
   "top": "hlt",
   "files": [
+    "rtl/hlt_pkg.sv",
     "rtl/hlt_sram_256x128.sv",
     "rtl/hlt_sram_64x256.sv",
     "rtl/hlt_sram_256x34.sv",
     "rtl/hlt_clock_gate.sv",
     "rtl/hlt_sync.sv",
-    "rtl/hlt_crc32.sv",
     "rtl/hlt_rx_link.sv",
     "rtl/hlt_rx_stage.sv",
     "rtl/hlt_cmd.sv",
@@ -18,26 +18,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "hlt_tb",
-    "files": ["tb/hlt_ref_pkg.sv", "tb/hlt_tb.sv"],
+    "files": [
+      "tb/hlt_ref_pkg.sv",
+      "tb/hlt_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/hlt_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hlt_func.sdc", "constraints/hlt_shift.sdc"]},
-  "goal": {"figure": "dram_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hlt_func.sdc",
+      "constraints/hlt_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "dram_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
