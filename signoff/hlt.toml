@@ -1,0 +1,26 @@
+include = "signoff/hlt.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/hlt/synth/hlt.v"
+def = "build/hlt/place/hlt.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hlt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hlt_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
