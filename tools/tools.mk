@@ -1,0 +1,32 @@
+SYNTH_VERSION = $(shell gatesyn --version)
+EQCHECK_VERSION = $(shell eqcheck --version)
+LAYOUT_VERSION = $(shell laypnr --version)
+SIM_VERSION = $(shell poppy --version)
+
+LAYOUT_THREADS ?= 4
+LAYOUT_RUN = laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+SIM_RUN = poppy sim
+
+# synthesis
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $@
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(TECH_DIR)/tech.tcl $(SDC_FUNC) $(SYNTH_DIR) \
+	  $(SYNTH_THREADS) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/summary.txt
+
+# equivalence: eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below
+$(EQCHECK_DIR)/verdict.txt: $(EQCHECK_DIR)/inputs.sha256
+	rm -rf $(EQCHECK_DIR)/in $@
+	mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(shell cat $(TECH_DIR)/lib_slow.txt)) \
+	  -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/ref.found $(RTL_FILES) 2> $(EQCHECK_DIR)/ref.log
+	cp $(NETLIST) $(EQCHECK_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	{ cat tools/eqcheck.yaml; \
+	  echo "liberty_files: [$$(grep -v fakeram $(TECH_DIR)/lib_slow.txt | sed "s/.*/'&'/" | paste -sd,)]"; \
+	  echo "threads: $(EQCHECK_THREADS)"; } > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep 'Verdict:' eqcheck.out; exit $$status
+	grep 'Verdict:' $(EQCHECK_DIR)/eqcheck.out > $@
