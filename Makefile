@@ -1,0 +1,59 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+DESIGN := hlt
+TOP := hlt
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/hlt_func.sdc
+SDC_SHIFT := constraints/hlt_shift.sdc
+
+# LVT and RVT only: the specification's limit on SLVT is then met by construction
+VT_TAGS := L R
+
+SYNTH_THREADS := 8
+EQCHECK_THREADS := 4
+
+TECH_DIR := build/tech
+SYNTH_DIR := build/$(DESIGN)/synth
+EQCHECK_DIR := build/$(DESIGN)/eqcheck
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+# A stage reruns when the content of its inputs changes, not their dates. Its stamp holds one hash over the
+# files named and the words given (tool versions, settings), and is rewritten only when that hash changes.
+# Usage in a rule whose prerequisites include FORCE: $(call content_stamp,FILES,WORDS)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: all tech synth eqcheck FORCE
+FORCE:
+
+all: tech synth eqcheck
+
+include tools/tools.mk
+
+# technology set-up from the installed kit
+tech: $(TECH_DIR)/kit.sha256
+
+$(TECH_DIR)/kit.sha256: FORCE
+	tclsh flow/tech/make_tech.tcl $(TECH_DIR) $(VT_TAGS)
+	$(call content_stamp,$$(cat $(TECH_DIR)/kit_files.txt) $(TECH_DIR)/*.txt $(TECH_DIR)/*.tcl $(TECH_DIR)/tech.mk,$(VT_TAGS))
+
+# synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/kit.sha256 FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION))
+
+# equivalence of the synthesized netlist and the RTL
+eqcheck: $(EQCHECK_DIR)/verdict.txt
+
+$(EQCHECK_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call content_stamp,$(RTL_FILES) $(NETLIST) tools/eqcheck.yaml $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQCHECK_VERSION))
+
+-include flow/flow.mk
+-include model/model.mk
+-include tb/bench.mk
