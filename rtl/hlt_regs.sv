@@ -104,27 +104,27 @@ module hlt_regs (
 
   // value after the access
   logic [8:0]  tags_in_use;
-  logic [31:0] read_value;
+  logic [15:0] read_value;
 
   assign tags_in_use = tag_alloc_ptr - tag_release_ptr;
 
   always_comb begin
     read_value = '0;
     if (ring_addr == ADDR_ID) begin
-      read_value = ID_VALUE;
+      read_value = ID_VALUE[15:0];
     end
     if (ring_addr == ADDR_STATUS) begin
-      read_value = {22'd0, tags_in_use, link_up};
+      read_value = {6'd0, tags_in_use, link_up};
     end
     if (ring_addr == ADDR_REPLAY_TIMEOUT) begin
-      read_value = {16'd0, ring_write ? ring_wdata[15:0] : cfg_replay_timeout};
+      read_value = ring_write ? ring_wdata[15:0] : cfg_replay_timeout;
     end
     if (ring_addr == ADDR_REPLAY_WINDOW) begin
-      read_value = {23'd0, ring_write ? window_written : cfg_replay_window};
+      read_value = {7'd0, ring_write ? window_written : cfg_replay_window};
     end
     for (int i = 0; i < COUNTERS; i++) begin
       if (ring_addr == ADDR_COUNTER_BASE + 8'(i) && !ring_write) begin
-        read_value = {16'd0, counter[i]};
+        read_value = counter[i];
       end
     end
   end
@@ -146,7 +146,7 @@ module hlt_regs (
 
   always_ff @(posedge clk) begin
     if (access) begin
-      rdata_low <= read_value[15:0];
+      rdata_low <= read_value;
       rdata_id  <= ring_addr == ADDR_ID;
     end
   end
