@@ -1,0 +1,42 @@
+# floorplan
+set design_top hlt
+set core_utilization 0.52
+set core_aspect 0.5
+set core_margin 2.16
+set utilization_tolerance 0.0025
+
+# macros
+set macro_halo {2.16 1.08}
+set tagmap_channel 10.8
+set staging_channel 15.12
+set buffer_channel 10.8
+set macro_gap_min 5.4
+
+# pins
+set pin_layer_edge_south M5
+set pin_layer_edge_north M5
+set pin_layer_edge_west M4
+set phy_lanes 16
+set phy_lane_bits 32
+
+# power grid
+set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set pdn_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
+set pdn_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
+set pdn_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
+set pdn_cut_pitch(M6) 0.078
+set pdn_cut_pitch(M8) 0.114
+set pdn_macro_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set pdn_macro_halo 0.54
+
+# scan
+set scan_core_chains 16
+set scan_ring_chain 16
+set scan_sync_first_stage {\.stage1(\\\[[0-9]+\\\])?\$}
+
+# placement
+set place_density 0.62
+set place_seed 1
+set max_fanout 32
+set report_endpoints 1000

@@ -1,0 +1,57 @@
+if {![info exists env(BUILD_DIR)]} {
+  set env(BUILD_DIR) build/hlt
+}
+
+proc read_libraries {} {
+  global tech_lef cell_lefs macro_lefs lib_slow
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $lib_slow {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  global env rc_script dont_use
+  read_sdc $env(SDC)
+  source $rc_script
+  set_dont_use $dont_use
+}
+
+proc read_stage {stage} {
+  global env
+  read_libraries
+  read_db [file join $env(BUILD_DIR) $stage hlt.odb]
+  read_constraints
+}
+
+# the 1,000 worst late endpoints, for correlation with later stages
+proc write_endpoint_slacks {path} {
+  global report_endpoints
+  set rows {}
+  foreach end [find_timing_paths -path_delay max -group_path_count $report_endpoints -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_full_name [get_property $end endpoint]]
+    lappend rows [list $pin [get_property $end slack]]
+  }
+  set channel [open $path w]
+  puts $channel "endpoint slack_ps"
+  foreach row [lrange [lsort -real -index 1 $rows] 0 [expr {$report_endpoints - 1}]] {
+    puts $channel [format "%s %.1f" {*}$row]
+  }
+  close $channel
+}
+
+proc write_stage {stage} {
+  global env
+  set folder [file join $env(BUILD_DIR) $stage]
+  file mkdir $folder
+  write_db [file join $folder hlt.odb]
+  write_def [file join $folder hlt.def]
+  write_verilog [file join $folder hlt.v]
+  write_endpoint_slacks [file join $folder endpoint_slack.txt]
+  report_design_area
+  report_worst_slack -max
+  report_tns
+}
