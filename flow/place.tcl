@@ -1,0 +1,22 @@
+source build/tech/tech.tcl
+source flow/settings.tcl
+source flow/stage.tcl
+read_stage gplace
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+estimate_parasitics -placement
+
+# port buffers, then slew, capacitance and fanout repair, scan_en's tree among them
+buffer_ports
+set_max_fanout $max_fanout [current_design]
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_stage place
