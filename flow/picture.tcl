@@ -1,0 +1,23 @@
+source build/tech/tech.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $env(DEF)
+
+# cells, macros and pins over the M8 and M9 grid, without signal wiring
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M8" visible true
+gui::set_display_controls "Layers/M9" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/Names" visible false
+
+# the viewer has no size until a window opens, so the area is given
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1200 $env(PICTURE)
