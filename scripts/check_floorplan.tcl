@@ -1,0 +1,605 @@
+source build/tech/tech.tcl
+source flow/settings.tcl
+
+# the specification's targets
+set target_utilization 0.52
+set utilization_margin 0.005
+set target_aspect 2.0
+set aspect_margin 0.01
+set target_core_chains 16
+set target_ring_chain 16
+set chain_spread 0.02
+set top_signal_layer M7
+set supply_layers {M8 M9}
+set supply_pin_layer M9
+
+set floorplan_def build/hlt/floorplan/hlt.def
+set placed_def build/hlt/place/hlt.def
+if {[info exists env(FLOORPLAN_DEF)]} {
+  set floorplan_def $env(FLOORPLAN_DEF)
+}
+if {[info exists env(PLACED_DEF)]} {
+  set placed_def $env(PLACED_DEF)
+}
+
+set passed 0
+set failed 0
+proc verdict {name ok detail} {
+  global passed failed
+  if {$ok} {
+    puts "PASS $name: $detail"
+    incr passed
+  } else {
+    puts "FAIL $name: $detail"
+    incr failed
+  }
+}
+
+proc microns {block value} {
+  return [expr {$value / double([$block getDbUnitsPerMicron])}]
+}
+
+proc center_x {box} {
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc center_y {box} {
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc inside_box {box area} {
+  lassign $area x1 y1 x2 y2
+  return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
+}
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc routing_level {name} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  if {$layer eq "NULL"} {
+    error "no layer $name"
+  }
+  return [$layer getRoutingLevel]
+}
+
+foreach path [list $floorplan_def $placed_def] {
+  if {![file exists $path]} {
+    error "$path does not exist"
+  }
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $placed_def
+set block [ord::get_db_block]
+
+set floorplan_db [odb::dbDatabase_create]
+odb::read_lef $floorplan_db $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  odb::read_lef $floorplan_db $lef
+}
+set floorplan_block [[odb::read_def [$floorplan_db getTech] $floorplan_def] getBlock]
+
+if {[info exists env(FAULTS)]} {
+  source $env(FAULTS)
+}
+
+# utilization and outline at the floorplan
+set area 0.0
+foreach inst [$floorplan_block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+}
+set core [$floorplan_block getCoreArea]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set utilization [expr {$area / ($core_width * double($core_height))}]
+verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin && $core_utilization == $target_utilization}] \
+  [format "%.2f%% of the core at the floorplan, setting %.2f, target %.2f%%" [expr {100 * $utilization}] $core_utilization [expr {100 * $target_utilization}]]
+set aspect [expr {$core_width / double($core_height)}]
+verdict outline [expr {abs($aspect - $target_aspect) <= $aspect_margin * $target_aspect}] \
+  [format "core %.2f x %.2f um, aspect %.3f" [microns $floorplan_block $core_width] [microns $floorplan_block $core_height] $aspect]
+
+# macros by master and unit, with the edge that their pins face
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x 0.0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {$pin_x + [center_x $pin_box]}]
+    incr pin_count
+  }
+  set pin_side [expr {$pin_x / $pin_count < [center_x $box] ? "west" : "east"}]
+  set group ""
+  switch -glob -- "[[$inst getMaster] getName] [plain_name $inst]" {
+    "fakeram7_256x34 u_cmd.*" { set group tagmap }
+    "fakeram7_64x256 u_rx_stage.*" { set group staging }
+    "fakeram_256x128 u_tx_link.*" { set group replay }
+    "fakeram_256x128 u_rob.*" { set group reorder }
+  }
+  lappend macros [list [$box xMin] $inst $group $pin_side]
+}
+set macros [lsort -integer -index 0 $macros]
+
+set problems {}
+foreach entry $macros {
+  lassign $entry x inst group side
+  set box [$inst getBBox]
+  if {$group eq ""} {
+    lappend problems "[plain_name $inst] belongs to no group"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend problems "[plain_name $inst] leaves the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend problems "[plain_name $inst] is [$inst getPlacementStatus], not fixed"
+  }
+}
+for {set i 0} {$i < [llength $macros] - 1} {incr i} {
+  set left [[lindex $macros $i 1] getBBox]
+  set right [[lindex $macros [expr {$i + 1}] 1] getBBox]
+  if {[$right xMin] < [$left xMax]} {
+    lappend problems "[plain_name [lindex $macros $i 1]] overlaps its neighbour"
+  }
+}
+set counts {}
+foreach group {tagmap staging replay reorder} {
+  set members [lsearch -all -inline -index 2 $macros $group]
+  set span($group) [list [lindex $members 0 0] [[lindex $members end 1] getBBox]]
+  lappend counts "$group [llength $members]"
+}
+verdict macros [expr {[llength $problems] == 0 && [llength $macros] == 11}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] macros ([join $counts ", "]), fixed, in the core, apart"}]
+
+# halos: no row and no cell but taps within each macro's keep-out
+lassign $macro_halo halo_x halo_y
+set halo_x [expr {round($halo_x * [$block getDbUnitsPerMicron]) - 1}]
+set halo_y [expr {round($halo_y * [$block getDbUnitsPerMicron]) - 1}]
+set problems {}
+foreach entry $macros {
+  set macro [lindex $entry 1]
+  set box [$macro getBBox]
+  set keepout [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  foreach row [$block getRows] {
+    if {[inside_box [$row getBBox] $keepout]} {
+      lappend problems "row [$row getName] inside the keep-out of [plain_name $macro]"
+      break
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {$inst eq $macro || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[inside_box [$inst getBBox] $keepout]} {
+      lappend problems "[plain_name $inst] inside the keep-out of [plain_name $macro]"
+      break
+    }
+  }
+}
+verdict keepouts [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "no row or cell within [lindex $macro_halo 0] um (x) and [lindex $macro_halo 1] um (y) of any macro"}]
+
+# mirrored pairs face their channel, the tag map faces the open west end
+set problems {}
+foreach group {staging replay reorder} {
+  set members [lsearch -all -inline -index 2 $macros $group]
+  foreach {left right} $members {
+    lassign $left left_x left_inst left_group left_side
+    lassign $right right_x right_inst right_group right_side
+    set channel [microns $block [expr {[[$right_inst getBBox] xMin] - [[$left_inst getBBox] xMax]}]]
+    set wanted [expr {$group eq "staging" ? $staging_channel : $buffer_channel}]
+    if {$left_side ne "east" || $right_side ne "west" || $channel < $wanted - 0.01} {
+      lappend problems [format "%s and %s: pins %s and %s, channel %.2f um" [plain_name $left_inst] [plain_name $right_inst] $left_side $right_side $channel]
+    }
+  }
+}
+set tagmap_entry [lindex [lsearch -all -inline -index 2 $macros tagmap] 0]
+set tagmap_box [[lindex $tagmap_entry 1] getBBox]
+set tagmap_room [microns $block [expr {[$tagmap_box xMin] - [$core xMin]}]]
+if {[lindex $tagmap_entry 3] ne "west" || $tagmap_room < $tagmap_channel - 0.01} {
+  lappend problems [format "tag map pins face %s with %.2f um to the core edge" [lindex $tagmap_entry 3] $tagmap_room]
+}
+verdict macro_orientation [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "each pair's pins face its own channel, the tag map's face west"}]
+
+# west to east: tag map and staging, replay over the middle, reorder
+set problems {}
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+if {!([[lindex $span(staging) 1] xMax] <= [lindex $span(replay) 0] && [[lindex $span(replay) 1] xMax] <= [lindex $span(reorder) 0])} {
+  lappend problems "groups are not in the order staging, replay, reorder"
+}
+if {!([lindex $span(replay) 0] <= $middle && $middle <= [[lindex $span(replay) 1] xMax])} {
+  lappend problems "replay pairs do not span the middle of the core"
+}
+set band [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach entry $macros {
+  set box [[lindex $entry 1] getBBox]
+  if {abs([center_y $box] - $band) > $row_height} {
+    lappend problems "[plain_name [lindex $entry 1]] is off the middle band"
+  }
+}
+verdict macro_order [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "tag map and staging, replay across the middle, reorder in the east, all centred on the band"}]
+
+# pin sides and layers
+set die [$block getDieArea]
+set problems {}
+set south {}
+set north {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength $pins] != 1} {
+    lappend problems "$name has [llength $pins] pins"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[$box yMin] == [$die yMin]} {
+    set side south
+    lappend south [list [center_x $box] $name]
+  } elseif {[$box yMax] == [$die yMax]} {
+    set side north
+    lappend north [list [center_x $box] $name]
+  } elseif {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } else {
+    set side inside
+  }
+  switch -glob -- $name {
+    phy_* { set wanted south }
+    mc_* { set wanted north }
+    default { set wanted west }
+  }
+  if {$side ne $wanted} {
+    lappend problems "$name on the $side edge, not $wanted"
+  }
+  if {[routing_level $layer] > [routing_level $top_signal_layer]} {
+    lappend problems "$name on $layer"
+  }
+}
+verdict pin_sides [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "PHY south, controller north, clocks, resets, ring and scan west, all on $top_signal_layer or below"}]
+
+# PHY lanes west to east, each lane's receive and transmit bits in one run
+set problems {}
+set lanes {}
+foreach entry [lsort -integer -index 0 $south] {
+  if {[regexp {^phy_[rt]x_flit\[([0-9]+)\]$} [lindex $entry 1] -> bit]} {
+    lappend lanes [expr {$bit / $phy_lane_bits}]
+  }
+}
+set runs [lsort -unique $lanes]
+set previous -1
+set seen {}
+foreach lane $lanes {
+  if {$lane != $previous} {
+    if {$lane in $seen} {
+      lappend problems "lane $lane is split"
+    } elseif {$lane < $previous} {
+      lappend problems "lane $lane lies east of lane $previous"
+    }
+    lappend seen $lane
+    set previous $lane
+  }
+}
+set command_east 0
+set response_west [$die xMax]
+foreach entry $north {
+  lassign $entry x name
+  if {[string match mc_cmd_* $name]} {
+    set command_east [expr {max($command_east, $x)}]
+  } else {
+    set response_west [expr {min($response_west, $x)}]
+  }
+}
+if {$command_east >= $response_west} {
+  lappend problems "command pins reach east of the first read-response pin"
+}
+if {[lindex $span(staging) 0] >= $command_east} {
+  lappend problems "staging is not under the command pins"
+}
+if {[[lindex $span(reorder) 1] xMax] <= $response_west} {
+  lappend problems "reorder buffer is not under the read-response pins"
+}
+verdict pin_order [expr {[llength $problems] == 0 && [llength $runs] == $phy_lanes}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[llength $runs] PHY lanes in order from the west, command pins north-west, read response north-east"}]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the clock port behind a clock pin, through clock gates and buffers
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      set inputs [single_input $inst]
+      if {$inputs eq ""} {
+        return ""
+      }
+      set iterm $inputs
+    }
+  }
+  return ""
+}
+
+# the one connected input of a buffer or inverter, else nothing
+proc single_input {inst} {
+  set inputs {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      lappend inputs $pin
+    }
+  }
+  if {[llength $inputs] == 1 && [llength [$inst getITerms]] <= 4} {
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+
+# scan inputs and scan outputs reached from a net through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[single_input $inst] eq $iterm && ![[$inst getMaster] isSequential]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# whether a flop's data input comes from a flop of another clock within a few gates
+proc crosses_clocks {inst clock} {
+  set queue [list [list [$inst findITerm D] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item iterm depth
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth > 3} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[string match SDFH* [[$source getMaster] getName]]} {
+      if {[clock_root [$source findITerm CLK]] ne $clock} {
+        return 1
+      }
+      continue
+    }
+    foreach pin [$source getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend queue [list $pin [expr {$depth + 1}]]
+      }
+    }
+  }
+  return 0
+}
+
+# scan chains from each scan_in to its scan_out
+set problems {}
+set chained [dict create]
+set lengths {}
+for {set chain 0} {$chain <= $target_ring_chain} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend problems "scan_in\[$chain\] drives nothing"
+    lappend lengths 0
+    continue
+  }
+  set net [$port getNet]
+  set flops {}
+  set ended ""
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      lappend problems "chain $chain forks or breaks after [llength $flops] flops ([llength $loads] scan loads)"
+      break
+    }
+    set load [lindex $loads 0]
+    if {[string match *dbBTerm* $load]} {
+      set ended [$load getName]
+      break
+    }
+    set flop [$load getInst]
+    if {[dict exists $chained $flop]} {
+      lappend problems "chain $chain loops back to [plain_name $flop]"
+      break
+    }
+    dict set chained $flop $chain
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  lappend lengths [llength $flops]
+  if {$ended ne "" && $ended ne "scan_out\[$chain\]"} {
+    lappend problems "chain $chain ends at $ended"
+  }
+  set clocks [lsort -unique [lmap flop $flops {clock_root [$flop findITerm CLK]}]]
+  set wanted [expr {$chain == $target_ring_chain ? "ring_clk" : "clk"}]
+  if {$clocks ne $wanted} {
+    lappend problems "chain $chain is clocked by [join $clocks {, }], not $wanted"
+  }
+  if {[llength $flops]} {
+    set last [lindex $flops end]
+    if {[regexp $scan_sync_first_stage [plain_name $last]] || [crosses_clocks $last $wanted]} {
+      lappend problems "chain $chain ends on the synchronizer stage [plain_name $last]"
+    }
+  }
+}
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      lappend problems "[plain_name $inst] is no scan flop"
+    } elseif {![dict exists $chained $inst]} {
+      incr unchained
+    }
+  }
+}
+if {$unchained} {
+  lappend problems "$unchained scan flops are in no chain"
+}
+set core_lengths [lrange $lengths 0 [expr {$target_core_chains - 1}]]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+if {$longest - $shortest > max(2, $chain_spread * $longest) || $scan_core_chains != $target_core_chains} {
+  lappend problems "core chains run from $shortest to $longest flops"
+}
+verdict scan_chains [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$target_core_chains core chains of $shortest to $longest flops on clk, chain $target_ring_chain of [lindex $lengths end] on ring_clk, none ends on a synchronizer"}]
+
+# scan_en reaches every scan enable through a buffer tree
+set problems {}
+set enable [[$block findBTerm scan_en] getNet]
+set widest 0
+set reached 0
+set queue [list [list $enable 0]]
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net inversions
+  set widest [expr {max($widest, [llength [$net getITerms]])}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SE"} {
+      incr reached
+      if {$inversions % 2} {
+        lappend problems "[plain_name $inst] gets scan_en inverted"
+      }
+    } elseif {[single_input $inst] eq $iterm && ![[$inst getMaster] isSequential]} {
+      set inverting [string match *INV* [[$inst getMaster] getName]]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inversions + $inverting}]]
+        }
+      }
+    }
+  }
+}
+set scan_flops [dict size $chained]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+  }
+}
+if {$reached < $scan_flops} {
+  lappend problems "scan_en reaches $reached scan enables of $scan_flops scan flops"
+}
+if {$widest > $max_fanout + 1} {
+  lappend problems "a net of the scan_en tree has $widest pins"
+}
+verdict scan_enable [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "scan_en reaches $reached scan enables, the widest net of its tree has $widest pins"}]
+
+# routing layers: signals to M7, supplies on M8 and M9 with their pins on M9
+set problems {}
+if {[routing_level $signal_layer_max] > [routing_level $top_signal_layer] || [routing_level $clock_layer_max] > [routing_level $top_signal_layer]} {
+  lappend problems "signals may route up to $signal_layer_max, clocks to $clock_layer_max"
+}
+if {[routing_level $signal_layer_min] < 1} {
+  lappend problems "signals start below M1"
+}
+if {[lsort $power_layers] ne [lsort $supply_layers]} {
+  lappend problems "supply layers are $power_layers"
+}
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  if {$net eq "NULL"} {
+    lappend problems "no $supply net"
+    continue
+  }
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  foreach layer $supply_layers {
+    if {$layer ni $layers} {
+      lappend problems "$supply has no straps on $layer"
+    }
+  }
+  set pin_layers {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pin_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  if {[lsort -unique $pin_layers] ne $supply_pin_layer} {
+    lappend problems "$supply pins on [join [lsort -unique $pin_layers] {, }]"
+  }
+}
+verdict routing_layers [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "signals $signal_layer_min to $signal_layer_max, straps on [join $supply_layers { and }], supply pins on $supply_pin_layer"}]
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

@@ -1,0 +1,53 @@
+# Deliberate faults for the floorplan check: each breaks one of its targets, and the
+# check must report every one of them.
+set block [ord::get_db_block]
+
+proc move_pin {block name x y} {
+  set bterm [$block findBTerm $name]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x $y [expr {$x + $width}] [expr {$y + $height}]
+  $bpin setPlacementStatus PLACED
+}
+
+# settings: utilization off target, signals allowed onto M8
+set core_utilization 0.55
+set signal_layer_max M8
+
+# the first replay macro turned to face away from its channel
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match {u_tx_link*} [$inst getName]]} {
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    break
+  }
+}
+
+# lane 0 and lane 15 swap a receive bit, and a scan input moves to the PHY edge
+set low [lindex [[lindex [[$block findBTerm {phy_rx_flit[0]}] getBPins] 0] getBoxes] 0]
+set high [lindex [[lindex [[$block findBTerm {phy_rx_flit[500]}] getBPins] 0] getBoxes] 0]
+set low_x [$low xMin]
+set high_x [$high xMin]
+set edge_y [$low yMin]
+move_pin $block {phy_rx_flit[0]} $high_x $edge_y
+move_pin $block {phy_rx_flit[500]} $low_x $edge_y
+move_pin $block {scan_in[3]} [expr {$low_x + 200}] $edge_y
+
+# one scan input left open in the middle of some chain
+set seen 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [incr seen] == 2000} {
+    [$inst findITerm SI] disconnect
+    break
+  }
+}
