@@ -25,7 +25,7 @@ $(EQCHECK_DIR)/verdict.txt: $(EQCHECK_DIR)/inputs.sha256
 	cp $(NETLIST) $(EQCHECK_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	{ cat tools/eqcheck.yaml; \
-	  echo "liberty_files: [$$(grep -v fakeram $(TECH_DIR)/lib_slow.txt | sed "s/.*/'&'/" | paste -sd,)]"; \
+	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(TECH_DIR)/lib_slow.txt | paste -sd,)]"; \
 	  echo "threads: $(EQCHECK_THREADS)"; } > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep 'Verdict:' eqcheck.out; exit $$status
