@@ -65,20 +65,27 @@ set tagmap [lindex $macro_group(tagmap) 0]
 lassign $macro_group(staging) staging_west staging_east
 set buffer_width [macro_width [lindex $macro_group(replay) 0]]
 set group_width [expr {4 * $buffer_width + 2 * $buffer_channel}]
-# snapping each macro up to the site grid can add a site per macro
-set reorder_x [expr {$core_ux - $group_width - 4 * $site_width}]
+# snapping each macro up to the site grid can add a site per macro, four in each group
+set reorder_x [expr {$core_ux - $group_width - 8 * $site_width}]
 set staging_width [expr {[macro_width $tagmap] + [macro_width $staging_west] + $staging_channel + [macro_width $staging_east]}]
 set macro_gap [expr {($reorder_x - $core_lx - $tagmap_channel - $staging_width - $group_width) / 2.0}]
-if {$macro_gap < $macro_gap_min} {
-  error [format "core is %.1f um wide, too narrow for the macro band (gaps of %.1f um)" [expr {$core_ux - $core_lx}] $macro_gap]
+set west_channel $tagmap_channel
+if {$macro_gap < 0} {
+  error [format "core is %.1f um wide, %.1f um too narrow for the macro band" [expr {$core_ux - $core_lx}] [expr {-2 * $macro_gap}]]
 }
 
-set x [place_band_macro $tagmap [expr {$core_lx + $tagmap_channel}] R0]
+# gaps too narrow for rows close up, and the west channel takes the width
+if {$macro_gap < $macro_gap_min} {
+  set west_channel [expr {$tagmap_channel + 2 * $macro_gap}]
+  set macro_gap 0.0
+}
+
+set x [place_band_macro $tagmap [expr {$core_lx + $west_channel}] R0]
 set x [place_band_macro $staging_west $x MY]
 set x [place_band_macro $staging_east [expr {$x + $staging_channel}] R0]
 set replay_x [expr {$x + $macro_gap}]
 foreach group {replay reorder} {
-  set x [expr {$group eq "replay" ? $replay_x : $reorder_x}]
+  set x [expr {$group eq "replay" ? $replay_x : max($reorder_x, $x)}]
   foreach inst $macro_group($group) orient {MY R0 MY R0} {
     set x [place_band_macro $inst $x $orient]
     if {$orient eq "MY"} {

@@ -33,7 +33,7 @@ set pdn_macro_halo 0.54
 # scan
 set scan_core_chains 16
 set scan_ring_chain 16
-set scan_sync_first_stage {\.stage1(\\\[[0-9]+\\\])?\$}
+set scan_sync_first_stage {\.stage1(\[[0-9]+\])?\$}
 
 # placement
 set place_density 0.62
