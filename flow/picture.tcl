@@ -6,13 +6,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $env(DEF)
 
-# cells, macros and pins over the M8 and M9 grid, without signal wiring
+# cells, macros and pins, without the grid and wiring
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M8" visible true
-gui::set_display_controls "Layers/M9" visible true
+gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 

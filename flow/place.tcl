@@ -14,9 +14,15 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 10 -format end
-report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# reports
+set folder [file join $env(BUILD_DIR) place]
+file mkdir $folder
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 50 -format end > [file join $folder timing.rpt]
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> [file join $folder timing.rpt]
+report_failing_paths -format tsv -file [file join $folder failing_paths.tsv]
+check_routability -report_file [file join $folder congestion.rpt]
 write_stage place
