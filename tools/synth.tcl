@@ -73,6 +73,14 @@ dict for {name value} $counts {
 puts $summary [format "%-22s %.1f" cell_area_um2 $cell_area]
 puts $summary [format "%-22s %.1f" macro_area_um2 $macro_area]
 puts $summary [format "%-22s %.2f" slvt_percent [expr {100.0 * [dict get $counts slvt] / max(1, $standard_cells)}]]
-puts $summary [format "%-22s %.1f" worst_slack_ps [worst_slack -max]]
-puts $summary [format "%-22s %.1f" total_negative_slack_ps [total_negative_slack -max]]
+
+# the estimate counts layout's wires, sizing and buffer trees, the plain report wires by fan-out alone
+set estimate [open [file join $out_dir estimate.rpt] r]
+if {![regexp {slack (-?[0-9.]+)} [read $estimate] -> estimate_slack]} {
+  error "no path slack in estimate.rpt"
+}
+close $estimate
+puts $summary [format "%-22s %.1f" estimate_slack_ps $estimate_slack]
+puts $summary [format "%-22s %.1f" fanout_slack_ps [worst_slack -max]]
+puts $summary [format "%-22s %.1f" fanout_tns_ps [total_negative_slack -max]]
 close $summary

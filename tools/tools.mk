@@ -1,5 +1,5 @@
 SYNTH_VERSION = $(shell gatesyn --version)
-EQCHECK_VERSION = $(shell eqcheck --version)
+EQUIV_VERSION = $(shell eqcheck --version)
 LAYOUT_VERSION = $(shell laypnr --version)
 SIM_VERSION = $(shell poppy --version)
 
@@ -17,16 +17,16 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # equivalence: eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below
-$(EQCHECK_DIR)/verdict.txt: $(EQCHECK_DIR)/inputs.sha256
-	rm -rf $(EQCHECK_DIR)/in $@
-	mkdir -p $(EQCHECK_DIR)/in
+$(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
+	rm -rf $(EQUIV_DIR)/in $@
+	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(shell cat $(TECH_DIR)/lib_slow.txt)) \
-	  -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/ref.found $(RTL_FILES) 2> $(EQCHECK_DIR)/ref.log
-	cp $(NETLIST) $(EQCHECK_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	{ cat tools/eqcheck.yaml; \
+	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.found $(RTL_FILES) 2> $(EQUIV_DIR)/ref.log
+	cp $(NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ cat tools/equiv.yaml; \
 	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(TECH_DIR)/lib_slow.txt | paste -sd,)]"; \
-	  echo "threads: $(EQCHECK_THREADS)"; } > $(EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  echo "threads: $(EQUIV_THREADS)"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep 'Verdict:' eqcheck.out; exit $$status
-	grep 'Verdict:' $(EQCHECK_DIR)/eqcheck.out > $@
+	grep 'Verdict:' $(EQUIV_DIR)/eqcheck.out > $@
