@@ -12,11 +12,11 @@ SDC_SHIFT := constraints/hlt_shift.sdc
 VT_TAGS := L R
 
 SYNTH_THREADS := 8
-EQCHECK_THREADS := 4
+EQUIV_THREADS := 4
 
 TECH_DIR := build/tech
 SYNTH_DIR := build/$(DESIGN)/synth
-EQCHECK_DIR := build/$(DESIGN)/eqcheck
+EQUIV_DIR := build/$(DESIGN)/equiv
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds one hash over the
@@ -49,10 +49,10 @@ $(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/kit.sha256 FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION))
 
 # equivalence of the synthesized netlist and the RTL
-eqcheck: $(EQCHECK_DIR)/verdict.txt
+eqcheck: $(EQUIV_DIR)/verdict.txt
 
-$(EQCHECK_DIR)/inputs.sha256: $(NETLIST) FORCE
-	$(call content_stamp,$(RTL_FILES) $(NETLIST) tools/eqcheck.yaml $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQCHECK_VERSION))
+$(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call content_stamp,$(RTL_FILES) $(NETLIST) tools/equiv.yaml $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQUIV_VERSION))
 
 -include flow/flow.mk
 -include model/model.mk
