@@ -24,3 +24,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement; the RTL has the scan ports with the outputs tied low"
