@@ -15,6 +15,7 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# The macros have one typical view, so their arcs carry twice the derate of the cells.
 set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_256x34}]
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
@@ -23,6 +24,8 @@ set_timing_derate -late -cell_delay 1.10 $macro_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Port delays count from the mean clock arrival at the registers once the tree is built, and from the clock
+# before it.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
