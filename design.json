@@ -11,6 +11,7 @@
     "rtl/hlt_rx_stage.sv",
     "rtl/hlt_cmd.sv",
     "rtl/hlt_rob.sv",
+    "rtl/hlt_tx_pack.sv",
     "rtl/hlt_tx_link.sv",
     "rtl/hlt_regs.sv",
     "rtl/hlt_ring_node.sv",
