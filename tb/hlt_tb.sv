@@ -1,0 +1,1490 @@
+module hlt_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hlt_ref_pkg::*;
+  import hlt_tb_pkg::*;
+
+  // clocks
+  real  period_ns = 0.909;
+  real  ring_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  // high phase rounded down to the picosecond, so that the period stays exact
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // ring clock starts a third of a period late so that its edges stay clear of the core clock's
+  initial begin
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    #(ring_period_ns / 3.0);
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = !ring_clk;
+    end
+  end
+
+  // ports
+  logic         rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         phy_rx_valid = 1'b0;
+  logic [511:0] phy_rx_flit = '0;
+  logic         phy_tx_valid;
+  logic [511:0] phy_tx_flit;
+  logic         mc_cmd_valid;
+  logic         mc_cmd_ready;
+  logic         mc_cmd_write;
+  logic [39:0]  mc_cmd_addr;
+  logic [7:0]   mc_cmd_tag;
+  logic [511:0] mc_cmd_wdata;
+  logic [63:0]  mc_cmd_wbe;
+  logic         mc_rsp_valid;
+  logic         mc_rsp_ready;
+  logic [7:0]   mc_rsp_tag = '0;
+  logic [511:0] mc_rsp_data = '0;
+  logic         mc_rsp_error = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en = 1'b0;
+  logic [16:0]  scan_in = '0;
+  logic [16:0]  scan_out;
+
+  hlt dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .phy_rx_valid   (phy_rx_valid),
+    .phy_rx_flit    (phy_rx_flit),
+    .phy_tx_valid   (phy_tx_valid),
+    .phy_tx_flit    (phy_tx_flit),
+    .mc_cmd_valid   (mc_cmd_valid),
+    .mc_cmd_ready   (mc_cmd_ready),
+    .mc_cmd_write   (mc_cmd_write),
+    .mc_cmd_addr    (mc_cmd_addr),
+    .mc_cmd_tag     (mc_cmd_tag),
+    .mc_cmd_wdata   (mc_cmd_wdata),
+    .mc_cmd_wbe     (mc_cmd_wbe),
+    .mc_rsp_valid   (mc_rsp_valid),
+    .mc_rsp_ready   (mc_rsp_ready),
+    .mc_rsp_tag     (mc_rsp_tag),
+    .mc_rsp_data    (mc_rsp_data),
+    .mc_rsp_error   (mc_rsp_error),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // bench objects
+  hlt_random     random;
+  hlt_ref_model  model;
+  hlt_host       host;
+  hlt_controller controller;
+  string         test_name = "workload";
+  int            seed = 1;
+  int            errors = 0;
+  longint        cycle = 0;
+
+  function void error(input string message);
+    errors++;
+    if (errors <= 25) begin
+      $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  // controller port drive: ready and response valid depend on the offered command, so they are combinational
+  logic ready_any = 1'b0;
+  logic ready_write = 1'b0;
+  logic offer_valid = 1'b0;
+  logic offer_shares_slot = 1'b0;
+
+  assign mc_cmd_ready = (mc_cmd_write === 1'b1) ? ready_write : ready_any;
+  assign mc_rsp_valid = offer_valid && !(offer_shares_slot && mc_cmd_valid === 1'b1 && mc_cmd_write === 1'b1 && ready_write);
+
+  // link delay lines, indexed by cycle
+  localparam int LINE_SIZE = 512;
+  bit     to_block_valid [LINE_SIZE];
+  flit_t  to_block_flit [LINE_SIZE];
+  bit     to_host_valid [LINE_SIZE];
+  flit_t  to_host_flit [LINE_SIZE];
+  int     delay_to_block = 54;
+  int     delay_to_host = 55;
+
+  // core reset edges: rst_n sampled low at reset_low_edge, high again at reset_high_edge
+  bit     rst_seen_high = 1'b0;
+  longint reset_low_edge = 1;
+  longint reset_high_edge = 0;
+  bit     first_access_pending = 1'b0;
+  bit     stale_after_reset = 1'b0;
+  logic [7:0] stale_after_reset_tag = 8'd7;
+  int     rsp_not_ready_after_reset = 0;
+
+  // receive side
+  logic [9:0] ack_latest = '0;
+  int     corrupt_to_block = 0;
+  logic [1:0] corrupt_to_block_kind = KIND_COMMAND;
+  int     corrupted_to_block = 0;
+  int     corrupt_bit = 0;
+
+  // transmit side, as seen at the pins
+  flit_t      device_sent [1024];
+  logic [9:0] device_next = '0;
+  bit         device_up_seen = 1'b0;
+  bit         device_replaying = 1'b0;
+  logic [9:0] device_replay_cursor = '0;
+  logic [9:0] device_last_ack = '0;
+  int         device_naks = 0;
+  int         device_new_flits = 0;
+  int         device_replays = 0;
+  int         granted_cmd = 0;
+  int         granted_data = 0;
+  int         outstanding_max = 0;
+  bit         ack_waiting = 1'b0;
+  logic [9:0] ack_target = '0;
+  longint     ack_since = 0;
+  int         tx_window = 256;
+  logic [10:0] tx_history = '0;
+  int         sent_by_kind [4] = '{0, 0, 0, 0};
+  int         corrupt_to_host = 0;
+  int         corrupted_to_host = 0;
+  bit         host_loss = 1'b0;
+  logic [9:0] host_loss_seq = '0;
+
+  // controller port history
+  bit           last_cmd_waiting = 1'b0;
+  logic         last_write;
+  logic [39:0]  last_addr;
+  logic [7:0]   last_tag;
+  logic [511:0] last_wdata;
+  logic [63:0]  last_wbe;
+  longint       cmd_first_edge = 0;
+  longint       last_issue_cycle = -100;
+  longint       last_unready_cycle = 0;
+  longint       last_write_unready_cycle = 0;
+  longint       read_issue_cycles [$];
+  int           latency_checked = 0;
+  int           latency_worst [2] = '{0, 0};
+
+  // throughput window
+  bit     measuring = 1'b0;
+  longint measure_start = 0;
+  longint measure_cycles = 0;
+  longint measure_transfers = 0;
+
+  logic  drive_rx_valid = 1'b0;
+  flit_t drive_rx_flit = '0;
+  logic  next_ready_any = 1'b0;
+  logic  next_ready_write = 1'b0;
+  logic  next_offer_valid = 1'b0;
+  logic  next_offer_shares_slot = 1'b0;
+
+  // core clock engine
+  always @(posedge clk) begin
+    cycle++;
+    core_step();
+    phy_rx_valid <= drive_rx_valid;
+    phy_rx_flit <= drive_rx_flit;
+    ready_any <= next_ready_any;
+    ready_write <= next_ready_write;
+    offer_valid <= next_offer_valid;
+    offer_shares_slot <= next_offer_shares_slot;
+    mc_rsp_tag <= controller.offer_tag;
+    mc_rsp_data <= controller.offer_data;
+    mc_rsp_error <= controller.offer_error;
+  end
+
+  function bit units_in_reset(input longint edge_number);
+    return edge_number >= reset_low_edge + 2 && (reset_high_edge <= reset_low_edge || edge_number <= reset_high_edge + 1);
+  endfunction
+
+  function bit outputs_in_reset(input longint edge_number);
+    return edge_number >= reset_low_edge + 3 && (reset_high_edge <= reset_low_edge || edge_number <= reset_high_edge + 2);
+  endfunction
+
+  function void core_step();
+    flit_t flit;
+    bit    sent;
+    int    index;
+
+    // reset edges
+    if (rst_n === 1'b0) begin
+      if (rst_seen_high) begin
+        reset_low_edge = cycle;
+        controller.in_reset = 1'b1;
+        controller.reset();
+      end
+      rst_seen_high = 1'b0;
+    end else begin
+      if (!rst_seen_high) begin
+        reset_high_edge = cycle;
+        controller.in_reset = 1'b0;
+        first_access_pending = 1'b1;
+        if (stale_after_reset) begin
+          controller.stale_left = 1;
+          controller.stale_tag = stale_after_reset_tag;
+        end
+      end
+      rst_seen_high = 1'b1;
+    end
+
+    if (outputs_in_reset(cycle)) begin
+      if (phy_tx_valid !== 1'b0 || mc_cmd_valid !== 1'b0 || mc_rsp_ready !== 1'b0) begin
+        error($sformatf("ports active in reset: phy_tx_valid %b mc_cmd_valid %b mc_rsp_ready %b",
+                        phy_tx_valid, mc_cmd_valid, mc_rsp_ready));
+      end
+      if (mc_rsp_valid === 1'b1 && cycle > reset_high_edge && reset_high_edge > reset_low_edge) begin
+        rsp_not_ready_after_reset++;
+      end
+    end else if (cycle > 3) begin
+      observe_receive();
+      observe_controller();
+      observe_transmit();
+    end
+
+    if (cycle == reset_low_edge + 2) begin
+      model.reset_core();
+      reset_transmit_view();
+    end
+
+    while (model.failure.size() > 0) begin
+      error(model.failure.pop_front());
+    end
+
+    // host side of the link
+    index = int'(cycle % LINE_SIZE);
+    if (to_host_valid[index]) begin
+      to_host_valid[index] = 1'b0;
+      host.receive(to_host_flit[index]);
+      if (host_loss && seq_distance(host_loss_seq, host.rx_expected) >= 1 && seq_distance(host_loss_seq, host.rx_expected) <= 512) begin
+        host_loss = 1'b0;
+      end
+    end
+    sent = host.transmit(flit);
+    if (sent) begin
+      if (corrupt_to_block > 0 && kind_of(flit) == corrupt_to_block_kind && !nak_of(flit) && model.link_up) begin
+        corrupt_bit = random.below(512);
+        flit[corrupt_bit] = !flit[corrupt_bit];
+        corrupt_to_block--;
+        corrupted_to_block++;
+      end
+      to_block_valid[(cycle + delay_to_block) % LINE_SIZE] = 1'b1;
+      to_block_flit[(cycle + delay_to_block) % LINE_SIZE] = flit;
+    end
+
+    // receive pins for the next cycle
+    drive_rx_valid = to_block_valid[index];
+    drive_rx_flit = to_block_flit[index];
+    to_block_valid[index] = 1'b0;
+    if (reset_high_edge > reset_low_edge && cycle == reset_high_edge && first_access_pending) begin
+      // a flit in the first cycle after the reset ends must be dropped
+      drive_rx_valid = 1'b1;
+      drive_rx_flit = make_flit(KIND_INIT, 10'd1, '0, 1'b0, 0, 0, 0, '0);
+      first_access_pending = 1'b0;
+    end
+    if (reset_high_edge > reset_low_edge && cycle == reset_high_edge + 1) begin
+      // the cycle after is left empty: whether the block takes it is not fixed
+      drive_rx_valid = 1'b0;
+    end
+
+    // controller for the next cycle
+    controller.step(cycle);
+    next_ready_any = !controller.in_reset && !controller.stall;
+    next_ready_write = next_ready_any && (!controller.slot_mode || controller.slot);
+    next_offer_valid = controller.offer && (!controller.slot_mode || controller.slot || controller.offer_stale);
+    next_offer_shares_slot = controller.slot_mode && !controller.offer_stale;
+
+    if (measuring) begin
+      measure_cycles++;
+    end
+  endfunction
+
+  // flits on the receive pins
+  function void observe_receive();
+    flit_t      flit;
+    rx_result_t result;
+    logic [9:0] ack;
+    if (phy_rx_valid !== 1'b1) begin
+      return;
+    end
+    flit = phy_rx_flit;
+    if (reset_high_edge > reset_low_edge && cycle <= reset_high_edge + 2) begin
+      return;
+    end
+    if (crc_good(flit) && model.link_up && kind_of(flit) != KIND_INIT) begin
+      ack = ack_of(flit);
+      if (seq_distance(ack_latest, ack) <= seq_distance(ack_latest, device_next)) begin
+        ack_latest = ack;
+        if (nak_of(flit)) begin
+          model.count(COUNT_NAK);
+        end
+      end else if (nak_of(flit)) begin
+        error($sformatf("bench: host nak %0d outside the window %0d to %0d", ack, ack_latest, device_next));
+      end
+    end
+    result = model.receive(flit, cycle - 1);
+  endfunction
+
+  // controller ports
+  function void observe_controller();
+    hlt_command command;
+    longint     on_pins;
+    longint     reference;
+    longint     deadline;
+    int         recent_reads;
+    bit         eligible;
+
+    if (ready_any !== 1'b1) begin
+      last_unready_cycle = cycle - 1;
+    end
+    if (ready_write !== 1'b1) begin
+      last_write_unready_cycle = cycle - 1;
+    end
+
+    // a waiting command holds still
+    if (last_cmd_waiting) begin
+      if (mc_cmd_valid !== 1'b1 || mc_cmd_write !== last_write || mc_cmd_addr !== last_addr || mc_cmd_tag !== last_tag ||
+          mc_cmd_wdata !== last_wdata || mc_cmd_wbe !== last_wbe) begin
+        error("controller command changed or withdrawn while it waited for ready");
+      end
+    end else if (mc_cmd_valid === 1'b1) begin
+      cmd_first_edge = cycle;
+    end
+    last_cmd_waiting = (mc_cmd_valid === 1'b1 && mc_cmd_ready !== 1'b1);
+    last_write = mc_cmd_write;
+    last_addr = mc_cmd_addr;
+    last_tag = mc_cmd_tag;
+    last_wdata = mc_cmd_wdata;
+    last_wbe = mc_cmd_wbe;
+    if (mc_cmd_valid !== 1'b1 && mc_cmd_valid !== 1'b0) begin
+      error("mc_cmd_valid is unknown");
+    end
+
+    if (mc_cmd_valid === 1'b1 && mc_cmd_ready === 1'b1) begin
+      command = model.issue(mc_cmd_write, mc_cmd_addr, mc_cmd_tag, mc_cmd_wdata, mc_cmd_wbe, cycle - 1);
+      controller.take_command(mc_cmd_write, mc_cmd_addr, mc_cmd_tag, mc_cmd_wdata, mc_cmd_wbe, cycle - 1);
+      if (measuring && mc_cmd_write) begin
+        measure_transfers++;
+      end
+
+      // latency of a command that met an empty command layer and a ready controller
+      if (command != null) begin
+        on_pins = cmd_first_edge - 1;
+        reference = command.flit_cycle;
+        if (command.write && command.data_cycle > reference) begin
+          reference = command.data_cycle;
+        end
+        deadline = reference + 7 + command.index;
+        recent_reads = 0;
+        foreach (read_issue_cycles[index]) begin
+          if (read_issue_cycles[index] >= deadline - 12) begin
+            recent_reads++;
+          end
+        end
+        // a write completed by a data flit counts only if every earlier command was out by then
+        eligible = command.clean && !command.data_first && last_issue_cycle < deadline &&
+                   (reference == command.flit_cycle || last_issue_cycle <= reference) &&
+                   last_unready_cycle < reference && (!command.write || last_write_unready_cycle < reference) &&
+                   reference > reset_high_edge + 2 && recent_reads <= 6 && model.reads_in_use < 250;
+        if (eligible) begin
+          latency_checked++;
+          if (on_pins - reference > latency_worst[command.index]) begin
+            latency_worst[command.index] = int'(on_pins - reference);
+          end
+          if (on_pins > deadline) begin
+            error($sformatf("%s %0d of its flit (addr %h) reached the controller %0d cycles after the %s flit (limit %0d)",
+                            command.write ? "write" : "read", command.index + 1, command.addr, on_pins - reference,
+                            reference == command.flit_cycle ? "command" : "data", 7 + command.index));
+          end
+        end
+        if (!command.write) begin
+          read_issue_cycles.push_back(cycle - 1);
+          if (read_issue_cycles.size() > 16) begin
+            void'(read_issue_cycles.pop_front());
+          end
+        end
+      end
+      last_issue_cycle = cycle - 1;
+    end
+
+    if (mc_rsp_valid === 1'b1 && mc_rsp_ready === 1'b1) begin
+      if (model.respond(mc_rsp_tag, mc_rsp_data, mc_rsp_error)) begin
+        if (controller.offer_stale) begin
+          error($sformatf("bench: stale response offered for tag %0d, which waits for data", mc_rsp_tag));
+        end
+      end else if (!controller.offer_stale) begin
+        error($sformatf("response for tag %0d taken while the tag was not waiting for data", mc_rsp_tag));
+      end
+      controller.take_response();
+      if (measuring) begin
+        measure_transfers++;
+      end
+    end
+    if (mc_rsp_ready !== 1'b1 && mc_rsp_ready !== 1'b0) begin
+      error("mc_rsp_ready is unknown");
+    end
+  endfunction
+
+  function void reset_transmit_view();
+    device_next = '0;
+    device_up_seen = 1'b0;
+    device_replaying = 1'b0;
+    device_last_ack = '0;
+    device_new_flits = 0;
+    device_naks = 0;
+    host_loss = 1'b0;
+    granted_cmd = 0;
+    granted_data = 0;
+    ack_latest = '0;
+    ack_waiting = 1'b0;
+    tx_window = 256;
+    last_cmd_waiting = 1'b0;
+    read_issue_cycles.delete();
+  endfunction
+
+  // the acknowledgement that every non-replayed flit carries
+  function void check_ack(input flit_t flit);
+    logic [9:0] ack;
+    ack = ack_of(flit);
+    if (seq_distance(ack, model.rx_expected) > 512) begin
+      error($sformatf("block acknowledged %0d, beyond the %0d flits accepted", ack, model.rx_expected));
+    end
+    if (seq_distance(device_last_ack, ack) > 512) begin
+      error($sformatf("acknowledgement went back from %0d to %0d", device_last_ack, ack));
+    end
+    device_last_ack = ack;
+    if (nak_of(flit)) begin
+      device_naks++;
+      if (device_naks > model.naks_due) begin
+        error("block sent a nak with no receive error to answer");
+      end
+      if (seq_distance(model.nak_episode_expected, ack) > seq_distance(model.nak_episode_expected, model.rx_expected)) begin
+        error($sformatf("nak asks for %0d, not the expected sequence number %0d", ack, model.nak_episode_expected));
+      end
+    end
+  endfunction
+
+  // flits on the transmit pins
+  function void observe_transmit();
+    flit_t      flit;
+    logic [9:0] seq;
+    int         distance;
+    int         index;
+    bit         corrupt;
+
+    if (phy_tx_valid !== 1'b1 && phy_tx_valid !== 1'b0) begin
+      error("phy_tx_valid is unknown");
+    end
+    tx_history = {tx_history[9:0], phy_tx_valid === 1'b1};
+    if (tx_history == 11'h7FF) begin
+      error("phy_tx_valid high in 11 consecutive cycles");
+    end
+
+    // every accepted flit is acknowledged within 300 cycles
+    if (model.link_up && device_up_seen) begin
+      if (ack_waiting && seq_distance(ack_target, device_last_ack) < 512) begin
+        ack_waiting = 1'b0;
+      end
+      if (ack_waiting && cycle - ack_since == 300) begin
+        error($sformatf("flits up to %0d accepted but not acknowledged in 300 cycles", ack_target));
+      end
+      if (!ack_waiting && device_last_ack != model.rx_expected) begin
+        ack_waiting = 1'b1;
+        ack_target = model.rx_expected;
+        ack_since = cycle;
+      end
+    end
+
+    if (phy_tx_valid !== 1'b1) begin
+      return;
+    end
+    flit = phy_tx_flit;
+    sent_by_kind[kind_of(flit)]++;
+    corrupt = 1'b0;
+    if (!crc_good(flit)) begin
+      error($sformatf("block sent a flit with a bad crc: header %h", flit[31:0]));
+    end
+    case (kind_of(flit))
+      KIND_INIT: begin
+        if (flit[31:2] !== '0) begin
+          error($sformatf("init flit from the block with fields set: header %h", flit[31:0]));
+        end
+        if (device_up_seen) begin
+          error("init flit after the link came up");
+        end
+      end
+      KIND_IDLE: begin
+        if (flit[11:2] !== '0 || flit[31:23] !== '0) begin
+          error($sformatf("idle flit with sequence, slots or credits set: header %h", flit[31:0]));
+        end
+        if (model.link_up) begin
+          check_ack(flit);
+        end
+      end
+      default: begin
+        seq = seq_of(flit);
+        if (!model.link_up) begin
+          error("sequenced flit sent while the link is down");
+        end
+        device_up_seen = 1'b1;
+        if (seq == device_next) begin
+          if (device_replaying) begin
+            error($sformatf("new flit %0d sent during a replay", seq));
+          end
+          if (seq_distance(ack_latest, seq) >= tx_window) begin
+            error($sformatf("flit %0d sent with %0d outstanding, window %0d", seq, seq_distance(ack_latest, seq) + 1, tx_window));
+          end
+          if (seq_distance(ack_latest, seq) + 1 > outstanding_max) begin
+            outstanding_max = seq_distance(ack_latest, seq) + 1;
+          end
+          device_sent[seq] = flit;
+          device_next = device_next + 10'd1;
+          device_new_flits++;
+          check_ack(flit);
+
+          // credits
+          granted_cmd += cmd_credit_of(flit);
+          granted_data += data_credit_of(flit);
+          if (granted_cmd > CMD_POOL + model.accepted_cmd_flits || granted_data > DATA_POOL + model.accepted_data_flits) begin
+            error($sformatf("credits granted (%0d, %0d) exceed the pools plus flits accepted (%0d, %0d)",
+                            granted_cmd, granted_data, model.accepted_cmd_flits, model.accepted_data_flits));
+          end
+          if (device_new_flits <= 6 && (granted_cmd < ((7 * device_new_flits < CMD_POOL) ? 7 * device_new_flits : CMD_POOL) ||
+                                        granted_data < ((7 * device_new_flits < DATA_POOL) ? 7 * device_new_flits : DATA_POOL))) begin
+            error($sformatf("first sequenced flits grant only %0d command and %0d data credits after %0d flits",
+                            granted_cmd, granted_data, device_new_flits));
+          end
+
+          // responses
+          if (kind_of(flit) == KIND_COMMAND) begin
+            model.transmit_commands(flit);
+          end else begin
+            if (slots_of(flit) == 0) begin
+              error("data flit with no words");
+            end
+            model.transmit_data(flit);
+          end
+
+          if (corrupt_to_host > 0 && !nak_of(flit) && !host_loss && !host.nak_episode) begin
+            corrupt = 1'b1;
+            host_loss = 1'b1;
+            host_loss_seq = seq;
+            corrupt_to_host--;
+            corrupted_to_host++;
+          end
+        end else begin
+          distance = seq_distance(seq, device_next);
+          if (distance >= 1 && distance <= 512) begin
+            // a replay carries the acknowledgement of its own time
+            if (flit[479:23] !== device_sent[seq][479:23] || flit[11:0] !== device_sent[seq][11:0]) begin
+              error($sformatf("replayed flit %0d differs from the one first sent: header %h, first %h", seq,
+                              flit[31:0], device_sent[seq][31:0]));
+            end
+            check_ack(flit);
+            if (!device_replaying || seq != device_replay_cursor) begin
+              device_replays++;
+            end
+            device_replay_cursor = seq + 10'd1;
+            device_replaying = (device_replay_cursor != device_next);
+          end else begin
+            error($sformatf("block skipped from sequence %0d to %0d", device_next, seq));
+          end
+        end
+      end
+    endcase
+
+    if (corrupt) begin
+      corrupt_bit = random.below(512);
+      flit[corrupt_bit] = !flit[corrupt_bit];
+    end
+    index = int'((cycle + delay_to_host) % LINE_SIZE);
+    to_host_valid[index] = 1'b1;
+    to_host_flit[index] = flit;
+  endfunction
+
+  // register ring: master upstream of the node, other nodes around it
+  longint      ring_cycle = 0;
+  bit          ring_rst_seen_high = 1'b0;
+  longint      ring_reset_low_edge = 1;
+  longint      ring_reset_high_edge = 0;
+  logic [8:0]  ring_queue [$];
+  logic        ring_drive_valid = 1'b0;
+  logic [7:0]  ring_drive_data = '0;
+  bit          node_parsing = 1'b0;
+  bit          node_in_packet = 1'b0;
+  bit          node_removing = 1'b0;
+  bit          ring_expect_pass = 1'b0;
+  logic [7:0]  ring_expect_data = '0;
+  logic [7:0]  response_bytes [6];
+  int          response_count = 0;
+  logic [47:0] ring_responses [$];
+  int          ring_passed = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    ring_step();
+    ring_in_valid <= ring_drive_valid;
+    ring_in_data <= ring_drive_data;
+  end
+
+  function void ring_step();
+    bit node_reset;
+    bit pass;
+
+    if (ring_rst_n === 1'b0) begin
+      if (ring_rst_seen_high) begin
+        ring_reset_low_edge = ring_cycle;
+      end
+      ring_rst_seen_high = 1'b0;
+    end else begin
+      if (!ring_rst_seen_high) begin
+        ring_reset_high_edge = ring_cycle;
+      end
+      ring_rst_seen_high = 1'b1;
+    end
+    node_reset = ring_cycle >= ring_reset_low_edge + 2 &&
+                 (ring_reset_high_edge <= ring_reset_low_edge || ring_cycle <= ring_reset_high_edge + 1);
+
+    // what leaves the node now against what entered it one cycle before
+    if (ring_cycle > 3) begin
+      if (ring_expect_pass) begin
+        if (ring_out_valid !== 1'b1 || ring_out_data !== ring_expect_data) begin
+          error($sformatf("ring byte %h not passed one cycle late: out valid %b data %h",
+                          ring_expect_data, ring_out_valid, ring_out_data));
+        end
+        ring_passed++;
+        if (response_count != 0) begin
+          error("ring response interrupted by a passing byte");
+          response_count = 0;
+        end
+      end else if (ring_out_valid === 1'b1) begin
+        response_bytes[response_count] = ring_out_data;
+        response_count++;
+        if (response_count == 6) begin
+          ring_responses.push_back({response_bytes[5], response_bytes[4], response_bytes[3],
+                                    response_bytes[2], response_bytes[1], response_bytes[0]});
+          response_count = 0;
+        end
+      end else if (ring_out_valid !== 1'b0) begin
+        error("ring_out_valid is unknown");
+      end else if (response_count != 0) begin
+        if (!node_reset) begin
+          error($sformatf("ring response cut short after %0d bytes", response_count));
+        end
+        response_count = 0;
+      end
+    end
+
+    // the byte the node samples at this edge
+    pass = 1'b0;
+    if (node_reset) begin
+      node_parsing = 1'b0;
+      node_removing = 1'b0;
+      node_in_packet = (ring_in_valid === 1'b1);
+      pass = (ring_in_valid === 1'b1);
+    end else if (ring_in_valid !== 1'b1) begin
+      node_parsing = 1'b1;
+      node_in_packet = 1'b0;
+    end else begin
+      if (!node_in_packet) begin
+        node_in_packet = 1'b1;
+        node_removing = node_parsing && ring_in_data[7] == 1'b0 && ring_in_data[5:0] == NODE_NUMBER;
+      end
+      pass = !node_removing;
+    end
+    ring_expect_pass = pass;
+    ring_expect_data = ring_in_data;
+
+    // next byte from the master
+    if (ring_queue.size() > 0) begin
+      {ring_drive_valid, ring_drive_data} = ring_queue.pop_front();
+    end else begin
+      ring_drive_valid = 1'b0;
+      ring_drive_data = '0;
+    end
+  endfunction
+
+  // script helpers: core side acts on the falling edge, away from the engines
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic ring_send(input logic [47:0] packet);
+    @(negedge ring_clk);
+    for (int index = 0; index < 6; index++) begin
+      ring_queue.push_back({1'b1, packet[8*index +: 8]});
+    end
+    ring_queue.push_back(9'h000);
+  endtask
+
+  task automatic ring_request(input bit write, input logic [7:0] addr, input logic [31:0] wdata);
+    ring_send({wdata, addr, 1'b0, write, NODE_NUMBER});
+  endtask
+
+  task automatic ring_take_response(input bit write, input logic [7:0] addr, output logic [31:0] value);
+    logic [47:0] packet;
+    int          waited;
+    waited = 0;
+    value = 'x;
+    while (ring_responses.size() == 0 && waited < 600) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_responses.size() == 0) begin
+      error($sformatf("no ring response to the %s of register %h", write ? "write" : "read", addr));
+    end else begin
+      packet = ring_responses.pop_front();
+      if (packet[7:0] !== {1'b1, write, NODE_NUMBER} || packet[15:8] !== addr) begin
+        error($sformatf("ring response header %h %h to the %s of register %h", packet[7:0], packet[15:8],
+                        write ? "write" : "read", addr));
+      end
+      value = packet[47:16];
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic ring_response(input bit write, input logic [7:0] addr, input logic [31:0] expected, input bit check);
+    logic [31:0] value;
+    ring_take_response(write, addr, value);
+    if (check && value !== expected) begin
+      error($sformatf("register %h %s %h, expected %h", addr, write ? "write returned" : "read", value, expected));
+    end
+  endtask
+
+  task automatic ring_read(input logic [7:0] addr, output logic [31:0] value);
+    ring_request(1'b0, addr, '0);
+    ring_take_response(1'b0, addr, value);
+  endtask
+
+  // status is exact only while no read is in flight
+  task automatic ring_check_status(input bit exact);
+    logic [31:0] value;
+    ring_read(REG_STATUS, value);
+    if (exact && value !== expected_status()) begin
+      error($sformatf("STATUS read %h, expected %h", value, expected_status()));
+    end
+    if (value[0] !== 1'b1 || value[31:10] !== '0 || value[9:1] > 9'd256) begin
+      error($sformatf("STATUS read %h with the link up", value));
+    end
+  endtask
+
+  function logic [31:0] expected_status();
+    return {22'd0, 9'(model.reads_in_use), model.link_up};
+  endfunction
+
+  task automatic ring_check(input bit write, input logic [7:0] addr, input logic [31:0] wdata);
+    logic [31:0] expected;
+    ring_request(write, addr, wdata);
+    @(negedge clk);
+    expected = model.register_access(write, addr, wdata, expected_status());
+    if (write && addr == REG_REPLAY_WINDOW && int'(expected) > tx_window) begin
+      tx_window = int'(expected);
+    end
+    ring_response(write, addr, expected, 1'b1);
+    if (write && addr == REG_REPLAY_WINDOW) begin
+      tx_window = int'(expected);
+    end
+  endtask
+
+  // replay timeouts depend on the block's own timer, so only their range is known
+  task automatic check_counters(input int timeouts_min, input int timeouts_max);
+    logic [31:0] value;
+    for (int index = 0; index < 8; index++) begin
+      if (index == COUNT_TIMEOUT) begin
+        ring_read(REG_REPLAY_TIMEOUTS, value);
+        if (value === 'x || int'(value) < timeouts_min || int'(value) > timeouts_max) begin
+          error($sformatf("REPLAY_TIMEOUTS %0d, expected %0d to %0d", value, timeouts_min, timeouts_max));
+        end
+      end else begin
+        ring_check(1'b0, 8'h10 + 8'(index), '0);
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_link_up();
+  endtask
+
+  task automatic wait_link_up();
+    int waited;
+    waited = 0;
+    while (!(host.up && host.credits_granted >= CMD_POOL + DATA_POOL) && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      error($sformatf("link did not come up with full credits (host up %0d, credits %0d)", host.up, host.credits_granted));
+    end else begin
+      $display("link up at cycle %0d, %0d cycles after the reset ended", cycle, cycle - reset_high_edge);
+    end
+  endtask
+
+  function bit everything_quiet();
+    return host.idle() && model.quiet() && controller.outstanding() == 0 && !controller.offer &&
+           host.cmd_credits == CMD_POOL && host.data_credits == DATA_POOL && host.rx_expected == device_next &&
+           !device_replaying;
+  endfunction
+
+  task automatic drain(input int limit);
+    int waited;
+    int quiet;
+    host.generating = 1'b0;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 40 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      quiet = everything_quiet() ? quiet + 1 : 0;
+    end
+    if (quiet < 40) begin
+      error($sformatf("traffic did not drain in %0d cycles: %0d commands and %0d reads pending, %0d writes uncompleted, host credits %0d/%0d, host outstanding %0d, controller holds %0d",
+                      limit, model.pending.size(), model.reads_issued.size(), model.writes_taken.size(),
+                      host.cmd_credits, host.data_credits, host.outstanding(), controller.outstanding()));
+    end
+  endtask
+
+  // plan building for scripted traffic
+  logic [63:0] plan_slots [$];
+  logic [63:0] plan_words [$];
+  logic [15:0] plan_tag = 16'h4000;
+
+  function void add_read(input logic [39:0] addr);
+    plan_slots.push_back(read_slot(plan_tag, addr));
+    plan_tag++;
+  endfunction
+
+  function void add_write(input logic [39:0] addr, input logic [63:0] mask);
+    logic [511:0] line;
+    plan_slots.push_back(write_slot(plan_tag, addr));
+    plan_slots.push_back(mask);
+    plan_tag++;
+    line = random.line();
+    for (int word = 0; word < 8; word++) begin
+      plan_words.push_back(line[64*word +: 64]);
+    end
+  endfunction
+
+  function void end_command_flit();
+    hlt_plan entry;
+    entry = new();
+    entry.kind = PLAN_COMMAND;
+    entry.body = '0;
+    entry.slots = plan_slots.size();
+    foreach (plan_slots[index]) begin
+      entry.body[64*index +: 64] = plan_slots[index];
+    end
+    plan_slots.delete();
+    host.plan.push_back(entry);
+  endfunction
+
+  function void plan_data(input int words);
+    hlt_plan entry;
+    entry = new();
+    entry.kind = PLAN_DATA;
+    entry.body = '0;
+    entry.slots = 0;
+    while (entry.slots < words && plan_words.size() > 0) begin
+      entry.body[64*entry.slots +: 64] = plan_words.pop_front();
+      entry.slots++;
+    end
+    host.plan.push_back(entry);
+  endfunction
+
+  function void plan_all_data();
+    while (plan_words.size() > 0) begin
+      plan_data(7);
+    end
+  endfunction
+
+  function void plan_gap(input int cycles);
+    hlt_plan entry;
+    entry = new();
+    entry.kind = PLAN_GAP;
+    entry.gap = cycles;
+    host.plan.push_back(entry);
+  endfunction
+
+  task automatic wait_plan(input int limit);
+    int waited;
+    waited = 0;
+    while (host.plan.size() > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (host.plan.size() > 0) begin
+      error($sformatf("host could not send its planned flits in %0d cycles, %0d left", limit, host.plan.size()));
+    end
+  endtask
+
+  task automatic measure(input int cycles);
+    measure_transfers = 0;
+    measure_cycles = 0;
+    measure_start = cycle;
+    measuring = 1'b1;
+    wait_cycles(cycles);
+    measuring = 1'b0;
+  endtask
+
+  function real gbps();
+    return real'(measure_transfers) * 64.0 * 1.1 / real'(measure_cycles);
+  endfunction
+
+  task automatic wait_first_credit_return();
+    int waited;
+    waited = 0;
+    while (host.credits_granted <= CMD_POOL + DATA_POOL && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // runs
+  task automatic run_workload();
+    start_up();
+    host.generating = 1'b1;
+    wait_first_credit_return();
+    $display("first credit returned at cycle %0d", cycle);
+    measure(3300);
+    $display("FIGURE dram_gbps %0.2f", gbps());
+    $display("window %0d cycles: %0d transfers, %0d commands issued", measure_cycles, measure_transfers, model.commands_issued);
+    drain(3000);
+    ring_check(1'b0, REG_ID, '0);
+    ring_check_status(1'b1);
+    ring_check(1'b0, REG_REPLAY_TIMEOUT, '0);
+    ring_check(1'b0, REG_REPLAY_WINDOW, '0);
+    check_counters(0, 0);
+  endtask
+
+  task automatic run_latency();
+    controller.slot_mode = 1'b0;
+    controller.latency_min = 6;
+    controller.latency_max = 30;
+    controller.error_percent = 10;
+    host.strict = 1'b1;
+    host.paced = 1'b0;
+    start_up();
+
+    // one read, then two reads, into an empty command layer
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      add_read(40'(random.next64()));
+      end_command_flit();
+      plan_gap(24);
+      add_read(40'(random.next64()));
+      add_read(40'(random.next64()));
+      end_command_flit();
+      plan_gap(24);
+    end
+
+    // back-to-back one-command flits
+    for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+      for (int flit_index = 0; flit_index < 3; flit_index++) begin
+        add_read(40'(random.next64()));
+        end_command_flit();
+      end
+      plan_gap(30);
+    end
+
+    // writes whose data follows, one flit or two
+    add_write(40'h00_0000_1000, '1);
+    end_command_flit();
+    plan_data(7);
+    plan_data(1);
+    plan_gap(30);
+    add_read(40'h00_0000_1000);
+    add_write(40'h00_0000_1040, 64'h00FF_00FF_F0F0_0F0F);
+    end_command_flit();
+    plan_all_data();
+    plan_gap(30);
+    add_write(40'h00_0000_1080, '1);
+    add_write(40'h00_0000_10C0, '1);
+    end_command_flit();
+    plan_data(7);
+    plan_data(7);
+    plan_data(2);
+    plan_gap(30);
+    add_write(40'h00_0000_1000, 64'hFFFF_0000_FFFF_0000);
+    add_read(40'h00_0000_1000);
+    end_command_flit();
+    plan_all_data();
+    plan_gap(30);
+
+    // data ahead of its command
+    add_write(40'h00_0000_2000, '1);
+    plan_data(5);
+    plan_gap(10);
+    plan_data(3);
+    plan_gap(10);
+    end_command_flit();
+    plan_gap(30);
+
+    // back-to-back two-command flits
+    add_read(40'h00_0000_3000);
+    add_read(40'h00_0000_3040);
+    end_command_flit();
+    add_read(40'h00_0000_3080);
+    add_write(40'h00_0000_30C0, '1);
+    end_command_flit();
+    add_write(40'h00_0000_3100, '1);
+    add_read(40'h00_0000_3140);
+    end_command_flit();
+    add_write(40'h00_0000_3180, '1);
+    add_write(40'h00_0000_31C0, '1);
+    end_command_flit();
+    plan_all_data();
+    plan_gap(40);
+
+    // two reads with one host tag
+    plan_slots.push_back(read_slot(16'hBEEF, 40'h00_0000_4000));
+    plan_slots.push_back(read_slot(16'hBEEF, 40'h00_0000_4040));
+    end_command_flit();
+    plan_gap(30);
+
+    // slot errors: each flit drops one slot or command and issues the rest
+    plan_slots.push_back(64'd0);
+    add_read(40'h00_0000_5000);
+    end_command_flit();
+    plan_gap(20);
+    add_read(40'h00_0000_5040);
+    plan_slots.push_back(write_slot(plan_tag, 40'h00_0000_5080));
+    plan_tag++;
+    end_command_flit();
+    plan_gap(20);
+    add_read(40'h00_0000_50C0);
+    add_read(40'h00_0000_5100);
+    add_read(40'h00_0000_5140);
+    end_command_flit();
+    plan_gap(20);
+    add_write(40'h00_0000_5180, '1);
+    add_read(40'h00_0000_51C0);
+    add_read(40'h00_0000_5200);
+    end_command_flit();
+    plan_all_data();
+    plan_gap(20);
+    plan_slots.push_back(64'h3 | (64'h77 << 2));
+    end_command_flit();
+    plan_gap(20);
+    end_command_flit();
+    plan_gap(20);
+    wait_plan(4000);
+    drain(2000);
+
+    // stale responses for a tag long since released
+    controller.stale_tag = 8'd5;
+    controller.stale_left = 2;
+    wait_cycles(40);
+
+    // packed traffic, back to back
+    for (int flit_index = 0; flit_index < 40; flit_index++) begin
+      if (random.percent(50)) begin
+        add_read(40'(random.next64()));
+      end else begin
+        add_write(40'(random.next64()), random.next64());
+      end
+      if (random.percent(70)) begin
+        if (random.percent(50)) begin
+          add_read(40'(random.next64()));
+        end else begin
+          add_write(40'(random.next64()), random.next64());
+        end
+      end
+      end_command_flit();
+      if (plan_words.size() >= 7 && random.percent(50)) begin
+        plan_data(1 + random.below(7));
+      end
+    end
+    plan_all_data();
+    wait_plan(4000);
+    drain(3000);
+
+    $display("latency checked on %0d commands, worst %0d (first) and %0d (second)",
+             latency_checked, latency_worst[0], latency_worst[1]);
+    if (latency_checked < 30) begin
+      error($sformatf("only %0d commands met the conditions of the latency check", latency_checked));
+    end
+    check_counters(0, 0);
+  endtask
+
+  task automatic run_crc();
+    start_up();
+    ring_check(1'b1, REG_REPLAY_TIMEOUT, 32'd300);
+    host.generating = 1'b1;
+    wait_cycles(400);
+
+    // host to block: a command flit and a data flit
+    corrupt_to_block_kind = KIND_COMMAND;
+    corrupt_to_block = 1;
+    wait_cycles(300);
+    corrupt_to_block_kind = KIND_DATA;
+    corrupt_to_block = 1;
+    wait_cycles(300);
+
+    // block to host
+    corrupt_to_host = 1;
+    wait_cycles(300);
+    corrupt_to_host = 1;
+    wait_cycles(300);
+
+    // host replays flits the block may already hold
+    while (host.outstanding() < 4) begin
+      @(negedge clk);
+    end
+    host.replaying = 1'b1;
+    host.replay_cursor = host.tx_oldest;
+    wait_cycles(300);
+
+    // a corrupted idle flit while responses stream out
+    host.read_percent = 100;
+    wait_cycles(200);
+    host.generating = 1'b0;
+    for (int waited = 0; waited < 2000; waited++) begin
+      if (host.plan.size() == 0 && host.data_words.size() == 0 && host.outstanding() == 0 && model.reads_issued.size() > 8) begin
+        break;
+      end
+      @(negedge clk);
+    end
+    corrupt_to_block_kind = KIND_IDLE;
+    corrupt_to_block = 1;
+    wait_cycles(200);
+    drain(3000);
+    ring_check(1'b0, REG_REPLAY_TIMEOUTS, '0);
+
+    // host silent: the block's timer replays
+    host.read_percent = 67;
+    host.generating = 1'b1;
+    wait_cycles(200);
+    host.silent = 1'b1;
+    wait_cycles(700);
+    host.silent = 1'b0;
+    wait_cycles(300);
+    drain(4000);
+    $display("corrupted %0d flits to the block and %0d to the host; block sent %0d naks and started %0d replays",
+             corrupted_to_block, corrupted_to_host, device_naks, device_replays);
+    if (corrupted_to_block != 3 || corrupted_to_host != 2) begin
+      error("not every planned corruption was made");
+    end
+    if (device_naks != model.naks_due) begin
+      error($sformatf("block sent %0d naks for %0d receive errors", device_naks, model.naks_due));
+    end
+    check_counters(1, 3);
+    ring_check(1'b1, REG_CRC_ERRORS, '0);
+    ring_check(1'b0, REG_CRC_ERRORS, '0);
+  endtask
+
+  task automatic run_write_ahead();
+    host.strict = 1'b1;
+    start_up();
+
+    // first write's line and part of the second's arrive before the next command flit
+    add_write(40'h00_0000_8000, '1);
+    add_write(40'h00_0000_8040, '1);
+    end_command_flit();
+    plan_data(7);
+    plan_data(7);
+    add_write(40'h00_0000_8080, '1);
+    add_read(40'h00_0000_8040);
+    end_command_flit();
+    add_read(40'h00_0000_8000);
+    add_read(40'h00_0000_8080);
+    end_command_flit();
+    plan_all_data();
+    wait_plan(3000);
+
+    // twenty writes and twelve reads ahead of all their data
+    for (int flit_index = 0; flit_index < 10; flit_index++) begin
+      add_write(40'(random.next64()), random.next64());
+      add_write(40'(random.next64()), '1);
+      end_command_flit();
+    end
+    for (int flit_index = 0; flit_index < 6; flit_index++) begin
+      add_read(40'(random.next64()));
+      add_read(40'(random.next64()));
+      end_command_flit();
+    end
+    plan_all_data();
+    wait_plan(6000);
+
+    // data of four writes ahead of their commands
+    for (int write_index = 0; write_index < 4; write_index++) begin
+      add_write(40'h00_0001_0000 + 40'(64 * write_index), random.next64());
+      if (write_index % 2 == 1) begin
+        plan_data(7);
+      end
+    end
+    plan_all_data();
+    for (int flit_index = 0; flit_index < 2; flit_index++) begin
+      hlt_plan entry;
+      entry = new();
+      entry.kind = PLAN_COMMAND;
+      entry.body = '0;
+      entry.slots = 4;
+      for (int slot = 0; slot < 4; slot++) begin
+        entry.body[64*slot +: 64] = plan_slots[slot];
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        void'(plan_slots.pop_front());
+      end
+      host.plan.push_back(entry);
+    end
+    wait_plan(3000);
+    drain(4000);
+    check_counters(0, 0);
+  endtask
+
+  task automatic run_replay_window();
+    delay_to_host = 64;
+    delay_to_block = 63;
+    start_up();
+    ring_check(1'b1, REG_REPLAY_WINDOW, 32'd128);
+    host.generating = 1'b1;
+    wait_first_credit_return();
+    measure(1600);
+    $display("window 128, round trip %0d cycles: %0.2f GB/s at the controller, %0d flits outstanding at most",
+             delay_to_host + delay_to_block + 1, gbps(), outstanding_max);
+    for (int error_index = 0; error_index < 4; error_index++) begin
+      corrupt_to_host = 1;
+      wait_cycles(250);
+    end
+
+    // acknowledgements held back until the window fills
+    host.silent = 1'b1;
+    wait_cycles(300);
+    host.silent = 1'b0;
+    wait_cycles(600);
+    drain(4000);
+    $display("sent %0d new flits, %0d flits outstanding at most, %0d replays",
+             device_new_flits, outstanding_max, device_replays);
+    if (device_new_flits < 1100) begin
+      error($sformatf("only %0d flits sent; the sequence number did not wrap", device_new_flits));
+    end
+    check_counters(0, 1);
+  endtask
+
+  task automatic run_core_reset();
+    start_up();
+    ring_check(1'b1, REG_REPLAY_WINDOW, 32'd100);
+    host.generating = 1'b1;
+    wait_cycles(900);
+
+    // reset alone in mid-traffic; a ring read arrives during it
+    stale_after_reset = 1'b1;
+    rst_n = 1'b0;
+    ring_request(1'b0, REG_REPLAY_WINDOW, '0);
+    wait_cycles(100);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    ring_response(1'b0, REG_REPLAY_WINDOW, 32'd256, 1'b1);
+    tx_window = 256;
+    wait_link_up();
+    if (rsp_not_ready_after_reset < 2) begin
+      error("stale response was not offered in the first cycles after the reset");
+    end
+    wait_cycles(1200);
+    drain(4000);
+    $display("host saw %0d link resets", host.resets);
+    check_counters(0, 0);
+    ring_check(1'b0, REG_REPLAY_WINDOW, '0);
+  endtask
+
+  // packets of other nodes: requests for node 2, responses from node 3 and node 1
+  task automatic ring_stream(input int packets);
+    logic [63:0] value;
+    logic [7:0]  first;
+    for (int index = 0; index < packets; index++) begin
+      value = random.next64();
+      case (index % 4)
+        0: first = 8'h42;
+        1: first = 8'h02;
+        2: first = 8'h83;
+        default: first = 8'hC1;
+      endcase
+      ring_send({value[39:0], first});
+    end
+  endtask
+
+  task automatic run_ring();
+    start_up();
+    host.generating = 1'b1;
+    host.read_percent = 50;
+
+    // registers
+    ring_check(1'b0, REG_ID, '0);
+    ring_check(1'b1, REG_ID, 32'h1234_5678);
+    ring_check_status(1'b0);
+    ring_request(1'b1, REG_STATUS, 32'hFFFF_FFFF);
+    ring_response(1'b1, REG_STATUS, '0, 1'b0);
+    ring_check_status(1'b0);
+    ring_check(1'b1, REG_REPLAY_TIMEOUT, 32'hABCD_2345);
+    ring_check(1'b0, REG_REPLAY_TIMEOUT, '0);
+    ring_check(1'b1, REG_REPLAY_TIMEOUT, 32'd512);
+    ring_check(1'b1, REG_REPLAY_WINDOW, 32'd0);
+    ring_check(1'b1, REG_REPLAY_WINDOW, 32'd300);
+    ring_check(1'b1, REG_REPLAY_WINDOW, 32'd200);
+    ring_check(1'b0, REG_REPLAY_WINDOW, '0);
+    ring_check(1'b1, REG_REPLAY_WINDOW, 32'd256);
+    ring_check(1'b0, 8'h05, '0);
+    ring_check(1'b1, 8'h20, 32'hFFFF_FFFF);
+    ring_check(1'b0, 8'h20, '0);
+    ring_check(1'b1, 8'hFF, 32'h5555_AAAA);
+    ring_check(1'b1, REG_SLOT_ERRORS, 32'h1);
+
+    // other nodes' traffic passes, across a ring reset
+    ring_stream(4);
+    ring_stream(8);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (5) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_stream(6);
+    while (ring_queue.size() > 0) begin
+      @(negedge ring_clk);
+    end
+    repeat (4) @(negedge ring_clk);
+
+    // a request in the first cycle after the reset passes unanswered
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    for (int index = 0; index < 6; index++) begin
+      ring_queue.push_back({1'b1, index == 1 ? REG_ID : (index == 0 ? {2'b00, NODE_NUMBER} : 8'h00)});
+    end
+    ring_queue.push_back(9'h000);
+    repeat (40) @(negedge ring_clk);
+    if (ring_responses.size() != 0) begin
+      error("request that began during the ring reset was answered");
+      ring_responses.delete();
+    end
+    @(negedge clk);
+    ring_check(1'b0, REG_ID, '0);
+    ring_check(1'b1, REG_REPLAY_TIMEOUT, 32'd600);
+
+    // a request removed just before a ring reset may be lost, and the next one is served
+    ring_request(1'b0, REG_ID, '0);
+    repeat (8) @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (60) @(negedge ring_clk);
+    ring_responses.delete();
+    @(negedge clk);
+    ring_check(1'b0, REG_REPLAY_TIMEOUT, '0);
+    $display("ring passed %0d bytes of other nodes' packets", ring_passed);
+    if (ring_passed < 18 * 6 + 6) begin
+      error($sformatf("only %0d ring bytes passed the node", ring_passed));
+    end
+
+    drain(4000);
+    ring_check_status(1'b1);
+    check_counters(0, 0);
+  endtask
+
+  task automatic run_tags();
+    controller.hold = 1'b1;
+    host.read_percent = 100;
+    start_up();
+    host.generating = 1'b1;
+    while (model.reads_in_use < 256 && cycle < 20000) begin
+      @(negedge clk);
+    end
+    wait_cycles(500);
+    if (host.cmd_credits != 0) begin
+      error($sformatf("host still holds %0d command credits with every tag in use", host.cmd_credits));
+    end
+    if (model.reads_in_use != 256) begin
+      error($sformatf("%0d reads outstanding, expected 256", model.reads_in_use));
+    end
+    ring_check_status(1'b1);
+    controller.hold = 1'b0;
+    wait_cycles(300);
+    host.read_percent = 67;
+    wait_cycles(600);
+    drain(6000);
+    ring_check_status(1'b1);
+    check_counters(0, 0);
+  endtask
+
+  // watchdog
+  initial begin
+    #120_000;
+    error("watchdog: run did not finish");
+    $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+  initial begin
+    logic [479:0] pattern;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed));
+    model = new();
+    host = new(random);
+    controller = new(random);
+    for (int index = 0; index < LINE_SIZE; index++) begin
+      to_block_valid[index] = 1'b0;
+      to_host_valid[index] = 1'b0;
+    end
+
+    // crc of bytes 0 to 59, from zlib
+    for (int index = 0; index < 60; index++) begin
+      pattern[8*index +: 8] = 8'(index);
+    end
+    if (crc32(pattern) !== 32'hB0EC_7FEE) begin
+      error($sformatf("crc of the test pattern is %h", crc32(pattern)));
+    end
+
+    $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, period_ns, ring_period_ns);
+    case (test_name)
+      "workload":    run_workload();
+      "latency":     run_latency();
+      "crc":         run_crc();
+      "write_ahead": run_write_ahead();
+      "replay128":   run_replay_window();
+      "core_reset":  run_core_reset();
+      "ring":        run_ring();
+      "tags":        run_tags();
+      default:       error($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (host.timeouts != 0) begin
+      error($sformatf("host replay timer expired %0d times: the block stopped acknowledging", host.timeouts));
+    end
+    $display("cycles %0d, commands %0d, reads returned %0d, writes completed %0d, errors %0d",
+             cycle, model.commands_issued, model.reads_returned, model.writes_completed, errors);
+    $display("block sent %0d idle, %0d init, %0d command and %0d data flits; controller took %0d reads, %0d writes, returned %0d lines",
+             sent_by_kind[0], sent_by_kind[1], sent_by_kind[2], sent_by_kind[3], controller.reads_taken,
+             controller.writes_taken, controller.responses_taken);
+    $display("counters: crc %0d, sequence %0d, duplicate %0d, protocol %0d, nak %0d, stale %0d, slot %0d; %0.4f ns a cycle",
+             model.counter[COUNT_CRC], model.counter[COUNT_SEQ], model.counter[COUNT_DUPLICATE],
+             model.counter[COUNT_PROTOCOL], model.counter[COUNT_NAK], model.counter[COUNT_STALE],
+             model.counter[COUNT_SLOT], $realtime / real'(cycle));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
