@@ -46,13 +46,21 @@
     "top": "hlt_tb",
     "files": [
       "tb/hlt_ref_pkg.sv",
+      "tb/hlt_tb_pkg.sv",
       "tb/hlt_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=crc",
+      "+test=write_ahead",
+      "+test=replay128",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=tags"
     ]
   },
   "spec": "doc/plan.rst",
