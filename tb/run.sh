@@ -40,7 +40,8 @@ for run in "${runs[@]}"; do
     ${SIM_RUN:?SIM_RUN must name the simulator} -f "$out/files.f" --top hlt_tb $run +period_ns=0.909 > "$log" 2>&1
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+  # lines that start with "- " are the simulator's closing report, not the bench's
+  if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     verdict=pass
   else
     verdict=FAIL

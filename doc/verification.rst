@@ -1,0 +1,134 @@
+Verification of the host-link terminator
+========================================
+
+The block is verified at its ports by a self-checking testbench, ``hlt_tb``, written from *Interface of the host-link terminator* and *Specification of the host-link terminator* without reference to the RTL of the units. A transaction-level reference model, the package ``hlt_ref_pkg``, predicts every controller command from the flits that the block accepts, every host-visible response from the controller's responses, and the value of every register. Its CRC-32 is written from the interface's definition and is checked at the start of each run against zlib's value for the bytes 0 to 59 (0xB0EC7FEE).
+
+Each run is built by Verilator and also runs in the four-state simulator. It prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` with the number of errors otherwise. A watchdog ends a run after 120 us of simulated time. All eight runs together take under a second in Verilator.
+
+Bench structure
+---------------
+
+The bench drives every input on the rising edge of its clock and samples every output on the next rising edge. Its test sequence acts on falling edges, so it never races the clocked models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+   * - Host model
+     - The link partner. It answers each init flit from the block with one init flit, numbers its command and data flits, keeps them until they are acknowledged, replays from the number of a NAK or after 1,500 cycles without progress, and sends one NAK per receive error. Every flit it sends carries its current acknowledgement, replays included, and it sends an idle flit when an acknowledgement is due. It sends only with a credit and at most 10 flits in 11 cycles, except in the latency run, which sends back to back.
+   * - Link delay
+     - Two delay lines between the host and the PHY pins. The round trip, from a flit on ``phy_tx_flit`` to the host's answer on ``phy_rx_flit``, is 110 cycles (100 ns), or 128 cycles (116 ns) in the replay run. Errors are injected here by inverting one random bit of a chosen flit.
+   * - Controller model
+     - Takes read commands in any cycle. A write taken or a read response returned holds the data bus for two cycles, so at most one line moves every other cycle (35.2 GB/s), with writes first. Reads return after 20 to 100 cycles in random order, with the error bit set on 3% of lines. Its memory applies each write's byte enables, and a read returns the line as it was when the read was taken.
+   * - Ring master
+     - Sends six-byte request packets for node 1, one at a time, and packets of other nodes. It predicts which bytes the node removes and checks that every other byte leaves the node exactly one ``ring_clk`` cycle later.
+   * - Reference model
+     - Receive link (acceptance, duplicates, errors ahead, NAK episodes, credits), slot decode and write data assembly, local tag allocation, tag states, response order, and the register map with its counters.
+
+Checks
+------
+
+These checks hold in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Check
+   * - Commands
+     - Each command taken at the controller is the next one in host order, with its address, its local tag (0 to 255 in order for reads, 0 for writes), its write data and byte enables, and zero data fields for a read. A write is issued only after all eight words of its line were accepted. A command offered without ready holds every field until it is taken.
+   * - Responses
+     - Each response header in a new command flit from the block follows the order of the reads, with the read's host tag and the controller's error bit, and is sent only after the controller returned that line. Write completions follow the order in which the writes were taken. Read data follows its header and equals the controller's line. Reserved bits are 0. No read is issued with a local tag that still waits for its data.
+   * - Link
+     - Every flit from the block has a good CRC. Idle and init flits carry no sequence number, slots or credits, and the block sends no init flit once the link is up and no sequenced flit while it is down. New sequenced flits are numbered without gaps. A replayed flit equals its first transmission except for ``ack``, ``nak`` and the CRC, and no new flit is sent while a replay runs. No new flit is sent with REPLAY_WINDOW flits outstanding, counted from the newest acknowledgement that has reached the receive pins.
+   * - Acknowledgement
+     - The ``ack`` field never passes the flits accepted and never goes back, and every accepted flit is acknowledged within 300 cycles. The block sends exactly one NAK for each receive error episode, with the expected sequence number.
+   * - Credits
+     - Credits granted never exceed the pools plus the flits accepted. After the link comes up, the first ``k`` sequenced flits (``k`` up to 6) grant at least ``min(7k, 36)`` command and ``min(7k, 28)`` data credits. When traffic has drained, the host holds both full pools.
+   * - Pacing
+     - ``phy_tx_valid`` is never high in 11 consecutive cycles.
+   * - Reset
+     - From the third rising edge after ``rst_n`` is sampled low until the second edge after it is sampled high, ``phy_tx_valid``, ``mc_cmd_valid`` and ``mc_rsp_ready`` are low. The bench offers an init flit and a read response in the first cycle after each core reset. The flit must be dropped, so the link must not come up before the host answers, and the response must not be taken.
+   * - Latency
+     - A command that meets an empty command layer and a ready controller is on the controller pins within 7 cycles of its flit if it is the first of its flit, and within 8 if it is the second. The conditions are given below.
+   * - Registers
+     - Every ring access returns the value that the reference model gives. Counters are compared exactly once traffic has drained.
+
+Command latency condition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency limit applies to a command when all of these hold, and the bench checks every command that meets them:
+
+* its flit had no slot error, and for a write, no word of its line arrived before its command flit;
+* the count starts with its command flit, or for a write with the data flit that completes its line;
+* the previous command was taken before the command's own limit, and for a write completed by a data flit, by the cycle of that data flit;
+* the controller was ready for every kind of command from the start of the count;
+* at most six reads were taken in the 12 cycles before the limit, and fewer than 250 reads are outstanding.
+
+The first rule keeps out flits that may sit in staging. The third admits back-to-back one-command flits (7 and 7 cycles), and not a flit that follows a two-command flit in the next cycle, which the controller port cannot take in time. The fourth allows for the tag map's write queue, which drains in every other cycle.
+
+Runs
+----
+
+Each run is selected by its plusarg. Every run also applies the checks above and, at its end, drains all traffic and reads every counter over the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic and events
+     - Further checks
+     - Design review findings
+   * - ``+test=workload``
+     - Two reads to one write at random addresses and byte enables, two commands a flit, host sending as fast as its credits allow, controller at one line every other cycle, 100 ns round trip. The throughput window opens when the first credit returns to the host and lasts 3,300 cycles.
+     - Prints ``FIGURE dram_gbps`` (write commands and read responses taken at the controller, 64 bytes each, over the window, at 1.1 GHz). The figure does not fail the run. All counters are 0, STATUS shows the link up with no tag in use, and the configuration is at its defaults. This run gives the activity for power.
+     - R10
+   * - ``+test=latency``
+     - Scripted flits with gaps and back to back: one-read and two-read flits, three one-command flits in a row, writes whose line arrives in one or two later data flits, a write and a read to one line in one flit, data ahead of its command, four two-command flits in a row, two reads with one host tag, five flits with slot errors and one empty command flit, two stale responses for a released tag, then 40 random flits of one or two commands back to back. The controller is always ready.
+     - At least 30 commands meet the latency condition. SLOT_ERRORS is 5 and STALE_RESPONSES is 2.
+     - R2, R4
+   * - ``+test=crc``
+     - Workload traffic with REPLAY_TIMEOUT at 300. One command flit and one data flit from the host are corrupted, then two flits from the block. The host replays flits that the block may already hold. With only reads outstanding the host sends idle flits while responses stream out, and one of them is corrupted. Finally the host sends nothing for 700 cycles.
+     - CRC_ERRORS is 3 and SEQ_ERRORS, DUPLICATES and NAKS_RECEIVED equal the model's counts. REPLAY_TIMEOUTS is 0 after the corrupted idle flit and 1 to 3 after the silence. Counters clear when written.
+     - R5
+   * - ``+test=write_ahead``
+     - The failing case of the review: two writes in a flit, data covering the first line and part of the second, then a command flit with the third write before the rest of the data. Then 20 writes and 12 reads sent ahead of all their data with command credits to spare, and the data of four writes sent ahead of their commands.
+     - Every command issues and every completion returns, with no deadlock.
+     - R1
+   * - ``+test=replay128``
+     - REPLAY_WINDOW written to 128 over the ring, 116 ns round trip, workload traffic. Four flits from the block are corrupted, and the host sends nothing for 300 cycles so that the window fills. Over 1,100 new flits are sent, so sequence numbers wrap.
+     - The window check at 128 outstanding, replays through the wrap, REPLAY_TIMEOUTS at most 1. Prints the controller throughput and the largest number of flits outstanding.
+     - R11
+   * - ``+test=core_reset``
+     - REPLAY_WINDOW written to 100, then ``rst_n`` low for 100 cycles in mid-traffic. A ring read of REPLAY_WINDOW arrives during the reset. In the first cycle after the reset an init flit arrives and the controller offers a response for local tag 7. The link then initializes again and traffic resumes.
+     - The ring read is answered after the reset with 256. The response is not taken in the first two cycles, and is then dropped and counted (STALE_RESPONSES is 1). PROTOCOL_ERRORS counts the host's sequenced flits that reach the block while the link is down.
+     - R3, R4
+   * - ``+test=ring``
+     - Register accesses during traffic, then packets of other nodes (requests for node 2, responses from nodes 1 and 3) across a ring reset of five cycles. After a second ring reset a request for node 1 starts in the first cycle after the reset ends. A request removed just before a third ring reset may be lost, and the next request is served. Core traffic runs throughout.
+     - Reset values, read-only registers ignoring writes, REPLAY_TIMEOUT keeping bits 15:0, REPLAY_WINDOW storing 0 and 300 as 256, unlisted addresses reading 0. Every byte of other nodes passes one cycle late, through both resets. The request that began during the reset passes unanswered. Core traffic is unaffected.
+     - R6
+   * - ``+test=tags``
+     - Reads only, with the controller holding every response until 256 reads are outstanding and the host has no command credit left, for 500 cycles. The controller then returns the lines and traffic drains.
+     - No read is issued with a tag in use, STATUS reads 256 tags in use with the link up, the host is credit-starved, and all credits return afterwards.
+     -
+
+Design review findings R7, R8 and R9 concern hold timing, utilization and macro placement, and are covered by the flow's runs, not by the testbench.
+
+Readings of the documents
+-------------------------
+
+Where the documents leave a choice, the bench takes the reading below.
+
+* Outputs in reset. The top level registers ``rst_n`` twice before the units, so the ports are checked from the third edge after ``rst_n`` is sampled low rather than from the first.
+* First cycle after a reset. This is the cycle after the edge at which ``rst_n`` is first sampled high. The flit in the cycle after that one is not driven, because whether it is taken is not fixed.
+* Replayed flits carry the ``ack``, ``nak`` and CRC of the time they are replayed, and every other field of their first transmission.
+* Counters marked RC are cleared by a write. The bench never relies on a read clearing them, and reads each counter once before writing it.
+* The response of the ring node repeats the write bit of its request in byte 0, with bit 7 set and the node number.
+* A write whose byte-enable slot lies beyond ``slots`` is dropped, so it takes no words of the data stream.
+* After a ring reset, a packet that began while the node was in reset passes. The bench sends no request for node 1 in the two cycles after the node leaves reset.
+
+Running
+-------
+
+``make bench`` builds the bench once in Verilator and runs every plusargs entry of the design description, and ``make bench-sim`` runs them in the simulator. A single run is ``tb/run.sh verilator +test=crc``. The bench takes ``+seed=N`` for other traffic (default 1). Outside sign-off, the kit's clock-gate cell is modelled by ``tb/models/icg_cell.sv``, which sign-off replaces with its own cell models.
