@@ -69,20 +69,21 @@ set group_width [expr {4 * $buffer_width + 2 * $buffer_channel}]
 set reorder_x [expr {$core_ux - $group_width - 8 * $site_width}]
 set staging_width [expr {[macro_width $tagmap] + [macro_width $staging_west] + $staging_channel + [macro_width $staging_east]}]
 set macro_gap [expr {($reorder_x - $core_lx - $tagmap_channel - $staging_width - $group_width) / 2.0}]
-set west_channel $tagmap_channel
+set staging_room $staging_channel
 if {$macro_gap < 0} {
   error [format "core is %.1f um wide, %.1f um too narrow for the macro band" [expr {$core_ux - $core_lx}] [expr {-2 * $macro_gap}]]
 }
 
-# gaps too narrow for rows close up, and the west channel takes the width
+# gaps too narrow for rows close up, and the staging channel, the most crowded with
+# 1,042 pins along 46.8 um, takes the width
 if {$macro_gap < $macro_gap_min} {
-  set west_channel [expr {$tagmap_channel + 2 * $macro_gap}]
+  set staging_room [expr {$staging_channel + 2 * $macro_gap}]
   set macro_gap 0.0
 }
 
-set x [place_band_macro $tagmap [expr {$core_lx + $west_channel}] R0]
+set x [place_band_macro $tagmap [expr {$core_lx + $tagmap_channel}] R0]
 set x [place_band_macro $staging_west $x MY]
-set x [place_band_macro $staging_east [expr {$x + $staging_channel}] R0]
+set x [place_band_macro $staging_east [expr {$x + $staging_room}] R0]
 set replay_x [expr {$x + $macro_gap}]
 foreach group {replay reorder} {
   set x [expr {$group eq "replay" ? $replay_x : max($reorder_x, $x)}]
@@ -93,4 +94,4 @@ foreach group {replay reorder} {
     }
   }
 }
-puts [format "macros: replay from %.2f um, reorder from %.2f um, gaps %.2f um" $replay_x $reorder_x $macro_gap]
+puts [format "macros: staging channel %.2f um, replay from %.2f um, reorder from %.2f um, gaps %.2f um" $staging_room $replay_x $reorder_x $macro_gap]
