@@ -66,4 +66,5 @@ check-floorplan-bad: $(LAYOUT_DIR)/place/hlt.odb
 	  for name in $(FLOORPLAN_FAULTS); do \
 	    grep -q "^FAIL $$name:" $(LAYOUT_DIR)/check_floorplan_bad.log || { echo "the floorplan check missed the fault in $$name"; exit 1; }; \
 	  done; \
+	  grep -q "ends on the synchronizer stage" $(LAYOUT_DIR)/check_floorplan_bad.log || { echo "the floorplan check missed the chain that ends on a synchronizer"; exit 1; }; \
 	  echo "the floorplan check failed the planted faults, as it must"

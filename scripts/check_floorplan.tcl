@@ -437,6 +437,38 @@ proc crosses_clocks {inst clock} {
   return 0
 }
 
+# whether a flop's output reaches the data input of one flop alone, through at most a
+# reset gate, as a synchronizer's first stage does
+proc feeds_one_flop {inst} {
+  set output [$inst findITerm QN]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set load [lindex $loads 0]
+    set cell [$load getInst]
+    if {[string match SDFH* [[$cell getMaster] getName]]} {
+      return [expr {[[$load getMTerm] getName] eq "D"}]
+    }
+    set output ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # scan chains from each scan_in to its scan_out
 set problems {}
 set chained [dict create]
@@ -482,7 +514,7 @@ for {set chain 0} {$chain <= $target_ring_chain} {incr chain} {
   }
   if {[llength $flops]} {
     set last [lindex $flops end]
-    if {[regexp $scan_sync_first_stage [plain_name $last]] || [crosses_clocks $last $wanted]} {
+    if {[regexp $scan_sync_first_stage [plain_name $last]] || ([crosses_clocks $last $wanted] && [feeds_one_flop $last])} {
       lappend problems "chain $chain ends on the synchronizer stage [plain_name $last]"
     }
   }

@@ -51,3 +51,42 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# the chain through a synchronizer's first stage cut there and led to its scan output
+foreach inst [$block getInsts] {
+  if {[regexp {\.stage1(\[[0-9]+\])?\$} [string map {\\ ""} [$inst getName]]]} {
+    set stage $inst
+    break
+  }
+}
+set iterm [$stage findITerm SI]
+set chain ""
+while {$chain eq ""} {
+  set net [$iterm getNet]
+  foreach bterm [$net getBTerms] {
+    regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {[string match SDFH* [[$driver getMaster] getName]]} {
+    set iterm [$driver findITerm SI]
+  } else {
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal]} {
+        set iterm $candidate
+      }
+    }
+  }
+}
+set link [[$stage findITerm QN] getNet]
+foreach load [$link getITerms] {
+  if {[[$load getMTerm] getName] eq "SI"} {
+    $load disconnect
+  }
+}
+set port [$block findBTerm "scan_out\[$chain\]"]
+$port disconnect
+$port connect $link
