@@ -26,37 +26,18 @@ module hlt_tx_pack (
   localparam int QUEUE_DEPTH   = 8;
   localparam int LINE_WORDS    = 8;
 
-  // response header queue: read responses and write completions in arrival order
+  // response header queue, oldest entry first
+  // a command flit takes every entry but an eighth, so the queue only ever shifts by seven
   logic [QUEUE_DEPTH-1:0] queue_is_read;
   logic [15:0]            queue_host_tag [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_error;
-  logic [2:0]             queue_head;
-  logic [2:0]             queue_tail;
   logic [3:0]             queue_count;
   logic                   rsp_take;
   logic                   wrcpl_take;
-  logic [2:0]             read_slot;
-  logic [2:0]             write_slot;
 
   assign rsp_take    = rsp_valid && rsp_ready;
   assign wrcpl_take  = wrcpl_valid && wrcpl_ready;
   assign wrcpl_ready = queue_count <= 4'd6;
-  assign read_slot   = queue_tail;
-  assign write_slot  = read_slot + 3'(rsp_take);
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (rsp_take && read_slot == 3'(i)) begin
-        queue_is_read[i]  <= 1'b1;
-        queue_host_tag[i] <= rsp_host_tag;
-        queue_error[i]    <= rsp_error;
-      end else if (wrcpl_take && write_slot == 3'(i)) begin
-        queue_is_read[i]  <= 1'b0;
-        queue_host_tag[i] <= wrcpl_host_tag;
-        queue_error[i]    <= 1'b0;
-      end
-    end
-  end
 
   // line buffers: the head line and the one behind it
   logic         line_a_valid;
@@ -91,26 +72,21 @@ module hlt_tx_pack (
   assign choose_data    = !choose_command && words_ready != '0;
 
   // command flit
-  // every read header in the queue belongs to an unsent line, and only an eighth entry stays behind
+  // every read header in the queue belongs to an unsent line
   logic [2:0]          header_count;
-  logic [SLOTS-1:0]    header_used;
   logic [1:0]          reads_queued;
-  logic                last_is_read;
   logic [1:0]          headers_read;
   logic [SLOTS*64-1:0] command_payload;
 
   assign header_count = queue_count[3] ? 3'd7 : queue_count[2:0];
-  assign headers_read = reads_queued - 2'(queue_count[3] && last_is_read);
+  assign headers_read = reads_queued - 2'(queue_count[3] && queue_is_read[QUEUE_DEPTH-1]);
 
   always_comb begin
     command_payload = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      logic [2:0] entry;
-      entry          = queue_head + 3'(s);
-      header_used[s] = 3'(s) < header_count;
-      if (header_used[s]) begin
-        command_payload[64*s +: 64] = {45'd0, queue_error[entry], queue_host_tag[entry],
-                                       queue_is_read[entry] ? OP_READ_RESPONSE : OP_WRITE_COMPLETION};
+      if (3'(s) < header_count) begin
+        command_payload[64*s +: 64] = {45'd0, queue_error[s], queue_host_tag[s],
+                                       queue_is_read[s] ? OP_READ_RESPONSE : OP_WRITE_COMPLETION};
       end
     end
   end
@@ -169,28 +145,40 @@ module hlt_tx_pack (
     pack_payload <= choose_data ? data_payload : command_payload;
   end
 
-  // queue pointers
-  logic [2:0] dequeued;
+  // queue update: the entry left behind moves to the front, and new headers go behind it
+  logic [3:0] queue_kept;
+  logic [3:0] read_slot;
+  logic [3:0] write_slot;
 
-  assign dequeued = packed_command ? header_count : 3'd0;
+  assign queue_kept = packed_command ? {3'd0, queue_count[3]} : queue_count;
+  assign read_slot  = queue_kept;
+  assign write_slot = queue_kept + 4'(rsp_take);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (rsp_take && read_slot == 4'(i)) begin
+        queue_is_read[i]  <= 1'b1;
+        queue_host_tag[i] <= rsp_host_tag;
+        queue_error[i]    <= rsp_error;
+      end else if (wrcpl_take && write_slot == 4'(i)) begin
+        queue_is_read[i]  <= 1'b0;
+        queue_host_tag[i] <= wrcpl_host_tag;
+        queue_error[i]    <= 1'b0;
+      end else if (i == 0 && packed_command) begin
+        queue_is_read[i]  <= queue_is_read[QUEUE_DEPTH-1];
+        queue_host_tag[i] <= queue_host_tag[QUEUE_DEPTH-1];
+        queue_error[i]    <= queue_error[QUEUE_DEPTH-1];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head   <= '0;
-      queue_tail   <= '0;
       queue_count  <= '0;
       reads_queued <= '0;
-      last_is_read <= 1'b0;
     end else begin
+      queue_count  <= queue_kept + 4'(rsp_take) + 4'(wrcpl_take);
       reads_queued <= reads_queued - (packed_command ? headers_read : 2'd0) + 2'(rsp_take);
-      if (wrcpl_take) begin
-        last_is_read <= 1'b0;
-      end else if (rsp_take) begin
-        last_is_read <= 1'b1;
-      end
-      queue_head   <= queue_head + dequeued;
-      queue_tail   <= queue_tail + 3'(rsp_take) + 3'(wrcpl_take);
-      queue_count  <= queue_count - {1'b0, dequeued} + 4'(rsp_take) + 4'(wrcpl_take);
     end
   end
 
