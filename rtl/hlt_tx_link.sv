@@ -40,19 +40,17 @@ module hlt_tx_link (
   localparam int CHUNK_BITS = 30;
   localparam int MACROS     = 4;
 
-  // CRC-32 columns: bit j of CRC_MASK[k][j] lists the bits of chunk k that feed CRC bit j
-  // column i is crc32_linear of a flit with only bit i set, built from the last bit backwards in one pass
+  // crc-32 columns: bit j of CRC_MASK[k][j] lists the bits of chunk k that feed crc bit j
   typedef logic [CHUNKS-1:0][31:0][CHUNK_BITS-1:0] crc_mask_t;
 
   function automatic crc_mask_t crc_masks();
     crc_mask_t   masks;
     logic [31:0] column;
-    column = 32'hEDB8_8320;
-    for (int i = FLIT_BITS - 1; i >= 0; i--) begin
+    for (int i = 0; i < FLIT_BITS; i++) begin
+      column = crc32_linear(FLIT_BITS'(1) << i);
       for (int j = 0; j < 32; j++) begin
         masks[i / CHUNK_BITS][j][i % CHUNK_BITS] = column[j];
       end
-      column = column[0] ? (column >> 1) ^ 32'hEDB8_8320 : column >> 1;
     end
     return masks;
   endfunction

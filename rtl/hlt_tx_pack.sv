@@ -22,9 +22,9 @@ module hlt_tx_pack (
 
   import hlt_pkg::*;
 
-  localparam int SLOTS         = 7;
-  localparam int QUEUE_DEPTH   = 8;
-  localparam int LINE_WORDS    = 8;
+  localparam int SLOTS       = 7;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int LINE_WORDS  = 8;
 
   // response header queue, oldest entry first
   // a command flit takes every entry but an eighth, so the queue only ever shifts by seven
