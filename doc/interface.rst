@@ -351,7 +351,7 @@ Registers are 32 bits. Unused bits read 0. Addresses that are not listed read 0 
      - REPLAY_TIMEOUT
      - RW
      - 512
-     - Bits 15:0: replay timer in core clock cycles
+     - Bits 15:0: replay timer in core clock cycles. It must exceed the link round trip; at 0 the replay restarts every cycle and no new flit is sent while flits are outstanding
    * - 0x03
      - REPLAY_WINDOW
      - RW
@@ -429,7 +429,7 @@ Where requests meet
    * - Credits due while a replay runs
      - They wait for the first new sequenced flit after the replay
    * - Core reset alone (``rst_n``)
-     - Link state, credits, tags, staging, the reorder buffer's valid bits, the transmit queues and the registers return to reset. ``mc_cmd_valid`` and ``phy_tx_valid`` are low, ``mc_rsp_ready`` is low and received flits are dropped from the first cycle in which ``rst_n`` is sampled low until two cycles after it is sampled high. The link then initializes again. The ring keeps moving; a ring request that arrives during a core reset is answered once the reset ends
+     - Link state, credits, tags, staging, the reorder buffer's valid bits, the transmit queues and the registers return to reset. ``mc_cmd_valid`` and ``phy_tx_valid`` are low, ``mc_rsp_ready`` is low and received flits are dropped from two cycles after ``rst_n`` is first sampled low until two cycles after it is sampled high, because the reset passes two registers before it reaches the units. The link then initializes again. The ring keeps moving; a ring request that arrives during a core reset is answered once the reset ends
    * - Ring reset alone (``ring_rst_n``)
      - Only the ring node's parsing and response state is cleared. Bytes keep passing, one cycle late. A request removed before the reset may be lost without a response, and a write in progress may or may not take effect. Core traffic is not affected
    * - A flit in the first cycle after a core reset ends
