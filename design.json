@@ -72,7 +72,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/hlt_func.sdc",
       "constraints/hlt_shift.sdc"
