@@ -2,7 +2,7 @@ LAYOUT_DIR := build/$(DESIGN)
 LAYOUT_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FUNC) $(TECH_DIR)/kit.sha256
 LAYOUT_ENV := NETLIST=$(NETLIST) SDC=$(SDC_FUNC) BUILD_DIR=$(LAYOUT_DIR)
 
-.PHONY: floorplan pdn gplace place layout-picture check-floorplan check-floorplan-bad
+.PHONY: floorplan pdn gplace place layout-picture check-floorplan check-floorplan-bad check-gates-bad
 
 floorplan: $(LAYOUT_DIR)/floorplan/hlt.odb
 pdn: $(LAYOUT_DIR)/pdn/hlt.odb
@@ -32,11 +32,18 @@ $(LAYOUT_DIR)/gplace/hlt.odb: $(LAYOUT_DIR)/gplace/inputs.sha256
 	grep -E '^scan chain' $(@D)/run.log
 
 $(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/gplace/hlt.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/gplace/hlt.odb $(LAYOUT_COMMON) flow/place.tcl,$(LAYOUT_VERSION) $(PLACE_THREADS))
+	$(call content_stamp,$(LAYOUT_DIR)/gplace/hlt.odb $(LAYOUT_COMMON) flow/place.tcl flow/gates.tcl,$(LAYOUT_VERSION) $(PLACE_THREADS))
 
 $(LAYOUT_DIR)/place/hlt.odb: $(LAYOUT_DIR)/place/inputs.sha256
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/place.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
 	grep -A2 '^Design area' $(@D)/run.log
+	! grep -H 'WARNING STA-[0-9]*\].* not found' $(LAYOUT_DIR)/{floorplan,pdn,gplace,place}/run.log
+
+# the gates of the placement stage, on a placed design with planted faults, which they must fail
+check-gates-bad: $(LAYOUT_DIR)/gplace/hlt.odb
+	$(LAYOUT_ENV) $(LAYOUT_RUN) tests/cases/gate_faults.tcl > $(LAYOUT_DIR)/gate_faults.log 2>&1; \
+	  status=$$?; grep '^gate:' $(LAYOUT_DIR)/gate_faults.log; test $$status -ne 0 && \
+	  test $$(grep -c '^gate: \(unconstrained\|macro .* outside\|.* supply pins unconnected\)' $(LAYOUT_DIR)/gate_faults.log) -eq 3
 
 # placement runs on more threads than the other stages; a fixed count keeps runs repeatable
 PLACE_THREADS := 8

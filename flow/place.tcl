@@ -28,6 +28,7 @@ estimate_parasitics -placement
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+source flow/gates.tcl
 
 # reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators
