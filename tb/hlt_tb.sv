@@ -156,6 +156,7 @@ module hlt_tb;
   int         granted_cmd = 0;
   int         granted_data = 0;
   int         outstanding_max = 0;
+  longint     init_since = 0;
   bit         ack_waiting = 1'b0;
   logic [9:0] ack_target = '0;
   longint     ack_since = 0;
@@ -453,6 +454,7 @@ module hlt_tb;
     granted_data = 0;
     ack_latest = '0;
     ack_waiting = 1'b0;
+    init_since = 0;
     tx_window = 256;
     last_cmd_waiting = 1'b0;
     read_issue_cycles.delete();
@@ -494,6 +496,16 @@ module hlt_tb;
     tx_history = {tx_history[9:0], phy_tx_valid === 1'b1};
     if (tx_history == 11'h7FF) begin
       error("phy_tx_valid high in 11 consecutive cycles");
+    end
+
+    // while the link is down, init flits go out at every opportunity that pacing allows
+    if (!model.link_up && !device_up_seen && init_since > 0 && cycle > init_since + 11 && $countones(tx_history) < 10) begin
+      error($sformatf("link down and only %0d flits sent in 11 cycles", $countones(tx_history)));
+    end
+    if (model.link_up) begin
+      init_since = 0;
+    end else if (phy_tx_valid === 1'b1 && phy_tx_flit[1:0] == KIND_INIT && init_since == 0) begin
+      init_since = cycle;
     end
 
     // every accepted flit is acknowledged within 300 cycles
