@@ -14,8 +14,9 @@ import json, sys
 design = json.load(open("design.json"))
 files = design["files"] + ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv",
                            "tb/models/fakeram7_256x34.sv", "tb/models/icg_cell.sv"] + design["bench"]["files"]
+# modules of one file each that the list leaves out are sought in rtl/, as sign-off does
 with open(sys.argv[1], "w") as handle:
-    handle.write("\n".join(files) + "\n")
+    handle.write("-y rtl\n" + "\n".join(files) + "\n")
 PY
 
 if [ $# -gt 0 ]; then
