@@ -64,9 +64,10 @@ The latency limit applies to a command when all of these hold, and the bench che
 * the count starts with its command flit, or for a write with the data flit that completes its line;
 * the previous command was taken before the command's own limit, and for a write completed by a data flit, by the cycle of that data flit;
 * the controller was ready for every kind of command from the start of the count;
-* at most six reads were taken in the 12 cycles before the limit, and fewer than 250 reads are outstanding.
+* the tag map's write queue, modelled as four entries filled by each read taken and drained in every other cycle of either phase, is empty at the start of the count and holds at most two entries in the cycle before the limit;
+* fewer than 250 reads are outstanding.
 
-The first rule keeps out flits that may sit in staging. The third admits back-to-back one-command flits (7 and 7 cycles), and not a flit that follows a two-command flit in the next cycle, which the controller port cannot take in time. The fourth allows for the tag map's write queue, which drains in every other cycle.
+The first rule keeps out flits that may sit in staging. The third admits back-to-back one-command flits (7 and 7 cycles), and not a flit that follows a two-command flit in the next cycle, which the controller port cannot take in time. The fifth keeps out a command behind a run of reads that fills the write queue, since issue must then wait for the queue.
 
 Runs
 ----

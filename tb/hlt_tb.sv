@@ -179,7 +179,8 @@ module hlt_tb;
   longint       last_issue_cycle = -100;
   longint       last_unready_cycle = 0;
   longint       last_write_unready_cycle = 0;
-  longint       read_issue_cycles [$];
+  int           tag_queue [2] = '{0, 0};
+  int           tag_queue_bound [1024];
   int           latency_checked = 0;
   int           latency_worst [2] = '{0, 0};
 
@@ -228,8 +229,6 @@ module hlt_tb;
     if (rst_n === 1'b0) begin
       if (rst_seen_high) begin
         reset_low_edge = cycle;
-        controller.in_reset = 1'b1;
-        controller.reset();
       end
       rst_seen_high = 1'b0;
     end else begin
@@ -259,6 +258,11 @@ module hlt_tb;
       observe_transmit();
     end
 
+    // the controller fabric is reset with the block, after the handshakes of the cycle before
+    if (cycle == reset_low_edge && rst_n === 1'b0) begin
+      controller.in_reset = 1'b1;
+      controller.reset();
+    end
     if (cycle == reset_low_edge + 2) begin
       model.reset_core();
       reset_transmit_view();
@@ -348,7 +352,8 @@ module hlt_tb;
     longint     on_pins;
     longint     reference;
     longint     deadline;
-    int         recent_reads;
+    int         queue_start;
+    int         queue_due;
     bit         eligible;
 
     if (ready_any !== 1'b1) begin
@@ -392,17 +397,14 @@ module hlt_tb;
           reference = command.data_cycle;
         end
         deadline = reference + 7 + command.index;
-        recent_reads = 0;
-        foreach (read_issue_cycles[index]) begin
-          if (read_issue_cycles[index] >= deadline - 12) begin
-            recent_reads++;
-          end
-        end
+        // the tag-map queue must be empty at the count's start and have room when the command is due
+        queue_start = tag_queue_bound[int'(reference % 1024)];
+        queue_due = tag_queue_bound[int'((deadline - 1) % 1024)];
         // a write completed by a data flit counts only if every earlier command was out by then
         eligible = command.clean && !command.data_first && last_issue_cycle < deadline &&
                    (reference == command.flit_cycle || last_issue_cycle <= reference) &&
                    last_unready_cycle < reference && (!command.write || last_write_unready_cycle < reference) &&
-                   reference > reset_high_edge + 2 && recent_reads <= 6 && model.reads_in_use < 250;
+                   reference > reset_high_edge + 2 && queue_start == 0 && queue_due <= 2 && model.reads_in_use < 250;
         if (eligible) begin
           latency_checked++;
           if (on_pins - reference > latency_worst[command.index]) begin
@@ -414,15 +416,20 @@ module hlt_tb;
                             reference == command.flit_cycle ? "command" : "data", 7 + command.index));
           end
         end
-        if (!command.write) begin
-          read_issue_cycles.push_back(cycle - 1);
-          if (read_issue_cycles.size() > 16) begin
-            void'(read_issue_cycles.pop_front());
-          end
-        end
       end
       last_issue_cycle = cycle - 1;
     end
+
+    // tag-map write queue: four entries drained in every other cycle, of either phase
+    for (int parity = 0; parity < 2; parity++) begin
+      if (tag_queue[parity] > 0 && (cycle - 1) % 2 == parity) begin
+        tag_queue[parity]--;
+      end
+      if (mc_cmd_valid === 1'b1 && mc_cmd_ready === 1'b1 && mc_cmd_write === 1'b0) begin
+        tag_queue[parity]++;
+      end
+    end
+    tag_queue_bound[int'((cycle - 1) % 1024)] = (tag_queue[0] > tag_queue[1]) ? tag_queue[0] : tag_queue[1];
 
     if (mc_rsp_valid === 1'b1 && mc_rsp_ready === 1'b1) begin
       if (model.respond(mc_rsp_tag, mc_rsp_data, mc_rsp_error)) begin
@@ -457,7 +464,7 @@ module hlt_tb;
     init_since = 0;
     tx_window = 256;
     last_cmd_waiting = 1'b0;
-    read_issue_cycles.delete();
+    tag_queue = '{0, 0};
   endfunction
 
   // the acknowledgement that every non-replayed flit carries
@@ -1455,6 +1462,9 @@ module hlt_tb;
     for (int index = 0; index < LINE_SIZE; index++) begin
       to_block_valid[index] = 1'b0;
       to_host_valid[index] = 1'b0;
+    end
+    foreach (tag_queue_bound[index]) begin
+      tag_queue_bound[index] = 0;
     end
 
     // crc of bytes 0 to 59, from zlib
