@@ -121,7 +121,6 @@ Readings of the documents
 
 Where the documents leave a choice, the bench takes the reading below.
 
-* Outputs in reset. The top level registers ``rst_n`` twice before the units, so the ports are checked from the third edge after ``rst_n`` is sampled low rather than from the first.
 * First cycle after a reset. This is the cycle after the edge at which ``rst_n`` is first sampled high. The flit in the cycle after that one is not driven, because whether it is taken is not fixed.
 * Replayed flits carry the ``ack``, ``nak`` and CRC of the time they are replayed, and every other field of their first transmission.
 * Counters marked RC are cleared by a write. The bench never relies on a read clearing them, and reads each counter once before writing it.
