@@ -1,6 +1,5 @@
 #!/bin/bash
-# Build the bench once and run every plusargs entry of design.json, as sign-off does.
-# Usage: tb/run.sh [verilator|sim] [PLUSARGS...]; sim needs SIM_RUN, the simulator's command.
+# usage: tb/run.sh [verilator|sim] [PLUSARGS...], with the simulator's command in SIM_RUN for sim
 set -u
 cd "$(dirname "$0")/.."
 
