@@ -44,6 +44,21 @@ package hlt_pkg;
     return ~crc;
   endfunction
 
+  // Column k is the CRC of a flit with only bit k set, less the CRC of zero. It is built by running the
+  // register backwards from the last bit, which keeps the constant evaluation to one pass over the flit.
+  typedef logic [31:0] crc_columns_t [480];
+
+  function automatic crc_columns_t crc32_columns();
+    crc_columns_t columns;
+    logic [31:0]  state;
+    state = 32'hEDB8_8320;
+    for (int position = 479; position >= 0; position--) begin
+      columns[position] = state;
+      state = {1'b0, state[31:1]} ^ (state[0] ? 32'hEDB8_8320 : 32'h0);
+    end
+    return columns;
+  endfunction
+
   // linear part of the CRC: crc32_480(data) equals the XOR of this over any split of data, with CRC_OF_ZERO
   function automatic logic [31:0] crc32_linear(input logic [479:0] data);
     return crc32_480(data) ^ crc32_480('0);

@@ -44,12 +44,12 @@ module hlt_tx_link (
   typedef logic [CHUNKS-1:0][31:0][CHUNK_BITS-1:0] crc_mask_t;
 
   function automatic crc_mask_t crc_masks();
-    crc_mask_t   masks;
-    logic [31:0] column;
+    crc_mask_t    masks;
+    crc_columns_t columns;
+    columns = crc32_columns();
     for (int i = 0; i < FLIT_BITS; i++) begin
-      column = crc32_linear(FLIT_BITS'(1) << i);
       for (int j = 0; j < 32; j++) begin
-        masks[i / CHUNK_BITS][j][i % CHUNK_BITS] = column[j];
+        masks[i / CHUNK_BITS][j][i % CHUNK_BITS] = columns[i][j];
       end
     end
     return masks;
