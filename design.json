@@ -8,6 +8,7 @@
     "rtl/hlt_clock_gate.sv",
     "rtl/hlt_sync.sv",
     "rtl/hlt_rx_link.sv",
+    "rtl/hlt_stage_ring.sv",
     "rtl/hlt_rx_stage.sv",
     "rtl/hlt_cmd.sv",
     "rtl/hlt_rob.sv",
