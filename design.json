@@ -10,6 +10,8 @@
     "rtl/hlt_rx_link.sv",
     "rtl/hlt_stage_ring.sv",
     "rtl/hlt_rx_stage.sv",
+    "rtl/hlt_cmd_gearbox.sv",
+    "rtl/hlt_tag_map.sv",
     "rtl/hlt_cmd.sv",
     "rtl/hlt_rob.sv",
     "rtl/hlt_tx_pack.sv",
