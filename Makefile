@@ -4,7 +4,9 @@ SHELL := /bin/bash
 
 DESIGN := hlt
 TOP := hlt
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the design description's files, then the modules in rtl/ that it does not list, which sign-off also finds
+LISTED_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(LISTED_RTL) $(filter-out $(LISTED_RTL),$(wildcard rtl/*.sv))
 SDC_FUNC := constraints/hlt_func.sdc
 SDC_SHIFT := constraints/hlt_shift.sdc
 
