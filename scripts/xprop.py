@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x34.sv",
+          "tb/models/icg_cell.sv"]
+RESET_CYCLES = 8
+SETTLE_EDGES = 3
+CORE_RUN = 400
+RING_RUN = 40
+
+
+def fail(message):
+    print(f"FAIL xprop: {message}")
+    sys.exit(1)
+
+
+def read_ports(path, top):
+    text = Path(path).read_text()
+    header = re.search(rf"\bmodule\s+{top}\b.*?\)\s*;", text, re.S)
+    if not header:
+        fail(f"no module {top} in {path}")
+    ports = {}
+    for direction, msb, lsb, name in re.findall(r"\b(input|output)\s+(?:logic|wire)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)", header.group(0)):
+        ports[name] = (direction, 1 if not msb else int(msb) - int(lsb) + 1)
+    return ports
+
+
+def valid_of(name, ports):
+    valid = name.rsplit("_", 1)[0] + "_valid"
+    if valid != name and valid in ports and ports[valid] == (ports[name][0], 1):
+        return valid
+    return None
+
+
+def write_bench(path, ports, clocks, resets):
+    # A port belongs to the clock whose name, less "clk", is its longest prefix (ring_out_valid to ring_clk).
+    def domain(name):
+        return max((clock for clock in clocks if name.startswith(clock[:-3])), key=len)
+
+    lines = ["`timescale 1ns/1ps", "module xprop_tb;", "  import hlt_pkg::*;"]
+    for name, (direction, width) in ports.items():
+        vector = f"[{width - 1}:0] " if width > 1 else ""
+        if direction == "output":
+            lines.append(f"  wire {vector}{name};")
+        elif name in clocks:
+            lines.append(f"  logic {name} = 1'b0;")
+        elif name in resets or not valid_of(name, ports):
+            lines.append(f"  logic {vector}{name} = {int(name in resets[1:])};")
+        else:
+            lines.append(f"  logic {vector}{name} = 'x;")
+    lines += ["  hlt dut (.*);", "  int errors = 0;", "  logic [511:0] init_flit;"]
+    valids = [name for name, (direction, width) in ports.items() if direction == "output" and width == 1 and name.endswith("_valid")]
+    lines += [f"  int {name}_high = 0;" for name in valids]
+    half = {clock: (0.5 if index == 0 else 5.0) for index, clock in enumerate(clocks)}
+    for index, clock in enumerate(clocks):
+        lines += [f"  initial #{0.37 * index:.2f} forever #{half[clock]} {clock} = !{clock};",
+                  f"  int {clock}_edges = 0;", f"  bit {clock}_checking = 0;"]
+        lines += [f"  always @(posedge {clock}) begin", f"    {clock}_edges++;", f"    if ({clock}_checking) begin"]
+        for name, (direction, width) in ports.items():
+            if direction != "output" or domain(name) != clock:
+                continue
+            valid = valid_of(name, ports)
+            if width == 1 or not valid:
+                condition, message = f"$isunknown({name})", f"{name} unknown"
+            else:
+                condition, message = f"{valid} === 1'b1 && $isunknown({name})", f"{name} unknown while {valid} is high"
+            if width == 1 and name.endswith("_valid"):
+                lines += [f"      if ({name} === 1'b1) {name}_high++;"]
+            lines += [f"      if ({condition}) begin", "        errors++;",
+                      f'        if (errors <= 20) $display("XPROP {message} at {clock} edge %0d", {clock}_edges);',
+                      "      end"]
+        lines += ["    end", "  end"]
+
+    # the core reset from the start, then the ring reset alone, then an init flit that brings the link up
+    core, ring = clocks[0], clocks[1]
+    core_reset, ring_reset = resets[0], resets[1]
+    lines += ["  initial begin", f"    repeat ({SETTLE_EDGES}) @(posedge {core});", f"    @(negedge {core});",
+              f"    {core}_checking = 1;",
+              f"    repeat ({RESET_CYCLES - SETTLE_EDGES}) @(negedge {core});", f"    {core_reset} = 1;",
+              f"    repeat ({CORE_RUN // 2}) @(negedge {core});",
+              f"    @(negedge {ring});", f"    {ring_reset} = 0;", f"    repeat ({SETTLE_EDGES}) @(posedge {ring});",
+              f"    @(negedge {ring});", f"    {ring}_checking = 1;", f"    repeat (4) @(negedge {ring});", f"    {ring_reset} = 1;",
+              f"    repeat ({RING_RUN // 2}) @(negedge {ring});",
+              "    init_flit = '0;", "    init_flit[1:0] = KIND_INIT;", "    init_flit[511:480] = crc32_480(init_flit[479:0]);",
+              f"    @(negedge {core});", "    phy_rx_valid = 1;", "    phy_rx_flit = init_flit;",
+              f"    @(negedge {core});", "    phy_rx_valid = 0;", "    phy_rx_flit = 'x;",
+              f"    repeat ({CORE_RUN // 2}) @(negedge {core});",
+              f'    $display("xprop done: %0d {core} and %0d {ring} edges, %0d unknown outputs", {core}_edges, {ring}_edges, errors);',
+              '    $display("valid high:' + "".join(f" {name} %0d" for name in valids) + '"' + "".join(f", {name}_high" for name in valids) + ");",
+              "    $finish;", "  end", "endmodule"]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--replace", nargs="*", default=[], help="files that stand in for design files of the same name")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    simulator = shlex.split(os.environ.get("SIM_RUN", ""))
+    if not simulator:
+        fail("SIM_RUN names no simulator")
+    design = json.load(open(args.design))
+    replacements = {Path(path).name: path for path in args.replace}
+    files = [replacements.pop(Path(path).name, path) for path in design["files"]]
+    if replacements:
+        fail(f"{', '.join(replacements)} replace no design file")
+    clocks = [clock["port"] for clock in design["clocks"]]
+    resets = [design["reset"]["port"]] + [reset["port"] for reset in design.get("more_resets") or []]
+    if len(clocks) != 2 or len(resets) != 2 or any(reset["active"] != "low" for reset in [design["reset"]] + design["more_resets"]):
+        fail(f"{args.design} must name two clocks and two active-low resets")
+    top_file = next((path for path in files if Path(path).stem == design["top"]), None)
+    if top_file is None:
+        fail(f"no file of the top {design['top']} in {args.design}")
+    for path in files + MODELS:
+        if not os.path.exists(path):
+            fail(f"{path} does not exist")
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    ports = read_ports(top_file, design["top"])
+    write_bench(out / "xprop_tb.sv", ports, clocks, resets)
+    # modules left out of design.json are sought in the RTL folder, as the bench does
+    (out / "files.f").write_text("\n".join(files + MODELS + [str(out / "xprop_tb.sv")]) + "\n")
+    command = simulator + ["-f", str(out / "files.f"), "-y", str(Path(top_file).parent), "+libext+.sv", "--top", "xprop_tb"]
+    with open(out / "sim.log", "w") as log:
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    output = (out / "sim.log").read_text()
+    done = re.search(r"^xprop done: (\d+) \w+ and (\d+) \w+ edges, (\d+) unknown outputs$", output, re.M)
+    if status != 0 or not done:
+        first = next((line for line in output.splitlines() if re.search(r"error|fatal|assert", line, re.I)), "")
+        fail(f"the simulation did not finish (exit {status}, log {out / 'sim.log'}): {first}")
+
+    checked = [name for name, (direction, width) in ports.items() if direction == "output"]
+    highs = re.search(r"^valid high:(.*)$", output, re.M)
+    for line in re.findall(r"^XPROP .*$", output, re.M):
+        print(f"FAIL {line[6:]}")
+    summary = (f"{len(checked)} outputs of {top_file} ({sum(ports[name][1] == 1 for name in checked)} one-bit), "
+               f"{done.group(1)} {clocks[0]} and {done.group(2)} {clocks[1]} edges from an all-X start, "
+               f"after {resets[0]} alone, {resets[1]} alone and an init flit; edges with a valid high:{highs.group(1) if highs else ' none printed'}")
+    if int(done.group(3)):
+        fail(f"{done.group(3)} unknown outputs, {summary}")
+    print(f"PASS xprop: no output unknown, no data unknown while its valid is high, {summary}")
+
+
+if __name__ == "__main__":
+    main()
