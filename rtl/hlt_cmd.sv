@@ -163,11 +163,15 @@ module hlt_cmd
   end
 
   // slot errors are counted one a cycle
+  logic [3:0] error_drained;
+
+  assign error_drained = error_backlog - 4'(error_backlog != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_backlog <= '0;
     end else begin
-      error_backlog <= error_backlog - 4'(error_backlog != '0) + (take ? 4'(slot_errors) : 4'd0);
+      error_backlog <= take ? error_drained + 4'(slot_errors) : error_drained;
     end
   end
 
@@ -302,12 +306,17 @@ module hlt_cmd
       if (completion_pop) begin
         completion_head <= completion_head + 2'd1;
       end
-      completion_count <= completion_count + 3'(completion_push) - 3'(completion_pop);
+      case ({completion_push, completion_pop})
+        2'b10:   completion_count <= completion_count + 3'd1;
+        2'b01:   completion_count <= completion_count - 3'd1;
+        default: completion_count <= completion_count;
+      endcase
     end
   end
 
+  // The tail entry is written while a write waits at the port, so that mc_cmd_ready moves only the pointers.
   always_ff @(posedge clk) begin
-    if (completion_push) begin
+    if (mc_cmd_valid & mc_cmd_write) begin
       completion[completion_tail] <= port_host_tag;
     end
   end

@@ -22,6 +22,7 @@ module hlt_cmd_gearbox
   logic [3:0]  write_pos;
   logic        read_half;
   logic [4:0]  occupancy;
+  logic [4:0]  occupancy_next;
   logic [2:0]  word_count;
   logic        fits;
   logic        take;
@@ -31,6 +32,15 @@ module hlt_cmd_gearbox
   assign data_flit_ready = fits | line_take;
   assign take            = data_flit_valid & data_flit_ready;
   assign line_valid      = occupancy >= 5'd8;
+
+  always_comb begin
+    case ({take, line_take})
+      2'b10:   occupancy_next = occupancy + 5'(word_count);
+      2'b11:   occupancy_next = occupancy + 5'(word_count) - 5'd8;
+      2'b01:   occupancy_next = occupancy - 5'd8;
+      default: occupancy_next = occupancy;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,7 +54,7 @@ module hlt_cmd_gearbox
       if (line_take) begin
         read_half <= !read_half;
       end
-      occupancy <= occupancy + (take ? 5'(word_count) : 5'd0) - (line_take ? 5'd8 : 5'd0);
+      occupancy <= occupancy_next;
     end
   end
 

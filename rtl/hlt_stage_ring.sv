@@ -35,6 +35,7 @@ module hlt_stage_ring #(
   logic       commit;
   logic       ram_load;
   logic       load;
+  logic [5:0] count_next;
 
   assign empty = count == '0;
   assign full  = count == 6'(DEPTH);
@@ -55,6 +56,15 @@ module hlt_stage_ring #(
   assign ram_load     = read_pending & (!flit_valid | flit_ready);
   assign load         = bypass | late_bypass | ram_load;
 
+  // flit_ready arrives late, so it only selects among counts formed ahead
+  always_comb begin
+    case ({commit, ram_load})
+      2'b10:   count_next = count + 6'd1;
+      2'b01:   count_next = count - 6'd1;
+      default: count_next = count;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head          <= FIRST;
@@ -70,7 +80,7 @@ module hlt_stage_ring #(
       if (ram_load) begin
         head <= (head == LAST) ? FIRST : head + 6'd1;
       end
-      count         <= count + 6'(commit) - 6'(ram_load);
+      count         <= count_next;
       read_pending  <= read_grant;
       flit_valid    <= load | (flit_valid & !flit_ready);
       credit_return <= flit_valid & flit_ready;

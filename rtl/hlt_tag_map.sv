@@ -36,7 +36,11 @@ module hlt_tag_map (
       if (drain) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + 3'(push) - 3'(drain);
+      case ({push, drain})
+        2'b10:   queue_count <= queue_count + 3'd1;
+        2'b01:   queue_count <= queue_count - 3'd1;
+        default: queue_count <= queue_count;
+      endcase
     end
   end
 
