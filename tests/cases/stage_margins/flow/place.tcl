@@ -1,0 +1,2 @@
+repair_timing -setup
+write_stage place
