@@ -15,6 +15,16 @@ file mkdir $folder
 # extracted parasitics and propagated clocks, as at sign-off
 read_libraries
 read_def $final_def
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed == 0} {
+  puts "FAIL signoff_slacks: no routed net in $final_def"
+  exit 1
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [file join $folder hlt.spef]
