@@ -1,0 +1,122 @@
+# targets that the sign-off command does not measure, each with a bad input that it must fail
+.PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xprop xprop-bad slvt-share slvt-share-bad \
+  floorplan-final rc-correlation rc-correlation-bad signoff-slacks stage-margins stage-margins-bad
+
+CHECK_DIR := build/checks
+CHECK_LAYOUT_DIR := build/hlt
+CHECK_THREADS := 4
+check_tech = $(if $(wildcard build/tech/tech.mk),$(shell sed -n 's/^$(1) := //p' build/tech/tech.mk),$(error build/tech/tech.mk is missing))
+
+# the layout that sign-off judges, and its netlist
+FINAL_DEF ?= $(shell python3 -c 'import string, tomllib; config = tomllib.load(open("signoff/hlt.toml", "rb")); \
+  print(string.Template(config["files"]["def"]).safe_substitute(config.get("vars", {})))')
+FINAL_NETLIST ?= $(dir $(FINAL_DEF))hlt.v
+
+CHECK_OPENROAD := openroad -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x34.sv
+
+# A failing check must exit 1 and print each of the given lines; anything else fails the target.
+# Usage: $(call expect_failure,NAME,COMMAND,PATTERNS)
+define expect_failure
+	@mkdir -p $(CHECK_DIR)
+	@$(2) > $(CHECK_DIR)/$(1).log 2>&1; \
+	  status=$$?; \
+	  grep -E '^FAIL' $(CHECK_DIR)/$(1).log; \
+	  if [ $$status -ne 1 ]; then echo "$(1): exit $$status, not 1"; exit 1; fi; \
+	  for pattern in $(3); do \
+	    grep -q -- "$$pattern" $(CHECK_DIR)/$(1).log || { echo "$(1): no line matches '$$pattern'"; exit 1; }; \
+	  done; \
+	  echo "$(1): failed on its bad input, as it must"
+endef
+
+# all checks, each run to its end, with one line each at the close
+own-checks:
+	@failed=""; \
+	for check in scan-shift xprop slvt-share floorplan-final rc-correlation stage-margins; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+own-checks-bad: scan-shift-bad xprop-bad slvt-share-bad rc-correlation-bad stage-margins-bad
+
+# scan shift through every chain of the final netlist
+SCAN_SHIFT = SIM_RUN="$(SIM_RUN)" SIM_NETLIST_OPTIONS="$(SIM_NETLIST_OPTIONS)" python3 scripts/scan_shift.py \
+  --lef $(call check_tech,CELL_LEFS) $(call check_tech,MACRO_LEFS) \
+  --cells $(call check_tech,PLATFORM_DIR)/verilog/stdcell --models $(CHECK_MACRO_MODELS)
+# the netlist has no delays, so the cell models run without their timing checks
+SIM_NETLIST_OPTIONS ?= +nospecify
+
+scan-shift:
+	$(SCAN_SHIFT) --out $(CHECK_DIR)/scan $(FINAL_NETLIST)
+
+scan-shift-bad:
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	python3 tests/cases/scan_shift_faults.py $(FINAL_NETLIST) $(CHECK_DIR)/scan_bad/hlt.v
+	$(call expect_failure,scan_shift_bad,$(SCAN_SHIFT) --out $(CHECK_DIR)/scan_bad $(CHECK_DIR)/scan_bad/hlt.v,'breaks after' 'does not shift')
+
+# outputs known after each reset, in a four-state simulation of the RTL
+xprop:
+	SIM_RUN="$(SIM_RUN)" python3 scripts/xprop.py --out $(CHECK_DIR)/xprop
+
+xprop-bad:
+	@mkdir -p $(CHECK_DIR)/xprop_bad
+	python3 tests/cases/xprop_faults.py rtl/hlt_tx_link.sv $(CHECK_DIR)/xprop_bad/hlt_tx_link.sv
+	$(call expect_failure,xprop_bad,SIM_RUN="$(SIM_RUN)" python3 scripts/xprop.py --out $(CHECK_DIR)/xprop_bad \
+	  --replace $(CHECK_DIR)/xprop_bad/hlt_tx_link.sv,'phy_tx_valid unknown at clk edge')
+
+# SLVT share of the final netlist
+slvt_share = python3 scripts/slvt_share.py $(1) --limit-pct 28 --macros $(call check_tech,MACROS)
+
+slvt-share:
+	$(call slvt_share,$(FINAL_NETLIST))
+
+slvt-share-bad:
+	$(call expect_failure,slvt_share_bad,$(call slvt_share,tests/cases/slvt_heavy.v),'66.7% SLVT')
+
+# The floorplan check on the final layout: pin sides and lane order there, and utilization at the floorplan.
+# Its planted faults are tried by check-floorplan-bad.
+floorplan-final:
+	@FLOORPLAN_DEF=$(CHECK_LAYOUT_DIR)/floorplan/hlt.def PLACED_DEF=$(FINAL_DEF) \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_final.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL|Error)' $(CHECK_DIR)/floorplan_final.log; \
+	  grep -q '^PASS pin_sides' $(CHECK_DIR)/floorplan_final.log && grep -q '^PASS pin_order' $(CHECK_DIR)/floorplan_final.log \
+	    && grep -q '^PASS utilization' $(CHECK_DIR)/floorplan_final.log || status=1; \
+	  echo "floorplan check of $(FINAL_DEF): exit $$status"; \
+	  exit $$status
+
+# per-layer resistance and capacitance of the pre-route estimate against extraction of the routed layout
+RC_CORRELATION = ROUTED_DEF=$(FINAL_DEF) SDC=$(SDC_FUNC) $(CHECK_OPENROAD) scripts/rc_correlation.tcl
+
+rc-correlation:
+	@mkdir -p $(CHECK_DIR)/rc
+	@$(RC_CORRELATION) > $(CHECK_DIR)/rc/run.log 2>&1; \
+	  status=$$?; \
+	  grep -v "^\[" $(CHECK_DIR)/rc/run.log; \
+	  exit $$status
+
+rc-correlation-bad:
+	$(call expect_failure,rc_correlation_bad,FAULTS=tests/cases/rc_faults.tcl $(RC_CORRELATION),'M6 resistance')
+
+# predicted slack at each stage against sign-off: the sign-off report's rows where it has them, else a timing
+# run of our own on the final layout with extracted parasitics
+SIGNOFF_TIMING ?= build/signoff/hlt/timing/func/SS/sta.tsv
+MARGIN_STAGES := place cts groute
+
+signoff-slacks:
+	@mkdir -p $(CHECK_DIR)/signoff_slacks
+	@FINAL_DEF=$(FINAL_DEF) SDC=$(SDC_FUNC) OUT_DIR=$(CHECK_DIR)/signoff_slacks \
+	  $(CHECK_OPENROAD) scripts/signoff_slacks.tcl > $(CHECK_DIR)/signoff_slacks/run.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(FAIL|signoff_slacks|worst slack)' $(CHECK_DIR)/signoff_slacks/run.log; \
+	  exit $$status
+
+stage-margins: $(if $(wildcard $(SIGNOFF_TIMING)),,signoff-slacks)
+	python3 scripts/stage_margins.py --stages $(MARGIN_STAGES) --build $(CHECK_LAYOUT_DIR) \
+	  --signoff $(if $(wildcard $(SIGNOFF_TIMING)),$(SIGNOFF_TIMING),$(CHECK_DIR)/signoff_slacks/endpoint_slack.txt)
+
+stage-margins-bad:
+	$(call expect_failure,stage_margins_bad,python3 scripts/stage_margins.py --stages place cts \
+	  --flow tests/cases/stage_margins/flow --build tests/cases/stage_margins/build \
+	  --signoff tests/cases/stage_margins/signoff_sta.tsv,'place optimistic' 'cts setup margin 90 ps')
