@@ -55,7 +55,7 @@ def write_bench(path, ports, clocks, resets):
             lines.append(f"  logic {vector}{name} = {int(name in resets[1:])};")
         else:
             lines.append(f"  logic {vector}{name} = 'x;")
-    lines += ["  hlt dut (.*);", "  int errors = 0;", "  logic [511:0] init_flit;"]
+    lines += ["  hlt dut (.*);", "  int errors = 0;", "  logic [511:0] flit;"]
     valids = [name for name, (direction, width) in ports.items() if direction == "output" and width == 1 and name.endswith("_valid")]
     lines += [f"  int {name}_high = 0;" for name in valids]
     half = {clock: (0.5 if index == 0 else 5.0) for index, clock in enumerate(clocks)}
@@ -88,10 +88,25 @@ def write_bench(path, ports, clocks, resets):
               f"    @(negedge {ring});", f"    {ring_reset} = 0;", f"    repeat ({SETTLE_EDGES}) @(posedge {ring});",
               f"    @(negedge {ring});", f"    {ring}_checking = 1;", f"    repeat (4) @(negedge {ring});", f"    {ring_reset} = 1;",
               f"    repeat ({RING_RUN // 2}) @(negedge {ring});",
-              "    init_flit = '0;", "    init_flit[1:0] = KIND_INIT;", "    init_flit[511:480] = crc32_480(init_flit[479:0]);",
-              f"    @(negedge {core});", "    phy_rx_valid = 1;", "    phy_rx_flit = init_flit;",
+              "    flit = '0;", "    flit[1:0] = KIND_INIT;", "    flit[511:480] = crc32_480(flit[479:0]);",
+              f"    @(negedge {core});", "    phy_rx_valid = 1;", "    phy_rx_flit = flit;",
               f"    @(negedge {core});", "    phy_rx_valid = 0;", "    phy_rx_flit = 'x;",
-              f"    repeat ({CORE_RUN // 2}) @(negedge {core});",
+              f"    repeat (100) @(negedge {core});",
+
+              # one read, taken by the controller and answered
+              "    flit = '0;", "    flit[1:0] = KIND_COMMAND;", "    flit[HDR_SLOTS_LSB +: 3] = 3'd1;",
+              "    flit[95:32] = {6'd0, 40'h12_3456_789a, 16'hbeef, OP_READ};",
+              "    flit[511:480] = crc32_480(flit[479:0]);",
+              f"    @(negedge {core});", "    phy_rx_valid = 1;", "    phy_rx_flit = flit;",
+              f"    @(negedge {core});", "    phy_rx_valid = 0;", "    phy_rx_flit = 'x;",
+              f"    repeat (20) @(negedge {core});", "    mc_cmd_ready = 1;",
+              f"    repeat (20) @(negedge {core});", "    mc_cmd_ready = 0;",
+              f"    repeat (20) @(negedge {core});",
+              "    mc_rsp_valid = 1;", "    mc_rsp_tag = 8'd0;", "    mc_rsp_data = {16{32'h5a5a_0f0f}};", "    mc_rsp_error = 0;",
+              f"    for (int tries = 0; tries < 4 && mc_rsp_ready !== 1'b1; tries++) @(negedge {core});",
+              f"    @(negedge {core});",
+              "    mc_rsp_valid = 0;", "    mc_rsp_tag = 'x;", "    mc_rsp_data = 'x;", "    mc_rsp_error = 'x;",
+              f"    repeat ({CORE_RUN}) @(negedge {core});",
               f'    $display("xprop done: %0d {core} and %0d {ring} edges, %0d unknown outputs", {core}_edges, {ring}_edges, errors);',
               '    $display("valid high:' + "".join(f" {name} %0d" for name in valids) + '"' + "".join(f", {name}_high" for name in valids) + ");",
               "    $finish;", "  end", "endmodule"]
@@ -145,7 +160,7 @@ def main():
         print(f"FAIL {line[6:]}")
     summary = (f"{len(checked)} outputs of {top_file} ({sum(ports[name][1] == 1 for name in checked)} one-bit), "
                f"{done.group(1)} {clocks[0]} and {done.group(2)} {clocks[1]} edges from an all-X start, "
-               f"after {resets[0]} alone, {resets[1]} alone and an init flit; edges with a valid high:{highs.group(1) if highs else ' none printed'}")
+               f"after {resets[0]} alone, {resets[1]} alone, an init flit and one read; edges with a valid high:{highs.group(1) if highs else ' none printed'}")
     if int(done.group(3)):
         fail(f"{done.group(3)} unknown outputs, {summary}")
     print(f"PASS xprop: no output unknown, no data unknown while its valid is high, {summary}")
