@@ -119,6 +119,7 @@ module hlt #(
   logic         ev_replay_timeout;
   logic         ev_stale_rsp;
   logic         ev_slot_err;
+  logic         ev_stage_overflow;
 
   // ring crossing
   logic         ring_req;
@@ -163,7 +164,8 @@ module hlt #(
     .data_flit_ready    (data_flit_ready),
     .data_flit          (data_flit),
     .credit_return_cmd  (credit_return_cmd),
-    .credit_return_data (credit_return_data)
+    .credit_return_data (credit_return_data),
+    .ev_overflow        (ev_stage_overflow)
   );
 
   hlt_cmd u_cmd (
@@ -261,7 +263,7 @@ module hlt #(
     .ev_crc_err         (ev_crc_err),
     .ev_seq_err         (ev_seq_err),
     .ev_dup_drop        (ev_dup_drop),
-    .ev_proto_err       (ev_proto_err),
+    .ev_proto_err       (ev_proto_err | ev_stage_overflow),
     .ev_nak_rx          (ev_nak_rx),
     .ev_replay_timeout  (ev_replay_timeout),
     .ev_stale_rsp       (ev_stale_rsp),

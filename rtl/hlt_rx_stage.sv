@@ -19,7 +19,8 @@ module hlt_rx_stage
   output logic [479:0] data_flit,
 
   output logic         credit_return_cmd,
-  output logic         credit_return_data
+  output logic         credit_return_data,
+  output logic         ev_overflow
 );
 
   logic         cmd_write;
@@ -35,6 +36,9 @@ module hlt_rx_stage
   logic [479:0] ram_rdata;
 
   // rings
+  logic cmd_overflow;
+  logic data_overflow;
+
   hlt_stage_ring #(
     .FIRST (6'd0),
     .DEPTH (CMD_RING_DEPTH)
@@ -53,7 +57,8 @@ module hlt_rx_stage
     .flit_valid    (cmd_flit_valid),
     .flit_ready    (cmd_flit_ready),
     .flit          (cmd_flit),
-    .credit_return (credit_return_cmd)
+    .credit_return (credit_return_cmd),
+    .overflow      (cmd_overflow)
   );
 
   hlt_stage_ring #(
@@ -74,8 +79,12 @@ module hlt_rx_stage
     .flit_valid    (data_flit_valid),
     .flit_ready    (data_flit_ready),
     .flit          (data_flit),
-    .credit_return (credit_return_data)
+    .credit_return (credit_return_data),
+    .overflow      (data_overflow)
   );
+
+  // a full ring means the host sent without credit
+  assign ev_overflow = cmd_overflow | data_overflow;
 
   // port arbitration: writes first, then reads, preferring a ring whose output register is empty
   logic ram_write;

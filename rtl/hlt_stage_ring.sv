@@ -19,7 +19,8 @@ module hlt_stage_ring #(
   output logic         flit_valid,
   input  logic         flit_ready,
   output logic [479:0] flit,
-  output logic         credit_return
+  output logic         credit_return,
+  output logic         overflow
 );
 
   localparam logic [5:0] LAST = FIRST + 6'(DEPTH - 1);
@@ -46,6 +47,7 @@ module hlt_stage_ring #(
   assign bypass        = arrive & empty & !flit_valid;
   assign late_bypass   = arrive & empty & flit_valid & flit_ready;
   assign write_request = arrive & !bypass & !full;
+  assign overflow      = arrive & full;
   assign commit        = write_request & !late_bypass;
   assign write_addr    = tail;
 
