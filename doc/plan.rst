@@ -106,7 +106,7 @@ The command latency counts from the cycle in which a flit is on the receive pins
      - Command layer
      - Controller port register at the north edge
 
-The first command of a flit is on the pins in cycle 7 and the second in cycle 8, inside the limit of 8. A command flit carries at most two commands for this reason, since the controller port takes one command a cycle. The tag of a read is taken from the allocation pointer in stage 6, and the tag-map write is posted to a four-entry queue that drains in the tag map's write cycles, so issue never waits for the macro.
+The first command of a flit is on the pins in cycle 7 and the second in cycle 8, inside the limit of 8. A command flit carries at most two commands for this reason, since the controller port takes one command a cycle. The tag of a read is taken from the allocation pointer in stage 6, and the tag-map write is posted to a four-entry queue that drains in the tag map's write cycles, so a read does not wait for a write slot. The queue drains one entry every two cycles, so a run of reads issued one a cycle fills it after about eight reads, and issue then waits for room. This case lies outside the latency limit, which assumes an empty command layer.
 
 The response path from the controller to the PHY has no latency limit and is pipelined for the clock: response intake register, reorder-buffer write, release read, tag-map read, packing, replay-or-new select, two CRC stages, port register.
 
