@@ -59,3 +59,4 @@ $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 -include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+-include scripts/checks.mk
