@@ -8,10 +8,14 @@ LAYOUT_RUN = laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 SIM_RUN = poppy sim
 
 # synthesis
+# The RTL is copied first, and the equivalence reference is read from the same copy, so that an edit during
+# the run cannot part the netlist from its reference.
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
-	rm -rf $(SYNTH_DIR)/stages $@
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl $@
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(TECH_DIR)/tech.tcl $(SDC_FUNC) $(SYNTH_DIR) \
-	  $(SYNTH_THREADS) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log
+	  $(SYNTH_THREADS) $(SYNTH_RTL) 2> $(SYNTH_DIR)/synth.log
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.txt
 
@@ -21,7 +25,7 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
 	rm -rf $(EQUIV_DIR)/in $@
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(shell cat $(TECH_DIR)/lib_slow.txt)) \
-	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.found $(RTL_FILES) 2> $(EQUIV_DIR)/ref.log
+	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.found $(SYNTH_RTL) 2> $(EQUIV_DIR)/ref.log
 	cp $(NETLIST) $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ cat tools/equiv.yaml; \
