@@ -20,6 +20,7 @@ TECH_DIR := build/tech
 SYNTH_DIR := build/$(DESIGN)/synth
 EQUIV_DIR := build/$(DESIGN)/equiv
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_RTL := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds one hash over the
 # files named and the words given (tool versions, settings), and is rewritten only when that hash changes.
@@ -54,7 +55,7 @@ $(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/kit.sha256 FORCE
 eqcheck: $(EQUIV_DIR)/verdict.txt
 
 $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
-	$(call content_stamp,$(RTL_FILES) $(NETLIST) tools/equiv.yaml $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQUIV_VERSION))
+	$(call content_stamp,$(SYNTH_RTL) $(NETLIST) tools/equiv.yaml $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQUIV_VERSION))
 
 -include flow/flow.mk
 -include model/model.mk
