@@ -31,10 +31,10 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: all tech synth eqcheck FORCE
+.PHONY: all tech synth equiv FORCE
 FORCE:
 
-all: tech synth eqcheck
+all: tech synth equiv
 
 include tools/tools.mk
 
@@ -52,7 +52,7 @@ $(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/kit.sha256 FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION))
 
 # equivalence of the synthesized netlist and the RTL
-eqcheck: $(EQUIV_DIR)/verdict.txt
+equiv: $(EQUIV_DIR)/verdict.txt
 
 $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_RTL) $(NETLIST) tools/equiv.yaml $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQUIV_VERSION))

@@ -86,12 +86,12 @@ module hlt_regs (
   // configuration
   logic [8:0] window_written;
 
-  assign window_written = (ring_wdata == '0 || ring_wdata > 32'd256) ? 9'd256 : ring_wdata[8:0];
+  assign window_written = (ring_wdata == '0 || ring_wdata > 32'(hlt_pkg::REPLAY_DEPTH)) ? 9'(hlt_pkg::REPLAY_DEPTH) : ring_wdata[8:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_replay_timeout <= 16'd512;
-      cfg_replay_window  <= 9'd256;
+      cfg_replay_window  <= 9'(hlt_pkg::REPLAY_DEPTH);
     end else begin
       if (write_access && ring_addr == ADDR_REPLAY_TIMEOUT) begin
         cfg_replay_timeout <= ring_wdata[15:0];

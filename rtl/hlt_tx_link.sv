@@ -318,8 +318,11 @@ module hlt_tx_link (
   logic       replay_ce;
   logic [7:0] replay_addr;
 
+  // flits are kept by sequence number modulo the replay depth
+  localparam int REPLAY_ADDR_BITS = $clog2(REPLAY_DEPTH);
+
   assign replay_ce   = send_new || replay_read;
-  assign replay_addr = replay_active ? replay_ptr[7:0] : next_seq[7:0];
+  assign replay_addr = 8'(replay_active ? replay_ptr[REPLAY_ADDR_BITS-1:0] : next_seq[REPLAY_ADDR_BITS-1:0]);
 
   for (genvar m = 0; m < MACROS; m++) begin : g_replay
     logic [127:0] write_word;
