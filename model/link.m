@@ -1,0 +1,666 @@
+const
+  SEQ_MOD: 8;
+  MAX_WINDOW: 2;
+  CHAN_DEPTH: 2;
+  NUM_CMDS: 2;
+  CMD_POOL: 1;
+  DATA_POOL: 1;
+  CREDIT_MAX: 1;
+  MAX_RESETS: 2;
+  CHANNEL_LOSS: true;
+
+  -- a duplicate makes an acknowledgement due
+  DUPLICATE_ACK: true;
+
+  -- replayed flits carry the current ack and nak fields instead of those of their first sending
+  REPLAY_FRESH_ACK: false;
+
+  -- init flits carry the reset count, and only an answer that echoes it brings the link up
+  INIT_EPOCH: true;
+
+type
+  seq_t: 0..SEQ_MOD-1;
+  cmd_t: 1..NUM_CMDS;
+  epoch_t: 0..MAX_RESETS;
+  side_t: enum { HOST, DEVICE };
+  kind_t: enum { IDLE, INIT, COMMAND, DATA };
+
+  flit_t: record
+    kind: kind_t;
+    seq: seq_t;
+    ack: seq_t;
+    nak: boolean;
+    up: boolean;
+    epoch: epoch_t;
+    cmd_credit: 0..CREDIT_MAX;
+    data_credit: 0..CREDIT_MAX;
+    item: cmd_t;
+  end;
+
+  channel_t: record
+    count: 0..CHAN_DEPTH;
+    flits: array [0..CHAN_DEPTH-1] of flit_t;
+  end;
+
+  link_t: record
+    up: boolean;
+    next_seq: seq_t;
+    oldest: seq_t;
+    replaying: boolean;
+    replay_ptr: seq_t;
+    buffer: array [seq_t] of flit_t;
+    last_ack: seq_t;
+    expected: seq_t;
+    nak_sent: boolean;
+    nak_waiting: boolean;
+    ack_waiting: boolean;
+  end;
+
+var
+  window: 1..MAX_WINDOW;
+  command_count: cmd_t;
+  resets_left: 0..MAX_RESETS;
+  links: array [side_t] of link_t;
+  sent: array [side_t] of channel_t;
+
+  -- host
+  host_epoch: epoch_t;
+  host_cmd_credit: 0..CMD_POOL;
+  host_data_credit: 0..DATA_POOL;
+  init_answer: boolean;
+  cmd_sent: array [cmd_t] of boolean;
+  data_sent: array [cmd_t] of boolean;
+  done: array [cmd_t] of boolean;
+  aborted: array [cmd_t] of boolean;
+
+  -- device
+  device_epoch: epoch_t;
+  cmd_due: 0..CMD_POOL;
+  data_due: 0..DATA_POOL;
+  cmd_ring: array [0..CMD_POOL-1] of cmd_t;
+  cmd_count: 0..CMD_POOL;
+  data_ring: array [0..DATA_POOL-1] of cmd_t;
+  data_count: 0..DATA_POOL;
+  responses: array [0..NUM_CMDS-1] of cmd_t;
+  response_count: 0..NUM_CMDS;
+  reads: array [0..NUM_CMDS-1] of cmd_t;
+  read_count: 0..NUM_CMDS;
+
+  -- controller and checking state
+  issued: array [cmd_t] of boolean;
+  accepted: array [cmd_t] of boolean;
+  data_accepted: array [cmd_t] of boolean;
+  last_issued: 0..NUM_CMDS;
+
+function other(s: side_t): side_t;
+begin
+  if s = HOST then
+    return DEVICE;
+  end;
+  return HOST;
+end;
+
+function is_write(c: cmd_t): boolean;
+begin
+  return c % 2 = 1;
+end;
+
+function distance(start: seq_t; finish: seq_t): seq_t;
+begin
+  return (finish + SEQ_MOD - start) % SEQ_MOD;
+end;
+
+function in_window(link: link_t; value: seq_t): boolean;
+begin
+  return distance(link.oldest, value) <= distance(link.oldest, link.next_seq);
+end;
+
+function ack_due(link: link_t): boolean;
+begin
+  return link.expected != link.last_ack | link.nak_waiting | link.ack_waiting;
+end;
+
+function window_open(link: link_t): boolean;
+begin
+  return distance(link.oldest, link.next_seq) < window;
+end;
+
+-- channels
+
+procedure push(var channel: channel_t; flit: flit_t);
+begin
+  assert channel.count < CHAN_DEPTH "channel full";
+  channel.flits[channel.count] := flit;
+  channel.count := channel.count + 1;
+end;
+
+procedure pop(var channel: channel_t);
+begin
+  for i: 0..CHAN_DEPTH-1 do
+    if i < CHAN_DEPTH - 1 then
+      channel.flits[i] := channel.flits[i + 1];
+    else
+      undefine channel.flits[i];
+    end;
+  end;
+  channel.count := channel.count - 1;
+end;
+
+-- link layer
+
+procedure fresh_link(var link: link_t);
+begin
+  undefine link;
+  link.up := true;
+  link.next_seq := 0;
+  link.oldest := 0;
+  link.replaying := false;
+  link.last_ack := 0;
+  link.expected := 0;
+  link.nak_sent := false;
+  link.nak_waiting := false;
+  link.ack_waiting := false;
+end;
+
+procedure stamp(var link: link_t; var flit: flit_t);
+begin
+  flit.ack := link.expected;
+  flit.nak := link.nak_waiting;
+  link.nak_waiting := false;
+  link.ack_waiting := false;
+  link.last_ack := link.expected;
+end;
+
+procedure send_sequenced(var link: link_t; var channel: channel_t; flit: flit_t);
+var
+  stamped: flit_t;
+begin
+  stamped := flit;
+  stamped.seq := link.next_seq;
+  stamp(link, stamped);
+  link.buffer[link.next_seq] := stamped;
+  link.next_seq := (link.next_seq + 1) % SEQ_MOD;
+  push(channel, stamped);
+end;
+
+procedure check_freed(flit: flit_t; s: side_t);
+begin
+  if s = HOST then
+    if flit.kind = COMMAND then
+      assert accepted[flit.item] "host freed a command flit that the device never accepted";
+    else
+      assert data_accepted[flit.item] "host freed a data flit that the device never accepted";
+    end;
+  else
+    if !isundefined(flit.item) then
+      assert done[flit.item] "device freed a response that the host never took";
+    end;
+  end;
+end;
+
+procedure take_ack(s: side_t; value: seq_t; nak: boolean);
+begin
+  alias link: links[s] do
+    if in_window(link, value) then
+      if link.replaying then
+        if distance(link.oldest, link.replay_ptr) < distance(link.oldest, value) then
+          link.replay_ptr := value;
+        end;
+      end;
+      while link.oldest != value do
+        check_freed(link.buffer[link.oldest], s);
+        undefine link.buffer[link.oldest];
+        link.oldest := (link.oldest + 1) % SEQ_MOD;
+      end;
+      if nak then
+        link.replaying := true;
+        link.replay_ptr := value;
+      end;
+      if link.replaying then
+        if link.replay_ptr = link.next_seq then
+          link.replaying := false;
+          undefine link.replay_ptr;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- host and device actions
+
+procedure host_restart(epoch: epoch_t);
+begin
+  fresh_link(links[HOST]);
+  host_epoch := epoch;
+  host_cmd_credit := 0;
+  host_data_credit := 0;
+  init_answer := true;
+  for c: cmd_t do
+    if (cmd_sent[c] | data_sent[c]) & !done[c] & !aborted[c] then
+      aborted[c] := true;
+    end;
+  end;
+end;
+
+procedure device_come_up();
+begin
+  fresh_link(links[DEVICE]);
+  cmd_due := CMD_POOL;
+  data_due := DATA_POOL;
+end;
+
+procedure accept(s: side_t; flit: flit_t);
+begin
+  if s = DEVICE then
+    if flit.kind = COMMAND then
+      if cmd_count = CMD_POOL then
+        error "command ring overflow";
+      end;
+      cmd_ring[cmd_count] := flit.item;
+      cmd_count := cmd_count + 1;
+      accepted[flit.item] := true;
+    else
+      if data_count = DATA_POOL then
+        error "data ring overflow";
+      end;
+      data_ring[data_count] := flit.item;
+      data_count := data_count + 1;
+      data_accepted[flit.item] := true;
+    end;
+  else
+    if flit.kind != COMMAND then
+      error "host received a data flit, which the device never sends here";
+    end;
+    if host_cmd_credit + flit.cmd_credit > CMD_POOL then
+      error "host command credits exceed the pool";
+    end;
+    if host_data_credit + flit.data_credit > DATA_POOL then
+      error "host data credits exceed the pool";
+    end;
+    host_cmd_credit := host_cmd_credit + flit.cmd_credit;
+    host_data_credit := host_data_credit + flit.data_credit;
+    if !isundefined(flit.item) then
+      assert cmd_sent[flit.item] "response to a command never sent";
+      assert !done[flit.item] "response taken twice";
+      assert !aborted[flit.item] "response to an abandoned command";
+      done[flit.item] := true;
+    end;
+  end;
+end;
+
+procedure receive(s: side_t; flit: flit_t);
+begin
+  alias link: links[s] do
+    if flit.kind = INIT then
+      if s = HOST then
+        if flit.up then
+          error "host received an init flit with the up flag";
+        end;
+        host_restart(flit.epoch);
+      else
+        if !flit.up then
+          error "device received an init flit with the up flag at 0";
+        end;
+        if !link.up then
+          if !INIT_EPOCH | flit.epoch = device_epoch then
+            device_come_up();
+          end;
+        end;
+      end;
+    elsif link.up then
+      take_ack(s, flit.ack, flit.nak);
+      if flit.kind != IDLE then
+        if flit.seq = link.expected then
+          accept(s, flit);
+          link.expected := (link.expected + 1) % SEQ_MOD;
+          link.nak_sent := false;
+        elsif distance(flit.seq, link.expected) <= SEQ_MOD / 2 then
+          if DUPLICATE_ACK then
+            link.ack_waiting := true;
+          end;
+        elsif !link.nak_sent then
+          link.nak_sent := true;
+          link.nak_waiting := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure reset_device();
+begin
+  device_epoch := device_epoch + 1;
+  undefine links[DEVICE];
+  links[DEVICE].up := false;
+  cmd_due := 0;
+  data_due := 0;
+  undefine cmd_ring;
+  cmd_count := 0;
+  undefine data_ring;
+  data_count := 0;
+  undefine responses;
+  response_count := 0;
+  undefine reads;
+  read_count := 0;
+end;
+
+procedure issue(c: cmd_t);
+begin
+  assert !issued[c] "command issued twice";
+  assert c > last_issued "command issued out of host order";
+  assert !aborted[c] "command issued after the host abandoned it";
+  for j: cmd_t do
+    if j < c then
+      assert issued[j] | aborted[j] "command skipped";
+    end;
+  end;
+  issued[c] := true;
+  last_issued := c;
+  if is_write(c) then
+    responses[response_count] := c;
+    response_count := response_count + 1;
+  else
+    reads[read_count] := c;
+    read_count := read_count + 1;
+  end;
+end;
+
+function next_command(): 0..NUM_CMDS;
+begin
+  for c: cmd_t do
+    if c <= command_count & !cmd_sent[c] & !aborted[c] then
+      return c;
+    end;
+  end;
+  return 0;
+end;
+
+function next_write_data(): 0..NUM_CMDS;
+begin
+  for c: cmd_t do
+    if c <= command_count & is_write(c) & !data_sent[c] & !aborted[c] then
+      return c;
+    end;
+  end;
+  return 0;
+end;
+
+ruleset w: 1..MAX_WINDOW; with_resets: boolean do
+startstate
+begin
+  window := w;
+  if with_resets then
+    command_count := 1;
+    resets_left := MAX_RESETS;
+  else
+    command_count := NUM_CMDS;
+    resets_left := 0;
+  end;
+  fresh_link(links[HOST]);
+  fresh_link(links[DEVICE]);
+  for s: side_t do
+    sent[s].count := 0;
+    undefine sent[s].flits;
+  end;
+
+  host_epoch := 0;
+  host_cmd_credit := 0;
+  host_data_credit := 0;
+  init_answer := false;
+  for c: cmd_t do
+    cmd_sent[c] := false;
+    data_sent[c] := false;
+    done[c] := false;
+    aborted[c] := false;
+    issued[c] := false;
+    accepted[c] := false;
+    data_accepted[c] := false;
+  end;
+
+  device_epoch := 0;
+  cmd_due := CMD_POOL;
+  data_due := DATA_POOL;
+  undefine cmd_ring;
+  cmd_count := 0;
+  undefine data_ring;
+  data_count := 0;
+  undefine responses;
+  response_count := 0;
+  undefine reads;
+  read_count := 0;
+  last_issued := 0;
+end;
+end;
+
+-- link rules of either side
+
+ruleset s: side_t do
+
+  rule "replay"
+    links[s].up & links[s].replaying & sent[s].count < CHAN_DEPTH & !(s = HOST & init_answer)
+  ==>
+  var
+    flit: flit_t;
+  begin
+    alias link: links[s] do
+      flit := link.buffer[link.replay_ptr];
+      if REPLAY_FRESH_ACK then
+        stamp(link, flit);
+      end;
+      push(sent[s], flit);
+      link.replay_ptr := (link.replay_ptr + 1) % SEQ_MOD;
+      if link.replay_ptr = link.next_seq then
+        link.replaying := false;
+        undefine link.replay_ptr;
+      end;
+    end;
+  end;
+
+  rule "idle"
+    links[s].up & !links[s].replaying & ack_due(links[s]) & sent[s].count < CHAN_DEPTH & !(s = HOST & init_answer)
+  ==>
+  var
+    flit: flit_t;
+  begin
+    undefine flit;
+    flit.kind := IDLE;
+    stamp(links[s], flit);
+    push(sent[s], flit);
+  end;
+
+  rule "replay timeout"
+    links[s].up & links[s].oldest != links[s].next_seq
+  ==>
+  begin
+    links[s].replaying := true;
+    links[s].replay_ptr := links[s].oldest;
+  end;
+
+  rule "receive"
+    sent[other(s)].count > 0
+  ==>
+  var
+    flit: flit_t;
+  begin
+    flit := sent[other(s)].flits[0];
+    pop(sent[other(s)]);
+    receive(s, flit);
+  end;
+
+  rule "receive with bad CRC"
+    sent[other(s)].count > 0
+  ==>
+  begin
+    pop(sent[other(s)]);
+    if links[s].up & !links[s].nak_sent then
+      links[s].nak_sent := true;
+      links[s].nak_waiting := true;
+    end;
+  end;
+
+  rule "flit lost"
+    CHANNEL_LOSS & sent[other(s)].count > 0
+  ==>
+  begin
+    pop(sent[other(s)]);
+  end;
+
+end;
+
+-- host
+
+rule "host sends command flit"
+  !init_answer & !links[HOST].replaying & window_open(links[HOST]) & host_cmd_credit > 0
+  & next_command() != 0 & sent[HOST].count < CHAN_DEPTH
+==>
+var
+  flit: flit_t;
+begin
+  undefine flit;
+  flit.kind := COMMAND;
+  flit.item := next_command();
+  cmd_sent[flit.item] := true;
+  host_cmd_credit := host_cmd_credit - 1;
+  send_sequenced(links[HOST], sent[HOST], flit);
+end;
+
+rule "host sends data flit"
+  !init_answer & !links[HOST].replaying & window_open(links[HOST]) & host_data_credit > 0
+  & next_write_data() != 0 & sent[HOST].count < CHAN_DEPTH
+==>
+var
+  flit: flit_t;
+begin
+  undefine flit;
+  flit.kind := DATA;
+  flit.item := next_write_data();
+  data_sent[flit.item] := true;
+  host_data_credit := host_data_credit - 1;
+  send_sequenced(links[HOST], sent[HOST], flit);
+end;
+
+rule "host answers init"
+  init_answer & sent[HOST].count < CHAN_DEPTH
+==>
+var
+  flit: flit_t;
+begin
+  undefine flit;
+  flit.kind := INIT;
+  flit.up := true;
+  flit.epoch := host_epoch;
+  init_answer := false;
+  push(sent[HOST], flit);
+end;
+
+-- device
+
+rule "device sends sequenced flit"
+  links[DEVICE].up & !links[DEVICE].replaying & window_open(links[DEVICE])
+  & (response_count > 0 | cmd_due > 0 | data_due > 0) & sent[DEVICE].count < CHAN_DEPTH
+==>
+var
+  flit: flit_t;
+begin
+  undefine flit;
+  flit.kind := COMMAND;
+  if response_count > 0 then
+    flit.item := responses[0];
+    for i: 0..NUM_CMDS-1 do
+      if i + 1 < response_count then
+        responses[i] := responses[i + 1];
+      end;
+    end;
+    undefine responses[response_count - 1];
+    response_count := response_count - 1;
+  end;
+  if cmd_due > CREDIT_MAX then
+    flit.cmd_credit := CREDIT_MAX;
+  else
+    flit.cmd_credit := cmd_due;
+  end;
+  if data_due > CREDIT_MAX then
+    flit.data_credit := CREDIT_MAX;
+  else
+    flit.data_credit := data_due;
+  end;
+  cmd_due := cmd_due - flit.cmd_credit;
+  data_due := data_due - flit.data_credit;
+  send_sequenced(links[DEVICE], sent[DEVICE], flit);
+end;
+
+rule "device sends init"
+  !links[DEVICE].up & sent[DEVICE].count < CHAN_DEPTH
+==>
+var
+  flit: flit_t;
+begin
+  undefine flit;
+  flit.kind := INIT;
+  flit.up := false;
+  flit.epoch := device_epoch;
+  push(sent[DEVICE], flit);
+end;
+
+rule "device core reset"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  reset_device();
+end;
+
+rule "command layer takes a command"
+  links[DEVICE].up & cmd_count > 0 & (!is_write(cmd_ring[0]) | data_count > 0)
+==>
+var
+  c: cmd_t;
+begin
+  c := cmd_ring[0];
+  for i: 0..CMD_POOL-1 do
+    if i + 1 < cmd_count then
+      cmd_ring[i] := cmd_ring[i + 1];
+    end;
+  end;
+  undefine cmd_ring[cmd_count - 1];
+  cmd_count := cmd_count - 1;
+  if cmd_due = CMD_POOL then
+    error "command credit returned beyond the pool";
+  end;
+  cmd_due := cmd_due + 1;
+
+  if is_write(c) then
+    assert data_ring[0] = c "write data out of order";
+    for i: 0..DATA_POOL-1 do
+      if i + 1 < data_count then
+        data_ring[i] := data_ring[i + 1];
+      end;
+    end;
+    undefine data_ring[data_count - 1];
+    data_count := data_count - 1;
+    if data_due = DATA_POOL then
+      error "data credit returned beyond the pool";
+    end;
+    data_due := data_due + 1;
+  end;
+
+  issue(c);
+end;
+
+rule "controller returns read data"
+  read_count > 0
+==>
+begin
+  responses[response_count] := reads[0];
+  response_count := response_count + 1;
+  for i: 0..NUM_CMDS-1 do
+    if i + 1 < read_count then
+      reads[i] := reads[i + 1];
+    end;
+  end;
+  undefine reads[read_count - 1];
+  read_count := read_count - 1;
+end;
+
+liveness "every command completes or is abandoned at a reset"
+  forall c: cmd_t do c > command_count | done[c] | aborted[c] end;
