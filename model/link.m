@@ -12,8 +12,8 @@ const
   -- a duplicate makes an acknowledgement due
   DUPLICATE_ACK: true;
 
-  -- replayed flits carry the current ack and nak fields instead of those of their first sending
-  REPLAY_FRESH_ACK: false;
+  -- replayed flits carry the ack and nak of the time they are replayed
+  REPLAY_FRESH_ACK: true;
 
   -- init flits carry the reset count, and only an answer that echoes it brings the link up
   INIT_EPOCH: true;
