@@ -159,7 +159,7 @@ Every flit is 512 bits. Bits 31 to 0 are the header, slot ``s`` (0 to 6) occupie
      - data_credit
      - Data-flit credits returned with this flit, 0 to 7
 
-Sequence numbers are 10 bits and count modulo 1024. The credit fields are non-zero only in command and data flits, which are the sequenced kinds. Fields not used by a kind are 0 when sent and ignored when received.
+Sequence numbers are 10 bits and count modulo 1024. The credit fields are non-zero only in command and data flits, which are the sequenced kinds. Fields not used by a kind, and slots at or beyond ``slots``, are 0 when sent and ignored when received.
 
 The CRC is the CRC-32 of IEEE 802.3 over bits 479 to 0, taken as 60 bytes with byte ``k`` on bits ``8k+7:8k``, byte 0 first and each byte least significant bit first: the reflected polynomial 0xEDB88320, an initial value of 0xFFFFFFFF and a final complement. It equals zlib's ``crc32`` of those 60 bytes. Bit ``i`` of that value is flit bit ``480+i``.
 
@@ -226,7 +226,7 @@ Link layer
 Initialization
 ~~~~~~~~~~~~~~
 
-After a core reset the link is *down*. While it is down, the block sends an init flit with the *up* flag at 0 at every opportunity that pacing allows, accepts no command or data flit and ignores every ack and nak field. The first init flit with a good CRC that the block receives, with either value of the flag, brings the link *up*. Both directions then start at sequence number 0 with empty replay buffers. While the link is up, received init flits are ignored and the block sends none.
+After a core reset the link is *down*. While it is down, the block sends an init flit with the *up* flag at 0 at every opportunity that pacing allows, accepts no command or data flit and ignores every ack and nak field. The first init flit with a good CRC, with either value of the flag, that the block receives from 1,024 cycles after it leaves reset brings the link *up*. Init flits received earlier are dropped. The guard keeps out answers to init flits sent before a reset, which would otherwise bring the link up while the host has not seen the reset, so the link round trip must be shorter than 1,024 cycles (930 ns). Both directions then start at sequence number 0 with empty replay buffers. While the link is up, received init flits are ignored and the block sends none.
 
 A host that is up and receives an init flit with the flag at 0 must take it as a reset of the block: it restarts at sequence 0, empties its replay buffer, sets its credits to zero and answers with one init flit with the flag at 1.
 
@@ -245,7 +245,7 @@ A bad CRC or a flit ahead sends one NAK, and every later flit is dropped until t
 Acknowledgement
 ~~~~~~~~~~~~~~~
 
-Every flit that the block sends carries in ``ack`` the expected receive sequence number at the time it is sent. The flit that carries a NAK has ``nak`` set; it is the first flit sent after the error is found, and only that flit has it. When an acknowledgement is due (``ack`` has changed since the last flit sent, or a NAK is waiting) and no other flit is ready, the block sends an idle flit.
+Every flit that the block sends carries in ``ack`` the expected receive sequence number at the time it is sent. The flit that carries a NAK has ``nak`` set; it is the first flit sent after the error is found, and only that flit has it. An acknowledgement is due when ``ack`` has changed since the last flit sent, when a NAK is waiting, and when a duplicate has been received since the last flit sent. The last case answers a host that replays because the flit carrying its acknowledgement was lost. When an acknowledgement is due and no other flit is ready, the block sends an idle flit.
 
 A received ack or nak field whose value lies in the outstanding window, from the oldest unacknowledged sequence number to the next one to be sent, frees every flit before it. A value outside the window is ignored. A nak within the window also starts a replay from that number; a nak received during a replay starts the replay again from its own number at the next flit. Each nak that starts or restarts a replay is counted in NAKS_RECEIVED.
 

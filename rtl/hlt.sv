@@ -227,6 +227,7 @@ module hlt #(
     .link_up            (link_up),
     .rx_expected_seq    (rx_expected_seq),
     .rx_nak_request     (rx_nak_request),
+    .rx_ack_request     (ev_dup_drop),
     .rx_ack_valid       (rx_ack_valid),
     .rx_ack_seq         (rx_ack_seq),
     .rx_ack_nak         (rx_ack_nak),

@@ -29,6 +29,9 @@ package hlt_pkg;
 
   localparam int REPLAY_DEPTH = 256;
 
+  // cycles after a core reset before an init answer is taken; longer than any link round trip
+  localparam int INIT_GUARD_CYCLES = 1024;
+
   // CRC-32 of IEEE 802.3 over bits 479:0, least significant bit first
   function automatic logic [31:0] crc32_480(input logic [479:0] data);
     logic [31:0] crc;

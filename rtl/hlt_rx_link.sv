@@ -131,6 +131,20 @@ module hlt_rx_link
   assign behind     = sequenced & link_up & seq_offset[9];
   assign nak        = link_up & !nak_pending & (crc_error | ahead);
 
+  // An init answer is taken only once the guard has run out. Answers to init flits sent before a reset
+  // arrive within one round trip of it, and would bring the link up with the host unaware of the reset.
+  localparam int INIT_GUARD_BITS = $clog2(INIT_GUARD_CYCLES);
+
+  logic [INIT_GUARD_BITS:0] init_guard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_guard <= '0;
+    end else if (!init_guard[INIT_GUARD_BITS]) begin
+      init_guard <= init_guard + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_up         <= 1'b0;
@@ -144,7 +158,7 @@ module hlt_rx_link
       ev_dup_drop     <= 1'b0;
       ev_proto_err    <= 1'b0;
     end else begin
-      link_up         <= link_up | (check_valid & crc_good & check_is_init);
+      link_up         <= link_up | (check_valid & crc_good & check_is_init & init_guard[INIT_GUARD_BITS]);
       rx_expected_seq <= rx_expected_seq + 10'(accept);
       nak_pending     <= !accept & (nak_pending | nak);
       rx_flit_valid   <= accept;

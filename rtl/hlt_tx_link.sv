@@ -6,6 +6,7 @@ module hlt_tx_link (
   input  logic         link_up,
   input  logic [9:0]   rx_expected_seq,
   input  logic         rx_nak_request,
+  input  logic         rx_ack_request,
   input  logic         rx_ack_valid,
   input  logic [9:0]   rx_ack_seq,
   input  logic         rx_ack_nak,
@@ -242,6 +243,7 @@ module hlt_tx_link (
   // flit select
   logic [9:0] last_ack;
   logic       nak_pending;
+  logic       ack_pending;
   logic       flit_valid;
   logic       flit_carries_ack;
   logic       ack_due;
@@ -252,7 +254,7 @@ module hlt_tx_link (
   logic       send_any;
 
   assign ack_due     = link_up && !(flit_valid && flit_carries_ack) &&
-                       (rx_expected_seq != last_ack || nak_pending || rx_nak_request);
+                       (rx_expected_seq != last_ack || nak_pending || rx_nak_request || ack_pending || rx_ack_request);
   assign send_replay = replay_valid;
   assign send_new    = link_up && !replay_active && window_open && slot_open && (pack_valid || credits_due);
   assign send_init   = !link_up && slot_open;
@@ -408,6 +410,18 @@ module hlt_tx_link (
       nak_pending <= 1'b0;
     end else if (rx_nak_request) begin
       nak_pending <= 1'b1;
+    end
+  end
+
+  // A replayed duplicate asks for an ack even when the ack has not moved, since the one that freed the
+  // host may have been lost and the host may have nothing new to send.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_pending <= 1'b0;
+    end else if (flit_valid && flit_carries_ack) begin
+      ack_pending <= 1'b0;
+    end else if (rx_ack_request) begin
+      ack_pending <= 1'b1;
     end
   end
 
