@@ -67,3 +67,28 @@ The plan of the host-link terminator was reviewed before design work by reviewer
      - Minor
      - At depth 128, a 116 ns round trip leaves 12 entries for the device's transmit and receive stages.
      - ``replay128``
+
+Findings of the protocol models
+-------------------------------
+
+The protocol models (*Protocol models of the host-link terminator*) were run after the specification was written, and found two faults in the link rules as first specified. Both changed the specification, and the same table records them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The block is reset twice in quick succession. An init answer from the host to an init flit sent before the second reset arrives after it and brings the link up at once, before the host has seen the second reset. A write that the host sent as flit 0 after the first link-up is then accepted again, its credit is returned on top of a full new grant, and its completion is dropped by the host as a duplicate.
+     - Serious
+     - The block takes an init answer only from 1,024 cycles after it leaves reset, longer than any link round trip, so answers to earlier init flits have all arrived and been dropped by then.
+     - Protocol model ``link``; bench run covering the model's counterexamples
+   * - M2
+     - The host's window is full and it waits for an acknowledgement. The only flit that carries it is corrupted, the host replays, and the block drops the duplicate and sends nothing, since its own acknowledgement has not changed. Nothing moves again.
+     - Serious
+     - A received duplicate makes an acknowledgement due, so the block answers a replay with an idle flit when nothing else goes out.
+     - Protocol model ``link``; bench run covering the model's counterexamples
