@@ -75,3 +75,94 @@ check-floorplan-bad: $(LAYOUT_DIR)/place/hlt.odb
 	  done; \
 	  grep -q "ends on the synchronizer stage" $(LAYOUT_DIR)/check_floorplan_bad.log || { echo "the floorplan check missed the chain that ends on a synchronizer"; exit 1; }; \
 	  echo "the floorplan check failed the planted faults, as it must"
+
+# clock tree, global and detailed route, with repair at both corners after the tree
+.PHONY: cts groute droute gds views route-picture bumps
+
+cts: $(LAYOUT_DIR)/cts/hlt.odb
+groute: $(LAYOUT_DIR)/groute/hlt.odb
+droute: $(LAYOUT_DIR)/droute/hlt.odb
+
+$(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/place/hlt.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/place/hlt.odb $(LAYOUT_COMMON) flow/corners.tcl flow/cts.tcl,$(LAYOUT_VERSION) $(ROUTE_THREADS))
+
+$(LAYOUT_DIR)/cts/hlt.odb: $(LAYOUT_DIR)/cts/inputs.sha256
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/cts.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	grep -E '^(before|after)|CTS-0901' $(@D)/run.log
+
+$(LAYOUT_DIR)/groute/inputs.sha256: $(LAYOUT_DIR)/cts/hlt.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/cts/hlt.odb $(LAYOUT_COMMON) flow/corners.tcl flow/groute.tcl,$(LAYOUT_VERSION) $(ROUTE_THREADS))
+
+$(LAYOUT_DIR)/groute/hlt.odb: $(LAYOUT_DIR)/groute/inputs.sha256
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/groute.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	grep -E '^(global route|after)|GRT-9011|^Total ' $(@D)/run.log
+
+$(LAYOUT_DIR)/droute/inputs.sha256: $(LAYOUT_DIR)/groute/hlt.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/groute/hlt.odb $(LAYOUT_COMMON) flow/corners.tcl flow/droute.tcl,$(LAYOUT_VERSION) $(ROUTE_THREADS))
+
+$(LAYOUT_DIR)/droute/hlt.odb: $(LAYOUT_DIR)/droute/inputs.sha256
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/droute.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	grep -E '^(router|antenna) violations|^extracted' $(@D)/run.log
+
+ROUTE_THREADS := 8
+$(LAYOUT_DIR)/cts/hlt.odb $(LAYOUT_DIR)/groute/hlt.odb $(LAYOUT_DIR)/droute/hlt.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
+
+# GDS: the routed DEF with the kit's cell layouts; the SRAM macros have no layout and stay empty
+tech_value = $(shell sed -n 's/^$(1) := //p' $(TECH_DIR)/tech.mk)
+PYTHON_EXE ?= python3
+
+gds: $(LAYOUT_DIR)/gds/hlt.gds
+
+$(LAYOUT_DIR)/gds/hlt.gds: $(LAYOUT_DIR)/droute/hlt.odb flow/gds.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/droute/hlt.def --out $@ \
+	  --lef $(call tech_value,TECH_LEF) $(call tech_value,CELL_LEFS) $(call tech_value,MACRO_LEFS) \
+	  --gds $(call tech_value,CELL_GDS) --empty 'fakeram.*' > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
+	grep '^gds:' $(@D)/gds.log
+
+route-picture: $(LAYOUT_DIR)/droute/hlt.png
+
+$(LAYOUT_DIR)/droute/hlt.png: $(LAYOUT_DIR)/droute/hlt.odb flow/picture.tcl
+	DEF=$(LAYOUT_DIR)/droute/hlt.def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/picture.tcl > $(LAYOUT_DIR)/droute/picture.log 2>&1
+	test -s $@
+
+# hand-off views: abstract, netlist, parasitics, constraints of both modes, and Liberty at three corners, each
+# corner written in a session of its own from constraints without the driving cell
+VIEW_DIR := $(LAYOUT_DIR)/views
+VIEW_CORNERS := slow typical fast
+
+views: $(VIEW_DIR)/hlt.lef $(VIEW_DIR)/hlt_shift.sdc $(VIEW_DIR)/hlt.spef $(foreach corner,ss tt ff,$(VIEW_DIR)/hlt_$(corner).lib)
+
+$(VIEW_DIR)/hlt.lef: $(LAYOUT_DIR)/droute/hlt.odb flow/views.tcl
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) VIEW_MODE=func $(LAYOUT_RUN) flow/views.tcl > $(@D)/func.log 2>&1 || { tail -20 $(@D)/func.log; exit 1; }
+
+$(VIEW_DIR)/hlt_shift.sdc: $(LAYOUT_DIR)/droute/hlt.odb flow/views.tcl $(SDC_SHIFT)
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) SDC=$(SDC_SHIFT) VIEW_MODE=shift $(LAYOUT_RUN) flow/views.tcl > $(@D)/shift.log 2>&1 || { tail -20 $(@D)/shift.log; exit 1; }
+
+$(VIEW_DIR)/hlt.spef: $(LAYOUT_DIR)/droute/hlt.odb
+	mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/droute/hlt.spef $@
+
+$(VIEW_DIR)/hlt_func_no_driver.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/hlt_ss.lib: VIEW_CORNER = slow
+$(VIEW_DIR)/hlt_tt.lib: VIEW_CORNER = typical
+$(VIEW_DIR)/hlt_ff.lib: VIEW_CORNER = fast
+$(VIEW_DIR)/hlt_%.lib: $(LAYOUT_DIR)/droute/hlt.odb $(VIEW_DIR)/hlt_func_no_driver.sdc flow/timing_view.tcl
+	$(LAYOUT_ENV) VIEW_CORNER=$(VIEW_CORNER) VIEW_SDC=$(VIEW_DIR)/hlt_func_no_driver.sdc \
+	  $(LAYOUT_RUN) flow/timing_view.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	test -s $@
+
+# feed points of the supply bumps for the sign-off drop analysis, to be copied into the [power] table of the
+# sign-off configuration whenever the outline changes
+bumps: $(LAYOUT_DIR)/droute/bumps.toml
+
+$(LAYOUT_DIR)/droute/bumps.toml: $(LAYOUT_DIR)/droute/hlt.odb flow/bumps.tcl
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/bumps.tcl > $(@D)/bumps.log 2>&1 || { tail -20 $(@D)/bumps.log; exit 1; }
+	grep '^sources\.' $(@D)/bumps.log > $@
+	grep '^bumps of' $(@D)/bumps.log

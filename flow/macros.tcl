@@ -47,8 +47,11 @@ proc macro_width {inst} {
 }
 
 proc place_band_macro {inst x orient} {
-  global core_lx core_ly band_y site_width row_height macro_halo
+  global core_lx core_ly band_y site_width row_height macro_halo macro_back_gap
   set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  if {$orient eq "MY"} {
+    set x [expr {$x + $macro_back_gap}]
+  }
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   set x [expr {$core_lx + ceil(($x - $core_lx) / $site_width - 1e-6) * $site_width}]
   set y [expr {$core_ly + round(($band_y - $height / 2.0 - $core_ly) / $row_height) * $row_height}]
@@ -64,10 +67,10 @@ proc place_band_macro {inst x orient} {
 set tagmap [lindex $macro_group(tagmap) 0]
 lassign $macro_group(staging) staging_west staging_east
 set buffer_width [macro_width [lindex $macro_group(replay) 0]]
-set group_width [expr {4 * $buffer_width + 2 * $buffer_channel}]
+set group_width [expr {4 * $buffer_width + 2 * $buffer_channel + 2 * $macro_back_gap}]
 # snapping each macro up to the site grid can add a site per macro, four in each group
 set reorder_x [expr {$core_ux - $group_width - 8 * $site_width}]
-set staging_width [expr {[macro_width $tagmap] + [macro_width $staging_west] + $staging_channel + [macro_width $staging_east]}]
+set staging_width [expr {[macro_width $tagmap] + $macro_back_gap + [macro_width $staging_west] + $staging_channel + [macro_width $staging_east]}]
 set macro_gap [expr {($reorder_x - $core_lx - $tagmap_channel - $staging_width - $group_width) / 2.0}]
 set staging_room $staging_channel
 if {$macro_gap < 0} {

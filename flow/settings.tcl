@@ -11,6 +11,9 @@ set tagmap_channel 10.8
 set staging_channel 15.12
 set buffer_channel 10.8
 set macro_gap_min 5.4
+# The macros' obstructions stop short of their edges, so backs that abut leave a sliver
+# under the wide-metal spacing of M1 to M4 (72 nm). Backs stand two sites apart instead.
+set macro_back_gap 0.108
 
 # pins
 set pin_layer_edge_south M5
@@ -40,3 +43,27 @@ set place_density 0.62
 set place_seed 1
 set max_fanout 32
 set report_endpoints 1000
+
+# clock tree
+set clock_wire_layer M5
+set macro_clock_pin clk
+set cts_max_skew 25
+set cts_setup_margin 20
+set cts_hold_margin 10
+
+# global route
+set groute_setup_margin 10
+set groute_hold_margin 5
+
+# detailed route
+set droute_setup_margin 0
+set droute_hold_margin 3
+
+# hand-off views
+array set view_name {slow ss typical tt fast ff}
+
+# supply bumps over the block, for the drop analysis
+set bump_layer M9
+set bump_straps 2
+set bump_row_pitch 21.6
+set bump_pad 16.0

@@ -1,0 +1,36 @@
+source build/tech/tech.tcl
+source flow/settings.tcl
+source flow/stage.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_stage_corners cts
+
+set folder [file join $env(BUILD_DIR) groute]
+file mkdir $folder
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+global_route -congestion_report_file [file join $folder congestion.rpt] -verbose
+estimate_parasitics -global_routing
+
+# The port budgets' reference register is picked by its clock arrival, wires included, so the
+# constraints are read again once the wires are estimated, as sign-off reads them.
+read_sdc $env(SDC)
+estimate_parasitics -global_routing
+report_slacks "global route"
+
+# repair at global-route parasitics, with the routes of changed nets redone
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $groute_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $groute_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $folder congestion_repair.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slacks "after repair"
+
+# reports
+write_timing_reports $folder
+write_guides [file join $folder hlt.guide]
+write_stage groute
