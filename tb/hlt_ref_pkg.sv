@@ -17,6 +17,11 @@ package hlt_ref_pkg;
   localparam int DATA_POOL = 28;
   localparam int TAG_COUNT = 256;
 
+  // an init answer counts from this many cycles after the block leaves reset; the bench allows the band
+  // either side because the documents do not fix the register at which the count is compared
+  localparam int INIT_GUARD_CYCLES = 1024;
+  localparam int INIT_GUARD_BAND   = 4;
+
   // register ring
   localparam logic [5:0] NODE_NUMBER = 6'd1;
 
@@ -178,7 +183,7 @@ package hlt_ref_pkg;
   typedef enum int {TAG_FREE, TAG_WAITING, TAG_HAS_DATA} tag_state_t;
 
   typedef enum int {
-    RX_DROPPED, RX_CRC_ERROR, RX_LINK_UP, RX_INIT_IGNORED, RX_IDLE,
+    RX_DROPPED, RX_CRC_ERROR, RX_LINK_UP, RX_INIT_EARLY, RX_INIT_IGNORED, RX_IDLE,
     RX_ACCEPTED, RX_DUPLICATE, RX_AHEAD, RX_DOWN
   } rx_result_t;
 
@@ -192,6 +197,10 @@ package hlt_ref_pkg;
     int         naks_due;
     int         accepted_cmd_flits;
     int         accepted_data_flits;
+    longint     init_guard_cycle;
+    longint     link_up_cycle;
+    bit         full_drop_due;
+    logic [9:0] full_drop_seq;
 
     // error counters as the block should hold them
     int unsigned counter [8];
@@ -244,6 +253,10 @@ package hlt_ref_pkg;
       naks_due = 0;
       accepted_cmd_flits = 0;
       accepted_data_flits = 0;
+      init_guard_cycle = 64'h7FFF_FFFF_FFFF;
+      link_up_cycle = 0;
+      full_drop_due = 1'b0;
+      full_drop_seq = '0;
       for (int index = 0; index < 8; index++) begin
         counter[index] = 0;
       end
@@ -272,6 +285,11 @@ package hlt_ref_pkg;
       end
     endfunction
 
+    // the cycle on the receive pins from which an init flit may bring the link up
+    function void leave_reset(input longint first_cycle);
+      init_guard_cycle = first_cycle + INIT_GUARD_CYCLES;
+    endfunction
+
     // a flit on the receive pins, seen by the receive link
     function rx_result_t receive(input flit_t flit, input longint cycle);
       logic [9:0] seq;
@@ -287,7 +305,11 @@ package hlt_ref_pkg;
         if (link_up) begin
           return RX_INIT_IGNORED;
         end
+        if (cycle < init_guard_cycle - INIT_GUARD_BAND) begin
+          return RX_INIT_EARLY;
+        end
         link_up = 1'b1;
+        link_up_cycle = cycle;
         rx_expected = '0;
         return RX_LINK_UP;
       end
@@ -304,7 +326,11 @@ package hlt_ref_pkg;
       if (seq == rx_expected) begin
         rx_expected = rx_expected + 10'd1;
         nak_episode = 1'b0;
-        if (kind_of(flit) == KIND_COMMAND) begin
+        if (full_drop_due && seq == full_drop_seq) begin
+          // sent beyond the pool into a full ring: accepted, then dropped by staging
+          full_drop_due = 1'b0;
+          count(COUNT_PROTOCOL);
+        end else if (kind_of(flit) == KIND_COMMAND) begin
           accepted_cmd_flits++;
           accept_commands(flit, cycle);
         end else begin

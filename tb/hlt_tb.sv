@@ -142,6 +142,11 @@ module hlt_tb;
   logic [1:0] corrupt_to_block_kind = KIND_COMMAND;
   int     corrupted_to_block = 0;
   int     corrupt_bit = 0;
+  flit_t  inject_to_block [$];
+  bit     duplicate_waiting = 1'b0;
+  longint duplicate_cycle = 0;
+  logic [9:0] duplicate_ack = '0;
+  int     duplicates_answered = 0;
 
   // transmit side, as seen at the pins
   flit_t      device_sent [1024];
@@ -167,6 +172,17 @@ module hlt_tb;
   int         corrupted_to_host = 0;
   bit         host_loss = 1'b0;
   logic [9:0] host_loss_seq = '0;
+  bit         ack_loss = 1'b0;
+  logic [9:0] ack_loss_value = '0;
+  int         ack_losses = 0;
+  longint     last_tx_cycle = 0;
+  logic [9:0] replay_first_seq = '0;
+  int         host_timeouts_allowed = 0;
+  longint     ack_loss_quiet = 0;
+  int         init_early = 0;
+  longint     host_last_send = 0;
+  int         short_data_flits = 0;
+  int         short_command_flits = 0;
 
   // controller port history
   bit           last_cmd_waiting = 1'b0;
@@ -234,6 +250,7 @@ module hlt_tb;
     end else begin
       if (!rst_seen_high) begin
         reset_high_edge = cycle;
+        model.leave_reset(cycle + 1);
         controller.in_reset = 1'b0;
         first_access_pending = 1'b1;
         if (stale_after_reset) begin
@@ -281,7 +298,25 @@ module hlt_tb;
         host_loss = 1'b0;
       end
     end
+    if (host.cmd_credits > CMD_POOL || host.data_credits > DATA_POOL) begin
+      error($sformatf("host holds %0d command and %0d data credits, beyond the pools", host.cmd_credits, host.data_credits));
+    end
     sent = host.transmit(flit);
+    if (!sent && inject_to_block.size() > 0) begin
+      to_block_valid[(cycle + delay_to_block) % LINE_SIZE] = 1'b1;
+      to_block_flit[(cycle + delay_to_block) % LINE_SIZE] = inject_to_block.pop_front();
+    end
+    if (host.sent_beyond_pool) begin
+      host.sent_beyond_pool = 1'b0;
+      if (host.drop_expected) begin
+        host.drop_expected = 1'b0;
+        model.full_drop_due = 1'b1;
+        model.full_drop_seq = host.beyond_pool_seq;
+      end
+    end
+    if (sent && is_sequenced(flit)) begin
+      host_last_send = cycle;
+    end
     if (sent) begin
       if (corrupt_to_block > 0 && kind_of(flit) == corrupt_to_block_kind && !nak_of(flit) && model.link_up) begin
         corrupt_bit = random.below(512);
@@ -310,7 +345,7 @@ module hlt_tb;
 
     // controller for the next cycle
     controller.step(cycle);
-    next_ready_any = !controller.in_reset && !controller.stall;
+    next_ready_any = !controller.in_reset && !controller.stall && !controller.refuse;
     next_ready_write = next_ready_any && (!controller.slot_mode || controller.slot);
     next_offer_valid = controller.offer && (!controller.slot_mode || controller.slot || controller.offer_stale);
     next_offer_shares_slot = controller.slot_mode && !controller.offer_stale;
@@ -344,6 +379,21 @@ module hlt_tb;
       end
     end
     result = model.receive(flit, cycle - 1);
+
+    if (result == RX_INIT_EARLY) begin
+      init_early++;
+    end
+
+    // a duplicate makes an acknowledgement due
+    if (result == RX_DUPLICATE && ack_loss) begin
+      ack_loss = 1'b0;
+      ack_loss_quiet = cycle - 1 - last_tx_cycle;
+    end
+    if (result == RX_DUPLICATE && !duplicate_waiting) begin
+      duplicate_waiting = 1'b1;
+      duplicate_cycle = cycle - 1;
+      duplicate_ack = model.rx_expected;
+    end
   endfunction
 
   // controller ports
@@ -457,6 +507,8 @@ module hlt_tb;
     device_new_flits = 0;
     device_naks = 0;
     host_loss = 1'b0;
+    ack_loss = 1'b0;
+    duplicate_waiting = 1'b0;
     granted_cmd = 0;
     granted_data = 0;
     ack_latest = '0;
@@ -515,6 +567,18 @@ module hlt_tb;
       init_since = cycle;
     end
 
+    // the first sequenced flit follows the init answer that brought the link up
+    if (model.link_up && !device_up_seen && cycle == model.link_up_cycle + 60) begin
+      error($sformatf("no sequenced flit within 60 cycles of the init answer at cycle %0d", model.link_up_cycle));
+    end
+
+    // a flit answers a received duplicate within 40 cycles
+    if (duplicate_waiting && cycle - duplicate_cycle > 40) begin
+      error($sformatf("no flit acknowledged %0d within 40 cycles of the duplicate received at cycle %0d",
+                      duplicate_ack, duplicate_cycle));
+      duplicate_waiting = 1'b0;
+    end
+
     // every accepted flit is acknowledged within 300 cycles
     if (model.link_up && device_up_seen) begin
       if (ack_waiting && seq_distance(ack_target, device_last_ack) < 512) begin
@@ -538,6 +602,30 @@ module hlt_tb;
     corrupt = 1'b0;
     if (!crc_good(flit)) begin
       error($sformatf("block sent a flit with a bad crc: header %h", flit[31:0]));
+    end
+    for (int slot = slots_of(flit); slot < 7; slot++) begin
+      if (slot_of(flit, slot) !== '0) begin
+        error($sformatf("flit with %0d slots (header %h) has slot %0d set to %h", slots_of(flit), flit[31:0], slot,
+                        slot_of(flit, slot)));
+        break;
+      end
+    end
+    if (duplicate_waiting && kind_of(flit) != KIND_INIT && cycle - 1 > duplicate_cycle &&
+        seq_distance(duplicate_ack, ack_of(flit)) < 512) begin
+      duplicate_waiting = 1'b0;
+      duplicates_answered++;
+    end
+    // flits that carry one acknowledgement are lost on the way to the host
+    if (ack_loss && kind_of(flit) != KIND_INIT && ack_of(flit) == ack_loss_value) begin
+      corrupt = 1'b1;
+      ack_losses++;
+    end
+    last_tx_cycle = cycle - 1;
+    if (kind_of(flit) == KIND_DATA && slots_of(flit) < 7) begin
+      short_data_flits++;
+    end
+    if (kind_of(flit) == KIND_COMMAND && slots_of(flit) > 0 && slots_of(flit) < 7) begin
+      short_command_flits++;
     end
     case (kind_of(flit))
       KIND_INIT: begin
@@ -618,6 +706,7 @@ module hlt_tb;
             check_ack(flit);
             if (!device_replaying || seq != device_replay_cursor) begin
               device_replays++;
+              replay_first_seq = seq;
             end
             device_replay_cursor = seq + 10'd1;
             device_replaying = (device_replay_cursor != device_next);
@@ -1488,7 +1577,7 @@ module hlt_tb;
       default:       error($sformatf("unknown test %s", test_name));
     endcase
 
-    if (host.timeouts != 0) begin
+    if (host.timeouts > host_timeouts_allowed) begin
       error($sformatf("host replay timer expired %0d times: the block stopped acknowledging", host.timeouts));
     end
     $display("cycles %0d, commands %0d, reads returned %0d, writes completed %0d, errors %0d",

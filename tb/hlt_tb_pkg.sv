@@ -46,6 +46,7 @@ package hlt_tb_pkg;
     int           slots;
     logic [447:0] body;
     int           gap;
+    bit           beyond_pool;
   endclass
 
   // host end of the link
@@ -64,16 +65,21 @@ package hlt_tb_pkg;
     bit           nak_episode;
     logic [9:0]   last_ack_sent;
     bit           ack_sent_once;
+    bit           duplicate_seen;
     int           init_answers;
     int           cmd_credits;
     int           data_credits;
     int           quiet_cycles;
     int           timeout;
     int           timeouts;
+    int           window;
     int           naks_sent;
     int           naks_received;
     int           credits_granted;
     int           resets;
+    bit           sent_beyond_pool;
+    bit           drop_expected;
+    logic [9:0]   beyond_pool_seq;
 
     // transmit pacing, at most 10 flits in 11 cycles
     bit           paced;
@@ -106,6 +112,10 @@ package hlt_tb_pkg;
       next_host_tag = 16'h0100;
       timeout = 1500;
       timeouts = 0;
+      window = 500;
+      sent_beyond_pool = 1'b0;
+      drop_expected = 1'b0;
+      beyond_pool_seq = '0;
       naks_sent = 0;
       naks_received = 0;
       history = '0;
@@ -128,6 +138,7 @@ package hlt_tb_pkg;
       nak_episode = 1'b0;
       last_ack_sent = '0;
       ack_sent_once = 1'b0;
+      duplicate_seen = 1'b0;
       cmd_credits = 0;
       data_credits = 0;
       quiet_cycles = 0;
@@ -202,6 +213,8 @@ package hlt_tb_pkg;
         credits_granted += cmd_credit_of(flit) + data_credit_of(flit);
       end else if (seq_distance(rx_expected, seq_of(flit)) < 512) begin
         start_nak();
+      end else begin
+        duplicate_seen = 1'b1;
       end
     endfunction
 
@@ -262,7 +275,8 @@ package hlt_tb_pkg;
         if (entry.kind == PLAN_GAP) begin
           return null;
         end
-        if ((entry.kind == PLAN_COMMAND && cmd_credits == 0) || (entry.kind == PLAN_DATA && data_credits == 0)) begin
+        if (!entry.beyond_pool &&
+            ((entry.kind == PLAN_COMMAND && cmd_credits <= 0) || (entry.kind == PLAN_DATA && data_credits <= 0))) begin
           return null;
         end
         return plan.pop_front();
@@ -332,9 +346,15 @@ package hlt_tb_pkg;
           end
           sent = 1'b1;
         end else if (up) begin
-          entry = (outstanding() < 500) ? next_new() : null;
+          entry = (outstanding() < window) ? next_new() : null;
           if (entry != null) begin
-            if (entry.kind == PLAN_COMMAND) begin
+            if (entry.beyond_pool) begin
+              cmd_credits--;
+              sent_beyond_pool = 1'b1;
+              beyond_pool_seq = tx_next;
+              flit = make_flit(entry.kind == PLAN_COMMAND ? KIND_COMMAND : KIND_DATA, tx_next, rx_expected, nak,
+                               entry.slots, 0, 0, entry.body);
+            end else if (entry.kind == PLAN_COMMAND) begin
               cmd_credits--;
               flit = make_flit(KIND_COMMAND, tx_next, rx_expected, nak, entry.slots, 0, 0, entry.body);
               commands_sent++;
@@ -345,7 +365,7 @@ package hlt_tb_pkg;
             stored[tx_next] = flit;
             tx_next = tx_next + 10'd1;
             sent = 1'b1;
-          end else if (nak_pending || !ack_sent_once || rx_expected != last_ack_sent) begin
+          end else if (nak_pending || !ack_sent_once || rx_expected != last_ack_sent || duplicate_seen) begin
             flit = make_flit(KIND_IDLE, '0, rx_expected, nak, 0, 0, 0, '0);
             sent = 1'b1;
           end
@@ -355,6 +375,7 @@ package hlt_tb_pkg;
             naks_sent++;
           end
           nak_pending = 1'b0;
+          duplicate_seen = 1'b0;
           last_ack_sent = rx_expected;
           ack_sent_once = 1'b1;
         end
@@ -373,6 +394,9 @@ package hlt_tb_pkg;
     hlt_random    random;
     bit           slot_mode;
     bit           hold;
+    bit           hold_one;
+    logic [7:0]   hold_one_tag;
+    bit           refuse;
     bit           in_reset;
     int           latency_min;
     int           latency_max;
@@ -406,6 +430,9 @@ package hlt_tb_pkg;
       random = source;
       slot_mode = 1'b1;
       hold = 1'b0;
+      hold_one = 1'b0;
+      hold_one_tag = '0;
+      refuse = 1'b0;
       in_reset = 1'b1;
       latency_min = 20;
       latency_max = 100;
@@ -506,7 +533,7 @@ package hlt_tb_pkg;
         return;
       end
       for (int index = 0; index < order.size() && candidates.size() < 8; index++) begin
-        if (ready_at[order[index]] <= cycle) begin
+        if (ready_at[order[index]] <= cycle && !(hold_one && order[index] == int'(hold_one_tag))) begin
           candidates.push_back(index);
         end
       end

@@ -1,11 +1,11 @@
 #!/bin/bash
-# usage: tb/run.sh [verilator|sim] [PLUSARGS...], with the simulator's command in SIM_RUN for sim
+# usage: tb/run.sh [verilator|sim] [PLUSARGS...], with the simulator's command in SIM_RUN for sim and output under BENCH_OUT
 set -u
 cd "$(dirname "$0")/.."
 
 mode=${1:-verilator}
 shift || true
-out=build/bench/$mode
+out=${BENCH_OUT:-build/bench}/$mode
 mkdir -p "$out"
 
 python3 - "$out/files.f" <<'PY'
