@@ -63,7 +63,11 @@
       "+test=replay128",
       "+test=core_reset",
       "+test=ring",
-      "+test=tags"
+      "+test=tags",
+      "+test=reset_twice",
+      "+test=link_rules",
+      "+test=staging",
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",

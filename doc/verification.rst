@@ -3,7 +3,7 @@ Verification of the host-link terminator
 
 The block is verified at its ports by a self-checking testbench, ``hlt_tb``, written from *Interface of the host-link terminator* and *Specification of the host-link terminator* without reference to the RTL of the units. A transaction-level reference model, the package ``hlt_ref_pkg``, predicts every controller command from the flits that the block accepts, every host-visible response from the controller's responses, and the value of every register. Its CRC-32 is written from the interface's definition and is checked at the start of each run against zlib's value for the bytes 0 to 59 (0xB0EC7FEE).
 
-Each run is built by Verilator and also runs in the four-state simulator. It prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` with the number of errors otherwise. A watchdog ends a run after 120 us of simulated time. All eight runs together take under a second in Verilator.
+Each run is built by Verilator and also runs in the four-state simulator. It prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` with the number of errors otherwise. A watchdog ends a run after 120 us of simulated time. The twelve runs together take about a second in Verilator and about six seconds in the simulator.
 
 Bench structure
 ---------------
@@ -16,15 +16,15 @@ The bench drives every input on the rising edge of its clock and samples every o
    * - Part
      - Function
    * - Host model
-     - The link partner. It answers each init flit from the block with one init flit, numbers its command and data flits, keeps them until they are acknowledged, replays from the number of a NAK or after 1,500 cycles without progress, and sends one NAK per receive error. Every flit it sends carries its current acknowledgement, replays included, and it sends an idle flit when an acknowledgement is due. It sends only with a credit and at most 10 flits in 11 cycles, except in the latency run, which sends back to back.
+     - The link partner. It answers each init flit from the block with one init flit, numbers its command and data flits, keeps them until they are acknowledged, replays from the number of a NAK or after 1,500 cycles without progress, and sends one NAK per receive error. Every flit it sends carries its current acknowledgement, replays included, and it sends an idle flit when an acknowledgement is due, which includes after a received duplicate. It keeps at most 500 flits outstanding unless a run sets a smaller window. It sends only with a credit and at most 10 flits in 11 cycles, except in the latency and staging runs, which send back to back, and except for flits that a run sends beyond the pool on purpose.
    * - Link delay
-     - Two delay lines between the host and the PHY pins. The round trip, from a flit on ``phy_tx_flit`` to the host's answer on ``phy_rx_flit``, is 110 cycles (100 ns), or 128 cycles (116 ns) in the replay run. Errors are injected here by inverting one random bit of a chosen flit.
+     - Two delay lines between the host and the PHY pins. The round trip, from a flit on ``phy_tx_flit`` to the host's answer on ``phy_rx_flit``, is 110 cycles (100 ns), or 128 cycles (116 ns) in the replay run. Errors are injected here by inverting one random bit of a chosen flit, or of every flit from the block that carries a chosen ``ack``. Flits of the bench's own, such as init flits while the link is up, are added on the way to the block in cycles in which the host sends nothing.
    * - Controller model
-     - Takes read commands in any cycle. A write taken or a read response returned holds the data bus for two cycles, so at most one line moves every other cycle (35.2 GB/s), with writes first. Reads return after 20 to 100 cycles in random order, with the error bit set on 3% of lines. Its memory applies each write's byte enables, and a read returns the line as it was when the read was taken.
+     - Takes read commands in any cycle. A write taken or a read response returned holds the data bus for two cycles, so at most one line moves every other cycle (35.2 GB/s), with writes first. Reads return after 20 to 100 cycles in random order, with the error bit set on 3% of lines. Its memory applies each write's byte enables, and a read returns the line as it was when the read was taken. A run can hold back the response of one tag, offer a second response for a tag, or hold ``mc_cmd_ready`` low.
    * - Ring master
      - Sends six-byte request packets for node 1, one at a time, and packets of other nodes. It predicts which bytes the node removes and checks that every other byte leaves the node exactly one ``ring_clk`` cycle later.
    * - Reference model
-     - Receive link (acceptance, duplicates, errors ahead, NAK episodes, credits), slot decode and write data assembly, local tag allocation, tag states, response order, and the register map with its counters.
+     - Receive link (init guard, acceptance, duplicates, errors ahead, NAK episodes, credits), slot decode and write data assembly, local tag allocation, tag states, response order, and the register map with its counters.
 
 Checks
 ------
@@ -41,15 +41,15 @@ These checks hold in every run.
    * - Responses
      - Each response header in a new command flit from the block follows the order of the reads, with the read's host tag and the controller's error bit, and is sent only after the controller returned that line. Write completions follow the order in which the writes were taken. Read data follows its header and equals the controller's line. Reserved bits are 0. No read is issued with a local tag that still waits for its data.
    * - Link
-     - Every flit from the block has a good CRC. Idle and init flits carry no sequence number, slots or credits, and the block sends no init flit once the link is up and no sequenced flit while it is down. New sequenced flits are numbered without gaps. A replayed flit equals its first transmission except for ``ack``, ``nak`` and the CRC, and no new flit is sent while a replay runs. No new flit is sent with REPLAY_WINDOW flits outstanding, counted from the newest acknowledgement that has reached the receive pins.
+     - Every flit from the block has a good CRC. Idle and init flits carry no sequence number, slots or credits, and the block sends no init flit once the link is up and no sequenced flit while it is down. New sequenced flits are numbered without gaps. A replayed flit equals its first transmission except for ``ack``, ``nak`` and the CRC, and no new flit is sent while a replay runs. Every slot at or beyond ``slots`` is 0, in every kind of flit. No new flit is sent with REPLAY_WINDOW flits outstanding, counted from the newest acknowledgement that has reached the receive pins.
    * - Acknowledgement
-     - The ``ack`` field never passes the flits accepted and never goes back, and every accepted flit is acknowledged within 300 cycles. The block sends exactly one NAK for each receive error episode, with the expected sequence number.
+     - The ``ack`` field never passes the flits accepted and never goes back, and every accepted flit is acknowledged within 300 cycles. After a duplicate on the receive pins, a flit whose ``ack`` covers every flit accepted by then is sent within 40 cycles. The block sends exactly one NAK for each receive error episode, with the expected sequence number.
    * - Credits
-     - Credits granted never exceed the pools plus the flits accepted. After the link comes up, the first ``k`` sequenced flits (``k`` up to 6) grant at least ``min(7k, 36)`` command and ``min(7k, 28)`` data credits. When traffic has drained, the host holds both full pools.
+     - Credits granted never exceed the pools plus the flits accepted, and the host never holds more than the pools. After the link comes up, the first ``k`` sequenced flits (``k`` up to 6) grant at least ``min(7k, 36)`` command and ``min(7k, 28)`` data credits. When traffic has drained, the host holds both full pools.
    * - Pacing
      - ``phy_tx_valid`` is never high in 11 consecutive cycles.
    * - Reset
-     - From the third rising edge after ``rst_n`` is sampled low until the second edge after it is sampled high, ``phy_tx_valid``, ``mc_cmd_valid`` and ``mc_rsp_ready`` are low. The bench offers an init flit and a read response in the first cycle after each core reset. The flit must be dropped, so the link must not come up before the host answers, and the response must not be taken.
+     - From the third rising edge after ``rst_n`` is sampled low until the second edge after it is sampled high, ``phy_tx_valid``, ``mc_cmd_valid`` and ``mc_rsp_ready`` are low. The bench offers an init flit and a read response in the first cycle after each core reset. The flit must be dropped, so the link must not come up before the host answers, and the response must not be taken. An init flit that arrives earlier than 1,024 cycles after the block leaves reset must not bring the link up, and the first sequenced flit follows within 60 cycles of the init flit that does.
    * - Latency
      - A command that meets an empty command layer and a ready controller is on the controller pins within 7 cycles of its flit if it is the first of its flit, and within 8 if it is the second. The conditions are given below.
    * - Registers
@@ -80,7 +80,7 @@ Each run is selected by its plusarg. Every run also applies the checks above and
    * - Run
      - Traffic and events
      - Further checks
-     - Design review findings
+     - Findings covered
    * - ``+test=workload``
      - Two reads to one write at random addresses and byte enables, two commands a flit, host sending as fast as its credits allow, controller at one line every other cycle, 100 ns round trip. The throughput window opens when the first credit returns to the host and lasts 3,300 cycles.
      - Prints ``FIGURE dram_gbps`` (write commands and read responses taken at the controller, 64 bytes each, over the window, at 1.1 GHz). The figure does not fail the run. All counters are 0, STATUS shows the link up with no tag in use, and the configuration is at its defaults. This run gives the activity for power.
@@ -113,8 +113,24 @@ Each run is selected by its plusarg. Every run also applies the checks above and
      - Reads only, with the controller holding every response until 256 reads are outstanding and the host has no command credit left, for 500 cycles. The controller then returns the lines and traffic drains.
      - No read is issued with a tag in use, STATUS reads 256 tags in use with the link up, the host is credit-starved, and all credits return afterwards.
      -
+   * - ``+test=reset_twice``
+     - After each link-up the host's flit 0 is a write. The block is reset again for 10 cycles, 20, 125 and 200 cycles after the init flit that brought the link up. In the first round about 75 answers to the block's earlier init flits are still in flight and reach it after the reset. Traffic follows the last initialization. The round trip is 100 ns.
+     - Stale init answers are dropped, the host receives init flits with the up flag at 0 after every reset, and the link comes up no earlier than 1,024 cycles after the reset. The write completes or is abandoned at the host's restart and never issues after the reset. Credits stay within the pools at the host and in the block's grants.
+     - R3, M1
+   * - ``+test=link_rules``
+     - The host sends a write's command flit with a window of one flit and its replay timer at 200 cycles, and holds the data. Every flit from the block that carries the acknowledgement of that flit is corrupted until the host's replay reaches the block. Then REPLAY_TIMEOUT is written to 1,000, the host goes silent while read responses stream out, and two init flits reach the block: one with ``nak`` set and ``ack`` at the oldest unacknowledged flit, one with ``ack`` at the newest. Last, one flit in each direction is corrupted during traffic.
+     - The block sent nothing for at least 20 cycles before the replay arrived, answers it with the acknowledgement within 40 cycles, and the write completes once its data is sent. No replay follows the init flits, NAKS_RECEIVED is unchanged, and the timer's replay starts at the oldest unacknowledged flit. CRC_ERRORS, SEQ_ERRORS, DUPLICATES, NAKS_RECEIVED and REPLAY_TIMEOUTS read their counts, a write returns 0, and they then read 0.
+     - M2, R5
+   * - ``+test=staging``
+     - The host sends back to back and the controller is always ready. Command flits C1 (a write), C2 and C3 (reads), the write's line in two data flits, then C4 (one or two reads) 0 to 24 cycles after the data, one offset after another. Then four rounds of a flit with two writes followed by 10 or 30 flits of a read and a write and their data, so that both staging rings hold flits while the first write waits for its line: data after the commands, between them, partly ahead, and in the last round paced at 10 flits in 11 cycles. Last, ``mc_cmd_ready`` is held low, the host spends all its command credits, and it sends two command flits beyond the pool.
+     - Every command issues once and in host order at every offset. In each round the last command issues within 16 cycles plus 2 a command of the last flit's arrival. Of the flits beyond the pool, the first is stored and issued and the second is accepted and dropped: PROTOCOL_ERRORS is 1, its read never issues and its credit never returns. Later traffic drains, and PROTOCOL_ERRORS clears when written.
+     - R1, bypass during a staging read
+   * - ``+test=slots``
+     - Command flits with a read or a write at every starting slot behind slots with op 0 or 3, a write whose byte-enable slot would lie at ``slots``, pairs of reads and writes in all four orders with a bad slot between them or a third command after them, and 60 random arrangements. Addresses are random over 40 bits and host tags over 16, and some command and data flits carry other bits in their unused slots. Then two reads, of which the controller returns the second and, while the first is held back, a second response for the same tag with other data.
+     - Every field at the controller port and SLOT_ERRORS match the model. Data flits with fewer than seven words and command flits with fewer than seven headers from the block are seen. The second response is taken and dropped (STALE_RESPONSES is 1) and the line sent to the host is the first response's. SLOT_ERRORS and STALE_RESPONSES clear when written.
+     -
 
-Design review findings R7, R8 and R9 concern hold timing, utilization and macro placement, and are covered by the flow's runs, not by the testbench.
+The findings are those of *Design review* (R1 to R11 from the review, M1 and M2 from the protocol models) and the bypass case of *Protocol models of the host-link terminator*. Findings R7, R8 and R9 concern hold timing, utilization and macro placement, and are covered by the flow's runs, not by the testbench.
 
 Readings of the documents
 -------------------------
@@ -127,6 +143,11 @@ Where the documents leave a choice, the bench takes the reading below.
 * The response of the ring node repeats the write bit of its request in byte 0, with bit 7 set and the node number.
 * A write whose byte-enable slot lies beyond ``slots`` is dropped, so it takes no words of the data stream.
 * After a ring reset, a packet that began while the node was in reset passes. The bench sends no request for node 1 in the two cycles after the node leaves reset.
+* The init guard counts from the first cycle after the units leave reset. Since the documents do not say at which register the count is compared, an init flit within 4 cycles of the guard's end may or may not bring the link up.
+* The documents give no bound on the answer to a duplicate or on the first sequenced flit after link-up. The bench allows 40 and 60 cycles, several times the depth of the receive and transmit pipelines.
+* A third command that is a write takes its byte-enable slot, so the slot after that is decoded next, and the write counts once in SLOT_ERRORS.
+* How many flits beyond the pool a full staging ring takes is not fixed by the interface. The specification gives the command ring 36 entries and a register after it (register 4) whose flit still holds its credit. With the command layer stalled and every credit spent, register 4 holds one of the 36 credited flits, so the first flit beyond the pool takes the last ring entry and the second is dropped.
+* The round bound of the staging run assumes that staging is read in every cycle without an arrival and that the controller takes one command a cycle, with reads slowed to one every other cycle by the tag map's write queue.
 
 Running
 -------

@@ -1532,6 +1532,497 @@ module hlt_tb;
     check_counters(0, 0);
   endtask
 
+  // scripted helpers for the link and staging runs
+  task automatic wait_issued(input int limit);
+    int waited;
+    waited = 0;
+    while (model.pending.size() > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model.pending.size() > 0) begin
+      error($sformatf("%0d commands not issued after %0d cycles", model.pending.size(), limit));
+    end
+  endtask
+
+  task automatic wait_model_up(input int limit);
+    int waited;
+    waited = 0;
+    while (!model.link_up && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!model.link_up) begin
+      error($sformatf("no init answer brought the link up in %0d cycles", limit));
+    end
+  endtask
+
+  // a counter that has counted reads its count back, and a write returns 0 and leaves it at 0
+  task automatic check_counter_clear(input int index);
+    logic [31:0] value;
+    logic [7:0]  addr;
+    addr = 8'h10 + 8'(index);
+    ring_read(addr, value);
+    if (index == COUNT_TIMEOUT) begin
+      if (value === 'x || value == 0) begin
+        error($sformatf("REPLAY_TIMEOUTS reads %h before its clear, expected a count", value));
+      end
+    end else begin
+      if (model.counter[index] == 0) begin
+        error($sformatf("bench: counter %h has not counted before its clear", addr));
+      end
+      if (value !== 32'(model.counter[index])) begin
+        error($sformatf("register %h read %h before its clear, expected %h", addr, value, model.counter[index]));
+      end
+    end
+    ring_check(1'b1, addr, 32'(random.next64()));
+    ring_check(1'b0, addr, '0);
+  endtask
+
+  function logic [63:0] bad_slot();
+    logic [63:0] word;
+    word = random.next64();
+    word[1:0] = random.percent(50) ? 2'd0 : 2'd3;
+    return word;
+  endfunction
+
+  function void add_random_read();
+    plan_slots.push_back(read_slot(16'(random.next64()), 40'(random.next64())));
+  endfunction
+
+  // a write whose command is issued gets its line in the data stream
+  function void add_random_write(input bit issued);
+    logic [511:0] line;
+    plan_slots.push_back(write_slot(16'(random.next64()), 40'(random.next64())));
+    plan_slots.push_back(random.percent(30) ? '1 : random.next64());
+    if (issued) begin
+      line = random.line();
+      for (int word = 0; word < 8; word++) begin
+        plan_words.push_back(line[64*word +: 64]);
+      end
+    end
+  endfunction
+
+  // unused slots carry other bits, which the block must ignore
+  function void fill_unused(input int first);
+    hlt_plan entry;
+    entry = host.plan[host.plan.size() - 1];
+    for (int slot = first; slot < 7; slot++) begin
+      entry.body[64*slot +: 64] = random.next64();
+    end
+  endfunction
+
+  // protocol model cases, staging and slot decode
+  task automatic run_reset_twice();
+    int delays [3] = '{20, 125, 200};
+    int resets_before;
+    int early_before;
+    int waited;
+    host.strict = 1'b1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    foreach (delays[round]) begin
+      // a write as the host's flit 0, sent once credits arrive
+      add_write(40'(random.next64()), random.next64());
+      end_command_flit();
+      plan_all_data();
+      wait_model_up(3000);
+      wait_cycles(delays[round]);
+
+      // second reset while answers to the first reset's init flits are in flight
+      resets_before = host.resets;
+      early_before = init_early;
+      rst_n = 1'b0;
+      wait_cycles(10);
+      rst_n = 1'b1;
+      wait_cycles(110);
+      $display("round %0d: reset %0d cycles after the init answer, %0d stale init flits dropped after it",
+               round, delays[round], init_early - early_before);
+      if (round == 0 && init_early - early_before == 0) begin
+        error("bench: no stale init answer reached the block after the second reset");
+      end
+      waited = 0;
+      while (host.resets == resets_before && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (host.resets == resets_before) begin
+        error("host did not see the second reset");
+      end
+      wait_link_up();
+      if (cycle - reset_high_edge < INIT_GUARD_CYCLES) begin
+        error($sformatf("link up %0d cycles after the reset, inside the init guard", cycle - reset_high_edge));
+      end
+      $display("round %0d: host restarted %0d times, %0d writes completed so far", round, host.resets - resets_before,
+               model.writes_completed);
+    end
+
+    // traffic after the last initialization
+    for (int flit_index = 0; flit_index < 6; flit_index++) begin
+      add_read(40'(random.next64()));
+      add_write(40'(random.next64()), random.next64());
+      end_command_flit();
+    end
+    plan_all_data();
+    wait_plan(3000);
+    drain(3000);
+    check_counters(0, 0);
+  endtask
+
+  task automatic run_link_rules();
+    logic [9:0]  command_seq;
+    logic [9:0]  oldest;
+    logic [9:0]  newest;
+    int          replays_before;
+    int          answered_before;
+    int          waited;
+    host.strict = 1'b1;
+    start_up();
+
+    // the only flit with the command flit's acknowledgement is lost, and the host's replay gets it again
+    host.window = 1;
+    host.timeout = 200;
+    host_timeouts_allowed = 1;
+    command_seq = host.tx_next;
+    add_write(40'(random.next64()), '1);
+    end_command_flit();
+    plan_all_data();
+    answered_before = duplicates_answered;
+    ack_loss_value = command_seq + 10'd1;
+    ack_loss = 1'b1;
+    waited = 0;
+    while (ack_loss && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(45);
+    $display("%0d flits with ack %0d lost; block silent for %0d cycles before the replay", ack_losses, ack_loss_value,
+             ack_loss_quiet);
+    if (ack_loss || ack_losses == 0 || host.timeouts != 1) begin
+      error($sformatf("bench: lost acknowledgement not set up (%0d flits lost, %0d host replays)", ack_losses,
+                      host.timeouts));
+    end
+    if (ack_loss_quiet < 20) begin
+      error($sformatf("bench: block sent a flit %0d cycles before the replay arrived", ack_loss_quiet));
+    end
+    if (duplicates_answered == answered_before) begin
+      error("replayed command flit not answered with its acknowledgement");
+    end
+    wait_plan(1000);
+    drain(3000);
+    host.window = 500;
+    host.timeout = 1500;
+
+    // init flits while the link is up change nothing, ack and nak included
+    ring_check(1'b1, REG_REPLAY_TIMEOUT, 32'd1000);
+    host.strict = 1'b0;
+    host.read_percent = 100;
+    controller.hold = 1'b1;
+    host.generating = 1'b1;
+    wait_cycles(400);
+    host.generating = 1'b0;
+    waited = 0;
+    while ((host.outstanding() > 0 || model.pending.size() > 0 || ack_latest != device_next) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    host.silent = 1'b1;
+    wait_cycles(60);
+    controller.hold = 1'b0;
+    waited = 0;
+    while (seq_distance(ack_latest, device_next) < 16 && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    oldest = ack_latest;
+    newest = device_next;
+    replays_before = device_replays;
+    inject_to_block.push_back(make_flit(KIND_INIT, 10'd1, oldest, 1'b1, 0, 0, 0, '0));
+    inject_to_block.push_back(make_flit(KIND_INIT, 10'd0, newest, 1'b0, 0, 0, 0, '0));
+    wait_cycles(delay_to_block + 300);
+    if (device_replays != replays_before) begin
+      error($sformatf("replay from %0d after an init flit with nak %0d while the link was up", replay_first_seq, oldest));
+    end
+    ring_check(1'b0, REG_NAKS_RECEIVED, '0);
+
+    // the timer replays from the oldest flit, so none was freed by the init flit's ack
+    waited = 0;
+    while (device_replays == replays_before && waited < 1500) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (device_replays == replays_before) begin
+      error($sformatf("no timer replay with flits %0d to %0d outstanding", oldest, device_next));
+    end else if (replay_first_seq != oldest) begin
+      error($sformatf("timer replay starts at %0d, not at the oldest unacknowledged flit %0d", replay_first_seq, oldest));
+    end
+    host.silent = 1'b0;
+    drain(4000);
+    ring_check(1'b1, REG_REPLAY_TIMEOUT, 32'd512);
+
+    // a corrupted flit in each direction
+    host.read_percent = 67;
+    host.generating = 1'b1;
+    wait_cycles(200);
+    corrupt_to_block_kind = KIND_COMMAND;
+    corrupt_to_block = 1;
+    wait_cycles(300);
+    corrupt_to_host = 1;
+    wait_cycles(300);
+    drain(4000);
+    check_counters(1, 3);
+    check_counter_clear(COUNT_CRC);
+    check_counter_clear(COUNT_SEQ);
+    check_counter_clear(COUNT_DUPLICATE);
+    check_counter_clear(COUNT_NAK);
+    check_counter_clear(COUNT_TIMEOUT);
+    check_counters(0, 0);
+  endtask
+
+  task automatic run_staging();
+    longint      arrival;
+    int          commands;
+    int          settle;
+    int          stable;
+    int          waited;
+    host.strict = 1'b1;
+    host.paced = 1'b0;
+    controller.slot_mode = 1'b0;
+    start_up();
+
+    // a command flit that arrives one cycle later each time, across the issue of a write that the
+    // flit before it was staged behind
+    for (int offset = 0; offset <= 24; offset++) begin
+      add_write(40'(random.next64()), random.next64());
+      end_command_flit();
+      add_read(40'(random.next64()));
+      end_command_flit();
+      add_read(40'(random.next64()));
+      end_command_flit();
+      plan_data(7);
+      plan_data(1);
+      if (offset > 0) begin
+        plan_gap(offset + 1);
+      end
+      add_read(40'(random.next64()));
+      if (offset % 2 == 1) begin
+        add_read(40'(random.next64()));
+      end
+      end_command_flit();
+      wait_plan(400);
+      wait_issued(300);
+      wait_cycles(30);
+    end
+
+    // both rings hold flits while the write at the head waits for its line
+    for (int round = 0; round < 4; round++) begin
+      host.paced = (round == 3);
+      commands = 2;
+      add_write(40'(random.next64()), random.next64());
+      add_write(40'(random.next64()), random.next64());
+      end_command_flit();
+      if (round == 2) begin
+        plan_data(4);
+      end
+      for (int flit_index = 0; flit_index < (round == 3 ? 30 : 10); flit_index++) begin
+        add_read(40'(random.next64()));
+        add_write(40'(random.next64()), random.next64());
+        end_command_flit();
+        commands += 2;
+        if (round == 1 && flit_index % 2 == 1) begin
+          plan_data(7);
+        end
+      end
+      plan_all_data();
+      wait_plan(1000);
+      arrival = host_last_send + delay_to_block;
+      while (cycle <= arrival + 1) begin
+        @(negedge clk);
+      end
+      wait_issued(1000);
+      settle = int'(last_issue_cycle - arrival);
+      $display("round %0d: %0d commands, last issued %0d cycles after the last flit arrived", round, commands, settle);
+      if (settle > 2 * commands + 16) begin
+        error($sformatf("round %0d: last of %0d commands issued %0d cycles after the last flit, limit %0d", round,
+                        commands, settle, 2 * commands + 16));
+      end
+      wait_cycles(40);
+    end
+    host.paced = 1'b0;
+    drain(3000);
+
+    // a command flit beyond the pool, into a full command ring
+    controller.refuse = 1'b1;
+    for (int flit_index = 0; flit_index < 48; flit_index++) begin
+      add_read(40'h00_0002_0000 + 40'(64 * flit_index));
+      end_command_flit();
+    end
+    stable = 0;
+    waited = 0;
+    while (stable < 200 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+      stable = (host.cmd_credits == 0) ? stable + 1 : 0;
+    end
+    // register 4 holds one of the credited flits, so the ring has room for the first flit beyond the pool
+    $display("host holds %0d command credits with %0d flits unsent; two more go without credit",
+             host.cmd_credits, host.plan.size());
+    if (host.cmd_credits != 0 || host.plan.size() < 3) begin
+      error("bench: command credits did not run out");
+    end
+    host.plan[0].beyond_pool = 1'b1;
+    wait_cycles(2);
+    host.plan[0].beyond_pool = 1'b1;
+    host.drop_expected = 1'b1;
+    wait_cycles(delay_to_block + 100);
+    if (model.full_drop_due) begin
+      error("bench: flit sent beyond the pool was not accepted");
+    end
+    ring_check(1'b0, REG_PROTOCOL_ERRORS, '0);
+    controller.refuse = 1'b0;
+    wait_plan(3000);
+    // the dropped flit's credit never returns
+    wait_cycles(300);
+    host.cmd_credits++;
+    drain(4000);
+    check_counters(0, 0);
+    check_counter_clear(COUNT_PROTOCOL);
+  endtask
+
+  task automatic run_slots();
+    int          length;
+    int          slot;
+    int          commands;
+    int          choice;
+    logic [7:0]  first_tag;
+    int          waited;
+    host.strict = 1'b1;
+    start_up();
+
+    // a read or a write at every starting slot, behind bad opcodes
+    for (int start = 0; start < 7; start++) begin
+      for (int index = 0; index < start; index++) begin
+        plan_slots.push_back(bad_slot());
+      end
+      add_random_read();
+      end_command_flit();
+      for (int index = 0; index < start; index++) begin
+        plan_slots.push_back(bad_slot());
+      end
+      if (start < 6) begin
+        add_random_write(1'b1);
+      end else begin
+        plan_slots.push_back(write_slot(16'(random.next64()), 40'(random.next64())));
+      end
+      end_command_flit();
+      plan_all_data();
+    end
+
+    // pairs, with bad opcodes between them and a third command after them
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int third = 0; third < 3; third++) begin
+        if (pair[1]) begin
+          add_random_write(1'b1);
+        end else begin
+          add_random_read();
+        end
+        if (third == 1) begin
+          plan_slots.push_back(bad_slot());
+        end
+        if (pair[0]) begin
+          add_random_write(1'b1);
+        end else begin
+          add_random_read();
+        end
+        if (third == 1) begin
+          add_random_read();
+        end else if (third == 2) begin
+          add_random_write(1'b0);
+        end
+        end_command_flit();
+      end
+      plan_all_data();
+    end
+
+    // random arrangements, some with other bits in the unused slots
+    for (int flit_index = 0; flit_index < 60; flit_index++) begin
+      length = 1 + random.below(7);
+      slot = 0;
+      commands = 0;
+      while (slot < length) begin
+        choice = random.below(10);
+        if (choice < 2) begin
+          plan_slots.push_back(bad_slot());
+          slot++;
+        end else if (choice < 6 || slot + 1 == length) begin
+          if (choice >= 6) begin
+            plan_slots.push_back(write_slot(16'(random.next64()), 40'(random.next64())));
+          end else begin
+            add_random_read();
+            commands++;
+          end
+          slot++;
+        end else begin
+          add_random_write(commands < 2);
+          commands++;
+          slot += 2;
+        end
+      end
+      end_command_flit();
+      if (random.percent(30)) begin
+        fill_unused(length);
+      end
+      if (plan_words.size() > 0 && (flit_index % 4 == 3 || random.percent(40))) begin
+        plan_data(1 + random.below(7));
+        if (random.percent(50)) begin
+          fill_unused(host.plan[host.plan.size() - 1].slots);
+        end
+      end
+      if (flit_index % 4 == 3) begin
+        plan_all_data();
+      end
+    end
+    plan_all_data();
+    wait_plan(6000);
+    drain(4000);
+    $display("%0d data flits with fewer than seven words and %0d command flits with fewer than seven headers checked",
+             short_data_flits, short_command_flits);
+    if (short_data_flits == 0 || short_command_flits == 0) begin
+      error("bench: no short flit from the block was checked");
+    end
+
+    // a second response for a tag whose line waits behind an earlier read
+    first_tag = model.next_tag;
+    controller.hold_one = 1'b1;
+    controller.hold_one_tag = first_tag;
+    add_read(40'h00_0003_0000);
+    add_read(40'h00_0003_0040);
+    end_command_flit();
+    waited = 0;
+    while (model.tag_state[first_tag + 8'd1] != TAG_HAS_DATA && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    controller.stale_tag = first_tag + 8'd1;
+    controller.stale_left = 1;
+    wait_cycles(60);
+    if (controller.stale_left != 0 || controller.offer) begin
+      error("second response for a held line was not taken");
+    end
+    ring_check(1'b0, REG_STALE_RESPONSES, '0);
+    controller.hold_one = 1'b0;
+    drain(3000);
+
+    check_counters(0, 0);
+    check_counter_clear(COUNT_SLOT);
+    check_counter_clear(COUNT_STALE);
+  endtask
+
   // watchdog
   initial begin
     #120_000;
@@ -1574,6 +2065,10 @@ module hlt_tb;
       "core_reset":  run_core_reset();
       "ring":        run_ring();
       "tags":        run_tags();
+      "reset_twice": run_reset_twice();
+      "link_rules":  run_link_rules();
+      "staging":     run_staging();
+      "slots":       run_slots();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
 
