@@ -15,13 +15,12 @@ const
   -- replayed flits carry the ack and nak of the time they are replayed
   REPLAY_FRESH_ACK: true;
 
-  -- init flits carry the reset count, and only an answer that echoes it brings the link up
-  INIT_EPOCH: true;
+  -- after a core reset the block takes an init answer only once its guard has run out
+  INIT_GUARD: true;
 
 type
   seq_t: 0..SEQ_MOD-1;
   cmd_t: 1..NUM_CMDS;
-  epoch_t: 0..MAX_RESETS;
   side_t: enum { HOST, DEVICE };
   kind_t: enum { IDLE, INIT, COMMAND, DATA };
 
@@ -31,7 +30,7 @@ type
     ack: seq_t;
     nak: boolean;
     up: boolean;
-    epoch: epoch_t;
+    stale: boolean;
     cmd_credit: 0..CREDIT_MAX;
     data_credit: 0..CREDIT_MAX;
     item: cmd_t;
@@ -64,7 +63,6 @@ var
   sent: array [side_t] of channel_t;
 
   -- host
-  host_epoch: epoch_t;
   host_cmd_credit: 0..CMD_POOL;
   host_data_credit: 0..DATA_POOL;
   init_answer: boolean;
@@ -74,7 +72,7 @@ var
   aborted: array [cmd_t] of boolean;
 
   -- device
-  device_epoch: epoch_t;
+  init_guard: boolean;
   cmd_due: 0..CMD_POOL;
   data_due: 0..DATA_POOL;
   cmd_ring: array [0..CMD_POOL-1] of cmd_t;
@@ -91,6 +89,11 @@ var
   accepted: array [cmd_t] of boolean;
   data_accepted: array [cmd_t] of boolean;
   last_issued: 0..NUM_CMDS;
+
+  -- The guard outlasts the round trip, so when it runs out every init flit sent before the reset, and every
+  -- answer to one, has arrived. The model counts no cycles. It marks stale those init flits and whatever the
+  -- host sends until it restarts on a later one, and ends the guard once nothing stale is left.
+  host_stale: boolean;
 
 function other(s: side_t): side_t;
 begin
@@ -127,23 +130,46 @@ end;
 
 -- channels
 
-procedure push(var channel: channel_t; flit: flit_t);
+procedure push(s: side_t; flit: flit_t);
 begin
-  assert channel.count < CHAN_DEPTH "channel full";
-  channel.flits[channel.count] := flit;
-  channel.count := channel.count + 1;
+  alias channel: sent[s] do
+    assert channel.count < CHAN_DEPTH "channel full";
+    channel.flits[channel.count] := flit;
+    if s = HOST then
+      channel.flits[channel.count].stale := host_stale;
+    end;
+    channel.count := channel.count + 1;
+  end;
 end;
 
-procedure pop(var channel: channel_t);
+procedure pop(s: side_t);
 begin
-  for i: 0..CHAN_DEPTH-1 do
-    if i < CHAN_DEPTH - 1 then
-      channel.flits[i] := channel.flits[i + 1];
-    else
-      undefine channel.flits[i];
+  alias channel: sent[s] do
+    for i: 0..CHAN_DEPTH-1 do
+      if i < CHAN_DEPTH - 1 then
+        channel.flits[i] := channel.flits[i + 1];
+      else
+        undefine channel.flits[i];
+      end;
+    end;
+    channel.count := channel.count - 1;
+  end;
+end;
+
+function stale_left(): boolean;
+begin
+  for s: side_t do
+    for i: 0..CHAN_DEPTH-1 do
+      if i < sent[s].count then
+        if sent[s].flits[i].kind = INIT | s = HOST then
+          if sent[s].flits[i].stale then
+            return true;
+          end;
+        end;
+      end;
     end;
   end;
-  channel.count := channel.count - 1;
+  return init_answer & host_stale;
 end;
 
 -- link layer
@@ -171,16 +197,18 @@ begin
   link.last_ack := link.expected;
 end;
 
-procedure send_sequenced(var link: link_t; var channel: channel_t; flit: flit_t);
+procedure send_sequenced(s: side_t; flit: flit_t);
 var
   stamped: flit_t;
 begin
-  stamped := flit;
-  stamped.seq := link.next_seq;
-  stamp(link, stamped);
-  link.buffer[link.next_seq] := stamped;
-  link.next_seq := (link.next_seq + 1) % SEQ_MOD;
-  push(channel, stamped);
+  alias link: links[s] do
+    stamped := flit;
+    stamped.seq := link.next_seq;
+    stamp(link, stamped);
+    link.buffer[link.next_seq] := stamped;
+    link.next_seq := (link.next_seq + 1) % SEQ_MOD;
+    push(s, stamped);
+  end;
 end;
 
 procedure check_freed(flit: flit_t; s: side_t);
@@ -228,10 +256,10 @@ end;
 
 -- host and device actions
 
-procedure host_restart(epoch: epoch_t);
+procedure host_restart(stale: boolean);
 begin
   fresh_link(links[HOST]);
-  host_epoch := epoch;
+  host_stale := stale;
   host_cmd_credit := 0;
   host_data_credit := 0;
   init_answer := true;
@@ -296,15 +324,13 @@ begin
         if flit.up then
           error "host received an init flit with the up flag";
         end;
-        host_restart(flit.epoch);
+        host_restart(flit.stale);
       else
         if !flit.up then
           error "device received an init flit with the up flag at 0";
         end;
-        if !link.up then
-          if !INIT_EPOCH | flit.epoch = device_epoch then
-            device_come_up();
-          end;
+        if !link.up & !init_guard then
+          device_come_up();
         end;
       end;
     elsif link.up then
@@ -329,7 +355,19 @@ end;
 
 procedure reset_device();
 begin
-  device_epoch := device_epoch + 1;
+  for i: 0..CHAN_DEPTH-1 do
+    if i < sent[DEVICE].count then
+      if sent[DEVICE].flits[i].kind = INIT then
+        sent[DEVICE].flits[i].stale := true;
+      end;
+    end;
+    if i < sent[HOST].count then
+      sent[HOST].flits[i].stale := true;
+    end;
+  end;
+  host_stale := true;
+  init_guard := INIT_GUARD;
+
   undefine links[DEVICE];
   links[DEVICE].up := false;
   cmd_due := 0;
@@ -403,7 +441,6 @@ begin
     undefine sent[s].flits;
   end;
 
-  host_epoch := 0;
   host_cmd_credit := 0;
   host_data_credit := 0;
   init_answer := false;
@@ -417,7 +454,7 @@ begin
     data_accepted[c] := false;
   end;
 
-  device_epoch := 0;
+  init_guard := false;
   cmd_due := CMD_POOL;
   data_due := DATA_POOL;
   undefine cmd_ring;
@@ -429,6 +466,7 @@ begin
   undefine reads;
   read_count := 0;
   last_issued := 0;
+  host_stale := false;
 end;
 end;
 
@@ -447,7 +485,7 @@ ruleset s: side_t do
       if REPLAY_FRESH_ACK then
         stamp(link, flit);
       end;
-      push(sent[s], flit);
+      push(s, flit);
       link.replay_ptr := (link.replay_ptr + 1) % SEQ_MOD;
       if link.replay_ptr = link.next_seq then
         link.replaying := false;
@@ -465,7 +503,7 @@ ruleset s: side_t do
     undefine flit;
     flit.kind := IDLE;
     stamp(links[s], flit);
-    push(sent[s], flit);
+    push(s, flit);
   end;
 
   rule "replay timeout"
@@ -483,7 +521,7 @@ ruleset s: side_t do
     flit: flit_t;
   begin
     flit := sent[other(s)].flits[0];
-    pop(sent[other(s)]);
+    pop(other(s));
     receive(s, flit);
   end;
 
@@ -491,7 +529,7 @@ ruleset s: side_t do
     sent[other(s)].count > 0
   ==>
   begin
-    pop(sent[other(s)]);
+    pop(other(s));
     if links[s].up & !links[s].nak_sent then
       links[s].nak_sent := true;
       links[s].nak_waiting := true;
@@ -502,7 +540,7 @@ ruleset s: side_t do
     CHANNEL_LOSS & sent[other(s)].count > 0
   ==>
   begin
-    pop(sent[other(s)]);
+    pop(other(s));
   end;
 
 end;
@@ -521,7 +559,7 @@ begin
   flit.item := next_command();
   cmd_sent[flit.item] := true;
   host_cmd_credit := host_cmd_credit - 1;
-  send_sequenced(links[HOST], sent[HOST], flit);
+  send_sequenced(HOST, flit);
 end;
 
 rule "host sends data flit"
@@ -536,7 +574,7 @@ begin
   flit.item := next_write_data();
   data_sent[flit.item] := true;
   host_data_credit := host_data_credit - 1;
-  send_sequenced(links[HOST], sent[HOST], flit);
+  send_sequenced(HOST, flit);
 end;
 
 rule "host answers init"
@@ -548,9 +586,8 @@ begin
   undefine flit;
   flit.kind := INIT;
   flit.up := true;
-  flit.epoch := host_epoch;
   init_answer := false;
-  push(sent[HOST], flit);
+  push(HOST, flit);
 end;
 
 -- device
@@ -586,7 +623,7 @@ begin
   end;
   cmd_due := cmd_due - flit.cmd_credit;
   data_due := data_due - flit.data_credit;
-  send_sequenced(links[DEVICE], sent[DEVICE], flit);
+  send_sequenced(DEVICE, flit);
 end;
 
 rule "device sends init"
@@ -598,8 +635,15 @@ begin
   undefine flit;
   flit.kind := INIT;
   flit.up := false;
-  flit.epoch := device_epoch;
-  push(sent[DEVICE], flit);
+  flit.stale := false;
+  push(DEVICE, flit);
+end;
+
+rule "init guard runs out"
+  init_guard & !stale_left()
+==>
+begin
+  init_guard := false;
 end;
 
 rule "device core reset"
