@@ -10,6 +10,8 @@ Link model
 
 The block returns a credit when the command layer takes a flit, and sends it in the next sequenced flit, or in an empty command flit when no response waits. A write issues only together with its data flit, and a read's response is queued when the controller returns its data, later than the read's credit. Each read response or write completion travels in one sequenced flit.
 
+After a core reset the block takes an init answer only once its guard of 1,024 cycles has run out. The model counts no cycles. Because the guard is longer than the link round trip, every init flit that the block sent before the reset has reached the host when the guard runs out, and every answer to one has reached the block. The model marks such flits stale: the block's init flits in flight at the reset, every flit in the host's channel at the reset, and every flit that the host sends after the reset until it restarts on an init flit sent after it. An answer that waits at the host at the reset is therefore stale. The guard may run out at any step once no stale flit is in either channel and no stale answer waits at the host. It therefore keeps out the same answers as the real guard, for any round trip shorter than the guard. Stale flits other than init answers hold the guard a little longer than needed, which loses no behaviour, because the block drops them while the link is down.
+
 Every state explored is one of two scenarios, each with a window of one or two flits:
 
 .. list-table::
@@ -67,7 +69,7 @@ A host that restarts abandons every command that it has sent and that has not co
    * - No deadlock
      - A state is reachable from which no state is reachable in which every command has completed or been abandoned at a reset
 
-The model leaves out a reset of the host, read data in data flits of their own, response packing, pacing, tag exhaustion and changes of REPLAY_WINDOW during traffic. Its runs are short, so sequence numbers do not wrap within one link initialization. Wrapping is covered by the bench's replay run at depth 128.
+The model leaves out a reset of the host, read data in data flits of their own, response packing, pacing, tag exhaustion, changes of REPLAY_WINDOW during traffic, and the lengths of the init guard and of the round trip, which the stale marks stand for. Its runs are short, so sequence numbers do not wrap within one link initialization. Wrapping is covered by the bench's replay run at depth 128.
 
 Receive pipeline model
 ----------------------
@@ -141,18 +143,16 @@ Where the documents leave a choice, the models take the reading below. The rules
      - From the oldest unacknowledged sequence number to the next new one, both included
    * - An acknowledgement that frees the flit at the replay pointer
      - The replay continues from the oldest flit left, and ends if none is left
-   * - Fields of a replayed flit
-     - The ack and nak of the time the replay is sent, every other field of the first sending. A replayed flit that kept its first ack could carry one that is more than 1024 less the window behind, after a long REPLAY_TIMEOUT, and the window test would then free flits that the host never received. At the model's size both readings pass.
-   * - When an acknowledgement is due
-     - When ``ack`` differs from the value in the last flit sent, or a NAK waits
    * - Init answers
      - A host answers every init flit with the flag at 0 by one init flit with the flag at 1, and sends nothing else while that answer waits
+   * - The round trip that the init guard must exceed
+     - From the block's sending of an init flit to its receipt of the host's answer, the host's time to answer included. The model lets the host answer at any later step and judges an answer by the init flit that it answers. Judged instead by the time it is sent, an answer that the host holds until after the block's second reset brings the link up on a stale answer (see *Runs*), so a host must answer within the round trip
    * - "The ring of its kind is empty" for the bypass
-     - No entry is in the ring and no read of the ring is in flight
+     - No entry is in the ring and no read of the ring is in flight. The staging RTL agrees (see *Receive pipeline model and the staging RTL*)
    * - "The command layer can take it" for the bypass
      - Register 4 of that kind is empty, or is taken by the command layer in the same cycle
    * - Staging reads
-     - A read is issued in a cycle without a staging write, only into a register 4 that is free at the end of that cycle. The data lands in register 4 at the end of the next cycle. When both rings can be read, the reads alternate.
+     - A read is issued in a cycle without a staging write, only into a register 4 that is free at the end of that cycle. The data lands in register 4 at the end of the next cycle. When both rings can be read, the reads alternate. The RTL differs (see *Receive pipeline model and the staging RTL*)
    * - When the command layer takes a flit
      - A command flit when the slot decoder is empty at the end of the cycle, and a data flit when the gearbox holds less than a line after the cycle's issue
 
@@ -162,7 +162,7 @@ Findings
 Stale init answer after two core resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the initialization of the interface, the link model fails in the reset scenario, first with a credit returned beyond the pool. The block sends init flits at every opportunity while it is down, and the host answers each of them, so answers to a first reset are still in flight when the block comes up. A second reset in that interval lets a stale answer bring the block up again without the host having restarted:
+With the initialization as first written, in which the first init answer after a reset brings the link up, the link model fails in the reset scenario, first with a credit returned beyond the pool. The block sends init flits at every opportunity while it is down, and the host answers each of them, so answers to a first reset are still in flight when the block comes up. A second reset in that interval lets a stale answer bring the block up again without the host having restarted:
 
 #. The block is reset. It sends init flits I1 and I2 with the flag at 0.
 #. The host restarts on I1 and answers A1, then restarts on I2 and answers A2.
@@ -173,23 +173,23 @@ With the initialization of the interface, the link model fails in the reset scen
 #. Taking the write returns its credit on top of the full grant, so the block has granted more than its pool.
 #. The host never learns of the second reset. It expects flit 1 from the block and drops the block's new flit 0, which carries the write completion, as a duplicate. Its acknowledgement 1 then frees that flit at the block, so the completion is lost, as is every command that the block held at the second reset.
 
-Rule: every init flit carries the number of core resets, modulo 512, in bits 11:3 of its header. The host's answer carries the number of the init flit it answers, and the block comes up only on an answer that carries its current number. A stale answer is at most one round trip old, and 512 resets take well over 1,500 cycles, so nine bits cannot alias. The link model passes with this rule (constant ``INIT_EPOCH``).
+Rule (*Initialization*): after a core reset the block takes an init flit as the host's answer only from 1,024 cycles after it leaves reset, and the link round trip must be shorter than that. Every answer to an init flit sent before the reset has then arrived and been dropped, so an answer that the block takes was sent after the host restarted on this reset. The link model passes with this rule (constant ``INIT_GUARD``, modelled as described under *Link model*), and fails as above without it.
 
-A bench case for it resets the block a second time after the host has sent a write and while answers to the first reset's init flits are still in flight. It checks that the host restarts after the second reset, that the write either completes or is abandoned at that restart and never issues after it, and that the credits granted after the link comes up never exceed the pools.
+A bench case for it resets the block a second time after the host has sent a write and while answers to the first reset's init flits are still in flight. It checks that the link does not come up within 1,024 cycles of the end of the second reset, that the host restarts after it, that the write either completes or is abandoned at that restart and never issues after it, and that the credits granted after the link comes up never exceed the pools.
 
 Duplicate without acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Without an acknowledgement for a duplicate, the link model deadlocks with a window of one flit. A lost acknowledgement is never sent again, because nothing makes it due:
+Without an acknowledgement for a duplicate, the link model deadlocks in the traffic scenario with a window of one flit. A lost acknowledgement is never sent again, because nothing makes it due:
 
-#. The host sends command flit n with a write. Its window is then full, so the write's data flit waits.
-#. The block accepts flit n. The idle flit that carries ``ack`` n+1 is lost or arrives at the host with a bad CRC.
-#. The host's replay timer resends flit n. The block drops it as a duplicate. Its ``ack`` has not changed since its last flit, so it sends nothing.
-#. Step 3 repeats. The write waits in the command layer for data that the host cannot send.
+#. The host sends the write's data flit as flit 0, which fills its window, so the write's command flit waits.
+#. The block accepts flit 0. The idle flit that carries ``ack`` 1 arrives at the host with a bad CRC.
+#. The host's replay timer resends flit 0. The block drops it as a duplicate. Its ``ack`` has not changed since its last flit, so it sends nothing.
+#. Step 3 repeats. The write's data waits in staging for a command that the host cannot send.
 
 The same happens with the roles exchanged, when the block's window is full of flits that the host has accepted and the host's last acknowledgement is lost. At full size this needs only a full window and a receiver with nothing new to send, for example a host that waits for its responses while the block's window is full.
 
-Rule: a received duplicate makes an acknowledgement due, so the receiver sends its current ``ack``, in an idle flit if no other flit is ready. The link model passes with this rule (constant ``DUPLICATE_ACK``).
+Rule (*Acknowledgement*): a received duplicate makes an acknowledgement due, so the receiver sends its current ``ack``, in an idle flit if no other flit is ready. The link model passes with this rule (constant ``DUPLICATE_ACK``), and fails as above without it.
 
 A bench case for it has the host hold back a write's data until the write's command flit is acknowledged, corrupts the block's only flit that carries that acknowledgement, and checks that the block answers the host's replay of the command flit with the acknowledgement and that the write then issues.
 
@@ -209,12 +209,40 @@ A bench case for it sends C1 to C3 back to back, then the data of C1's write, th
 Design review findings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The receive pipeline model covers finding R1 with separate rings and data sent before or after its command, and finds no deadlock. The link model covers R3, and showed that R3's init handshake needs the reset number above. For R5, the link model fails when the block uses the ack and nak fields of accepted flits only, which is the failing behaviour of that finding.
+The receive pipeline model covers finding R1 with separate rings and data sent before or after its command, and finds no deadlock. The link model covers R3, and showed that R3's init handshake needs the init guard above. For R5, the link model fails when the block uses the ack and nak fields of accepted flits only, which is the failing behaviour of that finding.
+
+Receive pipeline model and the staging RTL
+------------------------------------------
+
+The specification says only that a flit bypasses staging when the ring of its kind is empty and the command layer can take it. The staging ring RTL (``hlt_stage_ring``) keeps a count of entries that falls only when read data is loaded into register 4, and bypasses only at a count of zero. A ring whose read is in flight therefore holds that entry and is never empty, which is the reading that the model takes. Both also let a flit bypass into a register 4 that the command layer empties in the same cycle.
+
+The RTL schedules staging reads differently from the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Model
+     - RTL
+   * - When a ring asks for a read
+     - Only when its register 4 is free at the end of the cycle
+     - Whenever it holds an entry and has no read in flight
+   * - Read data that finds register 4 still full
+     - Cannot occur
+     - Dropped, and the read is repeated from the same entry
+   * - Choice between the rings
+     - Alternation among rings with a free register
+     - The ring whose register 4 is empty at the start of the cycle, and alternation when both or neither are
+   * - Bypass into a register 4 taken in the same cycle
+     - Leaves the macro free for a read of the other ring
+     - Also writes the flit to the macro without keeping it, so no read goes out in that cycle
+
+A copy of the receive pipeline model, kept outside the repository, with the RTL's four rules in place of the model's passes every check (see *Runs*), and fails with a bypassed flit colliding in register 4 when the ring counts as empty from the issue of its last read. The model therefore matches the RTL in its bypass and in the properties that it checks. The RTL's read order is not the one that the model explores, and the model in the repository keeps the simpler rule.
 
 Runs
 ----
 
-Times are wall-clock on four threads of a shared 15-core machine. A failing run stops at the first violation, and the states it explores before that vary from run to run with thread timing.
+Times are wall-clock on four threads of a shared 15-core machine. A failing run stops at the first violation, and the states it explores before that vary from run to run with thread timing. Replayed flits carry the ack and nak of the time they are replayed (*Replay* in the interface). One that kept its first ack could, after a long REPLAY_TIMEOUT, carry a value more than 1024 less the window behind, which the window test would take for a new one. At the model's size both forms pass.
 
 .. list-table::
    :header-rows: 1
@@ -225,39 +253,54 @@ Times are wall-clock on four threads of a shared 15-core machine. A failing run 
      - Time
      - Result
    * - Link
-     - 5,404,054
-     - 41,975,838
-     - 109 s
+     - 5,479,100
+     - 42,631,105
+     - 107 s
      - Pass
    * - Link, replayed flits keeping the ack and nak of their first sending
-     - 5,558,816
-     - 43,019,598
-     - 96 s
+     - 5,679,496
+     - 44,018,979
+     - 119 s
      - Pass
-   * - Link, without the reset number in init flits
-     - 577,655
-     - 2,968,955
+   * - Link, without the init guard
+     - 571,233
+     - 2,941,942
      - 2 s
      - Credit returned beyond the pool
    * - Link, without acknowledgement of duplicates
-     - 1,220,554
-     - 9,170,443
+     - 1,284,917
+     - 9,680,901
      - 19 s
      - Deadlock (liveness)
-   * - Link, as the interface states (neither rule)
-     - 270,817
-     - 1,425,483
+   * - Link, with neither rule, as the interface was first written
+     - 308,562
+     - 1,696,992
      - 1 s
+     - Credit returned beyond the pool
+   * - Link, init answers judged by the time they are sent
+     - 1,217,273
+     - 6,990,541
+     - 5 s
      - Credit returned beyond the pool
    * - Receive pipeline
      - 455,800
      - 14,492,236
-     - 83 s
+     - 85 s
      - Pass
    * - Receive pipeline, ring empty while its read is in flight
-     - 40,839
-     - 492,682
-     - 1 s
+     - 95,143
+     - 1,255,042
+     - 2 s
+     - Bypassed flit collides in register 4
+   * - Receive pipeline with the RTL's staging reads
+     - 474,864
+     - 14,942,394
+     - 93 s
+     - Pass
+   * - Receive pipeline with the RTL's staging reads, ring empty while its read is in flight
+     - 90,147
+     - 1,083,758
+     - 2 s
      - Bypassed flit collides in register 4
 
 Deliberate faults
@@ -273,16 +316,16 @@ To show that the checks can fail, faults were put into copies of the models outs
      - Time
      - Result
    * - Link: the block uses the ack and nak fields of accepted flits only
-     - 5,252,624
-     - 100 s
+     - 5,327,670
+     - 118 s
      - Deadlock (liveness)
    * - Link: the block ignores the ack and nak fields of flits ahead of the expected number
-     - 5,402,646
-     - 105 s
+     - 5,477,692
+     - 113 s
      - Pass. A later replayed or idle flit always carries the same acknowledgement, so this fault is not seen at the model's size.
    * - Receive pipeline: a command flit bypasses while its ring holds flits
-     - 21,635
-     - 1 s
+     - 94,946
+     - 2 s
      - Bypassed flit collides in register 4
 
-``make model`` also failed, as it should, on a copy with the stale init answer and on a run limited to 5 s.
+``make model`` passes both models in 3 minutes 34 seconds, compilation included, with the figures of the rows *Link* and *Receive pipeline* above. It also failed, as it should, on copies without the init guard and without acknowledgement of duplicates, and on a run limited to 5 s.
