@@ -226,7 +226,7 @@ Link layer
 Initialization
 ~~~~~~~~~~~~~~
 
-After a core reset the link is *down*. While it is down, the block sends an init flit with the *up* flag at 0 at every opportunity that pacing allows, accepts no command or data flit and ignores every ack and nak field. The first init flit with a good CRC, with either value of the flag, that the block receives from 1,024 cycles after it leaves reset brings the link *up*. Init flits received earlier are dropped. The guard keeps out answers to init flits sent before a reset, which would otherwise bring the link up while the host has not seen the reset, so the link round trip must be shorter than 1,024 cycles (930 ns). Both directions then start at sequence number 0 with empty replay buffers. While the link is up, received init flits are ignored and the block sends none.
+After a core reset the link is *down*. While it is down, the block sends an init flit with the *up* flag at 0 at every opportunity that pacing allows, accepts no command or data flit and ignores every ack and nak field. The first init flit with a good CRC, with either value of the flag, that the block receives from 1,024 cycles after it leaves reset brings the link *up*. Init flits received earlier are dropped. The guard keeps out answers to init flits sent before a reset, which would otherwise bring the link up while the host has not seen the reset, so the link round trip, including the host's time to answer an init flit, must be shorter than 1,024 cycles (930 ns). Both directions then start at sequence number 0 with empty replay buffers. While the link is up, received init flits are ignored and the block sends none.
 
 A host that is up and receives an init flit with the flag at 0 must take it as a reset of the block: it restarts at sequence 0, empties its replay buffer, sets its credits to zero and answers with one init flit with the flag at 1.
 
