@@ -34,3 +34,25 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep 'Verdict:' eqcheck.out; exit $$status
 	grep 'Verdict:' $(EQUIV_DIR)/eqcheck.out > $@
+
+# equivalence of the placed netlist, with scan, and the RTL: compared with scan_en at 0 and without the scan
+# outputs, which the RTL ties low
+PLACED := build/$(DESIGN)/place
+PLACE_EQUIV_DIR := build/$(DESIGN)/equiv_place
+
+$(PLACE_EQUIV_DIR)/inputs.sha256: $(PLACED)/hlt.odb FORCE
+	$(call content_stamp,$(SYNTH_RTL) $(PLACED)/hlt.v tools/equiv.yaml tools/drop_scan_outputs.py $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+$(PLACE_EQUIV_DIR)/verdict.txt: $(PLACE_EQUIV_DIR)/inputs.sha256
+	rm -rf $(PLACE_EQUIV_DIR)/in $@
+	mkdir -p $(PLACE_EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(shell cat $(TECH_DIR)/lib_slow.txt)) --remove-port scan_out \
+	  -o $(PLACE_EQUIV_DIR)/in/ref.v --findings $(PLACE_EQUIV_DIR)/in/ref.found $(SYNTH_RTL) 2> $(PLACE_EQUIV_DIR)/ref.log
+	python3 tools/drop_scan_outputs.py $(PLACED)/hlt.v $(PLACE_EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(PLACE_EQUIV_DIR)/in/stages
+	{ cat tools/equiv.yaml; \
+	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(TECH_DIR)/lib_slow.txt | paste -sd,)]"; \
+	  echo "threads: $(EQUIV_THREADS)"; } > $(PLACE_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(PLACE_EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep 'Verdict:' eqcheck.out; exit $$status
+	grep 'Verdict:' $(PLACE_EQUIV_DIR)/eqcheck.out > $@
