@@ -31,7 +31,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: all tech synth equiv FORCE
+.PHONY: all tech synth equiv equiv-place ci FORCE
 FORCE:
 
 all: tech synth equiv
@@ -56,6 +56,17 @@ equiv: $(EQUIV_DIR)/verdict.txt
 
 $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_RTL) $(NETLIST) tools/equiv.yaml $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+# equivalence of the placed netlist, with its scan chains, and the RTL
+equiv-place: build/$(DESIGN)/equiv_place/verdict.txt
+
+# continuous integration: the function checks, the flow through placement with its gates, equivalence of the
+# placed netlist, the early sign-off on the placed layout, and the floorplan and scan targets
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) place equiv-place
+	signoff run signoff/$(DESIGN).toml --early build/$(DESIGN)/place/hlt.def --out build/ci/early
+	$(MAKE) check-floorplan check-floorplan-bad check-gates-bad
 
 -include flow/flow.mk
 -include model/model.mk
