@@ -1,0 +1,74 @@
+Runs
+====
+
+Figures are at the slow corner for setup and the worse of the two corners for hold, in ps, from the flow's
+own timing after the stage named (extracted wires after detailed routing), unless the record says
+sign-off. Overflow is that of the global route, and DRC counts the router's markers after detailed
+routing. Area is the standard cells, taps and macros placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - :doc:`cts-macro-clocks`
+     - 2e79480, stage scripts not yet committed
+     - clock tree
+     - +23.2
+     - 0
+     - +10.0
+     -
+     -
+     - 22,603
+   * - :doc:`macro-backs`
+     - 2e79480, stage scripts not yet committed
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 8
+     - 22,768
+   * - :doc:`port-reference`, before
+     - 2e79480, stage scripts not yet committed
+     - detailed route
+     - -5.9
+     - -34.6
+     - +4.8
+     - 0
+     - 0
+     -
+   * - :doc:`port-reference`, after
+     - 2e79480, stage scripts not yet committed
+     - detailed route
+     - +37.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 22,612
+   * - :doc:`signoff-1`
+     - 7ef0335, RTL and stage scripts not yet committed
+     - sign-off
+     - +18.7
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 22,632
+   * - :doc:`signoff-2`
+     - dfb7d6f, RTL of 56a8bd2
+     - sign-off
+     - +5.2
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 22,653
