@@ -18,7 +18,7 @@ routing. Area is the standard cells, taps and macros placed.
      - Overflow
      - DRC count
      - Area (um2)
-   * - :doc:`cts-macro-clocks`
+   * - cts-macro-clocks
      - 2e79480, stage scripts not yet committed
      - clock tree
      - +23.2
@@ -27,7 +27,7 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      - 22,603
-   * - :doc:`macro-backs`
+   * - macro-backs
      - 2e79480, stage scripts not yet committed
      - detailed route
      -
@@ -36,7 +36,7 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 8
      - 22,768
-   * - :doc:`port-reference`, before
+   * - port-reference, before
      - 2e79480, stage scripts not yet committed
      - detailed route
      - -5.9
@@ -45,7 +45,7 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      -
-   * - :doc:`port-reference`, after
+   * - port-reference, after
      - 2e79480, stage scripts not yet committed
      - detailed route
      - +37.0
@@ -54,7 +54,7 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 22,612
-   * - :doc:`signoff-1`
+   * - signoff-1
      - 7ef0335, RTL and stage scripts not yet committed
      - sign-off
      - +18.7
@@ -63,7 +63,7 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 22,632
-   * - :doc:`signoff-2`
+   * - signoff-2
      - dfb7d6f, RTL of 56a8bd2
      - sign-off
      - +5.2
