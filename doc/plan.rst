@@ -267,3 +267,9 @@ Standard cells are estimated at 8,400 um2 after synthesis with scan, including a
 The macros form one band across the middle of the core in mirrored pairs, whose pins (all on the macros' left edges, in M4) face a shared channel that holds their input and output registers and hold buffers. The macros block M1 to M4, so M5 to M7 run over the band. From west to east: the tag map and the staging pair, below the command pins in the north-west; the replay pairs in the middle, above the middle of the south edge; the reorder pairs in the east, below the read-response pins in the north-east. The replay read bus reaches lanes 0 and 15, so it is registered once before the replay-or-new select. The south band holds the PHY port registers in lane order, the receive CRC check and the transmit CRC and select. The north band holds the controller port registers, command issue and response intake. Clock, reset, ring and scan pins and the ring node are at the west end.
 
 Pins: PHY buses on the south edge in lane order, lane 0 at the west end, the receive and transmit bits of one lane together; controller ports on the north edge; clocks, resets, ring and scan on the west edge. Signals route on M1 to M7. Power uses the M1 rails, straps on M2 to M7 as the grid needs, and M8 and M9; the block's power pins are on M9. Static IR drop must stay under 3% on each rail with 6 mW for each 256x128 macro, 5 mW for each 64x256 and 2 mW for the 256x34.
+
+Power feed
+~~~~~~~~~~
+
+The block is fed from the chip's bumps through its M9 straps. Each supply has a bump on every second M9 strap of its own net (43.2 um apart), in rows 21.6 um apart, with the VDD and VSS arrays offset by half a pitch in both directions, so each bump serves 933 um2 of the block. The sign-off drop analysis feeds each bump at five points along its 16 um pad. At the workload's power (about 110 mW at TT, 2.6 W/mm2) the static drop is then just under 3% on each rail; with rows 43.2 um apart it was 4.1%. About 1.4% arises between the macros' M4 power pins and M6, so a coarser bump array needs a stronger grid over the macros first.
+
