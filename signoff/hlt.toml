@@ -37,6 +37,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement; the RTL has the scan ports with the outputs tied low"
 
+# register crossing between the ring node (ring_clk) and the registers (clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_req", "u_regs.regs_ack"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_addr", "u_ring_node.ring_wdata", "u_ring_node.ring_write"]
+reason = "held by the ring node while its request is high; the registers take them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_id", "u_regs.rdata_low"]
+reason = "held by the registers while the acknowledge is high; the ring node takes them only once the synchronized acknowledge has risen"
+
 # Supply bumps of the chip over the block: each supply in columns on every second M9 strap of its net
 # (43.2 um) and rows 21.6 um apart, the two supplies offset by half a pitch both ways, with five feed
 # points along each 16 um pad. The points are written by flow/bumps.tcl and follow the outline.
