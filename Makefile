@@ -31,10 +31,10 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: all tech synth equiv equiv-place ci FORCE
+.PHONY: all tech synth equiv equiv-place ci signoff FORCE
 FORCE:
 
-all: tech synth equiv
+all: tech synth equiv droute gds views
 
 include tools/tools.mk
 
@@ -67,6 +67,13 @@ ci:
 	$(MAKE) place equiv-place
 	signoff run signoff/$(DESIGN).toml --early build/$(DESIGN)/place/hlt.def --out build/ci/early
 	$(MAKE) check-floorplan check-floorplan-bad check-gates-bad
+
+# the whole sign-off of the routed block, then the project's own checks; both run to the end before the verdict
+signoff: droute gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 -include model/model.mk
