@@ -16,7 +16,7 @@ The bench drives every input on the rising edge of its clock and samples every o
    * - Part
      - Function
    * - Host model
-     - The link partner. It answers each init flit from the block with one init flit, numbers its command and data flits, keeps them until they are acknowledged, replays from the number of a NAK or after 1,500 cycles without progress, and sends one NAK per receive error. Every flit it sends carries its current acknowledgement, replays included, and it sends an idle flit when an acknowledgement is due, which includes after a received duplicate. It keeps at most 500 flits outstanding unless a run sets a smaller window. It sends only with a credit and at most 10 flits in 11 cycles, except in the latency and staging runs, which send back to back, and except for flits that a run sends beyond the pool on purpose.
+     - The link partner. It answers each init flit from the block with one init flit, numbers its command and data flits, keeps them until they are acknowledged, replays from the number of a NAK or after 1,500 cycles without progress, and sends one NAK per receive error. Every flit it sends carries its current acknowledgement, replays included, and it sends an idle flit when an acknowledgement is due, which includes after a received duplicate. It keeps at most 500 flits outstanding unless a run sets a smaller window, and a run can have it hold its acknowledgement at one value. It sends only with a credit and at most 10 flits in 11 cycles, except in the latency and staging runs, which send back to back, and except for flits that a run sends beyond the pool on purpose.
    * - Link delay
      - Two delay lines between the host and the PHY pins. The round trip, from a flit on ``phy_tx_flit`` to the host's answer on ``phy_rx_flit``, is 110 cycles (100 ns), or 128 cycles (116 ns) in the replay run. Errors are injected here by inverting one random bit of a chosen flit, or of every flit from the block that carries a chosen ``ack``. Flits of the bench's own, such as init flits while the link is up, are added on the way to the block in cycles in which the host sends nothing.
    * - Controller model
@@ -114,7 +114,7 @@ Each run is selected by its plusarg. Every run also applies the checks above and
      - No read is issued with a tag in use, STATUS reads 256 tags in use with the link up, the host is credit-starved, and all credits return afterwards.
      -
    * - ``+test=reset_twice``
-     - After each link-up the host's flit 0 is a write. The block is reset again for 10 cycles, 20, 125 and 200 cycles after the init flit that brought the link up. In the first round about 75 answers to the block's earlier init flits are still in flight and reach it after the reset. Traffic follows the last initialization. The round trip is 100 ns.
+     - After each link-up the host's flit 0 is a write. The block is reset again for 10 cycles, 20, 80, 125 and 200 cycles after the init flit that brought the link up. At 20 cycles the write has not yet left the host, and from 80 cycles on it has. In the first two rounds answers to the block's earlier init flits are still in flight and reach it after the reset (76 and 22 of them), so the second round is the protocol model's counterexample. Traffic follows the last initialization. The round trip is 100 ns.
      - Stale init answers are dropped, the host receives init flits with the up flag at 0 after every reset, and the link comes up no earlier than 1,024 cycles after the reset. The write completes or is abandoned at the host's restart and never issues after the reset. Credits stay within the pools at the host and in the block's grants.
      - R3, M1
    * - ``+test=link_rules``
@@ -126,8 +126,8 @@ Each run is selected by its plusarg. Every run also applies the checks above and
      - Every command issues once and in host order at every offset. In each round the last command issues within 16 cycles plus 2 a command of the last flit's arrival. Of the flits beyond the pool, the first is stored and issued and the second is accepted and dropped: PROTOCOL_ERRORS is 1, its read never issues and its credit never returns. Later traffic drains, and PROTOCOL_ERRORS clears when written.
      - R1, bypass during a staging read
    * - ``+test=slots``
-     - Command flits with a read or a write at every starting slot behind slots with op 0 or 3, a write whose byte-enable slot would lie at ``slots``, pairs of reads and writes in all four orders with a bad slot between them or a third command after them, and 60 random arrangements. Addresses are random over 40 bits and host tags over 16, and some command and data flits carry other bits in their unused slots. Then two reads, of which the controller returns the second and, while the first is held back, a second response for the same tag with other data.
-     - Every field at the controller port and SLOT_ERRORS match the model. Data flits with fewer than seven words and command flits with fewer than seven headers from the block are seen. The second response is taken and dropped (STALE_RESPONSES is 1) and the line sent to the host is the first response's. SLOT_ERRORS and STALE_RESPONSES clear when written.
+     - Command flits with a read or a write at every starting slot behind slots with op 0 or 3, a write whose byte-enable slot would lie at ``slots``, pairs of reads and writes in all four orders with a bad slot between them or a third command after them, and 60 random arrangements. Addresses are random over 40 bits and host tags over 16, and some command and data flits carry other bits in their unused slots. Then two reads, of which the controller returns the second and, while the first is held back, a second response for the same tag with other data. Last, with REPLAY_WINDOW at 1 and the host's acknowledgement held back, 0 to 7 writes and then two reads are sent, so that the block queues their completions and headers and a read header goes out at every slot of a command flit.
+     - Every field at the controller port and SLOT_ERRORS match the model. Data flits with fewer than seven words and command flits with fewer than seven headers from the block are seen. The second response is taken and dropped (STALE_RESPONSES is 1) and the line sent to the host is the first response's. Read response headers are seen in slots 0 to 6. SLOT_ERRORS and STALE_RESPONSES clear when written.
      -
 
 The findings are those of *Design review* (R1 to R11 from the review, M1 and M2 from the protocol models) and the bypass case of *Protocol models of the host-link terminator*. Findings R7, R8 and R9 concern hold timing, utilization and macro placement, and are covered by the flow's runs, not by the testbench.
@@ -148,6 +148,8 @@ Where the documents leave a choice, the bench takes the reading below.
 * A third command that is a write takes its byte-enable slot, so the slot after that is decoded next, and the write counts once in SLOT_ERRORS.
 * How many flits beyond the pool a full staging ring takes is not fixed by the interface. The specification gives the command ring 36 entries and a register after it (register 4) whose flit still holds its credit. With the command layer stalled and every credit spent, register 4 holds one of the 36 credited flits, so the first flit beyond the pool takes the last ring entry and the second is dropped.
 * The round bound of the staging run assumes that staging is read in every cycle without an arrival and that the controller takes one command a cycle, with reads slowed to one every other cycle by the tag map's write queue.
+* The order of staging reads when both rings can be read is not fixed at the ports. The bench checks only that every command issues within the round bound, which holds for any order, because the write at the head can always reach its line.
+* How many response headers the block packs into one command flit, and in which mix of reads and completions, is free. The slot positions reached in the slots run are a condition of the run's stimulus, not a rule of the block.
 
 Running
 -------

@@ -183,6 +183,7 @@ module hlt_tb;
   longint     host_last_send = 0;
   int         short_data_flits = 0;
   int         short_command_flits = 0;
+  int         read_header_slots [7] = '{0, 0, 0, 0, 0, 0, 0};
 
   // controller port history
   bit           last_cmd_waiting = 1'b0;
@@ -626,6 +627,11 @@ module hlt_tb;
     end
     if (kind_of(flit) == KIND_COMMAND && slots_of(flit) > 0 && slots_of(flit) < 7) begin
       short_command_flits++;
+    end
+    for (int slot = 0; slot < slots_of(flit); slot++) begin
+      if (kind_of(flit) == KIND_COMMAND && (slot_of(flit, slot) & 64'h3) == 64'(OP_READ)) begin
+        read_header_slots[slot]++;
+      end
     end
     case (kind_of(flit))
       KIND_INIT: begin
@@ -1614,9 +1620,11 @@ module hlt_tb;
 
   // protocol model cases, staging and slot decode
   task automatic run_reset_twice();
-    int delays [3] = '{20, 125, 200};
+    int delays [4] = '{20, 80, 125, 200};
     int resets_before;
     int early_before;
+    int sent_before;
+    bit write_sent;
     int waited;
     host.strict = 1'b1;
     rst_n = 1'b0;
@@ -1626,25 +1634,33 @@ module hlt_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    foreach (delays[round]) begin
-      // a write as the host's flit 0, sent once credits arrive
-      add_write(40'(random.next64()), random.next64());
-      end_command_flit();
-      plan_all_data();
-      wait_model_up(3000);
-      wait_cycles(delays[round]);
+    // a write as the host's flit 0, sent once credits arrive
+    sent_before = host.commands_sent;
+    add_write(40'(random.next64()), random.next64());
+    end_command_flit();
+    plan_all_data();
 
-      // second reset while answers to the first reset's init flits are in flight
+    foreach (delays[round]) begin
+      wait_model_up(3000);
+      while (cycle < model.link_up_cycle + delays[round]) begin
+        @(negedge clk);
+      end
+
+      // second reset while answers to the earlier init flits may still be in flight
       resets_before = host.resets;
       early_before = init_early;
+      write_sent = host.commands_sent > sent_before;
       rst_n = 1'b0;
       wait_cycles(10);
       rst_n = 1'b1;
       wait_cycles(110);
-      $display("round %0d: reset %0d cycles after the init answer, %0d stale init flits dropped after it",
-               round, delays[round], init_early - early_before);
-      if (round == 0 && init_early - early_before == 0) begin
+      $display("round %0d: reset %0d cycles after the init answer, write %0s sent before it, %0d stale init flits dropped after it",
+               round, delays[round], write_sent ? "already" : "not yet", init_early - early_before);
+      if (round < 2 && init_early - early_before == 0) begin
         error("bench: no stale init answer reached the block after the second reset");
+      end
+      if (round > 0 && !write_sent) begin
+        error("bench: the write was not sent before the second reset");
       end
       waited = 0;
       while (host.resets == resets_before && waited < 400) begin
@@ -1653,6 +1669,14 @@ module hlt_tb;
       end
       if (host.resets == resets_before) begin
         error("host did not see the second reset");
+      end
+
+      // the next round's write waits for the credits of the next link-up
+      if (round < 3) begin
+        sent_before = host.commands_sent;
+        add_write(40'(random.next64()), random.next64());
+        end_command_flit();
+        plan_all_data();
       end
       wait_link_up();
       if (cycle - reset_high_edge < INIT_GUARD_CYCLES) begin
@@ -2017,6 +2041,36 @@ module hlt_tb;
     ring_check(1'b0, REG_STALE_RESPONSES, '0);
     controller.hold_one = 1'b0;
     drain(3000);
+
+    // response headers at every slot: with a window of one flit and the host's acknowledgement held back,
+    // headers queue in the block, and each write completion queued ahead of a read moves it one slot on
+    ring_check(1'b1, REG_REPLAY_WINDOW, 32'd1);
+    ring_check(1'b1, REG_REPLAY_TIMEOUT, 32'd2000);
+    for (int writes = 0; writes < 8; writes++) begin
+      host.held_ack = host.rx_expected;
+      host.hold_ack = 1'b1;
+      for (int write_index = 0; write_index < writes; write_index++) begin
+        add_write(40'(random.next64()), random.next64());
+        end_command_flit();
+      end
+      plan_all_data();
+      add_read(40'(random.next64()));
+      add_read(40'(random.next64()));
+      end_command_flit();
+      wait_plan(1000);
+      wait_cycles(250);
+      host.hold_ack = 1'b0;
+      drain(2000);
+    end
+    ring_check(1'b1, REG_REPLAY_WINDOW, 32'd256);
+    ring_check(1'b1, REG_REPLAY_TIMEOUT, 32'd512);
+    $display("read response headers by slot: %0d %0d %0d %0d %0d %0d %0d", read_header_slots[0], read_header_slots[1],
+             read_header_slots[2], read_header_slots[3], read_header_slots[4], read_header_slots[5], read_header_slots[6]);
+    foreach (read_header_slots[slot]) begin
+      if (read_header_slots[slot] == 0) begin
+        error($sformatf("bench: no read response header was sent in slot %0d", slot));
+      end
+    end
 
     check_counters(0, 0);
     check_counter_clear(COUNT_SLOT);

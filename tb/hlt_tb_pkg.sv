@@ -66,6 +66,8 @@ package hlt_tb_pkg;
     logic [9:0]   last_ack_sent;
     bit           ack_sent_once;
     bit           duplicate_seen;
+    bit           hold_ack;
+    logic [9:0]   held_ack;
     int           init_answers;
     int           cmd_credits;
     int           data_credits;
@@ -113,6 +115,8 @@ package hlt_tb_pkg;
       timeout = 1500;
       timeouts = 0;
       window = 500;
+      hold_ack = 1'b0;
+      held_ack = '0;
       sent_beyond_pool = 1'b0;
       drop_expected = 1'b0;
       beyond_pool_seq = '0;
@@ -299,6 +303,7 @@ package hlt_tb_pkg;
       bit      sent;
       bit      allowed;
       logic    nak;
+      logic [9:0] ack;
       sent = 1'b0;
       flit = '0;
       allowed = !silent && !(paced && history == 10'h3FF);
@@ -331,13 +336,14 @@ package hlt_tb_pkg;
 
       if (allowed) begin
         nak = nak_pending;
+        ack = hold_ack ? held_ack : rx_expected;
         if (init_answers > 0) begin
           flit = make_flit(KIND_INIT, 10'd1, '0, 1'b0, 0, 0, 0, '0);
           init_answers--;
           sent = 1'b1;
         end else if (up && replaying) begin
           flit = stored[replay_cursor];
-          flit[21:12] = rx_expected;
+          flit[21:12] = ack;
           flit[22] = nak;
           flit = seal(flit);
           replay_cursor = replay_cursor + 10'd1;
@@ -352,21 +358,21 @@ package hlt_tb_pkg;
               cmd_credits--;
               sent_beyond_pool = 1'b1;
               beyond_pool_seq = tx_next;
-              flit = make_flit(entry.kind == PLAN_COMMAND ? KIND_COMMAND : KIND_DATA, tx_next, rx_expected, nak,
+              flit = make_flit(entry.kind == PLAN_COMMAND ? KIND_COMMAND : KIND_DATA, tx_next, ack, nak,
                                entry.slots, 0, 0, entry.body);
             end else if (entry.kind == PLAN_COMMAND) begin
               cmd_credits--;
-              flit = make_flit(KIND_COMMAND, tx_next, rx_expected, nak, entry.slots, 0, 0, entry.body);
+              flit = make_flit(KIND_COMMAND, tx_next, ack, nak, entry.slots, 0, 0, entry.body);
               commands_sent++;
             end else begin
               data_credits--;
-              flit = make_flit(KIND_DATA, tx_next, rx_expected, nak, entry.slots, 0, 0, entry.body);
+              flit = make_flit(KIND_DATA, tx_next, ack, nak, entry.slots, 0, 0, entry.body);
             end
             stored[tx_next] = flit;
             tx_next = tx_next + 10'd1;
             sent = 1'b1;
           end else if (nak_pending || !ack_sent_once || rx_expected != last_ack_sent || duplicate_seen) begin
-            flit = make_flit(KIND_IDLE, '0, rx_expected, nak, 0, 0, 0, '0);
+            flit = make_flit(KIND_IDLE, '0, ack, nak, 0, 0, 0, '0);
             sent = 1'b1;
           end
         end
@@ -376,7 +382,7 @@ package hlt_tb_pkg;
           end
           nak_pending = 1'b0;
           duplicate_seen = 1'b0;
-          last_ack_sent = rx_expected;
+          last_ack_sent = ack;
           ack_sent_once = 1'b1;
         end
       end
