@@ -16,27 +16,27 @@ The plan of the host-link terminator was reviewed before design work by reviewer
      - The host sends a command flit with writes W1 and W2, data for W1 and part of W2, then a second command flit, then the rest of W2's line. W2 waits at the head for data that sits in staging behind the second command flit, which cannot enter, so staging never drains and no credit returns.
      - Serious
      - Staging is two rings, one for command flits and one for data flits, each sized by its own credit pool and read by its own pointer. A flit bypasses only when its own ring is empty.
-     - ``write_ahead``; protocol model ``rx_pipeline`` (deadlock check)
+     - ``write_ahead``, ``staging``; protocol model ``rx_pipeline`` (deadlock check)
    * - R2
      - A flit with three reads reaches an idle command layer. With tag allocation tied to the tag map's write slot, the third read reaches the controller at cycle 10 or 11, beyond the limit of 8.
      - Serious
      - The tag comes from the allocation pointer and the tag-map write is posted to a four-entry queue. A command flit carries at most two commands, so both meet 8 cycles (7 and 8).
-     - Latency assertion in every run; ``workload`` (back-to-back command flits)
+     - Latency check in every run; ``latency`` (back-to-back command flits)
    * - R3
      - The device is reset alone while it expects host sequence 412. After reset it expects 0 and the host's flits are dropped or NAKed outside the host's window; no command is accepted again.
      - Serious
      - Unsequenced init flits after a core reset, until the host answers with one; both sides restart at sequence 0 with empty replay buffers, and the device then grants its full credit pools. The header's credit fields are 3 bits, so the grant takes the first six sequenced flits, seven credits of each kind a flit, rather than one flit as the plan first stated.
-     - ``resets``; protocol model ``link``
+     - ``core_reset``, ``reset_twice``; protocol model ``link``
    * - R4
      - Tags 0 to 39 are outstanding when ``rst_n`` falls. The controller returns old tag 7 after the reset; it lands in the cleared reorder buffer, and the eighth new read is released with the old data.
      - Serious
      - ``rst_n`` is asserted only with the controller fabric's reset (see *Integration of the host-link terminator*), and a response whose tag is not allocated is dropped and counted.
-     - ``resets`` (stale response and STALE_RESPONSES)
+     - ``core_reset`` (stale response and STALE_RESPONSES)
    * - R5
      - The host, waiting for 256 read responses, sends only idle flits. One has a bad CRC; the device NAKs and drops every flit, ACK fields included, so the replay buffer fills and the timer replays forever.
      - Serious
      - The ACK/NAK field of every flit with a good CRC is used, whether idle, ahead or a duplicate; values outside the outstanding window are ignored.
-     - ``errors`` (corrupted idle flit while responses are sent); protocol model ``link`` (deadlock check)
+     - ``crc`` (corrupted idle flit while responses are sent); protocol model ``link`` (deadlock check)
    * - R6
      - Ring bytes forwarded combinationally during a ring reset have -27 ps of slack, switching paths drops or repeats a byte, and an output register cleared by reset stops the ring.
      - Serious
@@ -86,9 +86,9 @@ The protocol models (*Protocol models of the host-link terminator*) were run aft
      - The block is reset twice in quick succession. An init answer from the host to an init flit sent before the second reset arrives after it and brings the link up at once, before the host has seen the second reset. A write that the host sent as flit 0 after the first link-up is then accepted again, its credit is returned on top of a full new grant, and its completion is dropped by the host as a duplicate.
      - Serious
      - The block takes an init answer only from 1,024 cycles after it leaves reset, longer than any link round trip, so answers to earlier init flits have all arrived and been dropped by then.
-     - Protocol model ``link``; bench run covering the model's counterexamples
+     - Protocol model ``link``; ``reset_twice``
    * - M2
      - The host's window is full and it waits for an acknowledgement. The only flit that carries it is corrupted, the host replays, and the block drops the duplicate and sends nothing, since its own acknowledgement has not changed. Nothing moves again.
      - Serious
      - A received duplicate makes an acknowledgement due, so the block answers a replay with an idle flit when nothing else goes out.
-     - Protocol model ``link``; bench run covering the model's counterexamples
+     - Protocol model ``link``; ``link_rules``
