@@ -262,7 +262,9 @@ The macros' 50 ps hold plus 8 ps of uncertainty exceeds a scan flop's clock-to-o
 Floorplan
 ---------
 
-Standard cells are estimated at 8,400 um2 after synthesis with scan, including about 2,500 hold cells at the macro inputs. The macros cover 14,722 um2 (eight 16.72 by 84 um, two 33.25 by 46.8 um and one 8.93 by 42 um). At 52% utilization of the synthesized netlist with scan flops, the core is about 44,500 um2, a 2:1 rectangle of about 298 by 149 um. The clock tree and repair add 7 to 10 points afterwards. The outline is fixed from the measured area at RTL freeze.
+The macros cover 14,408 um2 by their Liberty areas (eight 16.72 by 84 um, two 33.25 by 46.8 um and one 8.93 by 42 um). The plan estimated the standard cells at 8,400 um2 after synthesis with scan, including about 2,500 hold cells at the macro inputs, and a core of about 44,500 um2.
+
+The RTL is frozen at the RTL of commit 865c7c8. Synthesis of that RTL gives 35,056 cells (10,814 flip-flops, 33 clock gates, no SLVT) and 5,804 um2 of standard cells. With every flip-flop counted as its scan flop, and with the taps that the outline itself needs, 52% utilization fixes the core at 287.388 by 143.640 um (41,280 um2, aspect 2.001) and the die, with a margin of 2.16 um on each side, at 291.708 by 147.960 um (43,161 um2). The planned size of about 50,000 cells is corrected to this measured count: 35,056 cells after synthesis and about 48,500 after scan, the clock trees, hold buffers and repair. Hold buffering is the largest addition, and it reaches well beyond the macro inputs (see *Runs*).
 
 The macros form one band across the middle of the core in mirrored pairs, whose pins (all on the macros' left edges, in M4) face a shared channel that holds their input and output registers and hold buffers. The macros block M1 to M4, so M5 to M7 run over the band. From west to east: the tag map and the staging pair, below the command pins in the north-west; the replay pairs in the middle, above the middle of the south edge; the reorder pairs in the east, below the read-response pins in the north-east. The replay read bus reaches lanes 0 and 15, so it is registered once before the replay-or-new select. The south band holds the PHY port registers in lane order, the receive CRC check and the transmit CRC and select. The north band holds the controller port registers, command issue and response intake. Clock, reset, ring and scan pins and the ring node are at the west end.
 
