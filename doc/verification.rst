@@ -151,6 +151,13 @@ Where the documents leave a choice, the bench takes the reading below.
 * The order of staging reads when both rings can be read is not fixed at the ports. The bench checks only that every command issues within the round bound, which holds for any order, because the write at the head can always reach its line.
 * How many response headers the block packs into one command flit, and in which mix of reads and completions, is free. The slot positions reached in the slots run are a condition of the run's stimulus, not a rule of the block.
 
+Known gaps
+----------
+
+* One mutant of the sign-off mutation check survives every run: the enable of the register that remembers which staging ring was read last (``u_rx_stage.last_read_cmd``). It changes which ring is read when both can be read. Against the mutated design, command issue in the staging rounds moved by -13 to +8 cycles and the workload figure by less than 0.1 GB/s, with no deadlock. No documented rule fixes this order at the ports, so no check of the bench can tell it apart, and the survivor stands.
+* Latency is checked only for commands that meet the conditions of the latency rule (listed above), so a command behind a run of reads that fills the tag-map write queue is not timed.
+* The bounds on the answer to a duplicate (40 cycles) and on the first flit after link-up (60 cycles) are the bench's own, not the documents'.
+
 Running
 -------
 
