@@ -5,7 +5,6 @@ source flow/corners.tcl
 read_stage_corners place
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
-set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_slacks "before the tree"
 
@@ -48,4 +47,11 @@ report_slacks "after repair"
 # reports
 report_cts -out_file [file join $folder cts.rpt]
 write_timing_reports $folder
+
+# Slacks for the later stages are timed on a trial global route, whose wires come closer to the routed
+# ones than the placement estimate does.
+global_route
+estimate_parasitics -global_routing
+read_sdc $env(SDC)
+estimate_parasitics -global_routing
 write_stage cts

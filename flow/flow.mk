@@ -1,5 +1,5 @@
 LAYOUT_DIR := build/$(DESIGN)
-LAYOUT_COMMON := flow/settings.tcl flow/stage.tcl $(SDC_FUNC) $(TECH_DIR)/kit.sha256
+LAYOUT_COMMON := flow/settings.tcl flow/stage.tcl flow/rc_layers.tcl $(SDC_FUNC) $(TECH_DIR)/kit.sha256
 LAYOUT_ENV := NETLIST=$(NETLIST) SDC=$(SDC_FUNC) BUILD_DIR=$(LAYOUT_DIR)
 
 .PHONY: floorplan pdn gplace place layout-picture check-floorplan check-floorplan-bad check-gates-bad
@@ -32,7 +32,7 @@ $(LAYOUT_DIR)/gplace/hlt.odb: $(LAYOUT_DIR)/gplace/inputs.sha256
 	grep -E '^scan chain' $(@D)/run.log
 
 $(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/gplace/hlt.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/gplace/hlt.odb $(LAYOUT_COMMON) flow/place.tcl flow/gates.tcl,$(LAYOUT_VERSION) $(PLACE_THREADS))
+	$(call content_stamp,$(LAYOUT_DIR)/gplace/hlt.odb $(LAYOUT_COMMON) flow/corners.tcl flow/place.tcl flow/gates.tcl,$(LAYOUT_VERSION) $(PLACE_THREADS))
 
 $(LAYOUT_DIR)/place/hlt.odb: $(LAYOUT_DIR)/place/inputs.sha256
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/place.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
@@ -77,7 +77,7 @@ check-floorplan-bad: $(LAYOUT_DIR)/place/hlt.odb
 	  echo "the floorplan check failed the planted faults, as it must"
 
 # clock tree, global and detailed route, with repair at both corners after the tree
-.PHONY: cts groute droute gds views route-picture bumps
+.PHONY: cts groute droute gds views route-picture bumps rc-calibrate
 
 cts: $(LAYOUT_DIR)/cts/hlt.odb
 groute: $(LAYOUT_DIR)/groute/hlt.odb
@@ -106,6 +106,20 @@ $(LAYOUT_DIR)/droute/hlt.odb: $(LAYOUT_DIR)/droute/inputs.sha256
 
 ROUTE_THREADS := 8
 $(LAYOUT_DIR)/cts/hlt.odb $(LAYOUT_DIR)/groute/hlt.odb $(LAYOUT_DIR)/droute/hlt.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
+
+# Wire estimates by layer, calibrated on extraction of the routed layout. The result replaces
+# flow/rc_layers.tcl, which the stages read and which is committed with the run that made it.
+# The router's own extraction keeps no shapes of its resistors, so this step runs in OpenROAD.
+RC_CALIBRATE_THREADS := 4
+
+rc-calibrate: $(LAYOUT_DIR)/rc/rc_layers.tcl
+	cp $< flow/rc_layers.tcl
+
+$(LAYOUT_DIR)/rc/rc_layers.tcl: $(LAYOUT_DIR)/droute/hlt.odb flow/rc_calibrate.tcl
+	mkdir -p $(@D)
+	BUILD_DIR=$(LAYOUT_DIR) RC_OUT=$@ openroad -no_splash -exit -threads $(RC_CALIBRATE_THREADS) flow/rc_calibrate.tcl \
+	  > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; rm -f $@; exit 1; }
+	grep -v '^\[' $(@D)/run.log | sed -n '/^layer/,$$p'
 
 # GDS: the routed DEF with the kit's cell layouts; the SRAM macros have no layout and stay empty
 tech_value = $(shell sed -n 's/^$(1) := //p' $(TECH_DIR)/tech.mk)

@@ -1,7 +1,17 @@
 source build/tech/tech.tcl
 source flow/settings.tcl
 source flow/stage.tcl
-read_stage gplace
+source flow/corners.tcl
+read_stage_corners gplace
+
+# Clocks are ideal until the tree is built. The tree's skew and the derate on its latency are taken into
+# the uncertainty, and the clock gates, which sit higher in the tree than the registers they gate, see
+# their clock early. The tree stage reads the constraints again.
+set_clock_uncertainty -setup $place_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $place_hold_uncertainty [get_clocks clk]
+set_clock_latency 0 [all_registers -edge_triggered -clock_pins]
+set clock_gates [get_cells -hierarchical -filter "ref_name == $clock_gate"]
+set_clock_latency -$place_clock_gate_advance [get_pins -of_objects $clock_gates -filter "name == CLK"]
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 estimate_parasitics -placement
@@ -21,7 +31,12 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_failing_paths -format tsv -file [file join $folder failing_before_repair.tsv]
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
+
+# Hold cells go in now where the estimated tree needs them, mostly on the PHY inputs, so that the
+# setup slack written here already pays for them.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $place_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -36,4 +51,9 @@ report_checks -path_delay max -group_path_count 50 -format end > [file join $fol
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> [file join $folder timing.rpt]
 report_failing_paths -format tsv -file [file join $folder failing_paths.tsv]
 check_routability -report_file [file join $folder congestion.rpt]
+
+# Slacks for the later stages are timed on a trial global route, whose wires come closer to the routed
+# ones than the placement estimate does.
+global_route
+estimate_parasitics -global_routing
 write_stage place

@@ -38,17 +38,24 @@ set scan_core_chains 16
 set scan_ring_chain 16
 set scan_sync_first_stage {\.stage1(\[[0-9]+\])?\$}
 
+# wire estimates
+set rc_layers flow/rc_layers.tcl
+
 # placement
 set place_density 0.62
 set place_seed 1
 set max_fanout 32
-set report_endpoints 1000
+set report_endpoints 5000
+set place_setup_uncertainty 84
+set place_hold_uncertainty 29
+set place_clock_gate_advance 110
+set place_setup_margin 65
+set place_hold_margin 10
 
 # clock tree
-set clock_wire_layer M5
 set macro_clock_pin clk
 set cts_max_skew 25
-set cts_setup_margin 20
+set cts_setup_margin 50
 set cts_hold_margin 10
 
 # global route

@@ -13,10 +13,12 @@ proc read_libraries {} {
   }
 }
 
+# The kit's layer values are overridden by those calibrated on this block's own extraction.
 proc read_constraints {} {
-  global env rc_script dont_use
+  global env rc_script rc_layers dont_use
   read_sdc $env(SDC)
   source $rc_script
+  source $rc_layers
   set_dont_use $dont_use
 }
 
@@ -27,7 +29,7 @@ proc read_stage {stage} {
   read_constraints
 }
 
-# the 1,000 worst late endpoints, for correlation with later stages
+# the worst late endpoints, for correlation with later stages
 proc write_endpoint_slacks {path} {
   global report_endpoints
   set rows {}
