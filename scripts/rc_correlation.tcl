@@ -107,7 +107,7 @@ puts [format "placement estimate %.3f ohm/um %.4f fF/um, extracted mean over all
   [expr {[est::wire_signal_resistance [sta::cmd_scene]] * 1e-6}] [expr {[est::wire_signal_capacitance [sta::cmd_scene]] * 1e9}] \
   [expr {$total_ohms / $total_um}] [expr {$total_capacitance / $total_um}]]
 
-set summary "$nets routed nets of $routed_def, estimate from $rc_script, extraction by $rcx_rules, limit $limit_pct%"
+set summary "$nets routed nets of $routed_def, estimate from $rc_script and $rc_layers, extraction by $rcx_rules, limit $limit_pct%"
 if {[llength $failed]} {
   puts "FAIL rc_correlation: [join $failed {, }] ($summary)"
   exit 1
