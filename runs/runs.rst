@@ -72,3 +72,12 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 22,653
+   * - stage-correlation
+     - 8d1f726, RTL of 56a8bd2, sign-off slack group only
+     - sign-off
+     - +15.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 23,072
