@@ -81,3 +81,12 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 23,072
+   * - signoff-3
+     - 52f0135, clean checkout, make signoff
+     - sign-off
+     - +5.2
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 22,653
