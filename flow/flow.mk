@@ -180,3 +180,8 @@ $(LAYOUT_DIR)/droute/bumps.toml: $(LAYOUT_DIR)/droute/hlt.odb flow/bumps.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/bumps.tcl > $(@D)/bumps.log 2>&1 || { tail -20 $(@D)/bumps.log; exit 1; }
 	grep '^sources\.' $(@D)/bumps.log > $@
 	grep '^bumps of' $(@D)/bumps.log
+
+# the README's picture, made small from the placed picture
+.PHONY: readme-picture
+readme-picture: $(LAYOUT_DIR)/place/hlt.png
+	convert $< -resize 800x -colors 32 doc/hlt_placed.png
