@@ -90,3 +90,12 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 22,653
+   * - placement
+     - bd9fc38
+     - placement
+     - +34.5
+     - 0
+     -
+     -
+     -
+     - 22,613
