@@ -24,7 +24,7 @@ Setup repair restructures these cones, after which the stage ends with no negati
 
    worst slack max 34.53   tns max 0.00   Design area 22613 um^2 55% utilization
 
-The worst endpoint after repair is the enable of the clock gate of the receive port register, which ``phy_rx_valid`` drives straight from the pin; the gate's clock arrives early, so the path has the PHY budget's 319 ps less the gate's setup. Registering the valid ahead of the gate would add a cycle to the command latency, which the 8-cycle limit does not allow, so the path stays as it is and is watched at every run.
+The worst endpoint after repair is the enable of the clock gate of the receive port register, which ``phy_rx_valid`` drives straight from the pin; the gate's clock arrives early, so the path has the PHY budget's 319 ps less the gate's setup. Registering the valid ahead of the gate would add a cycle to the command latency, and an ungated port register would load its 512 flops in every cycle, so the path keeps its gate and is watched at every run.
 
 .. list-table::
    :header-rows: 1
