@@ -88,6 +88,8 @@ def write_bench(path, ports, clocks, resets):
               f"    @(negedge {ring});", f"    {ring_reset} = 0;", f"    repeat ({SETTLE_EDGES}) @(posedge {ring});",
               f"    @(negedge {ring});", f"    {ring}_checking = 1;", f"    repeat (4) @(negedge {ring});", f"    {ring_reset} = 1;",
               f"    repeat ({RING_RUN // 2}) @(negedge {ring});",
+              # the block takes an init answer only once its guard after the core reset has run out
+              f"    repeat (INIT_GUARD_CYCLES) @(negedge {core});",
               "    flit = '0;", "    flit[1:0] = KIND_INIT;", "    flit[511:480] = crc32_480(flit[479:0]);",
               f"    @(negedge {core});", "    phy_rx_valid = 1;", "    phy_rx_flit = flit;",
               f"    @(negedge {core});", "    phy_rx_valid = 0;", "    phy_rx_flit = 'x;",
@@ -163,6 +165,9 @@ def main():
                f"after {resets[0]} alone, {resets[1]} alone, an init flit and one read; edges with a valid high:{highs.group(1) if highs else ' none printed'}")
     if int(done.group(3)):
         fail(f"{done.group(3)} unknown outputs, {summary}")
+    silent = [name for name, count in re.findall(r"(\w+) (\d+)", highs.group(1) if highs else "") if count == "0"]
+    if not highs or "mc_cmd_valid" in silent:
+        fail(f"the read never reached the controller port, so its data path went unchecked, {summary}")
     print(f"PASS xprop: no output unknown, no data unknown while its valid is high, {summary}")
 
 
