@@ -99,3 +99,12 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      - 22,613
+   * - signoff-4
+     - bd9fc38, whole sign-off with --record
+     - sign-off
+     - +15.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 23,072
