@@ -58,4 +58,4 @@ The project's own checks all passed:
      - scan enable tree, RC correlation, stage margins
      - none
 
-The gain in timing and correlation was paid for in hold buffers: the placement stage now repairs hold on the PHY input paths against an estimate of the tree, which added about 5,100 buffers. The four-state check in this run sent its read before the init guard had run out, so the read was dropped and the controller port's data path was not exercised; the check was corrected afterwards (commit after the picture) and now sees the read at the controller. The figures of ``runs/signoff.csv`` come from this run.
+The gain in timing and correlation was paid for in hold buffers: the placement stage now repairs hold on the PHY input paths against an estimate of the tree, which added about 5,100 buffers. The four-state check in this run sent its read before the init guard had run out, so the read was dropped and the controller port's data path was not exercised; the check was corrected afterwards (commit 717bfff) and now sees the read at the controller. The figures of ``runs/signoff.csv`` come from this run.
