@@ -242,7 +242,7 @@ A copy of the receive pipeline model, kept outside the repository, with the RTL'
 Runs
 ----
 
-Times are wall-clock on four threads of a shared 15-core machine. A failing run stops at the first violation, and the states it explores before that vary from run to run with thread timing. Replayed flits carry the ack and nak of the time they are replayed (*Replay* in the interface). One that kept its first ack could, after a long REPLAY_TIMEOUT, carry a value more than 1024 less the window behind, which the window test would take for a new one. At the model's size both forms pass.
+Times are wall-clock on four threads of a 15-core machine that ran other jobs at the same time. A failing run stops at the first violation, and the states it explores before that vary from run to run with thread timing. Replayed flits carry the ack and nak of the time they are replayed (*Replay* in the interface). One that kept its first ack could, after a long REPLAY_TIMEOUT, carry a value more than 1024 less the window behind, which the window test would take for a new one. At the model's size both forms pass.
 
 .. list-table::
    :header-rows: 1

@@ -834,7 +834,7 @@ module hlt_tb;
     end
   endfunction
 
-  // script helpers: core side acts on the falling edge, away from the engines
+  // scripted steps: core side acts on the falling edge, away from the engines
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
@@ -1538,7 +1538,7 @@ module hlt_tb;
     check_counters(0, 0);
   endtask
 
-  // scripted helpers for the link and staging runs
+  // scripted steps of the link and staging runs
   task automatic wait_issued(input int limit);
     int waited;
     waited = 0;
