@@ -108,3 +108,12 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 23,072
+   * - signoff-5
+     - ae2ff8a, clean checkout, make signoff
+     - sign-off
+     - +15.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 23,072

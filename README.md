@@ -4,11 +4,13 @@
 
 ![Placed block: macro band across the middle, PHY lanes on the south edge, controller ports on the north edge](doc/hlt_placed.png)
 
-**Status: signed off.** The whole sign-off (`signoff run signoff/hlt.toml`) gave SIGNOFF PASS on the layout of commit bd9fc38 (run *signoff-4* in [runs/](runs/runs.rst)), and every one of the project's own checks passed on that layout. The RTL is frozen (see the specification, section *Floorplan*).
+The picture is made by `make readme-picture` from the placement stage.
+
+**Status: signed off.** `make signoff` from a clean checkout of commit ae2ff8a rebuilt the block from its RTL to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed (run *signoff-5* in [runs/](runs/runs.rst)). Later commits change only documents. The RTL is frozen (see the specification, section *Floorplan*).
 
 ## Targets and results
 
-Figures are from run *signoff-4* (commit bd9fc38), read from the sign-off report or from the project's own checks, except where the row names another run.
+Figures are from run *signoff-5* (commit ae2ff8a), read from the sign-off report or from the project's own checks.
 
 | Target | Limit | Result |
 |---|---|---|
