@@ -6,7 +6,7 @@
 
 The picture is made by `make readme-picture` from the placement stage.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit ae2ff8a rebuilt the block from its RTL to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed (run *signoff-5* in [runs/](runs/runs.rst)). Later commits change only documents. The RTL is frozen (see the specification, section *Floorplan*).
+**Status: signed off.** `make signoff` from a clean checkout of commit ae2ff8a rebuilt the block from its RTL to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed (run *signoff-5* in [runs/](runs/runs.rst)). Later commits change only documents and comments. The RTL is frozen (see the specification, section *Floorplan*).
 
 ## Targets and results
 
