@@ -13,7 +13,7 @@ Both resets are synchronous. ``rst_n`` must be held low for at least four ``clk`
 Link initialization
 -------------------
 
-After a core reset the block sends init flits until it receives one from the host, and both sides then restart at sequence 0 with empty replay buffers. The host's link layer must treat an init flit with the *up* flag at 0, received while its link is up, as a reset of the device: it restarts its sequence numbers, empties its replay buffer, drops its credits and answers with an init flit with the flag at 1. The block grants its full credit pools (36 command and 28 data flits) in its first sequenced flits. A host reset must be accompanied by a core reset of the block, since the block ignores init flits while its link is up.
+After a core reset the block sends init requests until it receives an answer from the host, and both sides then restart at sequence 0 with empty replay buffers. The host's link layer must treat a request (*up* flag at 0) received while its link is up as a restart of the device: it restarts its sequence numbers, empties its replay buffer, drops its credits, abandons its outstanding commands and answers with an init flit with the flag at 1. The block grants its full credit pools (36 command and 28 data flits) in its first sequenced flits. The host can also restart its link alone, without a core reset of the block, by sending requests. The block then abandons every command it holds, waits for the controller to return the abandoned reads, and initializes again (*Interface of the host-link terminator*, "Initialization"). A controller that never returns a read keeps the link down.
 
 PHY connection
 --------------

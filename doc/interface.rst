@@ -142,13 +142,13 @@ Every flit is 512 bits. Bits 31 to 0 are the header, slot ``s`` (0 to 6) occupie
      - 0 idle, 1 init, 2 command, 3 data
    * - 11:2
      - seq
-     - Sequence number of a command or data flit; 0 in idle flits; bit 2 is the *up* flag in init flits
+     - Sequence number of a command or data flit; 0 in idle flits; bit 2 is the *up* flag in init flits (0 a request, 1 an answer)
    * - 21:12
      - ack
-     - Cumulative acknowledgement: every flit with a sequence number before ``ack`` has been accepted
+     - Cumulative acknowledgement: every flit with a sequence number before ``ack`` has been accepted, and ``ack`` itself has not
    * - 22
      - nak
-     - 1 asks the receiver to replay from ``ack``
+     - 1 asks the receiver to replay from ``ack``, the first flit not accepted
    * - 25:23
      - slots
      - Number of used slots, 0 to 7, counted from slot 0
@@ -226,9 +226,28 @@ Link layer
 Initialization
 ~~~~~~~~~~~~~~
 
-After a core reset the link is *down*. While it is down, the block sends an init flit with the *up* flag at 0 at every opportunity that pacing allows, accepts no command or data flit and ignores every ack and nak field. The first init flit with a good CRC, with either value of the flag, that the block receives from 1,024 cycles after it leaves reset brings the link *up*. Init flits received earlier are dropped. The guard keeps out answers to init flits sent before a reset, which would otherwise bring the link up while the host has not seen the reset, so the link round trip, including the host's time to answer an init flit, must be shorter than 1,024 cycles (930 ns). Both directions then start at sequence number 0 with empty replay buffers. While the link is up, received init flits are ignored and the block sends none.
+Init flits bring the link up. One with the *up* flag at 0 is a request, sent by a side whose link is down. One with the flag at 1 is an answer, sent by a side whose link is up in reply to a request.
 
-A host that is up and receives an init flit with the flag at 0 must take it as a reset of the block: it restarts at sequence 0, empties its replay buffer, sets its credits to zero and answers with one init flit with the flag at 1.
+After a core reset the link is *down*. While it is down, the block sends a request at every opportunity that pacing allows, accepts no command or data flit, ignores every ack and nak field and drops every request it receives. The first answer with a good CRC that it receives once both of these hold brings the link *up*:
+
+* the init guard has run out, 1,024 cycles (930 ns) after the link went down (after a core reset, counted from the first cycle after the units leave reset);
+* every command accepted before the link went down is finished: no local tag is in use and ``mc_cmd_valid`` is low.
+
+Answers received earlier are dropped. The guard keeps out answers to requests sent before the link went down, which would otherwise bring the link up while the host has not restarted, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles. Both directions then start at sequence number 0 with empty replay buffers, and the block grants its full credit pools. While the link is up the block sends no init flit and ignores every answer it receives.
+
+A request received with a good CRC while the link is up means that the host has restarted its link. The link goes down at once, and the block abandons every command that it has accepted:
+
+* flits in staging, commands not yet issued, a write waiting for its line, and write completions and response headers and data not yet sent are dropped;
+* a command that waits at the controller port stays there until the controller takes it, as the port rules require;
+* read responses still due from the controller are taken and dropped, and free their tags.
+
+A command accepted before the restart may or may not have been carried out, and none gets a response. The block then initializes as after a core reset, with its guard counted from the restart, and comes up only when the abandoned reads have returned. The credits, sequence numbers and replay buffer start again. The registers keep their values, and STATUS shows the link down until it comes up again.
+
+The host must keep these rules:
+
+* While its link is down, after its own restart or reset, it sends requests, and comes up on the first request from the block.
+* While its link is up, it answers every request from the block with one answer, and takes each as a restart of the block: it starts again at sequence 0, empties its replay buffer, sets its credits to zero and abandons every command that has not completed.
+* A request from the block reaches the host only while the block is down, so a host that restarts on it never sees a sequenced flit from before the block's restart.
 
 Receiving
 ~~~~~~~~~
@@ -247,7 +266,7 @@ Acknowledgement
 
 Every flit that the block sends carries in ``ack`` the expected receive sequence number at the time it is sent. The flit that carries a NAK has ``nak`` set; it is the first flit sent after the error is found, and only that flit has it. An acknowledgement is due when ``ack`` has changed since the last flit sent, when a NAK is waiting, and when a duplicate has been received since the last flit sent. The last case answers a host that replays because the flit carrying its acknowledgement was lost. When an acknowledgement is due and no other flit is ready, the block sends an idle flit.
 
-A received ack or nak field whose value lies in the outstanding window, from the oldest unacknowledged sequence number to the next one to be sent, frees every flit before it. A value outside the window is ignored. A nak within the window also starts a replay from that number; a nak received during a replay starts the replay again from its own number at the next flit. Each nak that starts or restarts a replay is counted in NAKS_RECEIVED.
+A received ack or nak field whose value lies in the outstanding window, from the oldest unacknowledged sequence number to the next one to be sent with both ends included, frees every flit before it. A value equal to the oldest unacknowledged number frees nothing, and one equal to the next number frees every outstanding flit. A value outside the window is ignored. A nak within the window also starts a replay from that number; a nak received during a replay starts the replay again from its own number at the next flit. Each nak that starts or restarts a replay is counted in NAKS_RECEIVED.
 
 Replay
 ~~~~~~
@@ -428,6 +447,16 @@ Where requests meet
      - Takes effect in the core cycle after the write. A new REPLAY_TIMEOUT applies from the next restart of the timer. A REPLAY_WINDOW below the number of outstanding flits only stops new sequenced flits until enough are acknowledged
    * - Credits due while a replay runs
      - They wait for the first new sequenced flit after the replay
+   * - A NAK whose number is the oldest unacknowledged flit
+     - It lies in the window: nothing is freed and the replay starts from that flit
+   * - An answer while the link is up
+     - Ignored, ack and nak included. Answers to the block's requests keep arriving for a round trip after the link comes up
+   * - A request while the link is up
+     - The host has restarted. The link goes down and every command accepted so far is abandoned, as described under *Initialization*
+   * - A read response for an abandoned read
+     - Taken and dropped; STALE_RESPONSES does not count it, since its tag is still allocated
+   * - A host restart while the block holds a partly received write
+     - The write and the data words held for it are dropped with staging, so no later data flit completes its line
    * - Core reset alone (``rst_n``)
      - Link state, credits, tags, staging, the reorder buffer's valid bits, the transmit queues and the registers return to reset. ``mc_cmd_valid`` and ``phy_tx_valid`` are low, ``mc_rsp_ready`` is low and received flits are dropped from two cycles after ``rst_n`` is first sampled low until two cycles after it is sampled high, because the reset passes two registers before it reaches the units. The link then initializes again. The ring keeps moving; a ring request that arrives during a core reset is answered once the reset ends
    * - Ring reset alone (``ring_rst_n``)

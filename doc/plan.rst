@@ -30,6 +30,8 @@ Both resets are synchronous and active low. ``rst_n`` is registered once at the 
 
 ``rst_n`` must be asserted only together with the controller fabric's reset, so no read is in flight across it (*Integration of the host-link terminator*).
 
+A restart of the link by the host is not a reset of the block. While the link is down, staging, the command layer's decode register, issue register, data gearbox and completion queue, the transmit packer, and the transmit link's sequence, replay, timer and credit state are held in reset by the link state, registered once for each unit. Tag allocation, the tag map, the reorder buffer and the controller port register keep running, so the abandoned reads return and are released into the packer, which drops them, and a command waiting at the controller port is taken normally. The receive link brings the link up again only when no local tag is in use and ``mc_cmd_valid`` is low. After a core reset both hold at once, so the initialization after a reset is unchanged.
+
 Units
 -----
 
