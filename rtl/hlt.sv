@@ -36,6 +36,7 @@ module hlt #(
 );
 
   // reset trees
+  logic link_up;
   logic rst_pin_q;
   logic rst_rx_q;
   logic rst_stage_q;
@@ -49,7 +50,7 @@ module hlt #(
   always_ff @(posedge clk) begin
     rst_pin_q   <= rst_n;
     rst_rx_q    <= rst_pin_q;
-    rst_stage_q <= rst_pin_q;
+    rst_stage_q <= rst_pin_q & link_up;
     rst_cmd_q   <= rst_pin_q;
     rst_rob_q   <= rst_pin_q;
     rst_tx_q    <= rst_pin_q;
@@ -59,6 +60,18 @@ module hlt #(
   always_ff @(posedge ring_clk) begin
     ring_rst_pin_q <= ring_rst_n;
     ring_rst_q     <= ring_rst_pin_q;
+  end
+
+  // Staging follows the link state, and the command layer's front gets its own copy, so that a restart of the
+  // host's link empties them. The link comes up again only once the abandoned commands have left the controller.
+  logic       link_cmd_q;
+  logic       drained_q;
+  logic [8:0] tag_alloc_ptr;
+  logic [8:0] tag_release_ptr;
+
+  always_ff @(posedge clk) begin
+    link_cmd_q   <= link_up;
+    drained_q    <= !mc_cmd_valid & (tag_alloc_ptr == tag_release_ptr);
   end
 
   // macro slot phase: 0 writes, 1 reads
@@ -76,7 +89,6 @@ module hlt #(
   logic         rx_flit_valid;
   logic         rx_flit_is_data;
   logic [479:0] rx_flit;
-  logic         link_up;
   logic [9:0]   rx_expected_seq;
   logic         rx_nak_request;
   logic         rx_ack_valid;
@@ -94,8 +106,6 @@ module hlt #(
   logic         credit_return_data;
 
   // command layer and reorder buffer
-  logic [8:0]   tag_alloc_ptr;
-  logic [8:0]   tag_release_ptr;
   logic         tagmap_rd;
   logic [7:0]   tagmap_rd_addr;
   logic [33:0]  tagmap_rdata;
@@ -135,6 +145,7 @@ module hlt #(
     .scan_en         (scan_en),
     .phy_rx_valid    (phy_rx_valid),
     .phy_rx_flit     (phy_rx_flit),
+    .drained         (drained_q),
     .rx_flit_valid   (rx_flit_valid),
     .rx_flit_is_data (rx_flit_is_data),
     .rx_flit         (rx_flit),
@@ -171,6 +182,7 @@ module hlt #(
   hlt_cmd u_cmd (
     .clk             (clk),
     .rst_n           (rst_cmd_q),
+    .link_up         (link_cmd_q),
     .scan_en         (scan_en),
     .phase           (phase),
     .cmd_flit_valid  (cmd_flit_valid),

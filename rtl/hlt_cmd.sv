@@ -5,6 +5,7 @@ module hlt_cmd
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         link_up,
   input  logic         scan_en,
   input  logic         phase,
 
@@ -124,8 +125,14 @@ module hlt_cmd
   assign cmd_flit_ready = !error_backlog[3] & (!first_valid | (!second_valid & move));
   assign take           = cmd_flit_valid & cmd_flit_ready;
 
+  // Decode, issue, the gearbox and the completion queue are cleared while the link is down, since a restart
+  // of the host's link abandons every command not yet at the controller. Tags and the port register keep going.
+  logic front_rst_n;
+
+  assign front_rst_n = rst_n & link_up;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!front_rst_n) begin
       first_valid  <= 1'b0;
       second_valid <= 1'b0;
     end else if (take) begin
@@ -184,7 +191,7 @@ module hlt_cmd
 
   hlt_cmd_gearbox u_gearbox (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (front_rst_n),
     .scan_en         (scan_en),
     .data_flit_valid (data_flit_valid),
     .data_flit_ready (data_flit_ready),
@@ -199,7 +206,7 @@ module hlt_cmd
   logic     issue_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!front_rst_n) begin
       issue_valid <= 1'b0;
     end else begin
       issue_valid <= move | (issue_valid & !issue);
@@ -295,7 +302,7 @@ module hlt_cmd
   assign wrcpl_host_tag  = completion[completion_head];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!front_rst_n) begin
       completion_head  <= '0;
       completion_tail  <= '0;
       completion_count <= '0;

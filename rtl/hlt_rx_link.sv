@@ -7,6 +7,7 @@ module hlt_rx_link
 
   input  logic         phy_rx_valid,
   input  logic [511:0] phy_rx_flit,
+  input  logic         drained,
 
   output logic         rx_flit_valid,
   output logic         rx_flit_is_data,
@@ -69,6 +70,7 @@ module hlt_rx_link
   logic [31:0]  check_partial [16];
   logic [31:0]  check_crc;
   logic         check_is_init;
+  logic         check_up_flag;
   logic         check_is_command;
   logic         check_is_data;
 
@@ -96,6 +98,7 @@ module hlt_rx_link
     check_partial    <= partial;
     check_crc        <= port_flit[511:480] ^ CRC_OF_ZERO;
     check_is_init    <= port_flit[HDR_KIND_LSB +: 2] == KIND_INIT;
+    check_up_flag    <= port_flit[HDR_INIT_UP_BIT];
     check_is_command <= port_flit[HDR_KIND_LSB +: 2] == KIND_COMMAND;
     check_is_data    <= port_flit[HDR_KIND_LSB +: 2] == KIND_DATA;
   end
@@ -131,19 +134,28 @@ module hlt_rx_link
   assign behind     = sequenced & link_up & seq_offset[9];
   assign nak        = link_up & !nak_pending & (crc_error | ahead);
 
-  // An init answer is taken only once the guard has run out. Answers to init flits sent before a reset
-  // arrive within one round trip of it, and would bring the link up with the host unaware of the reset.
+  // An init answer is taken only once the guard has run out. Answers to requests sent before the link went
+  // down arrive within one round trip of it, and would bring the link up with the host unaware of the reset.
   localparam int INIT_GUARD_BITS = $clog2(INIT_GUARD_CYCLES);
 
   logic [INIT_GUARD_BITS:0] init_guard;
+  logic                     restart;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || restart) begin
       init_guard <= '0;
     end else if (!init_guard[INIT_GUARD_BITS]) begin
       init_guard <= init_guard + 1'b1;
     end
   end
+
+  // init requests and answers
+  logic init_good;
+  logic come_up;
+
+  assign init_good = check_valid & crc_good & check_is_init;
+  assign restart   = init_good & !check_up_flag & link_up;
+  assign come_up   = init_good & check_up_flag & !link_up & init_guard[INIT_GUARD_BITS] & drained;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,9 +170,9 @@ module hlt_rx_link
       ev_dup_drop     <= 1'b0;
       ev_proto_err    <= 1'b0;
     end else begin
-      link_up         <= link_up | (check_valid & crc_good & check_is_init & init_guard[INIT_GUARD_BITS]);
-      rx_expected_seq <= rx_expected_seq + 10'(accept);
-      nak_pending     <= !accept & (nak_pending | nak);
+      link_up         <= (link_up & !restart) | come_up;
+      rx_expected_seq <= restart ? 10'd0 : rx_expected_seq + 10'(accept);
+      nak_pending     <= !restart & !accept & (nak_pending | nak);
       rx_flit_valid   <= accept;
       rx_nak_request  <= nak;
       rx_ack_valid    <= check_valid & crc_good & link_up & !check_is_init;

@@ -62,6 +62,17 @@ module hlt_tx_link (
   localparam logic [31:0] INIT_HEADER = {30'd0, KIND_INIT};
   localparam logic [31:0] IDLE_HEADER = {30'd0, KIND_IDLE};
 
+  // The sequence, replay, timer and credit state starts again whenever the link goes down. The packer gets a
+  // registered copy, and drops what the reorder buffer and the completion queue hand it while the link is down.
+  logic link_rst_n;
+  logic pack_rst_n;
+
+  assign link_rst_n = rst_n & link_up;
+
+  always_ff @(posedge clk) begin
+    pack_rst_n <= link_rst_n;
+  end
+
   // response packing
   logic         pack_valid;
   logic         pack_take;
@@ -71,7 +82,7 @@ module hlt_tx_link (
 
   hlt_tx_pack u_pack (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (pack_rst_n),
     .scan_en        (scan_en),
     .rsp_valid      (rsp_valid),
     .rsp_ready      (rsp_ready),
@@ -150,7 +161,7 @@ module hlt_tx_link (
   assign timer_restart  = window_advance || nak_replay || timeout_replay || outstanding == '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n) begin
       timer <= '0;
     end else if (timer_restart) begin
       timer <= cfg_replay_timeout;
@@ -187,7 +198,7 @@ module hlt_tx_link (
   assign replay_read    = replay_active && replay_ptr != next_seq && read_slot_open;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n) begin
       replay_active  <= 1'b0;
       replay_ptr     <= '0;
       replay_landing <= 1'b0;
@@ -290,7 +301,7 @@ module hlt_tx_link (
 
   // sequence and credit state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n) begin
       next_seq         <= '0;
       ack_ptr          <= '0;
       outstanding      <= '0;
@@ -402,7 +413,7 @@ module hlt_tx_link (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n) begin
       last_ack    <= '0;
       nak_pending <= 1'b0;
     end else if (flit_valid && flit_carries_ack) begin
@@ -416,7 +427,7 @@ module hlt_tx_link (
   // A replayed duplicate asks for an ack even when the ack has not moved, since the one that freed the
   // host may have been lost and the host may have nothing new to send.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n) begin
       ack_pending <= 1'b0;
     end else if (flit_valid && flit_carries_ack) begin
       ack_pending <= 1'b0;
