@@ -16,7 +16,7 @@ $(LAYOUT_DIR)/floorplan/inputs.sha256: $(NETLIST) $(TECH_DIR)/kit.sha256 FORCE
 
 $(LAYOUT_DIR)/floorplan/hlt.odb: $(LAYOUT_DIR)/floorplan/inputs.sha256
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/floorplan.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
-	grep -E '^(floorplan try|macros:|scan swap)' $(@D)/run.log
+	grep -E '^(floorplan|macros:|scan swap)' $(@D)/run.log
 
 $(LAYOUT_DIR)/pdn/inputs.sha256: $(LAYOUT_DIR)/floorplan/hlt.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/floorplan/hlt.odb $(LAYOUT_COMMON) flow/pdn.tcl,$(LAYOUT_VERSION))

@@ -1,9 +1,11 @@
 # floorplan
 set design_top hlt
 set core_utilization 0.52
-set core_aspect 0.5
-set core_margin 2.16
 set utilization_tolerance 0.0025
+set core_margin 2.16
+# The outline was sized at RTL freeze for 52% utilization and stays fixed since. The floorplan stage
+# fails if the netlist no longer meets 52% within the tolerance.
+set core_size {287.388 143.640}
 
 # macros
 set macro_halo {2.16 1.08}
