@@ -67,7 +67,9 @@
       "+test=reset_twice",
       "+test=link_rules",
       "+test=staging",
-      "+test=slots"
+      "+test=slots",
+      "+test=nak_oldest",
+      "+test=host_restart"
     ]
   },
   "spec": "doc/plan.rst",

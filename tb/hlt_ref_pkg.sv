@@ -22,6 +22,13 @@ package hlt_ref_pkg;
   localparam int INIT_GUARD_CYCLES = 1024;
   localparam int INIT_GUARD_BAND   = 4;
 
+  // after a host restart the last abandoned tag is freed only when the release pointer has passed every
+  // abandoned tag, at most one every other cycle, so the link may come up that much later
+  localparam int RELEASE_BAND = 24;
+
+  // commands the issue stage still passes to the controller while the restart reaches the command layer
+  localparam int RESTART_ISSUE_CYCLES = 6;
+
   // register ring
   localparam logic [5:0] NODE_NUMBER = 6'd1;
 
@@ -178,13 +185,14 @@ package hlt_ref_pkg;
     logic [511:0] rdata;
     bit           error;
     longint       issue_cycle;
+    bit           abandoned;
   endclass
 
   typedef enum int {TAG_FREE, TAG_WAITING, TAG_HAS_DATA} tag_state_t;
 
   typedef enum int {
-    RX_DROPPED, RX_CRC_ERROR, RX_LINK_UP, RX_INIT_EARLY, RX_INIT_IGNORED, RX_IDLE,
-    RX_ACCEPTED, RX_DUPLICATE, RX_AHEAD, RX_DOWN
+    RX_DROPPED, RX_CRC_ERROR, RX_LINK_UP, RX_INIT_EARLY, RX_INIT_BUSY, RX_INIT_IGNORED, RX_REQUEST_DROPPED,
+    RX_HOST_RESTART, RX_IDLE, RX_ACCEPTED, RX_DUPLICATE, RX_AHEAD, RX_DOWN
   } rx_result_t;
 
   class hlt_ref_model;
@@ -199,6 +207,9 @@ package hlt_ref_pkg;
     int         accepted_data_flits;
     longint     init_guard_cycle;
     longint     link_up_cycle;
+    longint     up_settle_cycle;
+    longint     restart_cycle;
+    int         restarts;
     bit         full_drop_due;
     logic [9:0] full_drop_seq;
 
@@ -231,9 +242,29 @@ package hlt_ref_pkg;
     int unsigned  reads_returned;
     int unsigned  writes_completed;
 
+    // commands abandoned at a host restart
+    hlt_command   abandoned_pending [$];
+    bit           port_abandoned;
+    longint       abandon_issue_until;
+    int           abandoned_waiting;
+    int           abandoned_in_use;
+    longint       last_abandoned_return;
+    int           abandoned_issued;
+    int           abandoned_returned;
+
+    // port state and time, set by the bench every cycle
+    bit           port_valid;
+    longint       now;
+
     string        failure [$];
 
     function new();
+      restarts = 0;
+      restart_cycle = 0;
+      abandoned_issued = 0;
+      abandoned_returned = 0;
+      port_valid = 1'b0;
+      now = 0;
       reset_core();
       for (int index = 0; index < 8; index++) begin
         counter[index] = 0;
@@ -255,6 +286,7 @@ package hlt_ref_pkg;
       accepted_data_flits = 0;
       init_guard_cycle = 64'h7FFF_FFFF_FFFF;
       link_up_cycle = 0;
+      up_settle_cycle = 0;
       full_drop_due = 1'b0;
       full_drop_seq = '0;
       for (int index = 0; index < 8; index++) begin
@@ -277,6 +309,52 @@ package hlt_ref_pkg;
       line_words = 0;
       line_data = '0;
       reads_in_use = 0;
+      abandoned_pending.delete();
+      port_abandoned = 1'b0;
+      abandon_issue_until = 0;
+      abandoned_waiting = 0;
+      abandoned_in_use = 0;
+      last_abandoned_return = 0;
+    endfunction
+
+    // a request from the host while the link is up: the link goes down and every command accepted so far is
+    // abandoned; a command on the controller port stays there, and the issue stage may pass a few more
+    function void host_restart(input longint cycle);
+      hlt_command command;
+      link_up = 1'b0;
+      restarts++;
+      restart_cycle = cycle;
+      init_guard_cycle = cycle + INIT_GUARD_CYCLES;
+      rx_expected = '0;
+      nak_episode = 1'b0;
+      accepted_cmd_flits = 0;
+      accepted_data_flits = 0;
+      full_drop_due = 1'b0;
+
+      // commands not yet issued
+      port_abandoned = port_valid && pending.size() > 0;
+      abandon_issue_until = cycle + RESTART_ISSUE_CYCLES;
+      while (pending.size() > 0) begin
+        command = pending.pop_front();
+        command.abandoned = 1'b1;
+        abandoned_pending.push_back(command);
+      end
+      write_waiting.delete();
+      spare_words.delete();
+
+      // reads whose response has not been sent hold their tags until they return and are released
+      foreach (reads_issued[index]) begin
+        command = reads_issued[index];
+        command.abandoned = 1'b1;
+        if (tag_state[command.tag] == TAG_WAITING) begin
+          abandoned_waiting++;
+        end
+      end
+      abandoned_in_use = reads_in_use;
+      reads_issued.delete();
+      writes_taken.delete();
+      line_in_flight.delete();
+      line_words = 0;
     endfunction
 
     function void count(input int index);
@@ -302,15 +380,36 @@ package hlt_ref_pkg;
         return RX_CRC_ERROR;
       end
       if (kind_of(flit) == KIND_INIT) begin
+        if (flit[2] == 1'b0) begin
+          if (!link_up) begin
+            return RX_REQUEST_DROPPED;
+          end
+          host_restart(cycle);
+          return RX_HOST_RESTART;
+        end
         if (link_up) begin
           return RX_INIT_IGNORED;
         end
         if (cycle < init_guard_cycle - INIT_GUARD_BAND) begin
           return RX_INIT_EARLY;
         end
+        // the abandoned commands must be finished: no tag in use and the controller port empty
+        if (abandoned_waiting > 0 || port_abandoned) begin
+          return RX_INIT_BUSY;
+        end
         link_up = 1'b1;
         link_up_cycle = cycle;
+        up_settle_cycle = cycle;
+        if (up_settle_cycle < init_guard_cycle + INIT_GUARD_BAND) begin
+          up_settle_cycle = init_guard_cycle + INIT_GUARD_BAND;
+        end
+        if (abandoned_in_use > 0 && up_settle_cycle < last_abandoned_return + 2 * abandoned_in_use + RELEASE_BAND) begin
+          up_settle_cycle = last_abandoned_return + 2 * abandoned_in_use + RELEASE_BAND;
+        end
         rx_expected = '0;
+        abandoned_pending.delete();
+        abandoned_in_use = 0;
+        reads_in_use = 0;
         return RX_LINK_UP;
       end
       if (!link_up) begin
@@ -439,11 +538,21 @@ package hlt_ref_pkg;
     function hlt_command issue(input bit write, input logic [39:0] addr, input logic [7:0] tag,
                                input logic [511:0] wdata, input logic [63:0] wbe, input longint cycle);
       hlt_command command;
-      if (pending.size() == 0) begin
-        fail($sformatf("controller took a %s to %h that the host never sent", write ? "write" : "read", addr));
-        return null;
+      if (abandoned_pending.size() > 0 && !(port_abandoned || cycle <= abandon_issue_until)) begin
+        abandoned_pending.delete();
       end
-      command = pending.pop_front();
+      if (abandoned_pending.size() > 0) begin
+        command = abandoned_pending.pop_front();
+        port_abandoned = 1'b0;
+        abandoned_issued++;
+        last_abandoned_return = cycle;
+      end else if (pending.size() == 0) begin
+        fail($sformatf("controller took a %s to %h that the host never sent%s", write ? "write" : "read", addr,
+                       restarts > 0 ? ", or one abandoned at a restart" : ""));
+        return null;
+      end else begin
+        command = pending.pop_front();
+      end
       command.issue_cycle = cycle;
       commands_issued++;
       if (command.write) begin
@@ -455,7 +564,9 @@ package hlt_ref_pkg;
                          commands_issued, command.addr, command.wbe, write ? "write" : "read", addr, wbe, tag,
                          (wdata !== command.wdata) ? " with wrong data" : ""));
         end
-        writes_taken.push_back(command);
+        if (!command.abandoned) begin
+          writes_taken.push_back(command);
+        end
       end else begin
         command.tag = next_tag;
         next_tag = next_tag + 8'd1;
@@ -468,8 +579,13 @@ package hlt_ref_pkg;
         end
         tag_state[command.tag] = TAG_WAITING;
         tag_command[command.tag] = command;
-        reads_issued.push_back(command);
         reads_in_use++;
+        if (command.abandoned) begin
+          abandoned_waiting++;
+          abandoned_in_use++;
+        end else begin
+          reads_issued.push_back(command);
+        end
       end
       return command;
     endfunction
@@ -482,6 +598,14 @@ package hlt_ref_pkg;
         return 1'b0;
       end
       command = tag_command[tag];
+      if (command.abandoned) begin
+        // taken and dropped; the tag is freed when the release pointer passes it
+        tag_state[tag] = TAG_FREE;
+        abandoned_waiting--;
+        abandoned_returned++;
+        last_abandoned_return = now;
+        return 1'b1;
+      end
       command.rdata = data;
       command.error = error;
       command.responded = 1'b1;
@@ -559,7 +683,8 @@ package hlt_ref_pkg;
 
     function bit quiet();
       return pending.size() == 0 && reads_issued.size() == 0 && writes_taken.size() == 0 &&
-             line_in_flight.size() == 0 && spare_words.size() == 0;
+             line_in_flight.size() == 0 && spare_words.size() == 0 && abandoned_pending.size() == 0 &&
+             abandoned_waiting == 0;
     endfunction
 
     // register model: the value a ring access returns, given the block's status

@@ -184,6 +184,30 @@ module hlt_tb;
   int         short_data_flits = 0;
   int         short_command_flits = 0;
   int         read_header_slots [7] = '{0, 0, 0, 0, 0, 0, 0};
+  bit         corrupt_seq_armed = 1'b0;
+  logic [9:0] corrupt_seq = '0;
+  longint     corrupt_seq_cycle = 0;
+  longint     replay_start_cycle = 0;
+  longint     nak_rx_cycle = 0;
+  logic [9:0] nak_rx_value = '0;
+  bit         nak_rx_at_oldest = 1'b0;
+
+  // host restarts: flits still in the transmit stages when the request arrives may follow it
+  localparam int RESTART_TAIL_CYCLES = 12;
+  int         restart_tail_flits = 0;
+  longint     first_flit_cycle = 0;
+  int         requests_seen = 0;
+  int         answers_ignored = 0;
+  int         answers_busy = 0;
+  int         requests_dropped = 0;
+  bit         partial_write_armed = 1'b0;
+  logic [39:0] partial_write_addr = '0;
+
+  // the host's own rule on a nak from the block
+  bit         host_replay_due = 1'b0;
+  logic [9:0] host_replay_from = '0;
+  int         host_naks_checked = 0;
+  int         host_naks_at_oldest = 0;
 
   // controller port history
   bit           last_cmd_waiting = 1'b0;
@@ -200,6 +224,13 @@ module hlt_tb;
   int           tag_queue_bound [1024];
   int           latency_checked = 0;
   int           latency_worst [2] = '{0, 0};
+
+  // read burst against the tag-map write queue
+  logic [15:0]  burst_tag_first = '0;
+  logic [15:0]  burst_tag_end = '0;
+  longint       burst_issue [$];
+  int           burst_waiting [$];
+  int           burst_out_of_order = 0;
 
   // throughput window
   bit     measuring = 1'b0;
@@ -262,6 +293,9 @@ module hlt_tb;
       rst_seen_high = 1'b1;
     end
 
+    model.now = cycle - 1;
+    model.port_valid = (mc_cmd_valid === 1'b1);
+
     if (outputs_in_reset(cycle)) begin
       if (phy_tx_valid !== 1'b0 || mc_cmd_valid !== 1'b0 || mc_rsp_ready !== 1'b0) begin
         error($sformatf("ports active in reset: phy_tx_valid %b mc_cmd_valid %b mc_rsp_ready %b",
@@ -294,7 +328,7 @@ module hlt_tb;
     index = int'(cycle % LINE_SIZE);
     if (to_host_valid[index]) begin
       to_host_valid[index] = 1'b0;
-      host.receive(to_host_flit[index]);
+      host_receive(to_host_flit[index]);
       if (host_loss && seq_distance(host_loss_seq, host.rx_expected) >= 1 && seq_distance(host_loss_seq, host.rx_expected) <= 512) begin
         host_loss = 1'b0;
       end
@@ -303,6 +337,15 @@ module hlt_tb;
       error($sformatf("host holds %0d command and %0d data credits, beyond the pools", host.cmd_credits, host.data_credits));
     end
     sent = host.transmit(flit);
+    if (sent && is_sequenced(flit) && host_replay_due) begin
+      if (seq_of(flit) != host_replay_from) begin
+        error($sformatf("host sent flit %0d first after a nak for %0d", seq_of(flit), host_replay_from));
+      end
+      host_replay_due = 1'b0;
+    end
+    while (host.failure.size() > 0) begin
+      error(host.failure.pop_front());
+    end
     if (!sent && inject_to_block.size() > 0) begin
       to_block_valid[(cycle + delay_to_block) % LINE_SIZE] = 1'b1;
       to_block_flit[(cycle + delay_to_block) % LINE_SIZE] = inject_to_block.pop_front();
@@ -356,6 +399,31 @@ module hlt_tb;
     end
   endfunction
 
+  // a flit from the block reaches the host; a nak in its window must retire only the flits before its
+  // number and make the host replay from it
+  function void host_receive(input flit_t flit);
+    bit         nak_due;
+    logic [9:0] nak;
+    logic [9:0] oldest;
+    nak = ack_of(flit);
+    oldest = host.tx_oldest;
+    nak_due = crc_good(flit) && host.up && kind_of(flit) != KIND_INIT && nak_of(flit) &&
+              seq_distance(host.tx_oldest, nak) <= host.outstanding() && nak != host.tx_next;
+    host.receive(flit);
+    if (nak_due) begin
+      host_naks_checked++;
+      if (nak == oldest) begin
+        host_naks_at_oldest++;
+      end
+      if (host.tx_oldest != nak || !host.replaying || host.replay_cursor != nak) begin
+        error($sformatf("host on a nak for %0d kept flits from %0d and replays from %0d (replaying %0d)", nak,
+                        host.tx_oldest, host.replay_cursor, host.replaying));
+      end
+      host_replay_due = 1'b1;
+      host_replay_from = nak;
+    end
+  endfunction
+
   // flits on the receive pins
   function void observe_receive();
     flit_t      flit;
@@ -371,19 +439,26 @@ module hlt_tb;
     if (crc_good(flit) && model.link_up && kind_of(flit) != KIND_INIT) begin
       ack = ack_of(flit);
       if (seq_distance(ack_latest, ack) <= seq_distance(ack_latest, device_next)) begin
-        ack_latest = ack;
         if (nak_of(flit)) begin
           model.count(COUNT_NAK);
+          nak_rx_cycle = cycle - 1;
+          nak_rx_value = ack;
+          nak_rx_at_oldest = (ack == ack_latest);
         end
+        ack_latest = ack;
       end else if (nak_of(flit)) begin
         error($sformatf("bench: host nak %0d outside the window %0d to %0d", ack, ack_latest, device_next));
       end
     end
     result = model.receive(flit, cycle - 1);
 
-    if (result == RX_INIT_EARLY) begin
-      init_early++;
-    end
+    case (result)
+      RX_INIT_EARLY:      init_early++;
+      RX_INIT_BUSY:       answers_busy++;
+      RX_INIT_IGNORED:    answers_ignored++;
+      RX_REQUEST_DROPPED: requests_dropped++;
+      default: ;
+    endcase
 
     // a duplicate makes an acknowledgement due
     if (result == RX_DUPLICATE && ack_loss) begin
@@ -434,7 +509,16 @@ module hlt_tb;
     end
 
     if (mc_cmd_valid === 1'b1 && mc_cmd_ready === 1'b1) begin
+      if (partial_write_armed && mc_cmd_write === 1'b1 && mc_cmd_addr === partial_write_addr) begin
+        error($sformatf("write to %h issued, whose line was only partly sent before the host restarted", mc_cmd_addr));
+      end
       command = model.issue(mc_cmd_write, mc_cmd_addr, mc_cmd_tag, mc_cmd_wdata, mc_cmd_wbe, cycle - 1);
+      if (command != null) begin
+        if (!command.write && command.host_tag >= burst_tag_first && command.host_tag < burst_tag_end) begin
+          burst_issue.push_back(cycle - 1);
+          burst_waiting.push_back(int'(command.tag));
+        end
+      end
       controller.take_command(mc_cmd_write, mc_cmd_addr, mc_cmd_tag, mc_cmd_wdata, mc_cmd_wbe, cycle - 1);
       if (measuring && mc_cmd_write) begin
         measure_transfers++;
@@ -483,6 +567,15 @@ module hlt_tb;
     tag_queue_bound[int'((cycle - 1) % 1024)] = (tag_queue[0] > tag_queue[1]) ? tag_queue[0] : tag_queue[1];
 
     if (mc_rsp_valid === 1'b1 && mc_rsp_ready === 1'b1) begin
+      foreach (burst_waiting[position]) begin
+        if (burst_waiting[position] == int'(mc_rsp_tag) && !controller.offer_stale) begin
+          if (position > 0) begin
+            burst_out_of_order++;
+          end
+          burst_waiting.delete(position);
+          break;
+        end
+      end
       if (model.respond(mc_rsp_tag, mc_rsp_data, mc_rsp_error)) begin
         if (controller.offer_stale) begin
           error($sformatf("bench: stale response offered for tag %0d, which waits for data", mc_rsp_tag));
@@ -501,12 +594,21 @@ module hlt_tb;
   endfunction
 
   function void reset_transmit_view();
+    reset_link_view();
+    device_naks = 0;
+    tx_window = 256;
+    last_cmd_waiting = 1'b0;
+    tag_queue = '{0, 0};
+  endfunction
+
+  // a new link-up numbers the block's flits and grants credits afresh; the registers and the controller
+  // port are not part of it
+  function void reset_link_view();
     device_next = '0;
     device_up_seen = 1'b0;
     device_replaying = 1'b0;
     device_last_ack = '0;
     device_new_flits = 0;
-    device_naks = 0;
     host_loss = 1'b0;
     ack_loss = 1'b0;
     duplicate_waiting = 1'b0;
@@ -515,9 +617,7 @@ module hlt_tb;
     ack_latest = '0;
     ack_waiting = 1'b0;
     init_since = 0;
-    tx_window = 256;
-    last_cmd_waiting = 1'b0;
-    tag_queue = '{0, 0};
+    host_replay_due = 1'b0;
   endfunction
 
   // the acknowledgement that every non-replayed flit carries
@@ -569,7 +669,7 @@ module hlt_tb;
     end
 
     // the first sequenced flit follows the init answer that brought the link up
-    if (model.link_up && !device_up_seen && cycle == model.link_up_cycle + 60) begin
+    if (model.link_up && !device_up_seen && cycle == model.up_settle_cycle + 60) begin
       error($sformatf("no sequenced flit within 60 cycles of the init answer at cycle %0d", model.link_up_cycle));
     end
 
@@ -635,11 +735,15 @@ module hlt_tb;
     end
     case (kind_of(flit))
       KIND_INIT: begin
+        requests_seen++;
         if (flit[31:2] !== '0) begin
           error($sformatf("init flit from the block with fields set: header %h", flit[31:0]));
         end
-        if (device_up_seen) begin
-          error("init flit after the link came up");
+        if (device_up_seen && model.link_up) begin
+          error("request from the block while its link is up");
+        end else if (device_up_seen) begin
+          // the host restarted the link, and the block numbers its flits afresh after the next link-up
+          reset_link_view();
         end
       end
       KIND_IDLE: begin
@@ -652,11 +756,18 @@ module hlt_tb;
       end
       default: begin
         seq = seq_of(flit);
-        if (!model.link_up) begin
+        if (!model.link_up && device_up_seen && model.restarts > 0 && cycle - 1 <= model.restart_cycle + RESTART_TAIL_CYCLES) begin
+          restart_tail_flits++;
+        end else if (!model.link_up) begin
           error("sequenced flit sent while the link is down");
         end
+        if (!device_up_seen && model.link_up) begin
+          first_flit_cycle = cycle - 1;
+        end
         device_up_seen = 1'b1;
-        if (seq == device_next) begin
+        if (!model.link_up) begin
+          // a flit from before the restart, which the restarted host ignores
+        end else if (seq == device_next) begin
           if (device_replaying) begin
             error($sformatf("new flit %0d sent during a replay", seq));
           end
@@ -694,6 +805,11 @@ module hlt_tb;
             model.transmit_data(flit);
           end
 
+          if (corrupt_seq_armed && seq == corrupt_seq) begin
+            corrupt = 1'b1;
+            corrupt_seq_armed = 1'b0;
+            corrupt_seq_cycle = cycle - 1;
+          end
           if (corrupt_to_host > 0 && !nak_of(flit) && !host_loss && !host.nak_episode) begin
             corrupt = 1'b1;
             host_loss = 1'b1;
@@ -713,6 +829,7 @@ module hlt_tb;
             if (!device_replaying || seq != device_replay_cursor) begin
               device_replays++;
               replay_first_seq = seq;
+              replay_start_cycle = cycle - 1;
             end
             device_replay_cursor = seq + 10'd1;
             device_replaying = (device_replay_cursor != device_next);
@@ -1232,6 +1349,20 @@ module hlt_tb;
     wait_plan(4000);
     drain(3000);
 
+    // a burst of two-read flits outruns the tag-map write queue, and the lines return out of order
+    controller.latency_min = 20;
+    controller.latency_max = 120;
+    burst_tag_first = plan_tag;
+    for (int flit_index = 0; flit_index < BURST_FLITS; flit_index++) begin
+      add_read(40'(random.next64()));
+      add_read(40'(random.next64()));
+      end_command_flit();
+    end
+    burst_tag_end = plan_tag;
+    wait_plan(1000);
+    drain(3000);
+    check_burst(host_last_send + delay_to_block);
+
     $display("latency checked on %0d commands, worst %0d (first) and %0d (second)",
              latency_checked, latency_worst[0], latency_worst[1]);
     if (latency_checked < 30) begin
@@ -1239,6 +1370,48 @@ module hlt_tb;
     end
     check_counters(0, 0);
   endtask
+
+  localparam int BURST_FLITS = 16;
+
+  // reads taken in consecutive cycles first, then slowed to the queue's drain of one every other cycle
+  function void check_burst(input longint last_arrival);
+    int  run;
+    int  longest;
+    int  longest_end;
+    int  after;
+    longint span;
+    run = 1;
+    longest = 0;
+    longest_end = 0;
+    foreach (burst_issue[index]) begin
+      if (index > 0 && burst_issue[index] == burst_issue[index - 1] + 1) begin
+        run++;
+      end else begin
+        run = 1;
+      end
+      if (run > longest) begin
+        longest = run;
+        longest_end = index;
+      end
+    end
+    after = burst_issue.size() - 1 - longest_end;
+    span = (after > 0) ? burst_issue[burst_issue.size() - 1] - burst_issue[longest_end] : 0;
+    $display("read burst: %0d reads taken over %0d cycles, last flit on the pins at cycle %0d; longest run %0d consecutive cycles, then %0d reads over %0d cycles; %0d lines returned out of order",
+             burst_issue.size(), burst_issue.size() > 0 ? burst_issue[burst_issue.size() - 1] - burst_issue[0] + 1 : 0,
+             last_arrival, longest, after, span, burst_out_of_order);
+    if (burst_issue.size() != 2 * BURST_FLITS) begin
+      error($sformatf("%0d reads of the burst of %0d were taken", burst_issue.size(), 2 * BURST_FLITS));
+    end
+    if (longest < 5 || longest > 12) begin
+      error($sformatf("longest run of reads taken in consecutive cycles is %0d, expected 5 to 12 for a queue of four", longest));
+    end
+    if (after < 4 || span < 2 * after - 2) begin
+      error($sformatf("issue did not slow after the run: %0d reads in %0d cycles", after, span));
+    end
+    if (burst_out_of_order == 0) begin
+      error("bench: the controller returned the burst in order");
+    end
+  endfunction
 
   task automatic run_crc();
     start_up();
@@ -1767,7 +1940,7 @@ module hlt_tb;
     newest = device_next;
     replays_before = device_replays;
     inject_to_block.push_back(make_flit(KIND_INIT, 10'd1, oldest, 1'b1, 0, 0, 0, '0));
-    inject_to_block.push_back(make_flit(KIND_INIT, 10'd0, newest, 1'b0, 0, 0, 0, '0));
+    inject_to_block.push_back(make_flit(KIND_INIT, 10'd1, newest, 1'b0, 0, 0, 0, '0));
     wait_cycles(delay_to_block + 300);
     if (device_replays != replays_before) begin
       error($sformatf("replay from %0d after an init flit with nak %0d while the link was up", replay_first_seq, oldest));
@@ -1805,6 +1978,303 @@ module hlt_tb;
     check_counter_clear(COUNT_DUPLICATE);
     check_counter_clear(COUNT_NAK);
     check_counter_clear(COUNT_TIMEOUT);
+    check_counters(0, 0);
+  endtask
+
+  // the host's nak carries the block's oldest unacknowledged flit, and the block's nak the host's
+  localparam int NAK_REPLAY_BOUND = 16;
+
+  task automatic run_nak_oldest();
+    logic [9:0]  oldest;
+    logic [31:0] value;
+    int          replays_before;
+    int          waited;
+    host.strict = 1'b1;
+    start_up();
+    ring_check(1'b1, REG_REPLAY_TIMEOUT, 32'd65535);
+    wait_cycles(200);
+    if (!everything_quiet() || ack_latest != device_next) begin
+      error("bench: link not quiet before the nak");
+    end
+
+    // block to host: the host acknowledges up to flit n and loses n
+    oldest = device_next;
+    host.held_ack = oldest;
+    host.hold_ack = 1'b1;
+    corrupt_seq = oldest;
+    corrupt_seq_armed = 1'b1;
+    replays_before = device_replays;
+    for (int flit_index = 0; flit_index < 3; flit_index++) begin
+      add_read(40'(random.next64()));
+      add_read(40'(random.next64()));
+      end_command_flit();
+    end
+    waited = 0;
+    while (device_replays == replays_before && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("flit %0d lost at cycle %0d; nak %0d on the receive pins at cycle %0d (%0s); replay from %0d at cycle %0d, %0d cycles after the nak and %0d after the loss",
+             oldest, corrupt_seq_cycle, nak_rx_value, nak_rx_cycle, nak_rx_at_oldest ? "the oldest unacknowledged flit" : "inside the window",
+             replay_first_seq, replay_start_cycle, replay_start_cycle - nak_rx_cycle, replay_start_cycle - corrupt_seq_cycle);
+    if (corrupt_seq_armed) begin
+      error($sformatf("bench: flit %0d was never sent", oldest));
+    end else if (device_replays != replays_before + 1) begin
+      error($sformatf("%0d replays after the nak for %0d, expected 1", device_replays - replays_before, oldest));
+    end else begin
+      if (nak_rx_value != oldest || !nak_rx_at_oldest) begin
+        error($sformatf("bench: host nak %0d is not the oldest unacknowledged flit %0d", nak_rx_value, oldest));
+      end
+      if (replay_first_seq != oldest) begin
+        error($sformatf("replay after a nak for the oldest flit %0d starts at %0d", oldest, replay_first_seq));
+      end
+      if (replay_start_cycle - nak_rx_cycle > NAK_REPLAY_BOUND) begin
+        error($sformatf("replay started %0d cycles after the nak, limit %0d", replay_start_cycle - nak_rx_cycle,
+                        NAK_REPLAY_BOUND));
+      end
+    end
+    wait_plan(1000);
+    wait_cycles(200);
+    host.hold_ack = 1'b0;
+    drain(3000);
+    if (model.counter[COUNT_NAK] != 1) begin
+      error($sformatf("bench: %0d naks from the host, expected 1", model.counter[COUNT_NAK]));
+    end
+    ring_check(1'b0, REG_NAKS_RECEIVED, '0);
+    ring_read(REG_REPLAY_TIMEOUTS, value);
+    if (value !== 32'd0) begin
+      error($sformatf("REPLAY_TIMEOUTS read %h after the nak, expected 0", value));
+    end
+
+    // host to block: the block naks the host's oldest unacknowledged flit
+    if (host.outstanding() != 0) begin
+      error("bench: host has flits outstanding before its flit is corrupted");
+    end
+    waited = host_naks_at_oldest;
+    corrupt_to_block_kind = KIND_COMMAND;
+    corrupt_to_block = 1;
+    for (int flit_index = 0; flit_index < 3; flit_index++) begin
+      add_read(40'(random.next64()));
+      add_write(40'(random.next64()), random.next64());
+      end_command_flit();
+    end
+    plan_all_data();
+    wait_plan(1000);
+    drain(3000);
+    $display("host checked on %0d naks from the block, %0d of them at its oldest unacknowledged flit",
+             host_naks_checked, host_naks_at_oldest);
+    if (host_naks_at_oldest == waited) begin
+      error("bench: no nak from the block reached the host at its oldest unacknowledged flit");
+    end
+    check_counters(0, 0);
+  endtask
+
+  // wait for the block to take a host request, and return the cycle it was on the receive pins
+  task automatic wait_block_down(input int restarts, output longint down_cycle);
+    int waited;
+    waited = 0;
+    while (model.restarts < restarts && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model.restarts < restarts) begin
+      error("host request did not reach the block");
+    end
+    down_cycle = model.restart_cycle;
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // the link comes up after the guard of the restart and once the abandoned commands are finished
+  task automatic check_restart_up(input int round, input longint down_cycle, input longint finished_cycle);
+    int waited;
+    waited = 0;
+    if (finished_cycle < model.last_abandoned_return) begin
+      finished_cycle = model.last_abandoned_return;
+    end
+    while (!(host.up && host.credits_granted > 0 && device_up_seen) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("restart %0d: request on the pins at cycle %0d, abandoned commands finished at %0d, answer taken at %0d, first flit at %0d (%0d cycles after the restart)",
+             round, down_cycle, finished_cycle, model.link_up_cycle, first_flit_cycle, first_flit_cycle - down_cycle);
+    if (!model.link_up || waited >= 5000) begin
+      error($sformatf("restart %0d: link did not come up", round));
+    end else if (first_flit_cycle - down_cycle < INIT_GUARD_CYCLES) begin
+      error($sformatf("restart %0d: first flit %0d cycles after the restart, inside the guard", round,
+                      first_flit_cycle - down_cycle));
+    end else if (model.link_up_cycle <= finished_cycle) begin
+      error($sformatf("restart %0d: link up at %0d before the abandoned commands finished at %0d", round,
+                      model.link_up_cycle, finished_cycle));
+    end
+  endtask
+
+  task automatic check_link_down_status();
+    logic [31:0] value;
+    ring_read(REG_STATUS, value);
+    if (value[0] !== 1'b0 || value[31:10] !== '0 || value[9:1] > 9'd256) begin
+      error($sformatf("STATUS read %h while the host's restart holds the link down", value));
+    end
+  endtask
+
+  task automatic run_host_restart();
+    longint      down_cycle;
+    longint      held_cycle;
+    longint      port_cycle;
+    int          staged_cmd;
+    int          staged_data;
+    int          requests_before;
+    int          ignored_before;
+    int          dropped_before;
+    int          returned_before;
+    logic [7:0]  held_tag;
+    logic [39:0] port_addr;
+    string       port_kind;
+    logic [39:0] write_addr;
+    start_up();
+    controller.latency_min = 40;
+    controller.latency_max = 150;
+    host.generating = 1'b1;
+    wait_cycles(600);
+
+    // reads stay at the controller, and the port stops taking commands
+    host.generating = 1'b0;
+    controller.hold = 1'b1;
+    wait_cycles(200);
+    controller.refuse = 1'b1;
+    host.strict = 1'b1;
+
+    // both staging rings fill, and a write's line is left half sent
+    for (int flit_index = 0; flit_index < 10; flit_index++) begin
+      add_read(40'(random.next64()));
+      add_write(40'(random.next64()), random.next64());
+      end_command_flit();
+    end
+    plan_all_data();
+    partial_write_addr = 40'h00_00AB_C000;
+    add_write(partial_write_addr, '1);
+    end_command_flit();
+    plan_data(3);
+    plan_words.delete();
+    wait_plan(2000);
+    wait_cycles(delay_to_block + 40);
+
+    staged_cmd = model.accepted_cmd_flits - (granted_cmd - CMD_POOL);
+    staged_data = model.accepted_data_flits - (granted_data - DATA_POOL);
+    port_addr = mc_cmd_addr;
+    port_kind = (mc_cmd_write === 1'b1) ? "write" : "read";
+    $display("restart 1 at cycle %0d: %0d command and %0d data flits held in the block, %0d reads at the controller, %s to %h waiting at the port",
+             cycle, staged_cmd, staged_data, controller.outstanding(), port_kind, port_addr);
+    if (staged_cmd < 4 || staged_data < 4) begin
+      error("bench: staging rings not filled before the restart");
+    end
+    if (mc_cmd_valid !== 1'b1 || controller.outstanding() < 4) begin
+      error("bench: no command waits at the port, or too few reads at the controller");
+    end
+
+    // restart 1: one abandoned read is held back until after the guard
+    held_tag = 8'(controller.order[0]);
+    controller.hold_one = 1'b1;
+    controller.hold_one_tag = held_tag;
+    requests_before = requests_seen;
+    partial_write_armed = 1'b1;
+    host.restart();
+    wait_block_down(1, down_cycle);
+    wait_cycles(40);
+    if (requests_seen == requests_before) begin
+      error("block sent no request after the host's restart");
+    end
+    check_link_down_status();
+
+    // the waiting command is taken, then every abandoned read but one returns
+    wait_until(down_cycle + 150);
+    controller.refuse = 1'b0;
+    wait_until(down_cycle + 250);
+    controller.hold = 1'b0;
+
+    // restart 2, while the block is down: its request is dropped and the guard runs on
+    wait_until(down_cycle + 500);
+    dropped_before = requests_dropped;
+    host.restart();
+    wait_cycles(delay_to_block + 20);
+    if (requests_dropped == dropped_before) begin
+      error("bench: the second restart's request did not reach the block");
+    end
+    if (model.restarts != 1) begin
+      error("bench: the second restart's request was taken as a restart");
+    end
+
+    // the next round's write goes out with the first credits of the link-up
+    controller.refuse = 1'b1;
+    write_addr = 40'(random.next64());
+    add_write(write_addr, random.next64());
+    add_read(40'(random.next64()));
+    plan_data(7);
+    plan_data(1);
+    end_command_flit();
+
+    wait_until(down_cycle + 1300);
+    returned_before = model.abandoned_returned;
+    controller.hold_one = 1'b0;
+    while (model.abandoned_returned == returned_before && cycle < down_cycle + 1500) begin
+      @(negedge clk);
+    end
+    held_cycle = model.now;
+    check_restart_up(1, down_cycle, held_cycle);
+    if (model.abandoned_issued != 1) begin
+      error($sformatf("%0d commands issued after the restart, expected the one waiting at the port", model.abandoned_issued));
+    end
+
+    // restart 3, with answers still in flight to the block and the write waiting at the port
+    wait_plan(500);
+    wait_cycles(15);
+    ignored_before = answers_ignored;
+    host.restart();
+    wait_block_down(2, down_cycle);
+    $display("restart 3: %0d answers reached the block while it was up, %0d of them after the restart", answers_ignored,
+             answers_ignored - ignored_before);
+    if (answers_ignored == ignored_before) begin
+      error("bench: no answer was in flight when the host restarted");
+    end
+    if (!model.port_abandoned || mc_cmd_addr !== write_addr || mc_cmd_write !== 1'b1) begin
+      error("bench: the write was not waiting at the port at the restart");
+    end
+    wait_cycles(40);
+    check_link_down_status();
+    wait_until(down_cycle + 1300);
+    controller.refuse = 1'b0;
+    while (model.port_abandoned && cycle < down_cycle + 1400) begin
+      @(negedge clk);
+    end
+    port_cycle = model.now;
+    check_restart_up(3, down_cycle, port_cycle);
+
+    // restart 4, in traffic with the controller ready
+    host.strict = 1'b0;
+    controller.latency_min = 20;
+    controller.latency_max = 100;
+    host.generating = 1'b1;
+    wait_cycles(500);
+    host.restart();
+    wait_block_down(3, down_cycle);
+    wait_cycles(20);
+    check_restart_up(4, down_cycle, 0);
+    $display("%0d flits from before the restarts followed them, %0d abandoned commands issued, %0d abandoned reads returned; block answers dropped: %0d before the guard ended, %0d with commands unfinished",
+             restart_tail_flits, model.abandoned_issued, model.abandoned_returned, init_early, answers_busy);
+
+    // traffic resumes and drains
+    host.generating = 1'b1;
+    wait_cycles(1500);
+    drain(5000);
+    partial_write_armed = 1'b0;
+    $display("host restarted %0d times, sent %0d requests and answered %0d; %0d responses to abandoned commands reached it",
+             host.restarts, host.requests_sent, host.answers_sent, host.late_responses);
+    ring_check(1'b0, REG_STALE_RESPONSES, '0);
+    ring_check_status(1'b1);
     check_counters(0, 0);
   endtask
 
@@ -2123,6 +2593,8 @@ module hlt_tb;
       "link_rules":  run_link_rules();
       "staging":     run_staging();
       "slots":       run_slots();
+      "nak_oldest":  run_nak_oldest();
+      "host_restart": run_host_restart();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
 

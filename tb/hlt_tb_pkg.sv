@@ -79,6 +79,16 @@ package hlt_tb_pkg;
     int           naks_received;
     int           credits_granted;
     int           resets;
+    int           restarts;
+    bit           request_due;
+    int           requests_sent;
+    int           answers_sent;
+
+    // host tags of commands sent and not completed, and of those abandoned at a restart
+    int           tags_open [logic [15:0]];
+    bit           tags_abandoned [logic [15:0]];
+    int           late_responses;
+    string        failure [$];
     bit           sent_beyond_pool;
     bit           drop_expected;
     logic [9:0]   beyond_pool_seq;
@@ -127,6 +137,11 @@ package hlt_tb_pkg;
       commands_sent = 0;
       flits_sent = 0;
       resets = 0;
+      restarts = 0;
+      request_due = 1'b0;
+      requests_sent = 0;
+      answers_sent = 0;
+      late_responses = 0;
       up = 1'b0;
       init_answers = 0;
       link_reset();
@@ -156,7 +171,61 @@ package hlt_tb_pkg;
     endfunction
 
     function bit idle();
-      return outstanding() == 0 && !replaying && plan.size() == 0 && data_words.size() == 0 && init_answers == 0;
+      return up && !request_due && outstanding() == 0 && !replaying && plan.size() == 0 && data_words.size() == 0 && init_answers == 0;
+    endfunction
+
+    // every command not completed is abandoned, and no response to it may arrive afterwards
+    function void abandon_commands();
+      foreach (tags_open[tag]) begin
+        tags_abandoned[tag] = 1'b1;
+      end
+      tags_open.delete();
+    endfunction
+
+    // the host restarts its own link: it drops its link state and its queued traffic and sends requests
+    function void restart();
+      up = 1'b0;
+      restarts++;
+      request_due = 1'b1;
+      link_reset();
+      init_answers = 0;
+      plan.delete();
+      gap_left = 0;
+      abandon_commands();
+    endfunction
+
+    function void note_sent_commands(input flit_t flit);
+      logic [63:0] word;
+      int          slot;
+      slot = 0;
+      while (slot < slots_of(flit)) begin
+        word = slot_of(flit, slot);
+        if (word[1:0] == OP_READ || word[1:0] == OP_WRITE) begin
+          if (tags_open.exists(word[17:2])) begin
+            tags_open[word[17:2]]++;
+          end else begin
+            tags_open[word[17:2]] = 1;
+          end
+        end
+        slot += (word[1:0] == OP_WRITE) ? 2 : 1;
+      end
+    endfunction
+
+    function void note_responses(input flit_t flit);
+      logic [63:0] word;
+      for (int slot = 0; slot < slots_of(flit); slot++) begin
+        word = slot_of(flit, slot);
+        if (tags_abandoned.exists(word[17:2])) begin
+          late_responses++;
+          failure.push_back($sformatf("host received a %s for host tag %h, a command abandoned at a restart",
+                                      word[1:0] == OP_READ ? "read response" : "write completion", word[17:2]));
+        end else if (tags_open.exists(word[17:2])) begin
+          tags_open[word[17:2]]--;
+          if (tags_open[word[17:2]] == 0) begin
+            tags_open.delete(word[17:2]);
+          end
+        end
+      end
     endfunction
 
     function void start_nak();
@@ -175,10 +244,15 @@ package hlt_tb_pkg;
         end
         return;
       end
+      // a request comes from a block whose link is down: a host that is up takes it as a restart of the
+      // block, and a host that is down comes up on it; either way it is answered
       if (kind_of(flit) == KIND_INIT) begin
         if (flit[2] == 1'b0) begin
+          if (up) begin
+            resets++;
+            abandon_commands();
+          end
           up = 1'b1;
-          resets++;
           link_reset();
           init_answers++;
         end
@@ -215,6 +289,9 @@ package hlt_tb_pkg;
         cmd_credits += cmd_credit_of(flit);
         data_credits += data_credit_of(flit);
         credits_granted += cmd_credit_of(flit) + data_credit_of(flit);
+        if (kind_of(flit) == KIND_COMMAND) begin
+          note_responses(flit);
+        end
       end else if (seq_distance(rx_expected, seq_of(flit)) < 512) begin
         start_nak();
       end else begin
@@ -337,9 +414,15 @@ package hlt_tb_pkg;
       if (allowed) begin
         nak = nak_pending;
         ack = hold_ack ? held_ack : rx_expected;
-        if (init_answers > 0) begin
+        if (!up || request_due) begin
+          flit = make_flit(KIND_INIT, 10'd0, '0, 1'b0, 0, 0, 0, '0);
+          request_due = 1'b0;
+          requests_sent++;
+          sent = 1'b1;
+        end else if (init_answers > 0) begin
           flit = make_flit(KIND_INIT, 10'd1, '0, 1'b0, 0, 0, 0, '0);
           init_answers--;
+          answers_sent++;
           sent = 1'b1;
         end else if (up && replaying) begin
           flit = stored[replay_cursor];
@@ -367,6 +450,9 @@ package hlt_tb_pkg;
             end else begin
               data_credits--;
               flit = make_flit(KIND_DATA, tx_next, ack, nak, entry.slots, 0, 0, entry.body);
+            end
+            if (kind_of(flit) == KIND_COMMAND) begin
+              note_sent_commands(flit);
             end
             stored[tx_next] = flit;
             tx_next = tx_next + 10'd1;
