@@ -3,7 +3,7 @@ Verification of the host-link terminator
 
 The block is verified at its ports by a self-checking testbench, ``hlt_tb``, written from *Interface of the host-link terminator* and *Specification of the host-link terminator* without reference to the RTL of the units. A transaction-level reference model, the package ``hlt_ref_pkg``, predicts every controller command from the flits that the block accepts, every host-visible response from the controller's responses, and the value of every register. Its CRC-32 is written from the interface's definition and is checked at the start of each run against zlib's value for the bytes 0 to 59 (0xB0EC7FEE).
 
-Each run is built by Verilator and also runs in the four-state simulator. It prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` with the number of errors otherwise. A watchdog ends a run after 120 us of simulated time. The twelve runs together take about a second in Verilator and about six seconds in the simulator.
+Each run is built by Verilator and also runs in the four-state simulator. It prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` with the number of errors otherwise. A watchdog ends a run after 120 us of simulated time. The fourteen runs together take about two seconds in Verilator.
 
 Bench structure
 ---------------
@@ -16,7 +16,7 @@ The bench drives every input on the rising edge of its clock and samples every o
    * - Part
      - Function
    * - Host model
-     - The link partner. It answers each init flit from the block with one init flit, numbers its command and data flits, keeps them until they are acknowledged, replays from the number of a NAK or after 1,500 cycles without progress, and sends one NAK per receive error. Every flit it sends carries its current acknowledgement, replays included, and it sends an idle flit when an acknowledgement is due, which includes after a received duplicate. It keeps at most 500 flits outstanding unless a run sets a smaller window, and a run can have it hold its acknowledgement at one value. It sends only with a credit and at most 10 flits in 11 cycles, except in the latency and staging runs, which send back to back, and except for flits that a run sends beyond the pool on purpose.
+     - The link partner. While its link is down it sends requests, and it comes up on the first request from the block. While up it answers every request with one answer and takes each as a restart of the block, abandoning every command not completed. A run can restart the host's link, which drops its link state and queued traffic and sends at least one request. It records the host tag of every command it sends, and a response or completion for a command abandoned at a restart is an error. It numbers its command and data flits, keeps them until they are acknowledged, replays from the number of a NAK or after 1,500 cycles without progress, and sends one NAK per receive error. Every flit it sends carries its current acknowledgement, replays included, and it sends an idle flit when an acknowledgement is due, which includes after a received duplicate. It keeps at most 500 flits outstanding unless a run sets a smaller window, and a run can have it hold its acknowledgement at one value. It sends only with a credit and at most 10 flits in 11 cycles, except in the latency and staging runs, which send back to back, and except for flits that a run sends beyond the pool on purpose.
    * - Link delay
      - Two delay lines between the host and the PHY pins. The round trip, from a flit on ``phy_tx_flit`` to the host's answer on ``phy_rx_flit``, is 110 cycles (100 ns), or 128 cycles (116 ns) in the replay run. Errors are injected here by inverting one random bit of a chosen flit, or of every flit from the block that carries a chosen ``ack``. Flits of the bench's own, such as init flits while the link is up, are added on the way to the block in cycles in which the host sends nothing.
    * - Controller model
@@ -24,7 +24,7 @@ The bench drives every input on the rising edge of its clock and samples every o
    * - Ring master
      - Sends six-byte request packets for node 1, one at a time, and packets of other nodes. It predicts which bytes the node removes and checks that every other byte leaves the node exactly one ``ring_clk`` cycle later.
    * - Reference model
-     - Receive link (init guard, acceptance, duplicates, errors ahead, NAK episodes, credits), slot decode and write data assembly, local tag allocation, tag states, response order, and the register map with its counters.
+     - Receive link (requests and answers, init guard, acceptance, duplicates, errors ahead, NAK episodes, credits), the host's restart with the commands it abandons, slot decode and write data assembly, local tag allocation, tag states, response order, and the register map with its counters.
 
 Checks
 ------
@@ -41,9 +41,9 @@ These checks hold in every run.
    * - Responses
      - Each response header in a new command flit from the block follows the order of the reads, with the read's host tag and the controller's error bit, and is sent only after the controller returned that line. Write completions follow the order in which the writes were taken. Read data follows its header and equals the controller's line. Reserved bits are 0. No read is issued with a local tag that still waits for its data.
    * - Link
-     - Every flit from the block has a good CRC. Idle and init flits carry no sequence number, slots or credits, and the block sends no init flit once the link is up and no sequenced flit while it is down. New sequenced flits are numbered without gaps. A replayed flit equals its first transmission except for ``ack``, ``nak`` and the CRC, and no new flit is sent while a replay runs. Every slot at or beyond ``slots`` is 0, in every kind of flit. No new flit is sent with REPLAY_WINDOW flits outstanding, counted from the newest acknowledgement that has reached the receive pins.
+     - Every flit from the block has a good CRC. Idle and init flits carry no sequence number, slots or credits, and every init flit from the block is a request. No request is sent from the first sequenced flit of a link-up until a host request or a core reset takes the link down, so none reaches the host while the block is up, and no sequenced flit is sent while the link is down. New sequenced flits are numbered without gaps. A replayed flit equals its first transmission except for ``ack``, ``nak`` and the CRC, and no new flit is sent while a replay runs. Every slot at or beyond ``slots`` is 0, in every kind of flit. No new flit is sent with REPLAY_WINDOW flits outstanding, counted from the newest acknowledgement that has reached the receive pins.
    * - Acknowledgement
-     - The ``ack`` field never passes the flits accepted and never goes back, and every accepted flit is acknowledged within 300 cycles. After a duplicate on the receive pins, a flit whose ``ack`` covers every flit accepted by then is sent within 40 cycles. The block sends exactly one NAK for each receive error episode, with the expected sequence number.
+     - The ``ack`` field never passes the flits accepted and never goes back, and every accepted flit is acknowledged within 300 cycles. After a duplicate on the receive pins, a flit whose ``ack`` covers every flit accepted by then is sent within 40 cycles. The block sends exactly one NAK for each receive error episode, with the expected sequence number. On every NAK from the block inside its window, the host keeps the flits from the NAK's number on and its next sequenced flit is that number.
    * - Credits
      - Credits granted never exceed the pools plus the flits accepted, and the host never holds more than the pools. After the link comes up, the first ``k`` sequenced flits (``k`` up to 6) grant at least ``min(7k, 36)`` command and ``min(7k, 28)`` data credits. When traffic has drained, the host holds both full pools.
    * - Pacing
@@ -52,6 +52,8 @@ These checks hold in every run.
      - From the third rising edge after ``rst_n`` is sampled low until the second edge after it is sampled high, ``phy_tx_valid``, ``mc_cmd_valid`` and ``mc_rsp_ready`` are low. The bench offers an init flit and a read response in the first cycle after each core reset. The flit must be dropped, so the link must not come up before the host answers, and the response must not be taken. An init flit that arrives earlier than 1,024 cycles after the block leaves reset must not bring the link up, and the first sequenced flit follows within 60 cycles of the init flit that does.
    * - Latency
      - A command that meets an empty command layer and a ready controller is on the controller pins within 7 cycles of its flit if it is the first of its flit, and within 8 if it is the second. The conditions are given below.
+   * - Host restart
+     - After a host request while the link is up, only the command waiting at the controller port is taken (and any that the issue stage still passes, as read below), no response, completion or data of an earlier command reaches the restarted host, and responses for abandoned reads are taken and not counted in STALE_RESPONSES. The first sequenced flit after it comes at least 1,024 cycles after the request was on the receive pins, and the link comes up only after the last abandoned read has returned and the port is empty.
    * - Registers
      - Every ring access returns the value that the reference model gives. Counters are compared exactly once traffic has drained.
 
@@ -86,8 +88,8 @@ Each run is selected by its plusarg. Every run also applies the checks above and
      - Prints ``FIGURE dram_gbps`` (write commands and read responses taken at the controller, 64 bytes each, over the window, at 1.1 GHz). The figure does not fail the run. All counters are 0, STATUS shows the link up with no tag in use, and the configuration is at its defaults. This run gives the activity for power.
      - R10
    * - ``+test=latency``
-     - Scripted flits with gaps and back to back: one-read and two-read flits, three one-command flits in a row, writes whose line arrives in one or two later data flits, a write and a read to one line in one flit, data ahead of its command, four two-command flits in a row, two reads with one host tag, five flits with slot errors and one empty command flit, two stale responses for a released tag, then 40 random flits of one or two commands back to back. The controller is always ready.
-     - At least 30 commands meet the latency condition. SLOT_ERRORS is 5 and STALE_RESPONSES is 2.
+     - Scripted flits with gaps and back to back: one-read and two-read flits, three one-command flits in a row, writes whose line arrives in one or two later data flits, a write and a read to one line in one flit, data ahead of its command, four two-command flits in a row, two reads with one host tag, five flits with slot errors and one empty command flit, two stale responses for a released tag, then 40 random flits of one or two commands back to back. Last, 16 flits of two reads each, back to back, whose lines return out of order. The controller is always ready.
+     - At least 30 commands meet the latency condition. SLOT_ERRORS is 5 and STALE_RESPONSES is 2. Every read of the burst returns with its own host tag and line, its longest run of reads taken in consecutive cycles is 5 to 12, the reads after that run are taken at most one every other cycle, and some lines return out of order. The run prints these counts.
      - R2, R4
    * - ``+test=crc``
      - Workload traffic with REPLAY_TIMEOUT at 300. One command flit and one data flit from the host are corrupted, then two flits from the block. The host replays flits that the block may already hold. With only reads outstanding the host sends idle flits while responses stream out, and one of them is corrupted. Finally the host sends nothing for 700 cycles.
@@ -118,7 +120,7 @@ Each run is selected by its plusarg. Every run also applies the checks above and
      - Stale init answers are dropped, the host receives init flits with the up flag at 0 after every reset, and the link comes up no earlier than 1,024 cycles after the reset. The write completes or is abandoned at the host's restart and never issues after the reset. Credits stay within the pools at the host and in the block's grants.
      - R3, M1
    * - ``+test=link_rules``
-     - The host sends a write's command flit with a window of one flit and its replay timer at 200 cycles, and holds the data. Every flit from the block that carries the acknowledgement of that flit is corrupted until the host's replay reaches the block. Then REPLAY_TIMEOUT is written to 1,000, the host goes silent while read responses stream out, and two init flits reach the block: one with ``nak`` set and ``ack`` at the oldest unacknowledged flit, one with ``ack`` at the newest. Last, one flit in each direction is corrupted during traffic.
+     - The host sends a write's command flit with a window of one flit and its replay timer at 200 cycles, and holds the data. Every flit from the block that carries the acknowledgement of that flit is corrupted until the host's replay reaches the block. Then REPLAY_TIMEOUT is written to 1,000, the host goes silent while read responses stream out, and two answers (init flits with the up flag at 1) reach the block, one with ``nak`` set and ``ack`` at the oldest unacknowledged flit and one with ``ack`` at the newest. Last, one flit in each direction is corrupted during traffic.
      - The block sent nothing for at least 20 cycles before the replay arrived, answers it with the acknowledgement within 40 cycles, and the write completes once its data is sent. No replay follows the init flits, NAKS_RECEIVED is unchanged, and the timer's replay starts at the oldest unacknowledged flit. CRC_ERRORS, SEQ_ERRORS, DUPLICATES, NAKS_RECEIVED and REPLAY_TIMEOUTS read their counts, a write returns 0, and they then read 0.
      - M2, R5
    * - ``+test=staging``
@@ -128,6 +130,14 @@ Each run is selected by its plusarg. Every run also applies the checks above and
    * - ``+test=slots``
      - Command flits with a read or a write at every starting slot behind slots with op 0 or 3, a write whose byte-enable slot would lie at ``slots``, pairs of reads and writes in all four orders with a bad slot between them or a third command after them, and 60 random arrangements. Addresses are random over 40 bits and host tags over 16, and some command and data flits carry other bits in their unused slots. Then two reads, of which the controller returns the second and, while the first is held back, a second response for the same tag with other data. Last, with REPLAY_WINDOW at 1 and the host's acknowledgement held back, 0 to 7 writes and then two reads are sent, so that the block queues their completions and headers and a read header goes out at every slot of a command flit.
      - Every field at the controller port and SLOT_ERRORS match the model. Data flits with fewer than seven words and command flits with fewer than seven headers from the block are seen. The second response is taken and dropped (STALE_RESPONSES is 1) and the line sent to the host is the first response's. Read response headers are seen in slots 0 to 6. SLOT_ERRORS and STALE_RESPONSES clear when written.
+     -
+   * - ``+test=nak_oldest``
+     - REPLAY_TIMEOUT written to 65,535. With the link quiet, the host holds its acknowledgement at the block's next flit ``n`` and flit ``n`` is corrupted on its way to the host, so the host's NAK carries ``n`` while ``n`` is the oldest unacknowledged flit. Then, with the host's window empty, its next command flit is corrupted, so the block's NAK carries the host's oldest unacknowledged flit.
+     - The block replays once, from ``n``, within 16 cycles of the NAK on the receive pins. NAKS_RECEIVED reads 1 and REPLAY_TIMEOUTS 0. The host keeps its flits and replays from the block's NAK. The run prints the NAK and replay cycles.
+     -
+   * - ``+test=host_restart``
+     - The host restarts its link four times. The first comes in traffic, with ``mc_cmd_ready`` held low, responses held at the controller, ten command flits and twelve data flits sent behind the waiting command, and a write whose line is five words short. The port opens 150 cycles after the restart, every abandoned read but one returns after 250, and the last after 1,300. The second restart comes 500 cycles after the first, while the block is down. The third follows the first flits of the next link-up, with answers to the block's requests still in flight and a write waiting at the closed port until 1,300 cycles after the restart. The fourth comes in workload traffic with the controller ready. Traffic then resumes and drains.
+     - STATUS shows the link down during each restart, and the block sends requests. Only the waiting command is taken in the first restart, unchanged, and the partly sent write never issues. The second request is dropped and the guard runs on from the first. The link comes up after the guard and after the last abandoned read or the waiting write, answers that arrive while it is up change nothing, the first flits grant the full pools, and no response of an abandoned command reaches the host. STALE_RESPONSES and every other counter read the model's values, and the host ends with full pools.
      -
 
 The findings are those of *Design review* (R1 to R11 from the review, M1 and M2 from the protocol models) and the bypass case of *Protocol models of the host-link terminator*. Findings R7, R8 and R9 concern hold timing, utilization and macro placement, and are covered by the flow's runs, not by the testbench.
@@ -147,6 +157,12 @@ Where the documents leave a choice, the bench takes the reading below.
 * The documents give no bound on the answer to a duplicate or on the first sequenced flit after link-up. The bench allows 40 and 60 cycles, several times the depth of the receive and transmit pipelines.
 * A third command that is a write takes its byte-enable slot, so the slot after that is decoded next, and the write counts once in SLOT_ERRORS.
 * How many flits beyond the pool a full staging ring takes is not fixed by the interface. The specification gives the command ring 36 entries and a register after it (register 4) whose flit still holds its credit. With the command layer stalled and every credit spent, register 4 holds one of the 36 credited flits, so the first flit beyond the pool takes the last ring entry and the second is dropped.
+* A host request while the link is up takes the link down when it is on the receive pins, and the guard counts from that cycle, with the same band of 4 cycles. Commands that the issue stage passes to the controller within 6 cycles of it are abandoned commands, not faults, and sequenced flits already in the transmit stages may leave for 12 cycles after it. The restarted host ignores them.
+* Once the last abandoned read has returned, its tag and those behind it are freed as the release pointer passes them, at most one every other cycle. The bench therefore allows the first sequenced flit until 60 cycles after the later of the answer and the last return plus two cycles for each abandoned tag plus 24.
+* The host answers the request that brings its link up. A host that restarts sends one request even when a request from the block arrives in the same cycle.
+* That a request from the block reaches the host only while the block is down is checked where the block sends: no request follows a sequenced flit of the same link-up. Requests already on the link when the block comes up still reach the host, which is why the host takes each as a restart.
+* The bound of 16 cycles from a NAK on the receive pins to the replayed flit on the transmit pins counts the three receive registers, the replay buffer's registered read and its retiming register, the select, two CRC stages and the port register (nine), one cycle of pacing, and six cycles of margin.
+* The read burst's run bounds follow from the specification's queue of four entries drained every other cycle, which fills after about eight reads taken one a cycle.
 * The round bound of the staging run assumes that staging is read in every cycle without an arrival and that the controller takes one command a cycle, with reads slowed to one every other cycle by the tag map's write queue.
 * The order of staging reads when both rings can be read is not fixed at the ports. The bench checks only that every command issues within the round bound, which holds for any order, because the write at the head can always reach its line.
 * How many response headers the block packs into one command flit, and in which mix of reads and completions, is free. The slot positions reached in the slots run are a condition of the run's stimulus, not a rule of the block.
@@ -157,6 +173,8 @@ Known gaps
 * One mutant of the sign-off mutation check survives every run: the enable of the register that remembers which staging ring was read last (``u_rx_stage.last_read_cmd``). It changes which ring is read when both can be read. Against the mutated design, command issue in the staging rounds moved by -13 to +8 cycles and the workload figure by less than 0.1 GB/s, with no deadlock. No documented rule fixes this order at the ports, so no check of the bench can tell it apart, and the survivor stands.
 * Latency is checked only for commands that meet the conditions of the latency rule (listed above), so a command behind a run of reads that fills the tag-map write queue is not timed.
 * The bounds on the answer to a duplicate (40 cycles) and on the first flit after link-up (60 cycles) are the bench's own, not the documents'.
+* The content of the flits that leave the block after a host request (the 12-cycle tail) is not checked, and the cycle at which the link comes up after a restart is known only within the bands above.
+* In the host restart run the first three restarts meet a closed controller port, so the issue window of 6 cycles is exercised only by the fourth.
 
 Running
 -------
