@@ -3,7 +3,7 @@ Verification of the host-link terminator
 
 The block is verified at its ports by a self-checking testbench, ``hlt_tb``, written from *Interface of the host-link terminator* and *Specification of the host-link terminator* without reference to the RTL of the units. A transaction-level reference model, the package ``hlt_ref_pkg``, predicts every controller command from the flits that the block accepts, every host-visible response from the controller's responses, and the value of every register. Its CRC-32 is written from the interface's definition and is checked at the start of each run against zlib's value for the bytes 0 to 59 (0xB0EC7FEE).
 
-Each run is built by Verilator and also runs in the four-state simulator. It prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` with the number of errors otherwise. A watchdog ends a run after 120 us of simulated time. The fourteen runs together take about two seconds in Verilator.
+Each run is built by Verilator and also runs in the four-state simulator. It prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` with the number of errors otherwise. A watchdog ends a run after 120 us of simulated time. The fourteen runs together take about two seconds in Verilator and about six seconds in the simulator.
 
 Bench structure
 ---------------
