@@ -233,7 +233,7 @@ After a core reset the link is *down*. While it is down, the block sends a reque
 * the init guard has run out, 1,024 cycles (930 ns) after the link went down (after a core reset, counted from the first cycle after the units leave reset);
 * every command accepted before the link went down is finished: no local tag is in use and ``mc_cmd_valid`` is low.
 
-Answers received earlier are dropped. The guard keeps out answers to requests sent before the link went down, which would otherwise bring the link up while the host has not restarted, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles. Both directions then start at sequence number 0 with empty replay buffers, and the block grants its full credit pools. While the link is up the block sends no init flit and ignores every answer it receives.
+Both conditions are judged on the state of the cycle after the answer is on the receive pins. Answers received earlier are dropped. The guard keeps out answers to requests sent before the link went down, which would otherwise bring the link up while the host has not restarted, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles. Both directions then start at sequence number 0 with empty replay buffers, and the block grants its full credit pools. While the link is up the block sends no init flit and ignores every answer it receives.
 
 A request received with a good CRC while the link is up means that the host has restarted its link. The link goes down at once, and the block abandons every command that it has accepted:
 

@@ -358,6 +358,8 @@ The macros cover 14,408 um2 by their Liberty areas (eight 16.72 by 84 um, two 33
 
 The RTL is frozen at the RTL of commit 865c7c8. Synthesis of that RTL gives 35,056 cells (10,814 flip-flops, 33 clock gates, no SLVT) and 5,804 um2 of standard cells. With every flip-flop counted as its scan flop, and with the taps that the outline itself needs, 52% utilization fixes the core at 287.388 by 143.640 um (41,280 um2, aspect 2.001) and the die, with a margin of 2.16 um on each side, at 291.708 by 147.960 um (43,161 um2). The planned size of about 50,000 cells is corrected to this measured count: 35,056 cells after synthesis and about 48,500 after scan, the clock trees, hold buffers and repair. Hold buffering is the largest addition, and it reaches well beyond the macro inputs (see *Runs*).
 
+The outline stays fixed from then on. The floorplan stage builds it from these figures and fails when the netlist no longer meets 52% within 0.25 points. The restart of the link by the host (*Design review*, S3) changed the RTL after the freeze by four flip-flops and a few gates. Synthesis then gives 35,018 cells (10,818 flip-flops), and the frozen outline is at 52.01% utilization.
+
 The macros form one band across the middle of the core in mirrored pairs, whose pins (all on the macros' left edges, in M4) face a shared channel that holds their input and output registers and hold buffers. The macros block M1 to M4, so M5 to M7 run over the band. From west to east: the tag map and the staging pair, below the command pins in the north-west; the replay pairs in the middle, above the middle of the south edge; the reorder pairs in the east, below the read-response pins in the north-east. The replay read bus reaches lanes 0 and 15, so it is registered once before the replay-or-new select. The south band holds the PHY port registers in lane order, the receive CRC check and the transmit CRC and select. The north band holds the controller port registers, command issue and response intake. Clock, reset, ring and scan pins and the ring node are at the west end.
 
 Pins: PHY buses on the south edge in lane order, lane 0 at the west end, the receive and transmit bits of one lane together; controller ports on the north edge; clocks, resets, ring and scan on the west edge. Signals route on M1 to M7. Power uses the M1 rails, straps on M2 to M7 as the grid needs, and M8 and M9; the block's power pins are on M9. Static IR drop must stay under 3% on each rail with 6 mW for each 256x128 macro, 5 mW for each 64x256 and 2 mW for the 256x34.
