@@ -23,6 +23,8 @@ file mkdir $folder
 buffer_ports
 set_max_fanout $max_fanout [current_design]
 repair_design
+
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -56,4 +58,27 @@ check_routability -report_file [file join $folder congestion.rpt]
 # ones than the placement estimate does.
 global_route
 estimate_parasitics -global_routing
+
+# scan_en is held at 0 in func, so setup repair after the tree sees the buffers of its tree as free to
+# remove and merges their loads past the fanout limit, which the shift mode needs. The tree is kept as placed.
+set scan_enable_buffers {}
+set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend scan_enable_buffers [$inst getName]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+set_dont_touch [get_cells $scan_enable_buffers]
+puts "scan_en tree: [llength $scan_enable_buffers] buffers kept"
+
 write_stage place
