@@ -78,7 +78,7 @@ def write_bench(path, ports, clocks, resets):
                       "      end"]
         lines += ["    end", "  end"]
 
-    # the core reset from the start, then the ring reset alone, then an init flit that brings the link up
+    # the core reset from the start, then the ring reset alone, then an init answer that brings the link up
     core, ring = clocks[0], clocks[1]
     core_reset, ring_reset = resets[0], resets[1]
     lines += ["  initial begin", f"    repeat ({SETTLE_EDGES}) @(posedge {core});", f"    @(negedge {core});",
@@ -90,7 +90,8 @@ def write_bench(path, ports, clocks, resets):
               f"    repeat ({RING_RUN // 2}) @(negedge {ring});",
               # the block takes an init answer only once its guard after the core reset has run out
               f"    repeat (INIT_GUARD_CYCLES) @(negedge {core});",
-              "    flit = '0;", "    flit[1:0] = KIND_INIT;", "    flit[511:480] = crc32_480(flit[479:0]);",
+              "    flit = '0;", "    flit[1:0] = KIND_INIT;", "    flit[HDR_INIT_UP_BIT] = 1'b1;",
+              "    flit[511:480] = crc32_480(flit[479:0]);",
               f"    @(negedge {core});", "    phy_rx_valid = 1;", "    phy_rx_flit = flit;",
               f"    @(negedge {core});", "    phy_rx_valid = 0;", "    phy_rx_flit = 'x;",
               f"    repeat (100) @(negedge {core});",
@@ -162,7 +163,7 @@ def main():
         print(f"FAIL {line[6:]}")
     summary = (f"{len(checked)} outputs of {top_file} ({sum(ports[name][1] == 1 for name in checked)} one-bit), "
                f"{done.group(1)} {clocks[0]} and {done.group(2)} {clocks[1]} edges from an all-X start, "
-               f"after {resets[0]} alone, {resets[1]} alone, an init flit and one read; edges with a valid high:{highs.group(1) if highs else ' none printed'}")
+               f"after {resets[0]} alone, {resets[1]} alone, an init answer and one read; edges with a valid high:{highs.group(1) if highs else ' none printed'}")
     if int(done.group(3)):
         fail(f"{done.group(3)} unknown outputs, {summary}")
     silent = [name for name, count in re.findall(r"(\w+) (\d+)", highs.group(1) if highs else "") if count == "0"]
