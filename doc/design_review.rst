@@ -92,3 +92,48 @@ The protocol models (*Protocol models of the host-link terminator*) were run aft
      - Serious
      - A received duplicate makes an acknowledgement due, so the block answers a replay with an idle flit when nothing else goes out.
      - Protocol model ``link``; ``link_rules``
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements, after the block was signed off, raised six more cases. Each held against the plan as first written. Five were already settled by the specification, and one, the host's restart of its link alone, changed the specification and the RTL. Each case has a directed bench check, run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Ten two-read command flits meet a controller that is always ready. Reads issue one a cycle, the tag map's write queue drains one entry every other cycle, and the fifth queued entry overwrites one not yet written. A host tag is lost, and that read's data later goes out under a stale host tag.
+     - Serious
+     - Already in the specification: a read waits for room in the queue, so issue slows to one read every other cycle once the queue is full. The latency limit assumes an empty command layer and is not affected.
+     - ``latency`` (read burst of 16 two-read flits, run length and rate printed and bounded, every host tag checked)
+   * - S2
+     - The NAK carries "the sequence number being acknowledged". Read as the last accepted flit, it lies outside the partner's window and is ignored, so recovery waits for the timer. Read as the first missing flit under a cumulative ACK rule, it retires that flit and the link hangs.
+     - Serious
+     - Already in the specification: ``ack`` is the first flit not yet accepted, a NAK asks for a replay from that number, and the window includes both ends. The wording is now explicit about a NAK at the oldest unacknowledged flit.
+     - ``nak_oldest`` (NAK at the oldest flit in each direction with the timer at 65,535), ``crc``
+   * - S3
+     - About a hundred init answers reach the device after the first one brought the link up. If an init flit restarts the device, it reuses sequence numbers the host has already accepted. If the device ignores init flits while up, a host that restarts alone never gets the link back.
+     - Serious
+     - Init flits are requests (up flag 0) or answers (flag 1). The block comes up only on an answer, after its guard, and ignores answers while up. A request while up means the host restarted, so the link goes down, every command the block holds is abandoned without a response, and the link comes up again after the guard once the abandoned reads have returned.
+     - ``host_restart`` (four restarts of the host's link in traffic), ``link_rules``, ``reset_twice``; protocol model ``link``
+   * - S4
+     - The unit of a credit is not stated. One credit a flit at the host and one a command at the device overflows staging with two-command flits, and the opposite readings starve the host.
+     - Serious
+     - Already in the specification: one credit is one staged flit of its kind, whatever its slot count, returned once when the command layer takes the flit from staging or from the bypass. The pools of 36 and 28 flits cover the 100 ns round trip.
+     - Credit checks in every run (host never above the pools, full pools after draining); ``staging`` (flits beyond the pool)
+   * - S5
+     - The last staged flit A is read from the macro and the ring looks empty, so flit B bypasses and enters the command layer before A. Two lines swap their words, or a read passes an earlier write.
+     - Serious
+     - Already in the specification and the RTL: a ring counts as empty only when no entry is in it and no read of it is in flight, so B is staged behind A.
+     - ``staging`` (arrivals at every offset from the last staging read); protocol model ``rx_pipeline``
+   * - S6
+     - Six header bits are left for both credit fields, so a grant of the full pools does not fit in the first sequenced flit, and a truncated grant holds the host to about 9 GB/s.
+     - Serious
+     - Already in the specification: 3-bit fields, and the full pools are granted over the first six sequenced flits, seven of each kind a flit, in empty command flits when no response waits.
+     - Grant check in every run (first ``k`` flits grant at least ``min(7k, pool)``); ``workload`` (34.88 GB/s)
