@@ -7,6 +7,7 @@ const
   DATA_POOL: 1;
   CREDIT_MAX: 1;
   MAX_RESETS: 2;
+  MAX_RESTARTS: 1;
   CHANNEL_LOSS: true;
 
   -- a duplicate makes an acknowledgement due
@@ -18,11 +19,21 @@ const
   -- after a core reset the block takes an init answer only once its guard has run out
   INIT_GUARD: true;
 
+  -- a request received while the block is up restarts the block's link
+  RESTART_ON_REQUEST: true;
+
+  -- the guard also runs from a restart by the host
+  RESTART_GUARD: true;
+
+  -- the block comes up only once every abandoned read has returned
+  WAIT_FOR_ABANDONED: true;
+
 type
   seq_t: 0..SEQ_MOD-1;
   cmd_t: 1..NUM_CMDS;
   side_t: enum { HOST, DEVICE };
   kind_t: enum { IDLE, INIT, COMMAND, DATA };
+  scenario_t: enum { TRAFFIC, RESETS, RESTART };
 
   flit_t: record
     kind: kind_t;
@@ -57,8 +68,10 @@ type
 
 var
   window: 1..MAX_WINDOW;
+  first_command: cmd_t;
   command_count: cmd_t;
   resets_left: 0..MAX_RESETS;
+  restarts_left: 0..MAX_RESTARTS;
   links: array [side_t] of link_t;
   sent: array [side_t] of channel_t;
 
@@ -86,13 +99,14 @@ var
 
   -- controller and checking state
   issued: array [cmd_t] of boolean;
+  closed: array [cmd_t] of boolean;
   accepted: array [cmd_t] of boolean;
   data_accepted: array [cmd_t] of boolean;
   last_issued: 0..NUM_CMDS;
 
-  -- The guard outlasts the round trip, so when it runs out every init flit sent before the reset, and every
-  -- answer to one, has arrived. The model counts no cycles. It marks stale those init flits and whatever the
-  -- host sends until it restarts on a later one, and ends the guard once nothing stale is left.
+  -- The guard outlasts the round trip, so when it runs out every request sent before the link went down, and
+  -- every answer to one, has arrived. The model counts no cycles. It marks stale those requests and whatever
+  -- the host sends until it restarts on a later one, and ends the guard once nothing stale is left.
   host_stale: boolean;
 
 function other(s: side_t): side_t;
@@ -170,6 +184,18 @@ begin
     end;
   end;
   return init_answer & host_stale;
+end;
+
+function request_in_flight(): boolean;
+begin
+  for i: 0..CHAN_DEPTH-1 do
+    if i < sent[HOST].count then
+      if sent[HOST].flits[i].kind = INIT & !sent[HOST].flits[i].up then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 -- link layer
@@ -256,13 +282,10 @@ end;
 
 -- host and device actions
 
-procedure host_restart(stale: boolean);
+procedure host_abandon();
 begin
-  fresh_link(links[HOST]);
-  host_stale := stale;
   host_cmd_credit := 0;
   host_data_credit := 0;
-  init_answer := true;
   for c: cmd_t do
     if (cmd_sent[c] | data_sent[c]) & !done[c] & !aborted[c] then
       aborted[c] := true;
@@ -270,11 +293,37 @@ begin
   end;
 end;
 
+procedure host_restart(stale: boolean);
+begin
+  fresh_link(links[HOST]);
+  host_stale := stale;
+  init_answer := true;
+  host_abandon();
+end;
+
+procedure host_go_down();
+begin
+  undefine links[HOST];
+  links[HOST].up := false;
+  init_answer := false;
+  host_abandon();
+end;
+
 procedure device_come_up();
 begin
   fresh_link(links[DEVICE]);
   cmd_due := CMD_POOL;
   data_due := DATA_POOL;
+  for c: cmd_t do
+    if aborted[c] then
+      closed[c] := true;
+    end;
+  end;
+end;
+
+function abandoned_outstanding(): boolean;
+begin
+  return read_count > 0;
 end;
 
 procedure accept(s: side_t; flit: flit_t);
@@ -316,22 +365,67 @@ begin
   end;
 end;
 
+procedure drop_staging();
+begin
+  undefine cmd_ring;
+  cmd_count := 0;
+  undefine data_ring;
+  data_count := 0;
+  undefine responses;
+  response_count := 0;
+end;
+
+procedure device_go_down(guard: boolean);
+begin
+  for i: 0..CHAN_DEPTH-1 do
+    if i < sent[DEVICE].count then
+      if sent[DEVICE].flits[i].kind = INIT then
+        sent[DEVICE].flits[i].stale := true;
+      end;
+    end;
+    if i < sent[HOST].count then
+      sent[HOST].flits[i].stale := true;
+    end;
+  end;
+  host_stale := true;
+  init_guard := guard;
+
+  undefine links[DEVICE];
+  links[DEVICE].up := false;
+  cmd_due := 0;
+  data_due := 0;
+  drop_staging();
+end;
+
+-- the controller is reset with the block, so its reads go too
+procedure reset_device();
+begin
+  device_go_down(INIT_GUARD);
+  undefine reads;
+  read_count := 0;
+end;
+
+-- abandoned reads still come back
+procedure restart_device();
+begin
+  device_go_down(RESTART_GUARD);
+end;
+
 procedure receive(s: side_t; flit: flit_t);
 begin
   alias link: links[s] do
     if flit.kind = INIT then
       if s = HOST then
         if flit.up then
-          error "host received an init flit with the up flag";
+          error "host received an answer, which the device never sends";
         end;
         host_restart(flit.stale);
-      else
-        if !flit.up then
-          error "device received an init flit with the up flag at 0";
-        end;
-        if !link.up & !init_guard then
+      elsif flit.up then
+        if !link.up & !init_guard & !(WAIT_FOR_ABANDONED & abandoned_outstanding()) then
           device_come_up();
         end;
+      elsif link.up & RESTART_ON_REQUEST then
+        restart_device();
       end;
     elsif link.up then
       take_ack(s, flit.ack, flit.nak);
@@ -353,42 +447,13 @@ begin
   end;
 end;
 
-procedure reset_device();
-begin
-  for i: 0..CHAN_DEPTH-1 do
-    if i < sent[DEVICE].count then
-      if sent[DEVICE].flits[i].kind = INIT then
-        sent[DEVICE].flits[i].stale := true;
-      end;
-    end;
-    if i < sent[HOST].count then
-      sent[HOST].flits[i].stale := true;
-    end;
-  end;
-  host_stale := true;
-  init_guard := INIT_GUARD;
-
-  undefine links[DEVICE];
-  links[DEVICE].up := false;
-  cmd_due := 0;
-  data_due := 0;
-  undefine cmd_ring;
-  cmd_count := 0;
-  undefine data_ring;
-  data_count := 0;
-  undefine responses;
-  response_count := 0;
-  undefine reads;
-  read_count := 0;
-end;
-
 procedure issue(c: cmd_t);
 begin
   assert !issued[c] "command issued twice";
   assert c > last_issued "command issued out of host order";
-  assert !aborted[c] "command issued after the host abandoned it";
+  assert !closed[c] "command issued after it was abandoned and the link came up again";
   for j: cmd_t do
-    if j < c then
+    if j >= first_command & j < c then
       assert issued[j] | aborted[j] "command skipped";
     end;
   end;
@@ -406,7 +471,7 @@ end;
 function next_command(): 0..NUM_CMDS;
 begin
   for c: cmd_t do
-    if c <= command_count & !cmd_sent[c] & !aborted[c] then
+    if c >= first_command & c <= command_count & !cmd_sent[c] & !aborted[c] then
       return c;
     end;
   end;
@@ -416,24 +481,34 @@ end;
 function next_write_data(): 0..NUM_CMDS;
 begin
   for c: cmd_t do
-    if c <= command_count & is_write(c) & !data_sent[c] & !aborted[c] then
+    if c >= first_command & c <= command_count & is_write(c) & !data_sent[c] & !aborted[c] then
       return c;
     end;
   end;
   return 0;
 end;
 
-ruleset w: 1..MAX_WINDOW; with_resets: boolean do
+ruleset w: 1..MAX_WINDOW; scenario: scenario_t do
 startstate
 begin
   window := w;
-  if with_resets then
-    command_count := 1;
-    resets_left := MAX_RESETS;
-  else
+  first_command := 1;
+  command_count := 1;
+  resets_left := 0;
+  restarts_left := 0;
+  switch scenario
+  case TRAFFIC:
     command_count := NUM_CMDS;
-    resets_left := 0;
+  case RESETS:
+    resets_left := MAX_RESETS;
+  case RESTART:
+    window := 1;
+    first_command := 2;
+    command_count := 2;
+    resets_left := 1;
+    restarts_left := MAX_RESTARTS;
   end;
+  last_issued := first_command - 1;
   fresh_link(links[HOST]);
   fresh_link(links[DEVICE]);
   for s: side_t do
@@ -450,6 +525,7 @@ begin
     done[c] := false;
     aborted[c] := false;
     issued[c] := false;
+    closed[c] := false;
     accepted[c] := false;
     data_accepted[c] := false;
   end;
@@ -465,7 +541,6 @@ begin
   response_count := 0;
   undefine reads;
   read_count := 0;
-  last_issued := 0;
   host_stale := false;
 end;
 end;
@@ -548,7 +623,7 @@ end;
 -- host
 
 rule "host sends command flit"
-  !init_answer & !links[HOST].replaying & window_open(links[HOST]) & host_cmd_credit > 0
+  links[HOST].up & !init_answer & !links[HOST].replaying & window_open(links[HOST]) & host_cmd_credit > 0
   & next_command() != 0 & sent[HOST].count < CHAN_DEPTH
 ==>
 var
@@ -563,7 +638,7 @@ begin
 end;
 
 rule "host sends data flit"
-  !init_answer & !links[HOST].replaying & window_open(links[HOST]) & host_data_credit > 0
+  links[HOST].up & !init_answer & !links[HOST].replaying & window_open(links[HOST]) & host_data_credit > 0
   & next_write_data() != 0 & sent[HOST].count < CHAN_DEPTH
 ==>
 var
@@ -575,6 +650,27 @@ begin
   data_sent[flit.item] := true;
   host_data_credit := host_data_credit - 1;
   send_sequenced(HOST, flit);
+end;
+
+-- one request in flight is enough, because the block drops every further one while it is down
+rule "host sends request"
+  !links[HOST].up & sent[HOST].count < CHAN_DEPTH & !request_in_flight()
+==>
+var
+  flit: flit_t;
+begin
+  undefine flit;
+  flit.kind := INIT;
+  flit.up := false;
+  push(HOST, flit);
+end;
+
+rule "host restarts its link"
+  restarts_left > 0 & links[HOST].up
+==>
+begin
+  restarts_left := restarts_left - 1;
+  host_go_down();
 end;
 
 rule "host answers init"
@@ -695,8 +791,10 @@ rule "controller returns read data"
   read_count > 0
 ==>
 begin
-  responses[response_count] := reads[0];
-  response_count := response_count + 1;
+  if links[DEVICE].up then
+    responses[response_count] := reads[0];
+    response_count := response_count + 1;
+  end;
   for i: 0..NUM_CMDS-1 do
     if i + 1 < read_count then
       reads[i] := reads[i + 1];
@@ -706,5 +804,6 @@ begin
   read_count := read_count - 1;
 end;
 
-liveness "every command completes or is abandoned at a reset"
-  forall c: cmd_t do c > command_count | done[c] | aborted[c] end;
+liveness "every command completes or is abandoned, and the link is up with the full credit pools at the host"
+  links[HOST].up & links[DEVICE].up & host_cmd_credit = CMD_POOL & host_data_credit = DATA_POOL
+  & forall c: cmd_t do c < first_command | c > command_count | done[c] | aborted[c] end;
