@@ -6,13 +6,15 @@ The link rules of *Interface of the host-link terminator* (section "Link layer")
 Link model
 ----------
 
-``model/link.m`` holds the link layers of the host and of the block, the two flit channels between them, and behind the block's link layer the two staging rings, the command layer and the controller. The host's link layer follows the block's rules, and its reaction to init flits is the one that "Initialization" gives for a host. Each channel delivers flits in order, and the flit at its head can be taken with a good CRC, taken with a bad CRC, or lost. The replay timer of either side may fire at any time while flits are outstanding, which covers every value of REPLAY_TIMEOUT. The block may be reset at any time, up to a bound.
+``model/link.m`` holds the link layers of the host and of the block, the two flit channels between them, and behind the block's link layer the two staging rings, the command layer and the controller. The host's link layer follows the block's rules, and its handling of init requests and answers is the one that "Initialization" gives for a host. Each channel delivers flits in order, and the flit at its head can be taken with a good CRC, taken with a bad CRC, or lost. The replay timer of either side may fire at any time while flits are outstanding, which covers every value of REPLAY_TIMEOUT. The block may be reset at any time, up to a bound, and the host may restart its link at any time while it is up, also while the block is down or while its answers are in flight, up to a bound of its own.
+
+A host that restarts abandons every command that it has sent and that has not completed, and does not send it again. Its link stays down and sends requests until a request from the block arrives, on which it comes up and answers. While up, it answers every request and restarts on it. The block goes down on a request received while it is up. It drops staging, unissued commands and unsent responses, and its credit and link state start again. Reads already at the controller still return and are dropped while the link is down.
 
 The block returns a credit when the command layer takes a flit, and sends it in the next sequenced flit, or in an empty command flit when no response waits. A write issues only together with its data flit, and a read's response is queued when the controller returns its data, later than the read's credit. Each read response or write completion travels in one sequenced flit.
 
-After a core reset the block takes an init answer only once its guard of 1,024 cycles has run out. The model counts no cycles. Because the guard is longer than the link round trip, every init flit that the block sent before the reset has reached the host when the guard runs out, and every answer to one has reached the block. The model marks such flits stale: the block's init flits in flight at the reset, every flit in the host's channel at the reset, and every flit that the host sends after the reset until it restarts on an init flit sent after it. An answer that waits at the host at the reset is therefore stale. The guard may run out at any step once no stale flit is in either channel and no stale answer waits at the host. It therefore keeps out the same answers as the real guard, for any round trip shorter than the guard. Stale flits other than init answers hold the guard a little longer than needed, which loses no behaviour, because the block drops them while the link is down.
+After the link goes down, by a core reset or by the host's restart, the block takes an answer only once its guard of 1,024 cycles has run out. The model counts no cycles. Because the guard is longer than the link round trip, every request that the block sent before the link went down has reached the host when the guard runs out, and every answer to one has reached the block. The model marks such flits stale: the block's requests in flight when its link goes down, every flit in the host's channel at that moment, and every flit that the host sends after it until it restarts on a request sent later. An answer that waits at the host at that moment is therefore stale. The guard may run out at any step once no stale flit is in either channel and no stale answer waits at the host. It therefore keeps out the same answers as the real guard, for any round trip shorter than the guard. Stale flits other than answers hold the guard a little longer than needed, which loses no behaviour, because the block drops them while the link is down.
 
-Every state explored is one of two scenarios, each with a window of one or two flits:
+Every state explored is one of three scenarios:
 
 .. list-table::
    :header-rows: 1
@@ -20,12 +22,23 @@ Every state explored is one of two scenarios, each with a window of one or two f
    * - Scenario
      - Commands
      - Core resets of the block
+     - Restarts by the host
+     - Window
    * - Traffic
      - A write, then a read
      - None
+     - None
+     - 1 or 2
    * - Reset
      - One write
      - Up to two, at any time
+     - None
+     - 1 or 2
+   * - Restart
+     - One read
+     - Up to one, at any time
+     - Up to one, at any time
+     - 1
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -49,8 +62,6 @@ Every state explored is one of two scenarios, each with a window of one or two f
      - 1
      - 7
 
-A host that restarts abandons every command that it has sent and that has not completed, and does not send it again.
-
 .. list-table:: Checks
    :header-rows: 1
 
@@ -61,15 +72,24 @@ A host that restarts abandons every command that it has sent and that has not co
    * - No command is lost
      - The host frees a command or data flit that the block never accepted, or a command issues while an earlier one has neither issued nor been abandoned
    * - No command issues twice, and host order is kept
-     - A command issues a second time, after a later one, or after the host has abandoned it
+     - A command issues a second time, after a later one, or after it was abandoned and the block's link has come up again
    * - Every response arrives once
-     - The host takes a response to a command that is not outstanding, or takes one twice, or the block frees a response flit that the host never took
+     - The host takes a response to a command that is not outstanding or that it has abandoned, or takes one twice, or the block frees a response flit that the host never took
    * - No unexpected flit
-     - The host receives an init flit with the up flag or a data flit, or the block receives an init flit with the flag at 0
+     - The host receives an answer or a data flit. Requests are expected on both sides
    * - No deadlock
-     - A state is reachable from which no state is reachable in which every command has completed or been abandoned at a reset
+     - A state is reachable from which no state is reachable in which every command has completed or been abandoned, both links are up and the host holds the full credit pools
 
-The model leaves out a reset of the host, read data in data flits of their own, response packing, pacing, tag exhaustion, changes of REPLAY_WINDOW during traffic, and the lengths of the init guard and of the round trip, which the stale marks stand for. Its runs are short, so sequence numbers do not wrap within one link initialization. Wrapping is covered by the bench's replay run at depth 128.
+The model leaves out read data in data flits of their own, response packing, pacing, tag exhaustion, changes of REPLAY_WINDOW during traffic, and the lengths of the init guard and of the round trip, which the stale marks stand for. Its runs are short, so sequence numbers do not wrap within one link initialization. Wrapping is covered by the bench's replay run at depth 128.
+
+To stay within five minutes the restart scenario is cut down, and the following are not explored:
+
+* a restart by the host with a write outstanding, so the partly received write of *Where requests meet* is not checked;
+* a second restart by the host, and a restart with a window of two flits;
+* a command that waits at the controller port across a restart. The model's controller takes a command in the step in which the command layer issues it, so ``mc_cmd_valid`` is always low when the link is down, and only the wait for abandoned reads is checked;
+* more than one request of the host in flight. The block drops every request after the first while it is down, and one that arrives after the block came up is the same as a first one that was lost.
+
+With the traffic scenario given a restart as well, or the restart scenario a write, the link model exceeds 11 million states and runs past ten minutes.
 
 Receive pipeline model
 ----------------------
@@ -144,7 +164,9 @@ Where the documents leave a choice, the models take the reading below. The rules
    * - An acknowledgement that frees the flit at the replay pointer
      - The replay continues from the oldest flit left, and ends if none is left
    * - Init answers
-     - A host answers every init flit with the flag at 0 by one init flit with the flag at 1, and sends nothing else while that answer waits
+     - A host answers every request by one answer, and sends nothing else while that answer waits. A host whose link is down comes up on a request and answers that request too
+   * - "A request from the block reaches the host only while the block is down"
+     - Read as "is sent only while the block is down". Requests sent in the last half round trip before the block comes up reach the host while the block is up, and the host restarts on them. Flits are delivered in order, so the block's sequenced flits of that session arrive after them, and the host never takes a sequenced flit from before the request it restarted on
    * - The round trip that the init guard must exceed
      - From the block's sending of an init flit to its receipt of the host's answer, the host's time to answer included. The model lets the host answer at any later step and judges an answer by the init flit that it answers. Judged instead by the time it is sent, an answer that the host holds until after the block's second reset brings the link up on a stale answer (see *Runs*), so a host must answer within the round trip
    * - "The ring of its kind is empty" for the bypass
@@ -206,6 +228,49 @@ This reading is rejected: a ring counts as empty only when no read of it is in f
 
 A bench case for it sends C1 to C3 back to back, then the data of C1's write, then C4, and moves C4 one cycle at a time across the cycles around the write's issue. It checks that the controller takes every command once and in host order.
 
+Requests ignored while the block is up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the earlier rule, in which the block ignores every init flit while its link is up, the link model deadlocks in the restart scenario as soon as the host restarts its link alone. The host's link is down and sends requests, which the block drops. The block is up, sends no request, and has none in flight, so the host never comes up, and neither side can send a sequenced flit that the other takes. The checker's trace runs 41 steps of traffic after a core reset and ends with the host's restart, but any restart of the host while no request of the block is in flight ends the same way. At full size this is every restart of the host that is not accompanied by a core reset of the block.
+
+Rule (*Initialization*): a request received with a good CRC while the link is up restarts the block's link. The link model passes with this rule (constant ``RESTART_ON_REQUEST``), and fails as above without it.
+
+Stale answer after a restart by the host
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the guard after a restart, the link model fails in the restart scenario with a command credit returned beyond the pool. The block can come up on an answer that the host sent before its restart, while the host comes up on a later request of the block. The host's answer to that request is still in flight when the host's own request takes the block down:
+
+#. The block is reset. It sends request B1. The host restarts on B1 and answers A1.
+#. The host restarts its link with A1 in flight, and sends request R.
+#. The block sends request B2. The host comes up on B2 and will answer it with A2.
+#. The block's guard from the reset runs out. The block comes up on A1 and grants its pools in sequenced flit 0, which the host accepts, as it is up since B2.
+#. R reaches the block, which is up, so its link goes down.
+#. A2 reaches the block. Without a guard from the restart the block comes up on it and grants its pools again in a new flit 0.
+#. The host sends a read in a command flit with sequence number 0, on the credit of the first flit 0. The block accepts it, and taking it returns a credit on top of the full grant.
+
+The host never restarts on this second coming-up. It drops the block's new flit 0 as a duplicate, so the two sides count credits for different sessions.
+
+Rule (*Initialization*): after a restart by the host the guard runs from the restart, as after a core reset, so A2, the answer to a request sent before the link went down, is dropped. The link model passes with this rule (constant ``RESTART_GUARD``), and fails as above without it.
+
+A bench case for it is still needed. It resets the block, restarts the host's link while answers to the block's requests are in flight, and checks that the block does not come up within 1,024 cycles of the request that took it down and that the credits granted never exceed the pools.
+
+Abandoned read after a restart by the host
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If the block comes up without waiting for its abandoned reads, the link model fails in the restart scenario with a response to an abandoned command:
+
+#. The block grants its pools. The host sends a read, and the block accepts it.
+#. The host restarts its link, which abandons the read, and sends request R.
+#. The command layer issues the read to the controller.
+#. R reaches the block, whose link goes down. The read stays outstanding at the controller.
+#. The block sends request B1, the host comes up on it and answers A1.
+#. The guard runs out and the block comes up on A1.
+#. The controller returns the read's data. The link is up, so the response is queued and sent, and the host receives a response to a read it has abandoned.
+
+Rule (*Initialization*): the block comes up only when no local tag is in use and ``mc_cmd_valid`` is low. The link model passes with this rule (constant ``WAIT_FOR_ABANDONED``), and fails as above without it. The model checks the tag part only (see *Link model*).
+
+A bench case for it is still needed. It restarts the host's link while a read is outstanding at a controller that holds its response back for longer than the guard, and checks that the link stays down until the response has been taken, and that the response is never sent.
+
 Design review findings
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -242,7 +307,7 @@ A copy of the receive pipeline model, kept outside the repository, with the RTL'
 Runs
 ----
 
-Times are wall-clock on four threads of a 15-core machine that ran other jobs at the same time. A failing run stops at the first violation, and the states it explores before that vary from run to run with thread timing. Replayed flits carry the ack and nak of the time they are replayed (*Replay* in the interface). One that kept its first ack could, after a long REPLAY_TIMEOUT, carry a value more than 1024 less the window behind, which the window test would take for a new one. At the model's size both forms pass.
+Times are wall-clock on four threads of a 15-core machine that ran other jobs at the same time. A failing run stops at the first violation, and the states it explores before that vary from run to run with thread timing. Most of a passing link run is spent proving the liveness property after the states have been explored (42 s of the 163 s of the run below). Rows marked *earlier model* were run before the host's restart was added, with the two scenarios of that model. Replayed flits carry the ack and nak of the time they are replayed (*Replay* in the interface). One that kept its first ack could, after a long REPLAY_TIMEOUT, carry a value more than 1024 less the window behind, which the window test would take for a new one. At the model's size both forms pass.
 
 .. list-table::
    :header-rows: 1
@@ -253,31 +318,51 @@ Times are wall-clock on four threads of a 15-core machine that ran other jobs at
      - Time
      - Result
    * - Link
-     - 5,479,100
-     - 42,631,105
-     - 107 s
+     - 7,053,266
+     - 55,963,494
+     - 163 s
      - Pass
-   * - Link, replayed flits keeping the ack and nak of their first sending
+   * - Link, requests ignored while the block is up
+     - 6,644,486
+     - 52,551,546
+     - 139 s
+     - Deadlock (liveness)
+   * - Link, without the guard after a restart
+     - 560,636
+     - 2,909,462
+     - 2 s
+     - Credit returned beyond the pool
+   * - Link, without the wait for abandoned reads
+     - 295,541
+     - 1,401,985
+     - 1 s
+     - Response to an abandoned command
+   * - Link, without the init guard
+     - 392,292
+     - 1,886,129
+     - 2 s
+     - Credit returned beyond the pool
+   * - Link, without acknowledgement of duplicates
+     - 1,577,060
+     - 11,952,114
+     - 34 s
+     - Deadlock (liveness)
+   * - Link, with none of the five rules
+     - 370,247
+     - 2,071,646
+     - 2 s
+     - Credit returned beyond the pool
+   * - Link, a request reaching the host while the block is up counted as an error
+     - 5,512
+     - 14,955
+     - 0 s
+     - Request reaches the host while the block is up
+   * - Link, earlier model, replayed flits keeping the ack and nak of their first sending
      - 5,679,496
      - 44,018,979
      - 119 s
      - Pass
-   * - Link, without the init guard
-     - 571,233
-     - 2,941,942
-     - 2 s
-     - Credit returned beyond the pool
-   * - Link, without acknowledgement of duplicates
-     - 1,284,917
-     - 9,680,901
-     - 19 s
-     - Deadlock (liveness)
-   * - Link, with neither rule, as the interface was first written
-     - 308,562
-     - 1,696,992
-     - 1 s
-     - Credit returned beyond the pool
-   * - Link, init answers judged by the time they are sent
+   * - Link, earlier model, init answers judged by the time they are sent
      - 1,217,273
      - 6,990,541
      - 5 s
@@ -315,11 +400,11 @@ To show that the checks can fail, faults were put into copies of the models outs
      - States
      - Time
      - Result
-   * - Link: the block uses the ack and nak fields of accepted flits only
+   * - Link, earlier model: the block uses the ack and nak fields of accepted flits only
      - 5,327,670
      - 118 s
      - Deadlock (liveness)
-   * - Link: the block ignores the ack and nak fields of flits ahead of the expected number
+   * - Link, earlier model: the block ignores the ack and nak fields of flits ahead of the expected number
      - 5,477,692
      - 113 s
      - Pass. A later replayed or idle flit always carries the same acknowledgement, so this fault is not seen at the model's size.
@@ -328,4 +413,4 @@ To show that the checks can fail, faults were put into copies of the models outs
      - 2 s
      - Bypassed flit collides in register 4
 
-``make model`` passes both models in 3 minutes 34 seconds, compilation included, with the figures of the rows *Link* and *Receive pipeline* above. It also failed, as it should, on copies without the init guard and without acknowledgement of duplicates, and on a run limited to 5 s.
+``make model`` passes both models in 4 minutes 26 seconds, compilation included, with the figures of the rows *Link* and *Receive pipeline* above. The link model alone takes 163 s of its five minutes. Before the host's restart was added, ``make model`` also failed, as it should, on copies without the init guard and without acknowledgement of duplicates, and on a run limited to 5 s.
