@@ -245,9 +245,9 @@ A command accepted before the restart may or may not have been carried out, and 
 
 The host must keep these rules:
 
-* While its link is down, after its own restart or reset, it sends requests, and comes up on the first request from the block.
+* While its link is down, after its own restart or reset, it sends requests, and comes up on the first request from the block, which it answers.
 * While its link is up, it answers every request from the block with one answer, and takes each as a restart of the block: it starts again at sequence 0, empties its replay buffer, sets its credits to zero and abandons every command that has not completed.
-* A request from the block reaches the host only while the block is down, so a host that restarts on it never sees a sequenced flit from before the block's restart.
+* The block sends requests only while its link is down, and its first sequenced flit follows its last request on the link, so a host that restarts on a request never takes a sequenced flit sent before the block's own restart.
 
 Receiving
 ~~~~~~~~~
