@@ -67,9 +67,7 @@
       "+test=reset_twice",
       "+test=link_rules",
       "+test=staging",
-      "+test=slots",
-      "+test=nak_oldest",
-      "+test=host_restart"
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",

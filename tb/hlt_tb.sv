@@ -1869,6 +1869,9 @@ module hlt_tb;
     wait_plan(3000);
     drain(3000);
     check_counters(0, 0);
+
+    // the host's own restarts, from the quiet link
+    phase_host_restart();
   endtask
 
   task automatic run_link_rules();
@@ -1979,18 +1982,28 @@ module hlt_tb;
     check_counter_clear(COUNT_NAK);
     check_counter_clear(COUNT_TIMEOUT);
     check_counters(0, 0);
+
+    // naks at the oldest unacknowledged flit, on the quiet link
+    phase_nak_oldest();
   endtask
 
   // the host's nak carries the block's oldest unacknowledged flit, and the block's nak the host's
   localparam int NAK_REPLAY_BOUND = 16;
 
-  task automatic run_nak_oldest();
+  task automatic phase_nak_oldest();
     logic [9:0]  oldest;
     logic [31:0] value;
     int          replays_before;
+    int          timeouts_before;
     int          waited;
     host.strict = 1'b1;
-    start_up();
+    clear_counters();
+    timeouts_before = host.timeouts;
+    host_naks_checked = 0;
+    host_naks_at_oldest = 0;
+    nak_rx_cycle = 0;
+    nak_rx_value = '0;
+    nak_rx_at_oldest = 1'b0;
     ring_check(1'b1, REG_REPLAY_TIMEOUT, 32'd65535);
     wait_cycles(200);
     if (!everything_quiet() || ack_latest != device_next) begin
@@ -2066,7 +2079,19 @@ module hlt_tb;
     if (host_naks_at_oldest == waited) begin
       error("bench: no nak from the block reached the host at its oldest unacknowledged flit");
     end
+    if (host.timeouts != timeouts_before) begin
+      error($sformatf("host replay timer expired %0d times in the nak phase", host.timeouts - timeouts_before));
+    end
     check_counters(0, 0);
+  endtask
+
+  // a phase that follows another starts with the counters at 0, as after a reset
+  task automatic clear_counters();
+    for (int index = 0; index < 8; index++) begin
+      if (index != COUNT_TIMEOUT && model.counter[index] != 0) begin
+        ring_check(1'b1, 8'h10 + 8'(index), '0);
+      end
+    end
   endtask
 
   // wait for the block to take a host request, and return the cycle it was on the receive pins
@@ -2121,7 +2146,7 @@ module hlt_tb;
     end
   endtask
 
-  task automatic run_host_restart();
+  task automatic phase_host_restart();
     longint      down_cycle;
     longint      held_cycle;
     longint      port_cycle;
@@ -2131,11 +2156,32 @@ module hlt_tb;
     int          ignored_before;
     int          dropped_before;
     int          returned_before;
+    int          restarts_before;
+    int          issued_before;
+    int          abandoned_returned_before;
+    int          host_restarts_before;
+    int          host_requests_before;
+    int          host_answers_before;
+    int          late_before;
     logic [7:0]  held_tag;
     logic [39:0] port_addr;
     string       port_kind;
     logic [39:0] write_addr;
-    start_up();
+    host.strict = 1'b0;
+    clear_counters();
+    restart_tail_flits = 0;
+    requests_seen = 0;
+    answers_ignored = 0;
+    answers_busy = 0;
+    requests_dropped = 0;
+    init_early = 0;
+    restarts_before = model.restarts;
+    issued_before = model.abandoned_issued;
+    abandoned_returned_before = model.abandoned_returned;
+    host_restarts_before = host.restarts;
+    host_requests_before = host.requests_sent;
+    host_answers_before = host.answers_sent;
+    late_before = host.late_responses;
     controller.latency_min = 40;
     controller.latency_max = 150;
     host.generating = 1'b1;
@@ -2183,7 +2229,7 @@ module hlt_tb;
     requests_before = requests_seen;
     partial_write_armed = 1'b1;
     host.restart();
-    wait_block_down(1, down_cycle);
+    wait_block_down(restarts_before + 1, down_cycle);
     wait_cycles(40);
     if (requests_seen == requests_before) begin
       error("block sent no request after the host's restart");
@@ -2204,7 +2250,7 @@ module hlt_tb;
     if (requests_dropped == dropped_before) begin
       error("bench: the second restart's request did not reach the block");
     end
-    if (model.restarts != 1) begin
+    if (model.restarts != restarts_before + 1) begin
       error("bench: the second restart's request was taken as a restart");
     end
 
@@ -2225,8 +2271,9 @@ module hlt_tb;
     end
     held_cycle = model.now;
     check_restart_up(1, down_cycle, held_cycle);
-    if (model.abandoned_issued != 1) begin
-      error($sformatf("%0d commands issued after the restart, expected the one waiting at the port", model.abandoned_issued));
+    if (model.abandoned_issued - issued_before != 1) begin
+      error($sformatf("%0d commands issued after the restart, expected the one waiting at the port",
+                      model.abandoned_issued - issued_before));
     end
 
     // restart 3, with answers still in flight to the block and the write waiting at the port
@@ -2234,7 +2281,7 @@ module hlt_tb;
     wait_cycles(15);
     ignored_before = answers_ignored;
     host.restart();
-    wait_block_down(2, down_cycle);
+    wait_block_down(restarts_before + 2, down_cycle);
     $display("restart 3: %0d answers reached the block while it was up, %0d of them after the restart", answers_ignored,
              answers_ignored - ignored_before);
     if (answers_ignored == ignored_before) begin
@@ -2260,11 +2307,12 @@ module hlt_tb;
     host.generating = 1'b1;
     wait_cycles(500);
     host.restart();
-    wait_block_down(3, down_cycle);
+    wait_block_down(restarts_before + 3, down_cycle);
     wait_cycles(20);
     check_restart_up(4, down_cycle, 0);
     $display("%0d flits from before the restarts followed them, %0d abandoned commands issued, %0d abandoned reads returned; block answers dropped: %0d before the guard ended, %0d with commands unfinished",
-             restart_tail_flits, model.abandoned_issued, model.abandoned_returned, init_early, answers_busy);
+             restart_tail_flits, model.abandoned_issued - issued_before, model.abandoned_returned - abandoned_returned_before,
+             init_early, answers_busy);
 
     // traffic resumes and drains
     host.generating = 1'b1;
@@ -2272,7 +2320,8 @@ module hlt_tb;
     drain(5000);
     partial_write_armed = 1'b0;
     $display("host restarted %0d times, sent %0d requests and answered %0d; %0d responses to abandoned commands reached it",
-             host.restarts, host.requests_sent, host.answers_sent, host.late_responses);
+             host.restarts - host_restarts_before, host.requests_sent - host_requests_before,
+             host.answers_sent - host_answers_before, host.late_responses - late_before);
     ring_check(1'b0, REG_STALE_RESPONSES, '0);
     ring_check_status(1'b1);
     check_counters(0, 0);
@@ -2593,8 +2642,6 @@ module hlt_tb;
       "link_rules":  run_link_rules();
       "staging":     run_staging();
       "slots":       run_slots();
-      "nak_oldest":  run_nak_oldest();
-      "host_restart": run_host_restart();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
 
