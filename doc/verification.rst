@@ -3,7 +3,7 @@ Verification of the host-link terminator
 
 The block is verified at its ports by a self-checking testbench, ``hlt_tb``, written from *Interface of the host-link terminator* and *Specification of the host-link terminator* without reference to the RTL of the units. A transaction-level reference model, the package ``hlt_ref_pkg``, predicts every controller command from the flits that the block accepts, every host-visible response from the controller's responses, and the value of every register. Its CRC-32 is written from the interface's definition and is checked at the start of each run against zlib's value for the bytes 0 to 59 (0xB0EC7FEE).
 
-Each run is built by Verilator and also runs in the four-state simulator. It prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` with the number of errors otherwise. A watchdog ends a run after 120 us of simulated time. The fourteen runs together take about two seconds in Verilator and about six seconds in the simulator.
+Each run is built by Verilator and also runs in the four-state simulator. It prints ``BENCH PASS`` as its last line when no check failed, and ``BENCH FAIL`` with the number of errors otherwise. A watchdog ends a run after 120 us of simulated time. The twelve runs together take under two seconds in Verilator and 7 to 11 seconds in the simulator, depending on the machine's load.
 
 Bench structure
 ---------------
@@ -74,7 +74,7 @@ The first rule keeps out flits that may sit in staging. The third admits back-to
 Runs
 ----
 
-Each run is selected by its plusarg. Every run also applies the checks above and, at its end, drains all traffic and reads every counter over the ring.
+Each run is selected by its plusarg. Every run also applies the checks above and, at its end, drains all traffic and reads every counter over the ring. The ``reset_twice`` and ``link_rules`` runs have a later phase, which starts from the quiet link that the earlier phases leave. Any counter that has counted is first cleared by a write, so the phase starts with every counter at 0.
 
 .. list-table::
    :header-rows: 1
@@ -116,12 +116,12 @@ Each run is selected by its plusarg. Every run also applies the checks above and
      - No read is issued with a tag in use, STATUS reads 256 tags in use with the link up, the host is credit-starved, and all credits return afterwards.
      -
    * - ``+test=reset_twice``
-     - After each link-up the host's flit 0 is a write. The block is reset again for 10 cycles, 20, 80, 125 and 200 cycles after the init flit that brought the link up. At 20 cycles the write has not yet left the host, and from 80 cycles on it has. In the first two rounds answers to the block's earlier init flits are still in flight and reach it after the reset (76 and 22 of them), so the second round is the protocol model's counterexample. Traffic follows the last initialization. The round trip is 100 ns.
-     - Stale init answers are dropped, the host receives init flits with the up flag at 0 after every reset, and the link comes up no earlier than 1,024 cycles after the reset. The write completes or is abandoned at the host's restart and never issues after the reset. Credits stay within the pools at the host and in the block's grants.
+     - After each link-up the host's flit 0 is a write. The block is reset again for 10 cycles, 20, 80, 125 and 200 cycles after the init flit that brought the link up. At 20 cycles the write has not yet left the host, and from 80 cycles on it has. In the first two rounds answers to the block's earlier init flits are still in flight and reach it after the reset (76 and 22 of them), so the second round is the protocol model's counterexample. Traffic follows the last initialization. The round trip is 100 ns. Then, from the quiet link, the host restarts its link four times. The first comes in traffic, with ``mc_cmd_ready`` held low, responses held at the controller, ten command flits and twelve data flits sent behind the waiting command, and a write whose line is five words short. The port opens 150 cycles after the restart, every abandoned read but one returns after 250, and the last after 1,300. The second restart comes 500 cycles after the first, while the block is down. The third follows the first flits of the next link-up, with answers to the block's requests still in flight and a write waiting at the closed port until 1,300 cycles after the restart. The fourth comes in workload traffic with the controller ready. Traffic then resumes and drains.
+     - Stale init answers are dropped, the host receives init flits with the up flag at 0 after every reset, and the link comes up no earlier than 1,024 cycles after the reset. The write completes or is abandoned at the host's restart and never issues after the reset. Credits stay within the pools at the host and in the block's grants. In the restart phase STATUS shows the link down during each restart, and the block sends requests. Only the waiting command is taken in the first restart, unchanged, and the partly sent write never issues. The second request is dropped and the guard runs on from the first. The link comes up after the guard and after the last abandoned read or the waiting write, answers that arrive while it is up change nothing, the first flits grant the full pools, and no response of an abandoned command reaches the host. STALE_RESPONSES and every other counter read the model's values, and the host ends with full pools.
      - R3, M1
    * - ``+test=link_rules``
-     - The host sends a write's command flit with a window of one flit and its replay timer at 200 cycles, and holds the data. Every flit from the block that carries the acknowledgement of that flit is corrupted until the host's replay reaches the block. Then REPLAY_TIMEOUT is written to 1,000, the host goes silent while read responses stream out, and two answers (init flits with the up flag at 1) reach the block, one with ``nak`` set and ``ack`` at the oldest unacknowledged flit and one with ``ack`` at the newest. Last, one flit in each direction is corrupted during traffic.
-     - The block sent nothing for at least 20 cycles before the replay arrived, answers it with the acknowledgement within 40 cycles, and the write completes once its data is sent. No replay follows the init flits, NAKS_RECEIVED is unchanged, and the timer's replay starts at the oldest unacknowledged flit. CRC_ERRORS, SEQ_ERRORS, DUPLICATES, NAKS_RECEIVED and REPLAY_TIMEOUTS read their counts, a write returns 0, and they then read 0.
+     - The host sends a write's command flit with a window of one flit and its replay timer at 200 cycles, and holds the data. Every flit from the block that carries the acknowledgement of that flit is corrupted until the host's replay reaches the block. Then REPLAY_TIMEOUT is written to 1,000, the host goes silent while read responses stream out, and two answers (init flits with the up flag at 1) reach the block, one with ``nak`` set and ``ack`` at the oldest unacknowledged flit and one with ``ack`` at the newest. Last, one flit in each direction is corrupted during traffic. Then, on the quiet link, REPLAY_TIMEOUT is written to 65,535, the host holds its acknowledgement at the block's next flit ``n``, and flit ``n`` is corrupted on its way to the host, so the host's NAK carries ``n`` while ``n`` is the oldest unacknowledged flit. Then, with the host's window empty, its next command flit is corrupted, so the block's NAK carries the host's oldest unacknowledged flit.
+     - The block sent nothing for at least 20 cycles before the replay arrived, answers it with the acknowledgement within 40 cycles, and the write completes once its data is sent. No replay follows the init flits, NAKS_RECEIVED is unchanged, and the timer's replay starts at the oldest unacknowledged flit. CRC_ERRORS, SEQ_ERRORS, DUPLICATES, NAKS_RECEIVED and REPLAY_TIMEOUTS read their counts, a write returns 0, and they then read 0. In the NAK phase the block replays once, from ``n``, within 16 cycles of the NAK on the receive pins. NAKS_RECEIVED reads 1 and REPLAY_TIMEOUTS 0. The host keeps its flits and replays from the block's NAK. The run prints the NAK and replay cycles.
      - M2, R5
    * - ``+test=staging``
      - The host sends back to back and the controller is always ready. Command flits C1 (a write), C2 and C3 (reads), the write's line in two data flits, then C4 (one or two reads) 0 to 24 cycles after the data, one offset after another. Then four rounds of a flit with two writes followed by 10 or 30 flits of a read and a write and their data, so that both staging rings hold flits while the first write waits for its line: data after the commands, between them, partly ahead, and in the last round paced at 10 flits in 11 cycles. Last, ``mc_cmd_ready`` is held low, the host spends all its command credits, and it sends two command flits beyond the pool.
@@ -130,14 +130,6 @@ Each run is selected by its plusarg. Every run also applies the checks above and
    * - ``+test=slots``
      - Command flits with a read or a write at every starting slot behind slots with op 0 or 3, a write whose byte-enable slot would lie at ``slots``, pairs of reads and writes in all four orders with a bad slot between them or a third command after them, and 60 random arrangements. Addresses are random over 40 bits and host tags over 16, and some command and data flits carry other bits in their unused slots. Then two reads, of which the controller returns the second and, while the first is held back, a second response for the same tag with other data. Last, with REPLAY_WINDOW at 1 and the host's acknowledgement held back, 0 to 7 writes and then two reads are sent, so that the block queues their completions and headers and a read header goes out at every slot of a command flit.
      - Every field at the controller port and SLOT_ERRORS match the model. Data flits with fewer than seven words and command flits with fewer than seven headers from the block are seen. The second response is taken and dropped (STALE_RESPONSES is 1) and the line sent to the host is the first response's. Read response headers are seen in slots 0 to 6. SLOT_ERRORS and STALE_RESPONSES clear when written.
-     -
-   * - ``+test=nak_oldest``
-     - REPLAY_TIMEOUT written to 65,535. With the link quiet, the host holds its acknowledgement at the block's next flit ``n`` and flit ``n`` is corrupted on its way to the host, so the host's NAK carries ``n`` while ``n`` is the oldest unacknowledged flit. Then, with the host's window empty, its next command flit is corrupted, so the block's NAK carries the host's oldest unacknowledged flit.
-     - The block replays once, from ``n``, within 16 cycles of the NAK on the receive pins. NAKS_RECEIVED reads 1 and REPLAY_TIMEOUTS 0. The host keeps its flits and replays from the block's NAK. The run prints the NAK and replay cycles.
-     -
-   * - ``+test=host_restart``
-     - The host restarts its link four times. The first comes in traffic, with ``mc_cmd_ready`` held low, responses held at the controller, ten command flits and twelve data flits sent behind the waiting command, and a write whose line is five words short. The port opens 150 cycles after the restart, every abandoned read but one returns after 250, and the last after 1,300. The second restart comes 500 cycles after the first, while the block is down. The third follows the first flits of the next link-up, with answers to the block's requests still in flight and a write waiting at the closed port until 1,300 cycles after the restart. The fourth comes in workload traffic with the controller ready. Traffic then resumes and drains.
-     - STATUS shows the link down during each restart, and the block sends requests. Only the waiting command is taken in the first restart, unchanged, and the partly sent write never issues. The second request is dropped and the guard runs on from the first. The link comes up after the guard and after the last abandoned read or the waiting write, answers that arrive while it is up change nothing, the first flits grant the full pools, and no response of an abandoned command reaches the host. STALE_RESPONSES and every other counter read the model's values, and the host ends with full pools.
      -
 
 The findings are those of *Design review* (R1 to R11 from the review, M1 and M2 from the protocol models) and the bypass case of *Protocol models of the host-link terminator*. Findings R7, R8 and R9 concern hold timing, utilization and macro placement, and are covered by the flow's runs, not by the testbench.
@@ -174,7 +166,7 @@ Known gaps
 * Latency is checked only for commands that meet the conditions of the latency rule (listed above), so a command behind a run of reads that fills the tag-map write queue is not timed.
 * The bounds on the answer to a duplicate (40 cycles) and on the first flit after link-up (60 cycles) are the bench's own, not the documents'.
 * The content of the flits that leave the block after a host request (the 12-cycle tail) is not checked, and the cycle at which the link comes up after a restart is known only within the bands above.
-* In the host restart run the first three restarts meet a closed controller port, so the issue window of 6 cycles is exercised only by the fourth.
+* In the restart phase of the ``reset_twice`` run the first three restarts meet a closed controller port, so the issue window of 6 cycles is exercised only by the fourth.
 
 Running
 -------
