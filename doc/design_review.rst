@@ -116,12 +116,12 @@ A second reading of the plan and the requirements, after the block was signed of
      - The NAK carries "the sequence number being acknowledged". Read as the last accepted flit, it lies outside the partner's window and is ignored, so recovery waits for the timer. Read as the first missing flit under a cumulative ACK rule, it retires that flit and the link hangs.
      - Serious
      - Already in the specification: ``ack`` is the first flit not yet accepted, a NAK asks for a replay from that number, and the window includes both ends. The wording is now explicit about a NAK at the oldest unacknowledged flit.
-     - ``nak_oldest`` (NAK at the oldest flit in each direction with the timer at 65,535), ``crc``
+     - ``link_rules`` (its last phase: a NAK at the oldest flit in each direction with the timer at 65,535), ``crc``
    * - S3
      - About a hundred init answers reach the device after the first one brought the link up. If an init flit restarts the device, it reuses sequence numbers the host has already accepted. If the device ignores init flits while up, a host that restarts alone never gets the link back.
      - Serious
      - Init flits are requests (up flag 0) or answers (flag 1). The block comes up only on an answer, after its guard, and ignores answers while up. A request while up means the host restarted, so the link goes down, every command the block holds is abandoned without a response, and the link comes up again after the guard once the abandoned reads have returned.
-     - ``host_restart`` (four restarts of the host's link in traffic), ``link_rules``, ``reset_twice``; protocol model ``link``
+     - ``reset_twice`` (its last phase: four restarts of the host's link in traffic), ``link_rules``; protocol model ``link``
    * - S4
      - The unit of a credit is not stated. One credit a flit at the host and one a command at the device overflows staging with two-command flits, and the opposite readings starve the host.
      - Serious

@@ -18,7 +18,7 @@ After a core reset the block sends init requests until it receives an answer fro
 PHY connection
 --------------
 
-The PHY presents one aligned flit a cycle on ``phy_rx_flit`` with ``phy_rx_valid`` and cannot be stalled. It takes a transmit flit in every cycle in which ``phy_tx_valid`` is high and has no ready signal; the block sends at most 10 flits in any 11 cycles, which matches the link's 64 GB/s. The flit buses leave the block's south edge in the PHY's lane order: lane ``L`` carries bits ``32L+31`` to ``32L`` of both buses, lane 0 at the west end, and the receive and transmit bits of one lane stand together. The PHY's retiming stage takes 590 ps of each 909 ps cycle, so the block's port registers sit at the pins and the chip must route these buses to the PHY with no logic between.
+The PHY presents one aligned flit a cycle on ``phy_rx_flit`` with ``phy_rx_valid`` and cannot be stalled. It takes a transmit flit in every cycle in which ``phy_tx_valid`` is high and has no ready signal; the block sends at most 10 flits in any 11 cycles, which matches the link's 64 GB/s. The flit buses leave the block's south edge in the PHY's lane order: lane ``L`` carries bits ``32L+31`` to ``32L`` of both buses, lane 0 at the west end, and the receive and transmit bits of one lane stand together. The PHY's retiming stage takes 590 ps of each 909 ps cycle, so the block's port registers are the first cells behind the pins and the chip must route these buses to the PHY with no logic between.
 
 Controller connection
 ---------------------

@@ -360,7 +360,7 @@ The RTL is frozen at the RTL of commit 865c7c8. Synthesis of that RTL gives 35,0
 
 The outline stays fixed from then on. The floorplan stage builds it from these figures and fails when the netlist no longer meets 52% within 0.25 points. The restart of the link by the host (*Design review*, S3) changed the RTL after the freeze by four flip-flops and a few gates. Synthesis then gives 35,018 cells (10,818 flip-flops), and the frozen outline is at 52.01% utilization.
 
-The macros form one band across the middle of the core in mirrored pairs, whose pins (all on the macros' left edges, in M4) face a shared channel that holds their input and output registers and hold buffers. The macros block M1 to M4, so M5 to M7 run over the band. From west to east: the tag map and the staging pair, below the command pins in the north-west; the replay pairs in the middle, above the middle of the south edge; the reorder pairs in the east, below the read-response pins in the north-east. The replay read bus reaches lanes 0 and 15, so it is registered once before the replay-or-new select. The south band holds the PHY port registers in lane order, the receive CRC check and the transmit CRC and select. The north band holds the controller port registers, command issue and response intake. Clock, reset, ring and scan pins and the ring node are at the west end.
+The macros form one band across the middle of the core in mirrored pairs, whose pins (all on the macros' left edges, in M4) face a shared channel that holds their input and output registers and hold buffers. The macros block M1 to M4, so M5 to M7 run over the band. From west to east: the tag map and the staging pair, below the command pins in the north-west; the replay pairs in the middle, above the middle of the south edge; the reorder pairs in the east, below the read-response pins in the north-east. The replay read bus reaches lanes 0 and 15, so it is registered once before the replay-or-new select. The south band holds the PHY port registers, the receive CRC check and the transmit CRC and select. The placer keeps every port register within 27 um of the south edge but does not hold it to its lane. The transmit port registers sit at their pins (median 3 um away along the edge), while the receive port registers are drawn toward the CRC trees and the check register (median 43 um, at most 174 um, run *link-restart*). Their input paths are timed with their wires at sign-off, where the worst of them has 7 ps of setup slack. The north band holds the controller port registers, command issue and response intake. Clock, reset, ring and scan pins and the ring node are at the west end.
 
 Pins: PHY buses on the south edge in lane order, lane 0 at the west end, the receive and transmit bits of one lane together; controller ports on the north edge; clocks, resets, ring and scan on the west edge. Signals route on M1 to M7. Power uses the M1 rails, straps on M2 to M7 as the grid needs, and M8 and M9; the block's power pins are on M9. Static IR drop must stay under 3% on each rail with 6 mW for each 256x128 macro, 5 mW for each 64x256 and 2 mW for the 256x34.
 

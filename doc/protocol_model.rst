@@ -235,7 +235,7 @@ With the earlier rule, in which the block ignores every init flit while its link
 
 Rule (*Initialization*): a request received with a good CRC while the link is up restarts the block's link. The link model passes with this rule (constant ``RESTART_ON_REQUEST``), and fails as above without it.
 
-The bench's ``host_restart`` run covers it, and fails on the RTL from before the rule, where the block sends no request after the host's restart.
+The restart phase of the bench's ``reset_twice`` run covers it, and fails on the RTL from before the rule, where the block sends no request after the host's restart.
 
 Stale answer after a restart by the host
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,7 +254,7 @@ The host never restarts on this second coming-up. It drops the block's new flit 
 
 Rule (*Initialization*): after a restart by the host the guard runs from the restart, as after a core reset, so A2, the answer to a request sent before the link went down, is dropped. The link model passes with this rule (constant ``RESTART_GUARD``), and fails as above without it.
 
-The bench's ``host_restart`` run covers it: its third restart of the host comes while answers to the block's requests are in flight, and the run checks that the block comes up no earlier than 1,024 cycles after the request that took it down, that the answers in flight change nothing, and that the credits granted never exceed the pools.
+The restart phase of the bench's ``reset_twice`` run covers it: its third restart of the host comes while answers to the block's requests are in flight, and the run checks that the block comes up no earlier than 1,024 cycles after the request that took it down, that the answers in flight change nothing, and that the credits granted never exceed the pools.
 
 Abandoned read after a restart by the host
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +271,7 @@ If the block comes up without waiting for its abandoned reads, the link model fa
 
 Rule (*Initialization*): the block comes up only when no local tag is in use and ``mc_cmd_valid`` is low. The link model passes with this rule (constant ``WAIT_FOR_ABANDONED``), and fails as above without it. The model checks the tag part only (see *Link model*).
 
-The bench's ``host_restart`` run covers it: at its first restart of the host the controller holds a read's response back for longer than the guard, and the run checks that the link stays down until the response has been taken, and that no response to an abandoned command reaches the host.
+The restart phase of the bench's ``reset_twice`` run covers it: at its first restart of the host the controller holds a read's response back for longer than the guard, and the run checks that the link stays down until the response has been taken, and that no response to an abandoned command reaches the host.
 
 Design review findings
 ~~~~~~~~~~~~~~~~~~~~~~
