@@ -117,3 +117,30 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 23,072
+   * - link-restart, run 2
+     - aed4a17
+     - detailed route
+     - +19.7
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - -
+   * - link-restart, run 4
+     - 389031e
+     - detailed route
+     - +21.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 23,084
+   * - signoff-6
+     - 729ed76, whole sign-off with --record
+     - sign-off (fails the bench's run count)
+     - +7.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 23,084
