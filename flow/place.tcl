@@ -59,8 +59,8 @@ check_routability -report_file [file join $folder congestion.rpt]
 global_route
 estimate_parasitics -global_routing
 
-# scan_en is held at 0 in func, so setup repair after the tree sees the buffers of its tree as free to
-# remove and merges their loads past the fanout limit, which the shift mode needs. The tree is kept as placed.
+# Setup repair after the tree removed buffers of the scan_en tree, which func timing does not see, and
+# merged their loads past the fanout limit that the shift mode needs. The tree is kept as placed.
 set scan_enable_buffers {}
 set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
 while {[llength $nets]} {

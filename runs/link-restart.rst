@@ -34,7 +34,7 @@ The host's restart of the link (*Design review*, S3) added four flip-flops and t
 
 Outline. The floorplan stage sized the core from each netlist, so the changed netlist moved the core from 287.388 to 287.334 um wide. The outline is fixed at the freeze, so the stage now builds the frozen outline and fails when utilization leaves 52% by more than 0.25 points. The new netlist fills it to 52.01%.
 
-Scan enable tree. The final floorplan check failed on the second run with ``a net of the scan_en tree has 56 pins``, against a fanout limit of 32. The check passed after placement and failed from the tree stage on. Setup repair after the tree removed 212 buffers, among them buffers of the scan_en tree, since ``scan_en`` is held at 0 in the functional constraints and their loads look free to merge. Marking the tree's buffers as fixed after design repair (run 3) missed the rebuffers that setup repair at placement adds to the tree, so the tree's buffers are now marked at the end of the placement stage (552 buffers), and the widest net of the tree stays at 33 pins through detailed routing.
+Scan enable tree. The final floorplan check failed on the second run with ``a net of the scan_en tree has 56 pins``, against a fanout limit of 32. The check passed after placement and failed from the tree stage on. Setup repair after the tree removed 212 buffers. With the tree's buffers marked as fixed the widest net keeps its 33 pins, so buffers of the scan_en tree were among those removed. ``scan_en`` is held at 0 in the functional constraints, so nothing in the functional timing keeps them. Marking the tree's buffers as fixed after design repair (run 3) missed the rebuffers that setup repair at placement adds to the tree, so the tree's buffers are now marked at the end of the placement stage (552 buffers), and the widest net of the tree stays at 33 pins through detailed routing.
 
 RC correlation. On the second run M6 capacitance read -5.6% against extraction, over the 5% limit; on the fourth it read -2.6%, with every layer within 2.6%. The calibrated values in ``flow/rc_layers.tcl`` were not regenerated. M6 carries about 82 mm of wire in either run, so the difference comes from how densely the neighbours of M6 wires run in each routing, and the margin to the limit is small.
 
