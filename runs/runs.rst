@@ -144,3 +144,12 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 23,084
+   * - signoff-7
+     - 7f5e6b7, clean checkout, make signoff
+     - sign-off
+     - +7.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 23,084

@@ -1,42 +1,42 @@
 # hlt: host-link terminator
 
-`hlt` ends the host's serial memory link at the data-link layer of a DDR5 memory-expansion buffer chip. It checks, sequences and acknowledges the 64-byte flits that the PHY delivers, issues their commands to the memory-controller fabric, puts out-of-order read data back into host order, and sends the responses in flits that it keeps for replay until they are acknowledged. It is one flat block in ASAP7 at 1.1 GHz with 11 SRAM macros, 35,045 synthesized cells and 53,778 placed cells.
+`hlt` ends the host's serial memory link at the data-link layer of a DDR5 memory-expansion buffer chip. It checks, sequences and acknowledges the 64-byte flits that the PHY delivers, issues their commands to the memory-controller fabric, puts out-of-order read data back into host order, and sends the responses in flits that it keeps for replay until they are acknowledged. It is one flat block in ASAP7 at 1.1 GHz with 11 SRAM macros, 35,007 synthesized cells and 54,367 placed cells.
 
 ![Placed block: macro band across the middle, PHY lanes on the south edge, controller ports on the north edge](doc/hlt_placed.png)
 
 The picture is made by `make readme-picture` from the placement stage.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit ae2ff8a rebuilt the block from its RTL to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed (run *signoff-5* in [runs/](runs/runs.rst)). Later commits change only documents and comments. The RTL is frozen (see the specification, section *Floorplan*).
+**Status: signed off.** `make signoff` from a clean checkout of commit 7f5e6b7 rebuilt the block from its RTL to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed (run *signoff-7* in [runs/](runs/runs.rst)). Later commits change only documents, run records and one comment in a layout script. The RTL was frozen at commit 865c7c8 and changed once after that, for the host's restart of the link (second review of the plan, case S3 in *Design review*); the outline stayed as frozen.
 
 ## Targets and results
 
-Figures are from run *signoff-5* (commit ae2ff8a), read from the sign-off report or from the project's own checks.
+Figures are from run *signoff-7* (commit 7f5e6b7), read from the sign-off report or from the project's own checks.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 909 ps, slack at least 0 | +15.3 ps (func), +181.8 ps (shift) |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | +6.9 ps (FF), +19.1 ps (SS) |
+| Core clock, setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 909 ps, slack at least 0 | +7.0 ps (func), +222.2 ps (shift) |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | +8.2 ps (FF), +20.0 ps (SS) |
 | Ring clock and scan shift | 10 ns | met in both modes |
-| PHY input and output delay | 590 ps from the mean clock arrival | met; port registers within 12.0 ps of the mean (window 30 ps) |
+| PHY input and output delay | 590 ps from the mean clock arrival | met; port registers within 15.6 ps of the mean (limit 45.5 ps) |
 | Controller, other functional ports, ring | 410 ps, 410 ps, 5 ns | met |
-| Clock skew, latency, clock-pin slew | slew at most 60 ps | 22.6 ps, 301 ps, 32.1 ps |
+| Clock skew, latency, clock-pin slew | slew at most 60 ps | 28.8 ps, 301 ps, 39.7 ps |
 | Slew, capacitance, fanout | Liberty's and the constraints' limits | 13 of 13 items pass |
 | SLVT share | at most 28% of cells | 0% (LVT 13%, RVT 87%) |
-| Utilization at the floorplan | 52% | 52.02% (55.9% after the tree and repair) |
+| Utilization at the floorplan | 52% | 52.01% (56% after the tree and repair) |
 | Outline | 2:1 | die 291.708 x 147.960 um (43,161 um2), core aspect 2.001 |
 | Pin sides and lane order | PHY south in lane order, controller north, clocks, ring and scan west | pass |
 | Routing layers | signals M1 to M7, power on M8 and M9 | pass |
-| Static IR drop | at most 3% per rail | 2.77% VDD, 2.73% VSS |
-| RC correlation, M2 to M7 | pre-route R and C within 5% of extraction | pass (worst M7 capacitance, about 4%) |
+| Static IR drop | at most 3% per rail | 2.76% VDD, 2.73% VSS |
+| RC correlation, M2 to M7 | pre-route R and C within 5% of extraction | pass (worst M6 capacitance, -2.6%) |
 | Stage margins | at most 8% of the period (72.7 ps), optimism at most 15 ps at 95% of the 1,000 worst endpoints | 65, 50 and 10 ps; pass |
 | DRC, LVS, routing | no violation | 0 router violations, DRC and LVS pass |
 | Command latency | at most 8 cycles (7 for the first command) | met in every bench run (7 and 8) |
 | Throughput of the workload | at least 34.5 GB/s (DRAM limit 35.2) | 34.88 GB/s |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.0% branches |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.4% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 |
 | Scan | 16 core chains and a ring chain, every chain shifts | 16 chains of 668 to 669 flops, ring chain of 115, all shift |
-| Cells | planned 50,000 (ceiling 100,000) | 35,045 after synthesis, 53,778 placed |
-| Power of the workload, TT | | 110.9 mW, of which the macros 94 mW by the specification's figures |
+| Cells | planned 50,000 (ceiling 100,000) | 35,007 after synthesis, 54,367 placed |
+| Power of the workload, TT | | 110.4 mW, of which the macros 94 mW by the specification's figures |
 
 Timing that rests on the SRAM macros uses their typical-only views with a 10% derate, and the drop uses the specification's macro powers, so these figures are estimates.
 
@@ -45,14 +45,17 @@ Timing that rests on the SRAM macros uses their typical-only views with a 10% de
 Closed:
 
 * Specification, interface, integration notes and the design-review table in `doc/`, with the two faults that the protocol models found in the link rules (an init guard after a core reset, and an acknowledgement of every received duplicate).
-* RTL at full size with all 11 macros, frozen at the RTL of commit 865c7c8; the testbench of twelve runs against a reference model, in Verilator and in the simulator; the protocol models (`make model`).
+* The six cases of a second review of the plan (*Design review*, S1 to S6). Five were already settled by the specification and have directed bench checks. The sixth, a host that restarts its link alone, is now handled: init flits are requests or answers, a request while the link is up restarts it and abandons the commands the block holds, and the link comes up again after the guard once the abandoned reads have returned. The protocol model checks the new rules and fails without each of them.
+* RTL at full size with all 11 macros; the testbench of twelve runs against a reference model, in Verilator and in the simulator; the protocol models (`make model`).
 * The flow from the generated technology set-up to GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes), and CI.
 * The whole sign-off in both modes, and every own check: scan shift, the four-state reset check, SLVT share, floorplan targets, RC correlation and stage margins.
 
 Open and known weaknesses:
 
 * One mutant survives: the choice of staging ring when both can be read, which no rule at the ports fixes (see *Verification of the host-link terminator*).
-* Hold buffering is heavy: about 12,800 hold buffers, most on the PHY and controller input paths, where the minimum input delay of 0 from the mean clock arrival meets a tree of about 300 ps with its 5% derate.
+* Hold buffering is heavy: about 13,500 hold buffers, most on the PHY and controller input paths, where the minimum input delay of 0 from the mean clock arrival meets a tree of about 300 ps with its 5% derate.
+* The receive port registers are placed at the south edge but not at their lanes (median 43 um, at most 174 um from their pins along the edge). The worst setup path of the block, +7.0 ps, is one of them (run *signoff-6*).
+* The protocol model of the host's restart is cut down to stay under five minutes: one read, one restart, no write outstanding at the restart and no controller port register. The bench's restart phase covers the write and the port (see *Protocol models of the host-link terminator*).
 * The receive port's clock-gate enable, driven straight from `phy_rx_valid`, is the worst setup endpoint after placement; it keeps its gate (run *placement*).
 * No ECO stage was needed: the routed layout met every limit, so none has been run.
 * The power figure uses activity from a simulation without cell delays, so glitch power is left out.
