@@ -233,7 +233,7 @@ After a core reset the link is *down*. While it is down, the block sends a reque
 * the init guard has run out, 1,024 cycles (930 ns) after the link went down (after a core reset, counted from the first cycle after the units leave reset);
 * every command accepted before the link went down is finished: no local tag is in use and ``mc_cmd_valid`` is low.
 
-Both conditions are judged on the state of the cycle after the answer is on the receive pins. Answers received earlier are dropped. The guard keeps out answers to requests sent before the link went down, which would otherwise bring the link up while the host has not restarted, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles. Both directions then start at sequence number 0 with empty replay buffers, and the block grants its full credit pools. While the link is up the block sends no init flit and ignores every answer it receives.
+Both conditions are judged on the state of the cycle after the answer is on the receive pins. Answers received before both hold are dropped. The guard keeps out answers to requests sent before the link went down, which would otherwise bring the link up while the host has not restarted, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles. Both directions then start at sequence number 0 with empty replay buffers, and the block grants its full credit pools. While the link is up the block sends no init flit and ignores every answer it receives.
 
 A request received with a good CRC while the link is up means that the host has restarted its link. The link goes down at once, and the block abandons every command that it has accepted:
 
@@ -247,7 +247,8 @@ The host must keep these rules:
 
 * While its link is down, after its own restart or reset, it sends requests, and comes up on the first request from the block, which it answers.
 * While its link is up, it answers every request from the block with one answer, and takes each as a restart of the block: it starts again at sequence 0, empties its replay buffer, sets its credits to zero and abandons every command that has not completed.
-* The block sends requests only while its link is down, and its first sequenced flit follows its last request on the link, so a host that restarts on a request never takes a sequenced flit sent before the block's own restart.
+
+The block sends requests only while its link is down, and its first sequenced flit follows its last request on the link, so a host that restarts on a request never takes a sequenced flit sent before the block's own restart.
 
 Receiving
 ~~~~~~~~~

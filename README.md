@@ -6,7 +6,7 @@
 
 The picture is made by `make readme-picture` from the placement stage.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit 7f5e6b7 rebuilt the block from its RTL to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed (run *signoff-7* in [runs/](runs/runs.rst)). Later commits change only documents, run records and one comment in a layout script. The RTL was frozen at commit 865c7c8 and changed once after that, for the host's restart of the link (second review of the plan, case S3 in *Design review*); the outline stayed as frozen.
+**Status: signed off.** `make signoff` from a clean checkout of commit 7f5e6b7 rebuilt the block from its RTL to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed (run *signoff-7* in [runs/](runs/runs.rst)). Later commits change only documents, run records, the layout picture and one comment in the placement script. The RTL was frozen at commit 865c7c8 and changed once after that, for the host's restart of the link (second review of the plan, case S3 in *Design review*); the outline stayed as frozen.
 
 ## Targets and results
 
