@@ -349,7 +349,7 @@ What remains is covered by the margins below, each taken from the 95th percentil
      - 3 ps
      - not judged (extracted wires, as at sign-off)
 
-Hold repair at placement works against an estimate without the tree's common path, so it inserts more hold buffers than the tree needs. About 12,800 hold buffers are in the routed block against 7,700 when hold was first repaired after the tree, and the placed area grew by 1.8%. Without the 10 ps hold margin at placement the count fell to 10,500, but the placement stage was then optimistic at 81 of the 1,000 endpoints and the routed setup slack fell by 7 ps.
+Hold repair at placement works against an estimate without the tree's common path, so it inserts more hold buffers than the tree needs. About 12,800 hold buffers were in the routed block at the freeze (13,500 after the link-restart change, run *signoff-7*) against 7,700 when hold was first repaired after the tree, and the placed area grew by 1.8%. Without the 10 ps hold margin at placement the count fell to 10,500, but the placement stage was then optimistic at 81 of the 1,000 endpoints and the routed setup slack fell by 7 ps.
 
 Floorplan
 ---------
