@@ -81,3 +81,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_dram_gbps"
 min = 34.5
+
+# outline fixed at RTL freeze: 2:1 at 52% utilization on the synthesized netlist with scan,
+# die 291.708 x 147.960 um (43,161 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 43100
+max = 43200
