@@ -150,6 +150,18 @@ Credits and staging
 
 The host sends command and data flits against two credit pools, one for each staging ring. A flit holds its credit from the moment the host sends it until the command layer takes it from staging (or from the bypass), so each ring holds at most its pool and never overflows. A flit bypasses staging only when the ring of its kind is empty and the command layer can take it; otherwise it is written to its ring in its arrival cycle. Write data therefore never waits behind a command flit, and the write at the head of the command order can always reach its line.
 
+Staging reads
+~~~~~~~~~~~~~
+
+The two rings share the staging macros' single port, and the order of their reads is fixed as follows:
+
+#. A staging write (an arriving flit that does not bypass) has the port in its arrival cycle, and no read is issued in that cycle.
+#. Otherwise each ring that holds an entry and has no read in flight asks for a read, whether or not its register 4 is free. The data lands at the end of the next cycle; data that finds register 4 still full is dropped, and the read is repeated from the same entry.
+#. When both rings ask, the ring whose register 4 is empty at the start of the cycle is read.
+#. When both registers 4 are empty, or both full, the ring not read last is read. After a reset the command ring is read first.
+
+The reason is the write data that a waiting write command needs. A write command in the slot decoder waits for its line in the gearbox, and the command flit behind it waits for the command register. Rule 3 refills whichever register the command layer has emptied, so the layer is fed in the next cycle. Rule 4 lets neither ring hold the port for two reads in a row while the other asks, so a data flit never waits behind a stream of command-ring reads. The order is visible at the controller port as the cycle in which a write command issues, not in its content.
+
 The split of the 64 entries follows from the sustained workload of two reads to one write. At the DRAM rate of one line every other cycle, three commands (two reads and a write) take 6 cycles and need 1.5 command flits (two commands a flit) and 8/7 data flits. Command flits therefore arrive at 0.25 a cycle and data flits at 0.19 a cycle. A credit returns after the host's round trip (100 ns, 110 cycles) plus the block's receive pipeline, the time in staging and the wait for a transmit flit, about 130 cycles in all. The pools must cover one credit loop at these rates: 33 command and 25 data credits. The remaining 6 entries are shared in the same proportion, giving 36 command and 28 data entries.
 
 The receive bus cannot be stalled. While flits arrive back to back into a non-empty ring, staging reads get only the gap cycles, so the command layer is starved for about one credit round trip after an idle period. No fix is possible with single-port macros. The throughput window of the workload run starts after that round trip.
