@@ -728,4 +728,102 @@ package hlt_ref_pkg;
 
   endclass
 
+  // staging rings, which share the staging macros' single port
+  localparam int RING_COMMAND = 0;
+  localparam int RING_DATA    = 1;
+
+  // A read granted in cycle t lands at the end of t+1, so its flit is in register 4 in t+2 and, with the
+  // command layer empty and the controller ready, its first command is on the controller pins in t+5.
+  localparam int READ_TO_PINS = 5;
+
+  // order of staging reads, cycle by cycle, from the arrivals at staging and the flits that the command
+  // layer takes from each register 4
+  class hlt_stage_reads;
+    int     held [2];
+    bit     in_flight [2];
+    bit     full [2];
+    int     last_read;
+    int     arrivals [2];
+    int     ring_flits [2][$];
+    int     loaded_flit [2][$];
+    longint loaded_read [2][$];
+    longint tie_cycle [$];
+    int     tie_read [$];
+    int     unknown_ties;
+
+    // the last read before the model starts is not known
+    function new();
+      for (int ring = 0; ring < 2; ring++) begin
+        held[ring] = 0;
+        in_flight[ring] = 1'b0;
+        full[ring] = 1'b0;
+        arrivals[ring] = 0;
+      end
+      last_read = -1;
+      unknown_ties = 0;
+    endfunction
+
+    // the ring read in this cycle, or -1
+    function int step(input longint cycle, input logic [1:0] arrive, input logic [1:0] take);
+      logic [1:0] asks;
+      logic [1:0] free;
+      logic [1:0] bypass;
+      logic [1:0] write;
+      int         read;
+
+      // a flit bypasses when its ring is empty and register 4 is free or taken in this cycle
+      for (int ring = 0; ring < 2; ring++) begin
+        free[ring] = !full[ring] || take[ring];
+        bypass[ring] = arrive[ring] && held[ring] == 0 && free[ring];
+        write[ring] = arrive[ring] && !bypass[ring];
+        asks[ring] = held[ring] > 0 && !in_flight[ring];
+      end
+
+      // a staging write has the port; otherwise an empty register 4 first, else the ring not read last
+      read = -1;
+      if (write == 2'b00 && asks == 2'b11) begin
+        if (full[RING_COMMAND] != full[RING_DATA]) begin
+          read = full[RING_COMMAND] ? RING_DATA : RING_COMMAND;
+        end else if (last_read >= 0) begin
+          read = 1 - last_read;
+        end else begin
+          unknown_ties++;
+          read = RING_COMMAND;
+        end
+        tie_cycle.push_back(cycle);
+        tie_read.push_back(read);
+      end else if (write == 2'b00 && asks[RING_COMMAND]) begin
+        read = RING_COMMAND;
+      end else if (write == 2'b00 && asks[RING_DATA]) begin
+        read = RING_DATA;
+      end
+
+      // end of the cycle: a landing read that finds register 4 still full is dropped and repeated
+      for (int ring = 0; ring < 2; ring++) begin
+        if (arrive[ring]) begin
+          arrivals[ring]++;
+        end
+        if (in_flight[ring] && free[ring]) begin
+          held[ring]--;
+          loaded_flit[ring].push_back(ring_flits[ring].pop_front());
+          loaded_read[ring].push_back(cycle - 1);
+          full[ring] = 1'b1;
+        end else if (bypass[ring]) begin
+          full[ring] = 1'b1;
+        end else if (take[ring]) begin
+          full[ring] = 1'b0;
+        end
+        if (write[ring]) begin
+          held[ring]++;
+          ring_flits[ring].push_back(arrivals[ring]);
+        end
+        in_flight[ring] = (read == ring);
+      end
+      if (read >= 0) begin
+        last_read = read;
+      end
+      return read;
+    endfunction
+  endclass
+
 endpackage

@@ -225,6 +225,15 @@ module hlt_tb;
   int           latency_checked = 0;
   int           latency_worst [2] = '{0, 0};
 
+  // arrivals and commands of the staging read-order phase, by their cycle on the pins
+  bit           order_recording = 1'b0;
+  bit           order_release_wait = 1'b0;
+  longint       order_release_cycle = 0;
+  longint       order_arrival_cycle [$];
+  bit           order_arrival_data [$];
+  logic [15:0]  order_issue_tag [$];
+  longint       order_issue_cycle [$];
+
   // read burst against the tag-map write queue
   logic [15:0]  burst_tag_first = '0;
   logic [15:0]  burst_tag_end = '0;
@@ -451,6 +460,10 @@ module hlt_tb;
       end
     end
     result = model.receive(flit, cycle - 1);
+    if (order_recording && result == RX_ACCEPTED) begin
+      order_arrival_cycle.push_back(cycle - 1);
+      order_arrival_data.push_back(kind_of(flit) == KIND_DATA);
+    end
 
     case (result)
       RX_INIT_EARLY:      init_early++;
@@ -487,6 +500,11 @@ module hlt_tb;
     end
     if (ready_write !== 1'b1) begin
       last_write_unready_cycle = cycle - 1;
+    end
+
+    if (order_release_wait && ready_any === 1'b1) begin
+      order_release_cycle = cycle - 1;
+      order_release_wait = 1'b0;
     end
 
     // a waiting command holds still
@@ -551,6 +569,10 @@ module hlt_tb;
                             reference == command.flit_cycle ? "command" : "data", 7 + command.index));
           end
         end
+      end
+      if (order_recording && command != null) begin
+        order_issue_tag.push_back(command.host_tag);
+        order_issue_cycle.push_back(cycle - 1);
       end
       last_issue_cycle = cycle - 1;
     end
@@ -2327,6 +2349,182 @@ module hlt_tb;
     check_counters(0, 0);
   endtask
 
+  // staging read order: flits of one read each in the command ring, lines ahead of their writes in the data ring
+  localparam int ORDER_COMMAND_FLITS = 16;
+  localparam int ORDER_DATA_LINES = 7;
+  localparam int ORDER_DATA_FLITS = (8 * ORDER_DATA_LINES + 6) / 7;
+
+  task automatic phase_read_order();
+    int          flits;
+    int          command_start;
+    int          data_start;
+    int          command_taken;
+    int          data_taken;
+    int          previous;
+    int          stable;
+    int          waited;
+    logic [15:0] first_tag;
+
+    // the port is closed, so both registers 4 stay full once the command layer has filled
+    controller.refuse = 1'b1;
+    command_start = granted_cmd;
+    data_start = granted_data;
+    order_arrival_cycle.delete();
+    order_arrival_data.delete();
+    order_issue_tag.delete();
+    order_issue_cycle.delete();
+    order_recording = 1'b1;
+    first_tag = plan_tag;
+    for (int flit_index = 0; flit_index < ORDER_COMMAND_FLITS; flit_index++) begin
+      add_read(40'(random.next64()));
+      end_command_flit();
+    end
+    // the command ring is read alone in the gap, and the data flits then arrive back to back
+    plan_gap(8);
+    for (int word = 0; word < 8 * ORDER_DATA_LINES; word++) begin
+      plan_words.push_back(random.next64());
+    end
+    plan_all_data();
+    flits = ORDER_COMMAND_FLITS + ORDER_DATA_FLITS;
+    wait_plan(400);
+    waited = 0;
+    while (order_arrival_cycle.size() < flits && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    // returned credits count the flits that the command layer took before the port opened
+    previous = -1;
+    stable = 0;
+    waited = 0;
+    while (stable < 60 && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+      stable = (granted_cmd + granted_data == previous) ? stable + 1 : 0;
+      previous = granted_cmd + granted_data;
+    end
+    command_taken = granted_cmd - command_start;
+    data_taken = granted_data - data_start;
+    $display("read order: %0d command and %0d data flits arrived, the command layer took %0d and %0d with its port closed",
+             ORDER_COMMAND_FLITS, ORDER_DATA_FLITS, command_taken, data_taken);
+    if (order_arrival_cycle.size() != flits || command_taken > ORDER_COMMAND_FLITS - 8 || data_taken > ORDER_DATA_FLITS - 2) begin
+      error($sformatf("bench: read-order setup left %0d of %0d flits arrived and %0d command and %0d data flits taken",
+                      order_arrival_cycle.size(), flits, command_taken, data_taken));
+    end
+
+    order_release_wait = 1'b1;
+    controller.refuse = 1'b0;
+    wait_issued(400);
+    wait_cycles(60);
+    order_recording = 1'b0;
+    // the data ring must have held its flits throughout, or the reads would not have alternated
+    if (granted_data - data_start != data_taken) begin
+      error($sformatf("bench: %0d data flits left staging while the command ring drained", granted_data - data_start - data_taken));
+    end
+    check_read_order(first_tag, command_taken, data_taken);
+
+    // writes take the staged lines
+    for (int line = 0; line < ORDER_DATA_LINES; line++) begin
+      plan_slots.push_back(write_slot(plan_tag, 40'(random.next64())));
+      plan_slots.push_back(random.next64());
+      plan_tag++;
+      if (line % 2 == 1 || line == ORDER_DATA_LINES - 1) begin
+        end_command_flit();
+      end
+    end
+    wait_plan(400);
+    wait_issued(400);
+    drain(3000);
+  endtask
+
+  // the reference's staging reads over the recorded arrivals give the cycle of each command from the ring
+  function void check_read_order(input logic [15:0] first_tag, input int command_taken, input int data_taken);
+    hlt_stage_reads reads;
+    logic [1:0]     arrive;
+    logic [1:0]     take;
+    int             taken [2];
+    int             next;
+    int             flit;
+    int             checked;
+    int             tie;
+    longint         due_of [int];
+    longint         due;
+    longint         previous_issue;
+    longint         last_arrival;
+
+    if (order_arrival_cycle.size() == 0 || order_issue_cycle.size() == 0) begin
+      error("bench: read-order phase recorded no arrival or no command");
+      return;
+    end
+    reads = new();
+    taken = '{0, 0};
+    next = 0;
+    // a flit on the receive pins in cycle t arrives at staging in t+3
+    last_arrival = order_arrival_cycle[order_arrival_cycle.size() - 1] + 3;
+    for (longint at = order_arrival_cycle[0] + 3; at <= order_issue_cycle[order_issue_cycle.size() - 1]; at++) begin
+      arrive = 2'b00;
+      while (next < order_arrival_cycle.size() && order_arrival_cycle[next] + 3 == at) begin
+        arrive[order_arrival_data[next]] = 1'b1;
+        next++;
+      end
+      // the command layer takes flits until it is full, and every command flit once its port is open
+      take[RING_COMMAND] = reads.full[RING_COMMAND] && (taken[RING_COMMAND] < command_taken || at >= order_release_cycle);
+      take[RING_DATA] = reads.full[RING_DATA] && taken[RING_DATA] < data_taken;
+      for (int ring = 0; ring < 2; ring++) begin
+        if (take[ring]) begin
+          taken[ring]++;
+        end
+      end
+      void'(reads.step(at, arrive, take));
+    end
+    if (reads.unknown_ties > 0) begin
+      error($sformatf("bench: %0d staging reads of the read-order phase met both rings with no read before them",
+                      reads.unknown_ties));
+    end
+    tie = -1;
+    foreach (reads.tie_cycle[index]) begin
+      if (tie < 0 && reads.tie_cycle[index] > last_arrival) begin
+        tie = index;
+      end
+    end
+    if (tie < 0) begin
+      error("bench: the two rings never asked together after the last arrival of the read-order phase");
+    end else begin
+      $display("read order: both rings ask in cycle %0d, %0d after the last arrival, and the %0s ring is read",
+               reads.tie_cycle[tie], reads.tie_cycle[tie] - last_arrival, reads.tie_read[tie] == RING_DATA ? "data" : "command");
+    end
+
+    // a flit read from the command ring after the port opened is taken from register 4 at once
+    for (int position = 0; position < reads.loaded_flit[RING_COMMAND].size(); position++) begin
+      if (reads.loaded_read[RING_COMMAND][position] >= order_release_cycle - 1) begin
+        due_of[reads.loaded_flit[RING_COMMAND][position]] = reads.loaded_read[RING_COMMAND][position] + READ_TO_PINS;
+      end
+    end
+
+    // the command before must be gone and the tag-map write queue, modelled as for latency, must have room
+    checked = 0;
+    previous_issue = 0;
+    foreach (order_issue_tag[index]) begin
+      flit = int'(order_issue_tag[index] - first_tag) + 1;
+      if (due_of.exists(flit)) begin
+        due = due_of[flit];
+        if (previous_issue < due && tag_queue_bound[int'((due - 1) % 1024)] < 4) begin
+          checked++;
+          if (order_issue_cycle[index] != due) begin
+            error($sformatf("read of command flit %0d reached the controller in cycle %0d, expected %0d from the command ring's read in cycle %0d",
+                            flit, order_issue_cycle[index], due, due - READ_TO_PINS));
+          end
+        end
+      end
+      previous_issue = order_issue_cycle[index];
+    end
+    $display("read order: port open from cycle %0d, %0d flits read from the command ring, %0d of their commands checked",
+             order_release_cycle, due_of.num(), checked);
+    if (checked < 6) begin
+      error($sformatf("bench: only %0d commands of the read-order phase met the check's conditions", checked));
+    end
+  endfunction
+
   task automatic run_staging();
     longint      arrival;
     int          commands;
@@ -2398,6 +2596,9 @@ module hlt_tb;
     end
     host.paced = 1'b0;
     drain(3000);
+
+    // read order of the two rings when both ask
+    phase_read_order();
 
     // a command flit beyond the pool, into a full command ring
     controller.refuse = 1'b1;
