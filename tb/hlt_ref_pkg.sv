@@ -732,8 +732,8 @@ package hlt_ref_pkg;
   localparam int RING_COMMAND = 0;
   localparam int RING_DATA    = 1;
 
-  // A read granted in cycle t lands at the end of t+1, so its flit is in register 4 in t+2 and, with the
-  // command layer empty and the controller ready, its first command is on the controller pins in t+5.
+  // a read granted in cycle t lands at the end of t+1, so its flit is in register 4 in t+2 and, with the
+  // command layer empty and the controller ready, its first command is on the controller pins in t+5
   localparam int READ_TO_PINS = 5;
 
   // order of staging reads, cycle by cycle, from the arrivals at staging and the flits that the command
