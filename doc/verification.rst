@@ -24,7 +24,7 @@ The bench drives every input on the rising edge of its clock and samples every o
    * - Ring master
      - Sends six-byte request packets for node 1, one at a time, and packets of other nodes. It predicts which bytes the node removes and checks that every other byte leaves the node exactly one ``ring_clk`` cycle later.
    * - Reference model
-     - Receive link (requests and answers, init guard, acceptance, duplicates, errors ahead, NAK episodes, credits), the host's restart with the commands it abandons, slot decode and write data assembly, local tag allocation, tag states, response order, and the register map with its counters.
+     - Receive link (requests and answers, init guard, acceptance, duplicates, errors ahead, NAK episodes, credits), the host's restart with the commands it abandons, slot decode and write data assembly, the order of staging reads, local tag allocation, tag states, response order, and the register map with its counters.
 
 Checks
 ------
@@ -124,8 +124,8 @@ Each run is selected by its plusarg. Every run also applies the checks above and
      - The block sent nothing for at least 20 cycles before the replay arrived, answers it with the acknowledgement within 40 cycles, and the write completes once its data is sent. No replay follows the init flits, NAKS_RECEIVED is unchanged, and the timer's replay starts at the oldest unacknowledged flit. CRC_ERRORS, SEQ_ERRORS, DUPLICATES, NAKS_RECEIVED and REPLAY_TIMEOUTS read their counts, a write returns 0, and they then read 0. In the NAK phase the block replays once, from ``n``, within 16 cycles of the NAK on the receive pins. NAKS_RECEIVED reads 1 and REPLAY_TIMEOUTS 0. The host keeps its flits and replays from the block's NAK. The run prints the NAK and replay cycles.
      - M2, R5
    * - ``+test=staging``
-     - The host sends back to back and the controller is always ready. Command flits C1 (a write), C2 and C3 (reads), the write's line in two data flits, then C4 (one or two reads) 0 to 24 cycles after the data, one offset after another. Then four rounds of a flit with two writes followed by 10 or 30 flits of a read and a write and their data, so that both staging rings hold flits while the first write waits for its line: data after the commands, between them, partly ahead, and in the last round paced at 10 flits in 11 cycles. Last, ``mc_cmd_ready`` is held low, the host spends all its command credits, and it sends two command flits beyond the pool.
-     - Every command issues once and in host order at every offset. In each round the last command issues within 16 cycles plus 2 a command of the last flit's arrival. Of the flits beyond the pool, the first is stored and issued and the second is accepted and dropped: PROTOCOL_ERRORS is 1, its read never issues and its credit never returns. Later traffic drains, and PROTOCOL_ERRORS clears when written.
+     - The host sends back to back and the controller is always ready. Command flits C1 (a write), C2 and C3 (reads), the write's line in two data flits, then C4 (one or two reads) 0 to 24 cycles after the data, one offset after another. Then four rounds of a flit with two writes followed by 10 or 30 flits of a read and a write and their data, so that both staging rings hold flits while the first write waits for its line: data after the commands, between them, partly ahead, and in the last round paced at 10 flits in 11 cycles. Then the read-order phase: with ``mc_cmd_ready`` held low, 16 command flits of one read each, a gap of 8 cycles and 8 data flits that carry seven lines ahead of their writes, all back to back. Both rings then hold flits with both registers 4 full, and the command ring was read last, in the gap. The port opens 60 cycles after the last credit has returned, and seven writes then take the staged lines. Last, ``mc_cmd_ready`` is held low, the host spends all its command credits, and it sends two command flits beyond the pool.
+     - Every command issues once and in host order at every offset. In each round the last command issues within 16 cycles plus 2 a command of the last flit's arrival. In the read-order phase the credits returned show that the command layer took at most 8 command flits and 6 data flits before the port opened, and no data flit until the writes were sent. The reference model must find both rings asking in the first cycle after the last arrival, and it reads the data ring there. Every read taken from the command ring after the port opens must reach the controller pins exactly 5 cycles after its staging read in the reference model, when the command before it was taken earlier and the tag-map write queue, modelled as for latency, holds at most three entries. At least 6 reads must be checked (12 with seed 1). Of the flits beyond the pool, the first is stored and issued and the second is accepted and dropped: PROTOCOL_ERRORS is 1, its read never issues and its credit never returns. Later traffic drains, and PROTOCOL_ERRORS clears when written.
      - R1, bypass during a staging read
    * - ``+test=slots``
      - Command flits with a read or a write at every starting slot behind slots with op 0 or 3, a write whose byte-enable slot would lie at ``slots``, pairs of reads and writes in all four orders with a bad slot between them or a third command after them, and 60 random arrangements. Addresses are random over 40 bits and host tags over 16, and some command and data flits carry other bits in their unused slots. Then two reads, of which the controller returns the second and, while the first is held back, a second response for the same tag with other data. Last, with REPLAY_WINDOW at 1 and the host's acknowledgement held back, 0 to 7 writes and then two reads are sent, so that the block queues their completions and headers and a read header goes out at every slot of a command flit.
@@ -156,13 +156,14 @@ Where the documents leave a choice, the bench takes the reading below.
 * The bound of 16 cycles from a NAK on the receive pins to the replayed flit on the transmit pins counts the three receive registers, the replay buffer's registered read and its retiming register, the select, two CRC stages and the port register (nine), one cycle of pacing, and six cycles of margin.
 * The read burst's run bounds follow from the specification's queue of four entries drained every other cycle, which fills after about eight reads taken one a cycle.
 * The round bound of the staging run assumes that staging is read in every cycle without an arrival and that the controller takes one command a cycle, with reads slowed to one every other cycle by the tag map's write queue.
-* The order of staging reads when both rings can be read is not fixed at the ports. The bench checks only that every command issues within the round bound, which holds for any order, because the write at the head can always reach its line.
+* The order of staging reads is that of *Specification of the host-link terminator*, "Staging reads". The reference model applies it to the arrivals at staging, three cycles after the receive pins, and to the flits that the command layer takes from each register 4, which are not seen at the ports. In the read-order phase the flits taken while the controller port is closed are counted from the credits returned, and each is taken as soon as it is in register 4. Once the port is open, every command flit is taken in the cycle in which it is in register 4, so a one-read flit read from the ring in cycle ``t`` lands at the end of ``t+1``, is in register 4 in ``t+2`` and is on the controller pins in ``t+5``.
 * How many response headers the block packs into one command flit, and in which mix of reads and completions, is free. The slot positions reached in the slots run are a condition of the run's stimulus, not a rule of the block.
 
 Known gaps
 ----------
 
-* One mutant of the sign-off mutation check survives every run: the enable of the register that remembers which staging ring was read last (``u_rx_stage.last_read_cmd``). It changes which ring is read when both can be read. Against the mutated design, command issue in the staging rounds moved by -13 to +8 cycles and the workload figure by less than 0.1 GB/s, with no deadlock. No documented rule fixes this order at the ports, so no check of the bench can tell it apart, and the survivor stands.
+* The read-order phase times one case of the order of staging reads: both registers 4 full, after a read of the command ring. It catches the mutant that inverts the enable of ``u_rx_stage.last_read_cmd``, which had survived every run of the bench before it. In the mutant run of the staging read-order check, 30 of 30 mutants were caught and 20 of 20 in control logic. The rule that an empty register 4 is read first, two empty registers 4, the command ring first after a reset, and the cycle of a write whose line comes from the data ring are not timed by any check. The round bound of the staging run holds for any order.
+* The specification does not say plainly whether a flit that reaches an empty ring in the cycle in which the command layer empties its register 4 bypasses, and so leaves the port to a read of the other ring. No check covers that case. The read-order phase does not depend on it, because only the command ring asks while its data flits bypass.
 * Latency is checked only for commands that meet the conditions of the latency rule (listed above), so a command behind a run of reads that fills the tag-map write queue is not timed.
 * The bounds on the answer to a duplicate (40 cycles) and on the first flit after link-up (60 cycles) are the bench's own, not the documents'.
 * The content of the flits that leave the block after a host request (the 12-cycle tail) is not checked, and the cycle at which the link comes up after a restart is known only within the bands above.

@@ -153,3 +153,12 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 23,084
+   * - staging-read-order
+     - d9dd8c2, design, bench, coverage and mutants only
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
