@@ -155,7 +155,7 @@ Staging reads
 
 The two rings share the staging macros' single port, and the order of their reads is fixed as follows:
 
-#. A staging write (an arriving flit that does not bypass) has the port in its arrival cycle, and no read is issued in that cycle.
+#. A staging write (an arriving flit that does not bypass) has the port in its arrival cycle, and no read is issued in that cycle. A flit that reaches an empty ring in the cycle in which the command layer empties that ring's register 4 counts as a staging write here: it is written to the macro and also loaded into register 4 from the write data, and the ring stays empty.
 #. Otherwise each ring that holds an entry and has no read in flight asks for a read, whether or not its register 4 is free. The data lands at the end of the next cycle; data that finds register 4 still full is dropped, and the read is repeated from the same entry.
 #. When both rings ask, the ring whose register 4 is empty at the start of the cycle is read.
 #. When both registers 4 are empty, or both full, the ring not read last is read. After a reset the command ring is read first.
