@@ -53,6 +53,30 @@ scheme = "qualified"
 from = ["u_regs.rdata_id", "u_regs.rdata_low"]
 reason = "held by the registers while the acknowledge is high; the ring node takes them only once the synchronized acknowledge has risen"
 
+[[rebuilt]]
+committed = "views/hlt.lef"
+built = "$layout/views/hlt.lef"
+
+[[rebuilt]]
+committed = "views/hlt_ss.lib"
+built = "$layout/views/hlt_ss.lib"
+
+[[rebuilt]]
+committed = "views/hlt_tt.lib"
+built = "$layout/views/hlt_tt.lib"
+
+[[rebuilt]]
+committed = "views/hlt_ff.lib"
+built = "$layout/views/hlt_ff.lib"
+
+[[rebuilt]]
+committed = "views/hlt_func.sdc"
+built = "$layout/views/hlt_func.sdc"
+
+[[rebuilt]]
+committed = "views/hlt_shift.sdc"
+built = "$layout/views/hlt_shift.sdc"
+
 # Supply bumps of the chip over the block: each supply in columns on every second M9 strap of its net
 # (43.2 um) and rows 21.6 um apart, the two supplies offset by half a pitch both ways, with five feed
 # points along each 16 um pad. The points are written by flow/bumps.tcl and follow the outline.

@@ -91,5 +91,6 @@ Stages keep their results under `build/`, which is best made a link to a cache f
 | `scripts/` | The project's own sign-off checks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review, verification and protocol models |
+| `views/` | Hand-off views written by `make release-views`: abstract, Liberty at SS, TT and FF, and the constraints of both modes |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs written for the project's own checks, including the planted faults |
