@@ -79,3 +79,4 @@ signoff: droute gds views
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/views_checks.mk
