@@ -162,3 +162,12 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      -
+   * - timing-model
+     - 188ac1e, views of f0bdd66
+     - detailed route, views checked
+     - +21.3
+     - 0
+     - +10.1
+     -
+     - 0
+     - 23,084
