@@ -1,6 +1,5 @@
-# The committed hand-off views against the layout that sign-off judges: the timing model at SS and FF
-# against the block's flat timing, and the abstract against the routed DEF and GDS. Each check is also
-# run on a view with a planted fault, which it must fail.
+# the committed hand-off views against the layout that sign-off judges, and views with planted faults,
+# which the checks must fail
 .PHONY: check-views check-views-bad
 
 VIEWS ?= views
