@@ -197,7 +197,9 @@ foreach name [dict get $config FILL_CELLS_T] {
 set cts_buffers [cells {BUFx4 BUFx8 BUFx12 BUFx16f} $primary]
 set cts_root_buffer [cells BUFx24 $primary]
 set cts_inverters [cells {CKINVDCx8 CKINVDCx12 CKINVDCx16 CKINVDCx20} $primary]
-set hold_cells [cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} $primary]
+# Hold repair takes its buffer from the least leaky threshold among those allowed, so the delay cells are
+# freed in every threshold of the set.
+set hold_cells [cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67} $vt_tags]
 set clock_gate ICGx1_ASAP7_75t_R
 set scan_pairs {}
 foreach tag $vt_tags {
