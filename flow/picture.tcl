@@ -16,4 +16,8 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1200 $env(PICTURE)
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+if {[info exists env(PICTURE_AREA)]} {
+  set area $env(PICTURE_AREA)
+}
+save_image -area $area -width 1200 $env(PICTURE)

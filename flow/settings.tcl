@@ -45,6 +45,8 @@ set rc_layers flow/rc_layers.tcl
 
 # placement
 set place_density 0.62
+set edge_register_ports {phy_rx_flit[*]}
+set edge_register_rows 4
 set place_seed 1
 set max_fanout 32
 set report_endpoints 5000
