@@ -35,13 +35,19 @@ foreach inst [$block getInsts] {
 }
 
 repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
 
-# hold cells are freed for hold repair alone
+# Hold is repaired on a trial global route, whose wires the later stages estimate alike, so that they seldom
+# find more to repair. Hold cells are freed for hold repair alone.
+global_route
+estimate_parasitics -global_routing
+read_sdc $env(SDC)
+estimate_parasitics -global_routing
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
+keep_hold_buffers
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
 report_slacks "after repair"
 
 # reports

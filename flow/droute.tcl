@@ -21,6 +21,7 @@ unset_dont_use $hold_cells
 repair_routed_timing -setup_margin $droute_setup_margin -hold_margin $droute_hold_margin \
   -extract_args [list -ext_model_file $rcx_rules]
 report_slacks "routed, after repair"
+keep_hold_buffers
 
 # Decap cells are left out: their metal could meet the routed wires.
 filler_placement [lsearch -all -inline $filler_cells FILLER*]

@@ -21,9 +21,13 @@ report_slacks "global route"
 # repair at global-route parasitics, with the routes of changed nets redone
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $groute_setup_margin
+# Setup repair above its margin only speeds up cells that hold repair must then slow down again.
+if {[sta::worst_slack -max] < $groute_setup_margin} {
+  repair_timing -setup -setup_margin $groute_setup_margin
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $groute_hold_margin
+keep_hold_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $folder congestion_repair.rpt]
 check_placement -verbose

@@ -4,11 +4,10 @@ source flow/stage.tcl
 source flow/corners.tcl
 read_stage_corners gplace
 
-# Clocks are ideal until the tree is built. The tree's skew and the derate on its latency are taken into
-# the uncertainty, and the clock gates, which sit higher in the tree than the registers they gate, see
-# their clock early. The tree stage reads the constraints again.
+# Clocks are ideal until the tree is built. The tree's skew and the derate on its latency are taken into the
+# setup uncertainty, and the clock gates, which sit higher in the tree than the registers they gate, see their
+# clock early. The tree stage reads the constraints again.
 set_clock_uncertainty -setup $place_setup_uncertainty [get_clocks clk]
-set_clock_uncertainty -hold $place_hold_uncertainty [get_clocks clk]
 set_clock_latency 0 [all_registers -edge_triggered -clock_pins]
 set clock_gates [get_cells -hierarchical -filter "ref_name == $clock_gate"]
 set_clock_latency -$place_clock_gate_advance [get_pins -of_objects $clock_gates -filter "name == CLK"]
@@ -18,6 +17,21 @@ estimate_parasitics -placement
 
 set folder [file join $env(BUILD_DIR) place]
 file mkdir $folder
+
+# Input ports count their budget from a register's derated clock once the tree is built, so at the fast corner
+# their data arrives early against a port register's late clock. Their minimum delay models that here, so that
+# hold repair below puts in now the hold cells that the tree will need on them, and on macro inputs, whose hold
+# needs them anyway. Paths between registers wait for the tree.
+set_input_delay -clock clk -min -$place_input_hold_advance [get_ports $place_input_hold_ports]
+
+# Clock gates whose enable comes straight from an input port see their clock far ahead of the port budget's
+# reference register, so they take the fastest threshold of the set, whose setup time is shorter.
+set block [ord::get_db_block]
+foreach name $fast_clock_gates {
+  set inst [$block findInst $name]
+  set master [regsub {_[A-Z]+$} [[$inst getMaster] getName] _[lindex $vt_tags 0]]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
 
 # port buffers, then slew, capacitance and fanout repair, scan_en's tree among them
 buffer_ports
@@ -34,11 +48,10 @@ report_worst_slack -max
 report_tns
 report_failing_paths -format tsv -file [file join $folder failing_before_repair.tsv]
 repair_timing -setup -setup_margin $place_setup_margin
-
-# Hold cells go in now where the estimated tree needs them, mostly on the PHY inputs, so that the
-# setup slack written here already pays for them.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $place_hold_margin
+keep_hold_buffers
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

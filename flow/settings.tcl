@@ -47,28 +47,30 @@ set rc_layers flow/rc_layers.tcl
 set place_density 0.62
 set edge_register_ports {phy_rx_flit[*]}
 set edge_register_rows 4
+set fast_clock_gates {u_rx_link.u_port_gate.u_icg}
 set place_seed 1
 set max_fanout 32
 set report_endpoints 5000
-set place_setup_uncertainty 84
-set place_hold_uncertainty 29
-set place_clock_gate_advance 110
-set place_setup_margin 65
-set place_hold_margin 10
+set place_setup_uncertainty 57
+set place_clock_gate_advance 95
+set place_setup_margin 28
+set place_hold_margin -0.1
+set place_input_hold_advance 40
+set place_input_hold_ports {phy_rx_valid phy_rx_flit[*] mc_cmd_ready mc_rsp_*}
 
 # clock tree
 set macro_clock_pin clk
 set cts_max_skew 25
 set cts_setup_margin 50
-set cts_hold_margin 10
+set cts_hold_margin -0.1
 
 # global route
 set groute_setup_margin 10
-set groute_hold_margin 5
+set groute_hold_margin -0.1
 
 # detailed route
 set droute_setup_margin 0
-set droute_hold_margin 3
+set droute_hold_margin 2
 
 # hand-off views
 array set view_name {slow ss typical tt fast ff}

@@ -29,18 +29,25 @@ proc read_stage {stage} {
   read_constraints
 }
 
-# the worst late endpoints, for correlation with later stages
+# the worst late endpoints, for correlation with later stages, with the start of each path and the hold
+# buffers on it
 proc write_endpoint_slacks {path} {
   global report_endpoints
   set rows {}
   foreach end [find_timing_paths -path_delay max -group_path_count $report_endpoints -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_full_name [get_property $end endpoint]]
-    lappend rows [list $pin [get_property $end slack]]
+    set hold_buffers 0
+    foreach point [get_property $end points] {
+      if {[string match "hold*/Y" [get_full_name [get_property $point pin]]]} {
+        incr hold_buffers
+      }
+    }
+    lappend rows [list $pin [get_property $end slack] [get_full_name [get_property $end startpoint]] $hold_buffers]
   }
   set channel [open $path w]
-  puts $channel "endpoint slack_ps"
+  puts $channel "endpoint slack_ps startpoint hold_buffers"
   foreach row [lrange [lsort -real -index 1 $rows] 0 [expr {$report_endpoints - 1}]] {
-    puts $channel [format "%s %.1f" {*}$row]
+    puts $channel [format "%s %.1f %s %d" {*}$row]
   }
   close $channel
 }
@@ -56,4 +63,13 @@ proc write_stage {stage} {
   report_design_area
   report_worst_slack -max
   report_tns
+}
+
+# Setup repair at a later stage would otherwise resize or remove hold buffers, which hold repair then adds again.
+proc keep_hold_buffers {} {
+  set buffers [get_cells -quiet hold*]
+  if {[llength $buffers]} {
+    set_dont_touch $buffers
+  }
+  puts "hold buffers kept: [llength $buffers]"
 }
