@@ -1,5 +1,5 @@
 # targets that the sign-off command does not measure, each with a bad input that it must fail
-.PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xprop xprop-bad slvt-share slvt-share-bad \
+.PHONY: hold-census port-registers south-edge-picture own-checks own-checks-bad scan-shift scan-shift-bad xprop xprop-bad slvt-share slvt-share-bad \
   floorplan-final rc-correlation rc-correlation-bad signoff-slacks stage-margins stage-margins-bad
 
 CHECK_DIR := build/checks
@@ -112,11 +112,31 @@ signoff-slacks:
 	  grep -E '^(FAIL|signoff_slacks|worst slack)' $(CHECK_DIR)/signoff_slacks/run.log; \
 	  exit $$status
 
-stage-margins: $(if $(wildcard $(SIGNOFF_TIMING)),,signoff-slacks)
+# The own timing run also gives the paths' hold buffers and the clock gates' advance on the routed tree.
+stage-margins: signoff-slacks
 	python3 scripts/stage_margins.py --stages $(MARGIN_STAGES) --build $(CHECK_LAYOUT_DIR) \
-	  --signoff $(if $(wildcard $(SIGNOFF_TIMING)),$(SIGNOFF_TIMING),$(CHECK_DIR)/signoff_slacks/endpoint_slack.txt)
+	  --signoff $(if $(wildcard $(SIGNOFF_TIMING)),$(SIGNOFF_TIMING),$(CHECK_DIR)/signoff_slacks/endpoint_slack.txt) \
+	  --paths $(CHECK_DIR)/signoff_slacks/endpoint_slack.txt --gates $(CHECK_DIR)/signoff_slacks/clock_gates.txt
 
 stage-margins-bad:
 	$(call expect_failure,stage_margins_bad,python3 scripts/stage_margins.py --stages place cts \
 	  --flow tests/cases/stage_margins/flow --build tests/cases/stage_margins/build \
-	  --signoff tests/cases/stage_margins/signoff_sta.tsv,'place optimistic' 'cts setup margin 90 ps')
+	  --signoff tests/cases/stage_margins/signoff_sta.tsv --sdc tests/cases/stage_margins/constraints.sdc \
+	  --gates tests/cases/stage_margins/clock_gates.txt,'place optimistic' 'cts setup pessimism 103.6 ps' 'place setup pessimism 96.6 ps')
+
+# reports for the run records: hold buffers by class and by the stage that inserted them, the receive port
+# registers' distance from their pins, and a picture of the south edge
+CENSUS_STAGES = $(foreach stage,place cts groute droute,$(stage)=$(CHECK_LAYOUT_DIR)/$(stage)/hlt.def)
+
+hold-census:
+	python3 scripts/hold_census.py $(FINAL_DEF) --lef $(call check_tech,CELL_LEFS) $(call check_tech,MACRO_LEFS) \
+	  --stages $(CENSUS_STAGES)
+
+port-registers:
+	python3 scripts/port_registers.py $(FINAL_DEF)
+
+south-edge-picture:
+	@mkdir -p $(CHECK_DIR)
+	DEF=$(FINAL_DEF) PICTURE=$(abspath $(CHECK_DIR))/south_edge.png PICTURE_AREA="0 0 150 30" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/picture.tcl > $(CHECK_DIR)/south_edge.log 2>&1
+	test -s $(CHECK_DIR)/south_edge.png

@@ -33,5 +33,26 @@ set ::clock_tree_built 1
 read_sdc $env(SDC)
 
 write_endpoint_slacks [file join $folder endpoint_slack.txt]
+
+# each clock gate's clock ahead of the registers' mean arrival, against which a stage's modelled advance is judged
+set mean [mean_clock_arrival clk]
+set channel [open [file join $folder clock_gates.txt] w]
+puts $channel "gate advance_ps"
+set gates 0
+foreach inst [get_cells -hierarchical -filter "ref_name == $clock_gate"] {
+  set pin [get_pins [get_full_name $inst]/CLK]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals clk]} {
+    continue
+  }
+  set arrival [sta::time_sta_ui [lindex [dict values [dict get $arrivals clk]] 0]]
+  puts $channel [format "%s %.1f" [get_full_name $inst] [expr {$mean - $arrival}]]
+  incr gates
+}
+close $channel
+if {$gates == 0} {
+  puts "FAIL signoff_slacks: no clock gate on clk"
+  exit 1
+}
 report_worst_slack -max
 puts "signoff_slacks: $report_endpoints worst endpoints of $final_def written to [file join $folder endpoint_slack.txt]"
