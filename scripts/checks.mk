@@ -32,13 +32,13 @@ endef
 # all checks, each run to its end, with one line each at the close
 own-checks:
 	@failed=""; \
-	for check in scan-shift xprop slvt-share floorplan-final rc-correlation stage-margins; do \
+	for check in scan-shift xprop slvt-share floorplan-final rc-correlation stage-margins check-views; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-own-checks-bad: scan-shift-bad xprop-bad slvt-share-bad rc-correlation-bad stage-margins-bad
+own-checks-bad: scan-shift-bad xprop-bad slvt-share-bad rc-correlation-bad stage-margins-bad check-views-bad
 
 # scan shift through every chain of the final netlist
 SCAN_SHIFT = SIM_RUN="$(SIM_RUN)" SIM_NETLIST_OPTIONS="$(SIM_NETLIST_OPTIONS)" python3 scripts/scan_shift.py \
