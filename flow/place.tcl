@@ -24,6 +24,20 @@ file mkdir $folder
 # needs them anyway. Paths between registers wait for the tree.
 set_input_delay -clock clk -min -$place_input_hold_advance [get_ports $place_input_hold_ports]
 
+# Setup on an input path sees the derate on the whole latency of the reference register and of its own
+# register, with no common path to take back, so the registers that inputs reach get more setup uncertainty.
+set input_clock_pins {}
+foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  set clock_pin [get_property $path endpoint_clock_pin]
+  if {$clock_pin ne ""} {
+    lappend input_clock_pins $clock_pin
+  }
+}
+set input_clock_pins [lsort -unique $input_clock_pins]
+set_clock_uncertainty -setup [expr {$place_setup_uncertainty + $place_input_setup_advance}] $input_clock_pins
+puts "input registers: [llength $input_clock_pins] clock pins with [expr {$place_setup_uncertainty + $place_input_setup_advance}] ps of setup uncertainty"
+
 # Clock gates whose enable comes straight from an input port see their clock far ahead of the port budget's
 # reference register, so they take the fastest threshold of the set, whose setup time is shorter.
 set block [ord::get_db_block]

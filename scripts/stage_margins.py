@@ -52,13 +52,16 @@ def stage_pessimism(flow, stage, settings):
     uncertainty = {}
     for side, value in re.findall(r"^\s*set_clock_uncertainty\s+-(setup|hold)\s+(\S+)\s+\[get_clocks", text, re.M):
         uncertainty[side] = resolve(value, settings, script)
+    # more setup uncertainty on the registers that inputs reach, as the constraint's second term
+    input_extra = [resolve("$" + name, settings, script)
+                   for name in re.findall(r"^\s*set_clock_uncertainty\s+-setup\s+\[expr\s+\{\$\w+\s*\+\s*\$(\w+)\}\]", text, re.M)]
     # a minimum input delay below 0 makes inputs' data early for hold
     early_inputs = [-resolve(value, settings, script)
                     for value in re.findall(r"^\s*set_input_delay\s+-clock\s+\S+\s+-min\s+(-\$?\w+)", text, re.M)]
     advances = [-resolve(value, settings, script)
                 for value in re.findall(r"^\s*set_clock_latency\s+(-?\$?\w+)\s+\[", text, re.M)]
     return (script, {kind: max(values, default=0.0) for kind, values in margins.items()}, uncertainty,
-            max(advances, default=0.0), max(early_inputs, default=0.0))
+            max(advances, default=0.0), max(early_inputs, default=0.0), max(input_extra, default=0.0))
 
 
 def spec_uncertainty(path):
@@ -173,7 +176,7 @@ if args.gates and gates is None:
 # uncertainty above the specification's, and a clock gate advance beyond the one measured on the routed tree.
 failed = []
 for stage in args.stages:
-    script, margins, uncertainty, advance, early_inputs = stage_pessimism(Path(args.flow), stage, settings)
+    script, margins, uncertainty, advance, early_inputs, input_extra = stage_pessimism(Path(args.flow), stage, settings)
     extra = {side: max(0.0, uncertainty.get(side, spec[side]) - spec[side]) for side in ("setup", "hold")}
     excess_advance = 0.0
     if advance > 0:
@@ -196,6 +199,18 @@ for stage in args.stages:
         print(f"{stage}: {stage_path} does not exist")
         failed.append(f"{stage} has no {stage_path}")
         continue
+    if input_extra > 0:
+        inputs = [predicted[end] - slack for end, (slack, start, holds) in (paths or {}).items()
+                  if end in predicted and "/" not in start]
+        if not inputs:
+            failed.append(f"{stage} gives input registers {input_extra:g} ps more setup uncertainty, and no endpoint "
+                          f"of an input port was given to judge it by")
+        else:
+            excess = max(0.0, -statistics.median(inputs))
+            print(f"{stage}: input registers modelled with {input_extra:g} ps more setup uncertainty; slack less the own "
+                  f"timing run's on {len(inputs)} endpoints of input ports, median {statistics.median(inputs):+.1f} ps")
+            if written["setup"] + excess > limit:
+                failed.append(f"{stage} setup pessimism {written['setup'] + excess:.1f} ps on input paths")
     if paths is not None:
         bias = [predicted[end] - slack for end, (slack, start, holds) in paths.items()
                 if end in predicted and holds == 0 and "/" in start and re.search(r"/(D|SI)$", end)]
