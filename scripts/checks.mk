@@ -137,6 +137,7 @@ port-registers:
 
 south-edge-picture:
 	@mkdir -p $(CHECK_DIR)
-	DEF=$(FINAL_DEF) PICTURE=$(abspath $(CHECK_DIR))/south_edge.png PICTURE_AREA="0 0 150 30" QT_QPA_PLATFORM=offscreen \
+	DEF=$(dir $(FINAL_DEF))../place/hlt.def PICTURE=$(abspath $(CHECK_DIR))/south_edge.png PICTURE_AREA="0 0 72 14" \
+	  PICTURE_HIGHLIGHT='u_rx_link.port_flit*' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit flow/picture.tcl > $(CHECK_DIR)/south_edge.log 2>&1
 	test -s $(CHECK_DIR)/south_edge.png
