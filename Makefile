@@ -2,13 +2,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
+# the block to build, whose folder gives its top, RTL, constraints and layout settings
 DESIGN := hlt
-TOP := hlt
-# the design description's files, then the modules in rtl/ that it does not list, which sign-off also finds
-LISTED_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_FILES := $(LISTED_RTL) $(filter-out $(LISTED_RTL),$(wildcard rtl/*.sv))
-SDC_FUNC := constraints/hlt_func.sdc
-SDC_SHIFT := constraints/hlt_shift.sdc
+BLOCK_DIR := blocks/$(DESIGN)
 
 # LVT and RVT only: the specification's limit on SLVT is then met by construction
 VT_TAGS := L R
@@ -19,7 +15,10 @@ EQUIV_THREADS := 4
 TECH_DIR := build/tech
 SYNTH_DIR := build/$(DESIGN)/synth
 EQUIV_DIR := build/$(DESIGN)/equiv
+LAYOUT_DIR := build/$(DESIGN)
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+include $(BLOCK_DIR)/block.mk
 SYNTH_RTL := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds one hash over the
@@ -49,7 +48,7 @@ $(TECH_DIR)/kit.sha256: FORCE
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/kit.sha256 FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(TOP) $(RESET_PORTS))
 
 # equivalence of the synthesized netlist and the RTL
 equiv: $(EQUIV_DIR)/verdict.txt
@@ -58,14 +57,14 @@ $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_RTL) $(NETLIST) tools/equiv.yaml $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQUIV_VERSION))
 
 # equivalence of the placed netlist, with its scan chains, and the RTL
-equiv-place: build/$(DESIGN)/equiv_place/verdict.txt
+equiv-place: $(LAYOUT_DIR)/equiv_place/verdict.txt
 
 # continuous integration: the function checks, the flow through placement with its gates, equivalence of the
 # placed netlist, the early sign-off on the placed layout, and the floorplan and scan targets
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) place equiv-place
-	signoff run signoff/$(DESIGN).toml --early build/$(DESIGN)/place/hlt.def --out build/ci/early
+	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/place/$(DESIGN).def --out build/ci/early
 	$(MAKE) check-floorplan check-floorplan-bad check-gates-bad
 
 # the whole sign-off of the routed block, then the project's own checks; both run to the end before the verdict

@@ -79,7 +79,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "blocks/hlt/settings.tcl",
     "sdc": [
       "constraints/hlt_func.sdc",
       "constraints/hlt_shift.sdc"

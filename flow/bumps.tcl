@@ -1,10 +1,10 @@
 source build/tech/tech.tcl
-source flow/settings.tcl
+source blocks/$env(DESIGN)/settings.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_db [file join $env(BUILD_DIR) droute hlt.odb]
+read_db [file join $env(BUILD_DIR) droute $env(DESIGN).odb]
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -13,7 +13,7 @@ proc read_stage_corners {stage} {
   foreach lib $lib_fast {
     read_liberty -corner fast $lib
   }
-  read_db [file join $env(BUILD_DIR) $stage hlt.odb]
+  read_db [file join $env(BUILD_DIR) $stage $env(DESIGN).odb]
   read_constraints
 }
 

@@ -1,5 +1,5 @@
 source build/tech/tech.tcl
-source flow/settings.tcl
+source blocks/$env(DESIGN)/settings.tcl
 source flow/stage.tcl
 source flow/corners.tcl
 read_stage_corners place
@@ -25,7 +25,7 @@ report_slacks "after the tree"
 # macro clock arrivals against the registers' mean
 set channel [open [file join $folder macro_clock.rpt] w]
 foreach corner {slow fast} {
-  puts $channel [format "mean register arrival at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
+  puts $channel [format "mean register arrival at %s: %.1f ps" $corner [mean_clock_arrival $macro_clock $corner]]
 }
 close $channel
 foreach inst [$block getInsts] {

@@ -1,5 +1,5 @@
 source build/tech/tech.tcl
-source flow/settings.tcl
+source blocks/$env(DESIGN)/settings.tcl
 source flow/stage.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -40,16 +40,16 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Extraction drops the router's patches, so the layout is written first.
-write_db [file join $folder hlt.odb]
-write_def [file join $folder hlt.def]
-write_verilog [file join $folder hlt.v]
+write_db [file join $folder $env(DESIGN).odb]
+write_def [file join $folder $env(DESIGN).def]
+write_verilog [file join $folder $env(DESIGN).v]
 
 extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $folder hlt.spef]
-read_spef [file join $folder hlt.spef]
+write_spef [file join $folder $env(DESIGN).spef]
+read_spef [file join $folder $env(DESIGN).spef]
 # reference register for the port budgets picked again on the extracted wires
 read_sdc $env(SDC)
-read_spef [file join $folder hlt.spef]
+read_spef [file join $folder $env(DESIGN).spef]
 report_slacks "extracted"
 write_timing_reports $folder
 write_endpoint_slacks [file join $folder endpoint_slack.txt]

@@ -1,17 +1,20 @@
 source build/tech/tech.tcl
-source flow/settings.tcl
+source blocks/$env(DESIGN)/settings.tcl
 source flow/stage.tcl
 
 read_libraries
 read_verilog $env(NETLIST)
-link_design $design_top
+link_design $env(TOP)
 read_constraints
 
-# area to fit, each flop counted as its scan twin
+# area to fit, each flop counted as its scan twin when the block has scan
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-array set scan_twin $scan_pairs
+array set scan_twin {}
+if {$scan_enable_port ne ""} {
+  array set scan_twin $scan_pairs
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,7 +37,7 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $tracks_script
-source flow/macros.tcl
+source blocks/$env(DESIGN)/macros.tcl
 
 lassign $macro_halo halo_x halo_y
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
@@ -54,7 +57,11 @@ if {abs($utilization - $core_utilization) > $utilization_tolerance} {
     $utilization $core_utilization $utilization_tolerance]
 }
 
-source flow/scan_swap.tcl
+if {$scan_enable_port ne ""} {
+  source flow/scan_swap.tcl
+} else {
+  puts "scan swap: none, the block's settings name no scan enable"
+}
 source flow/pins.tcl
 
 write_stage floorplan

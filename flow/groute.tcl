@@ -1,5 +1,5 @@
 source build/tech/tech.tcl
-source flow/settings.tcl
+source blocks/$env(DESIGN)/settings.tcl
 source flow/stage.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -36,5 +36,5 @@ report_slacks "after repair"
 
 # reports
 write_timing_reports $folder
-write_guides [file join $folder hlt.guide]
+write_guides [file join $folder $env(DESIGN).guide]
 write_stage groute

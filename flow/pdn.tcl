@@ -1,5 +1,5 @@
 source build/tech/tech.tcl
-source flow/settings.tcl
+source blocks/$env(DESIGN)/settings.tcl
 source flow/stage.tcl
 read_stage floorplan
 

@@ -1,5 +1,5 @@
 source build/tech/tech.tcl
-source flow/settings.tcl
+source blocks/$env(DESIGN)/settings.tcl
 source flow/stage.tcl
 source flow/corners.tcl
 read_stage_corners gplace
@@ -7,10 +7,12 @@ read_stage_corners gplace
 # Clocks are ideal until the tree is built. The tree's skew and the derate on its latency are taken into the
 # setup uncertainty, and the clock gates, which sit higher in the tree than the registers they gate, see their
 # clock early. The tree stage reads the constraints again.
-set_clock_uncertainty -setup $place_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -setup $place_setup_uncertainty [get_clocks $place_clock]
 set_clock_latency 0 [all_registers -edge_triggered -clock_pins]
 set clock_gates [get_cells -hierarchical -filter "ref_name == $clock_gate"]
-set_clock_latency -$place_clock_gate_advance [get_pins -of_objects $clock_gates -filter "name == CLK"]
+if {[llength $clock_gates]} {
+  set_clock_latency -$place_clock_gate_advance [get_pins -of_objects $clock_gates -filter "name == CLK"]
+}
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 estimate_parasitics -placement
@@ -22,7 +24,9 @@ file mkdir $folder
 # their data arrives early against a port register's late clock. Their minimum delay models that here, so that
 # hold repair below puts in now the hold cells that the tree will need on them, and on macro inputs, whose hold
 # needs them anyway. Paths between registers wait for the tree.
-set_input_delay -clock clk -min -$place_input_hold_advance [get_ports $place_input_hold_ports]
+if {[llength $place_input_hold_ports]} {
+  set_input_delay -clock $place_clock -min -$place_input_hold_advance [get_ports $place_input_hold_ports]
+}
 
 # Setup on an input path sees the derate on the whole latency of the reference register and of its own
 # register, with no common path to take back, so the registers that inputs reach get more setup uncertainty.
@@ -47,7 +51,7 @@ foreach name $fast_clock_gates {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# port buffers, then slew, capacitance and fanout repair, scan_en's tree among them
+# port buffers, then slew, capacitance and fanout repair, the scan enable's tree among them
 buffer_ports
 set_max_fanout $max_fanout [current_design]
 repair_design
@@ -86,26 +90,28 @@ check_routability -report_file [file join $folder congestion.rpt]
 global_route
 estimate_parasitics -global_routing
 
-# Setup repair after the tree removed buffers of the scan_en tree, which func timing does not see, and
+# Setup repair after the tree removed buffers of the scan enable's tree, which func timing does not see, and
 # merged their loads past the fanout limit that the shift mode needs. The tree is kept as placed.
-set scan_enable_buffers {}
-set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    lappend scan_enable_buffers [$inst getName]
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
+if {$scan_enable_port ne ""} {
+  set scan_enable_buffers {}
+  set nets [list [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend scan_enable_buffers [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
       }
     }
   }
+  set_dont_touch [get_cells $scan_enable_buffers]
+  puts "$scan_enable_port tree: [llength $scan_enable_buffers] buffers kept"
 }
-set_dont_touch [get_cells $scan_enable_buffers]
-puts "scan_en tree: [llength $scan_enable_buffers] buffers kept"
 
 write_stage place

@@ -1,11 +1,11 @@
 source build/tech/tech.tcl
-source flow/settings.tcl
+source blocks/$env(DESIGN)/settings.tcl
 source flow/stage.tcl
 
 set routed [file join $env(BUILD_DIR) droute]
 set output $env(RC_OUT)
 read_libraries
-read_def [file join $routed hlt.def]
+read_def [file join $routed $env(DESIGN).def]
 
 # One resistor per wire shape and vias kept apart, so that each resistor has the length and layer of its shape.
 define_process_corner -ext_model_index 0 X
@@ -53,7 +53,7 @@ foreach net [$block getNets] {
 
 # Values are in the libraries' units, kohm and fF per micron. M1 and the vias keep the kit's values.
 set channel [open $output w]
-puts $channel "# written by flow/rc_calibrate.tcl from OpenRCX extraction of [file join $routed hlt.def]; do not edit"
+puts $channel "# written by flow/rc_calibrate.tcl from OpenRCX extraction of [file join $routed $env(DESIGN).def]; do not edit"
 puts [format "%-6s %10s %10s %10s" layer length_um ohm/um fF/um]
 foreach name [lrange $routing_stack 1 end] {
   if {![info exists length($name)] || $length($name) < 1000} {

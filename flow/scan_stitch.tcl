@@ -89,8 +89,9 @@ proc synchronizer_next {inst} {
 }
 
 # scan flops by clock, with each synchronizer's first stage held to its second
-set domain_flops(clk) {}
-set domain_flops(ring_clk) {}
+foreach {clock first count} $scan_chains {
+  set domain_flops($clock) {}
+}
 set second_stage [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -98,7 +99,7 @@ foreach inst [$block getInsts] {
   }
   set root [clock_root [$inst findITerm CLK]]
   if {![info exists domain_flops($root)]} {
-    error "scan flop [$inst getName] is clocked from '$root', not clk or ring_clk"
+    error "scan flop [$inst getName] is clocked from '$root', which has no scan chain"
   }
   lappend domain_flops($root) $inst
   if {[regexp $scan_sync_first_stage [string map {\\ ""} [$inst getName]]]} {
@@ -163,7 +164,8 @@ proc serpentine {stripe} {
 }
 
 proc stitch_chain {block index flops} {
-  set net [net_of_port $block "scan_in\[$index\]"]
+  global scan_input_bus scan_output_bus
+  set net [net_of_port $block "$scan_input_bus\[$index\]"]
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]
@@ -175,7 +177,7 @@ proc stitch_chain {block index flops} {
   }
 
   # the port's tie, and any buffers that placement put behind it, go
-  set port [$block findBTerm "scan_out\[$index\]"]
+  set port [$block findBTerm "$scan_output_bus\[$index\]"]
   set tied [$port getNet]
   $port disconnect
   while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
@@ -210,16 +212,16 @@ proc stitch_chain {block index flops} {
   $port connect $net
 }
 
-set core_chains [order_chains [scan_units $domain_flops(clk)] $scan_core_chains]
-if {[llength $core_chains] != $scan_core_chains} {
-  error "core flops made [llength $core_chains] chains, not $scan_core_chains"
+# chains of each clock, numbered from its first
+foreach {clock first count} $scan_chains {
+  set chains [order_chains [scan_units $domain_flops($clock)] $count]
+  if {[llength $chains] != $count} {
+    error "flops on $clock made [llength $chains] chains, not $count"
+  }
+  set index $first
+  foreach chain $chains {
+    stitch_chain $block $index $chain
+    puts "scan chain $index: [llength $chain] flops on $clock"
+    incr index
+  }
 }
-set index 0
-foreach chain $core_chains {
-  stitch_chain $block $index $chain
-  puts "scan chain $index: [llength $chain] flops"
-  incr index
-}
-set ring_chain [lindex [order_chains [scan_units $domain_flops(ring_clk)] 1] 0]
-stitch_chain $block $scan_ring_chain $ring_chain
-puts "scan chain $scan_ring_chain: [llength $ring_chain] flops on ring_clk"

@@ -3,10 +3,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 array set scan_twin $scan_pairs
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 if {$scan_enable eq "NULL"} {
-  set scan_enable [odb::dbNet_create $block scan_en]
-  [$block findBTerm scan_en] connect $scan_enable
+  set scan_enable [odb::dbNet_create $block $scan_enable_port]
+  [$block findBTerm $scan_enable_port] connect $scan_enable
 }
 
 set flops {}

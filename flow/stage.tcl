@@ -1,7 +1,3 @@
-if {![info exists env(BUILD_DIR)]} {
-  set env(BUILD_DIR) build/hlt
-}
-
 proc read_libraries {} {
   global tech_lef cell_lefs macro_lefs lib_slow
   read_lef $tech_lef
@@ -13,7 +9,7 @@ proc read_libraries {} {
   }
 }
 
-# The kit's layer values are overridden by those calibrated on this block's own extraction.
+# The kit's layer values are overridden by the calibrated ones that the block's settings name.
 proc read_constraints {} {
   global env rc_script rc_layers dont_use
   read_sdc $env(SDC)
@@ -25,7 +21,7 @@ proc read_constraints {} {
 proc read_stage {stage} {
   global env
   read_libraries
-  read_db [file join $env(BUILD_DIR) $stage hlt.odb]
+  read_db [file join $env(BUILD_DIR) $stage $env(DESIGN).odb]
   read_constraints
 }
 
@@ -56,9 +52,9 @@ proc write_stage {stage} {
   global env
   set folder [file join $env(BUILD_DIR) $stage]
   file mkdir $folder
-  write_db [file join $folder hlt.odb]
-  write_def [file join $folder hlt.def]
-  write_verilog [file join $folder hlt.v]
+  write_db [file join $folder $env(DESIGN).odb]
+  write_def [file join $folder $env(DESIGN).def]
+  write_verilog [file join $folder $env(DESIGN).v]
   write_endpoint_slacks [file join $folder endpoint_slack.txt]
   report_design_area
   report_worst_slack -max

@@ -1,5 +1,5 @@
 source build/tech/tech.tcl
-source flow/settings.tcl
+source blocks/hlt/settings.tcl
 
 # the specification's targets
 set target_utilization 0.52

@@ -1,5 +1,5 @@
 source build/tech/tech.tcl
-source flow/settings.tcl
+source blocks/hlt/settings.tcl
 source flow/stage.tcl
 
 set final_def $env(FINAL_DEF)

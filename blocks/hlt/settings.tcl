@@ -1,5 +1,4 @@
 # floorplan
-set design_top hlt
 set core_utilization 0.52
 set utilization_tolerance 0.0025
 set core_margin 2.16
@@ -36,8 +35,13 @@ set pdn_macro_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
 set pdn_macro_halo 0.54
 
 # scan
+set scan_enable_port scan_en
+set scan_input_bus scan_in
+set scan_output_bus scan_out
 set scan_core_chains 16
 set scan_ring_chain 16
+# clock, first chain and number of chains
+set scan_chains [list clk 0 $scan_core_chains ring_clk $scan_ring_chain 1]
 set scan_sync_first_stage {\.stage1(\[[0-9]+\])?\$}
 
 # wire estimates
@@ -51,6 +55,7 @@ set fast_clock_gates {u_rx_link.u_port_gate.u_icg}
 set place_seed 1
 set max_fanout 32
 set report_endpoints 5000
+set place_clock clk
 set place_setup_uncertainty 57
 set place_clock_gate_advance 95
 set place_setup_margin 28
@@ -60,6 +65,7 @@ set place_input_setup_advance 25
 set place_input_hold_ports {phy_rx_valid phy_rx_flit[*] mc_cmd_ready mc_rsp_*}
 
 # clock tree
+set macro_clock clk
 set macro_clock_pin clk
 set cts_max_skew 25
 set cts_setup_margin 50
