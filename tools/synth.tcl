@@ -1,5 +1,5 @@
-lassign $argv tech_file sdc_file out_dir threads
-set rtl_files [lrange $argv 4 end]
+lassign $argv tech_file sdc_file out_dir threads design top reset_ports
+set rtl_files [lrange $argv 7 end]
 
 source $tech_file
 set_thread_count $threads
@@ -13,14 +13,14 @@ flow_source $rc_script
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_reset_inputs {rst_n ring_rst_n}
+set_reset_inputs $reset_ports
 set_tie_cells -high $tie_high -low $tie_low
 
-read_rtl -top hlt {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages [file join $out_dir stages]
-write_netlist [file join $out_dir hlt.v]
+write_netlist [file join $out_dir $design.v]
 write_register_record [file join $out_dir registers.tsv]
 
 # reports

@@ -15,7 +15,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(TECH_DIR)/tech.tcl $(SDC_FUNC) $(SYNTH_DIR) \
-	  $(SYNTH_THREADS) $(SYNTH_RTL) 2> $(SYNTH_DIR)/synth.log
+	  $(SYNTH_THREADS) $(DESIGN) $(TOP) "$(RESET_PORTS)" $(SYNTH_RTL) 2> $(SYNTH_DIR)/synth.log
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.txt
 
@@ -37,18 +37,18 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
 
 # equivalence of the placed netlist, with scan, and the RTL: compared with scan_en at 0 and without the scan
 # outputs, which the RTL ties low
-PLACED := build/$(DESIGN)/place
-PLACE_EQUIV_DIR := build/$(DESIGN)/equiv_place
+PLACED := $(LAYOUT_DIR)/place
+PLACE_EQUIV_DIR := $(LAYOUT_DIR)/equiv_place
 
-$(PLACE_EQUIV_DIR)/inputs.sha256: $(PLACED)/hlt.odb FORCE
-	$(call content_stamp,$(SYNTH_RTL) $(PLACED)/hlt.v tools/equiv.yaml tools/drop_scan_outputs.py $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQUIV_VERSION))
+$(PLACE_EQUIV_DIR)/inputs.sha256: $(PLACED)/$(DESIGN).odb FORCE
+	$(call content_stamp,$(SYNTH_RTL) $(PLACED)/$(DESIGN).v tools/equiv.yaml tools/drop_scan_outputs.py $(TECH_DIR)/kit.sha256,$(SYNTH_VERSION) $(EQUIV_VERSION))
 
 $(PLACE_EQUIV_DIR)/verdict.txt: $(PLACE_EQUIV_DIR)/inputs.sha256
 	rm -rf $(PLACE_EQUIV_DIR)/in $@
 	mkdir -p $(PLACE_EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(shell cat $(TECH_DIR)/lib_slow.txt)) --remove-port scan_out \
 	  -o $(PLACE_EQUIV_DIR)/in/ref.v --findings $(PLACE_EQUIV_DIR)/in/ref.found $(SYNTH_RTL) 2> $(PLACE_EQUIV_DIR)/ref.log
-	python3 tools/drop_scan_outputs.py $(PLACED)/hlt.v $(PLACE_EQUIV_DIR)/in/netlist.v
+	python3 tools/drop_scan_outputs.py $(PLACED)/$(DESIGN).v $(PLACE_EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(PLACE_EQUIV_DIR)/in/stages
 	{ cat tools/equiv.yaml; \
 	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(TECH_DIR)/lib_slow.txt | paste -sd,)]"; \
