@@ -114,7 +114,7 @@ signoff-slacks:
 
 # The own timing run also gives the paths' hold buffers and the clock gates' advance on the routed tree.
 stage-margins: signoff-slacks
-	python3 scripts/stage_margins.py --stages $(MARGIN_STAGES) --build $(CHECK_LAYOUT_DIR) \
+	python3 scripts/stage_margins.py --stages $(MARGIN_STAGES) --build $(CHECK_LAYOUT_DIR) --settings blocks/hlt/settings.tcl \
 	  --signoff $(if $(wildcard $(SIGNOFF_TIMING)),$(SIGNOFF_TIMING),$(CHECK_DIR)/signoff_slacks/endpoint_slack.txt) \
 	  --paths $(CHECK_DIR)/signoff_slacks/endpoint_slack.txt --gates $(CHECK_DIR)/signoff_slacks/clock_gates.txt
 

@@ -19,9 +19,11 @@ def kind_text(margins, extra, advance, aim, early_inputs):
             f"{margins['hold'] + extra['hold'] + early_inputs:g} ps")
 
 
-def read_settings(flow):
+def read_settings(flow, files):
     values = {}
-    for path in sorted(flow.glob("*.tcl")):
+    for path in [Path(name) for name in files] + sorted(flow.glob("*.tcl")):
+        if not path.exists():
+            fail(f"{path} does not exist")
         for name, value in re.findall(r"^\s*set\s+(\w+)\s+(\S+)\s*$", path.read_text(), re.M):
             values.setdefault(name, value)
     return values
@@ -131,6 +133,7 @@ def read_slacks(path):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--flow", default="flow")
+parser.add_argument("--settings", nargs="*", default=[], help="the block's settings, read before the stage scripts")
 parser.add_argument("--build", default="build/hlt")
 parser.add_argument("--stages", nargs="+", default=["place", "cts", "groute"])
 parser.add_argument("--signoff", required=True, help="sign-off endpoint slacks: the report's rows or endpoint_slack.txt")
@@ -154,7 +157,7 @@ signoff = read_slacks(signoff_path)
 if signoff is None:
     fail(f"{signoff_path} does not exist")
 signoff = sorted(signoff.items(), key=lambda item: item[1])[:args.endpoints]
-settings = read_settings(Path(args.flow))
+settings = read_settings(Path(args.flow), args.settings)
 print(f"sign-off: {len(signoff)} worst setup endpoints of {signoff_path}, worst {signoff[0][1]:.1f} ps")
 
 spec = spec_uncertainty(Path(args.sdc))
