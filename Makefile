@@ -79,3 +79,4 @@ signoff: droute gds views
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/views_checks.mk
+-include scripts/tech_checks.mk
