@@ -1,0 +1,271 @@
+Flow guide
+==========
+
+Every block of the chip is built by one flow. Synthesis maps the block's RTL onto the ASAP7 cells, and Tcl stages made of OpenROAD's commands take the netlist from floorplan to detailed route, GDS and the hand-off views. All stages read one technology set-up, which is generated from the installed kit at build time. The stages in ``flow/`` name no block: a block is chosen with make's ``DESIGN`` variable, its own files stand in ``blocks/DESIGN/``, and its results are written under ``build/DESIGN/``. The host-link terminator (``hlt``) is the default block, and the register-ring node (``ring_node``) is a second one that runs to placement. Which tool runs each step, and its version, is given in *Tools*.
+
+Running a block
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make tech``
+     - Technology set-up in ``build/tech``
+   * - ``make synth DESIGN=name``
+     - Netlist ``build/name/synth/name.v`` and the synthesis reports
+   * - ``make place DESIGN=name``
+     - Synthesis, floorplan, power grid, global placement and placement
+   * - ``make droute DESIGN=name``
+     - The above, then the clock tree, global route and detailed route
+   * - ``make gds views DESIGN=name``
+     - GDS and the hand-off views of the routed block
+   * - ``make check-tech``, ``make check-tech-bad``
+     - Check of the technology set-up against the kit, and the same check on a planted bad set-up
+
+A stage reruns only when the content of its inputs changes: its scripts, the block's settings and constraints, the set-up and the database of the stage before. Synthesis and placement run on 8 threads, and so do the clock tree and routing stages; the other stages run on 4. The counts are make variables (``SYNTH_THREADS``, ``PLACE_THREADS``, ``ROUTE_THREADS``, ``LAYOUT_THREADS``) and can be given on the command line. Placement and routing repeat exactly only at a fixed thread count, so their counts go into the content stamps of those stages.
+
+What a block supplies
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - RTL in ``rtl/``
+     - One module per file, hand-written SystemVerilog
+   * - ``blocks/name/block.mk``
+     - ``TOP`` (top module), ``RTL_FILES``, ``RESET_PORTS`` (for synthesis), ``SDC_FUNC`` and ``SDC_SHIFT`` (constraints of each mode), and the make rules of the block's own checks
+   * - Constraints of each mode
+     - One SDC file a mode, arranged by clock and interface. Every port needs a delay against a clock, since placement stops on an unconstrained endpoint. A block without a scan mode leaves ``SDC_SHIFT`` empty
+   * - ``blocks/name/settings.tcl``
+     - Settings by stage, listed below
+   * - ``blocks/name/macros.tcl``
+     - Macro placement, run in the floorplan stage after the rows are made. It finds the macros by query and must stop with an error on any macro that it has no place for. A block without macros checks that it has none
+   * - ``blocks/name/pins.tcl``
+     - Port plan, run at the end of the floorplan stage. It lists the ports of each edge in order and places them with ``place_edge_pins EDGE LAYER PORTS`` (edges ``south``, ``north``, ``west`` and ``east``), which spreads them evenly along the core's span. The stage then stops on any signal port left without a place
+
+``hlt`` takes its RTL list from the design description (``design.json``), its constraints from ``constraints/`` and its own checks (floorplan targets, planted gate faults, the README picture) from ``blocks/hlt/block.mk``.
+
+Settings
+~~~~~~~~
+
+The stages read these variables from the block's ``settings.tcl``. Lengths are in um and times in ps. A block may add its own variables for its macro placement and port plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Variables
+     - Meaning
+   * - Floorplan
+     - ``core_size``, ``core_margin``
+     - Core width and height, and the margin from core to die on every side
+   * -
+     - ``core_utilization``, ``utilization_tolerance``
+     - The stage fails when cells, macros and taps over the core area leave this target by more than the tolerance. Flip-flops count as their scan twins when the block has scan
+   * -
+     - ``macro_halo``
+     - Keep-out around each macro in x and y, also given to the tap insertion
+   * - Power grid
+     - ``pdn_m5`` to ``pdn_m9``
+     - Width, spacing, pitch and offset of the straps of each layer
+   * -
+     - ``pdn_cut_pitch(M6)``, ``pdn_cut_pitch(M8)``
+     - Cut pitch of the via arrays onto M7 and M9
+   * -
+     - ``pdn_macro_m5``, ``pdn_macro_halo``
+     - Straps over the macros, and their halo
+   * - Scan
+     - ``scan_enable_port``
+     - Scan enable port. Empty when the block has no scan ports, and the scan swap and stitch are then skipped
+   * -
+     - ``scan_input_bus``, ``scan_output_bus``
+     - Port buses of the chains
+   * -
+     - ``scan_chains``
+     - For each clock: the clock port, its first chain and its number of chains
+   * -
+     - ``scan_sync_first_stage``
+     - Pattern of a synchronizer's first stage, which is kept beside its second stage in a chain
+   * - Wire estimates
+     - ``rc_layers``
+     - Script of per-layer resistance and capacitance read after the kit's values
+   * - Global placement
+     - ``place_density``, ``place_seed``
+     - Target density and seed
+   * - Placement
+     - ``place_clock``
+     - The clock that carries the placement uncertainty
+   * -
+     - ``place_setup_uncertainty``, ``place_hold_uncertainty``
+     - Uncertainty of ``place_clock`` while clocks are ideal, which stands in for the tree's skew and derate
+   * -
+     - ``place_clock_gate_advance``
+     - Early clock of the clock gates, which sit higher in the tree than the registers they gate
+   * -
+     - ``place_setup_margin``, ``place_hold_margin``
+     - Repair margins
+   * -
+     - ``max_fanout``, ``report_endpoints``
+     - Fanout limit of the design repair, and the number of endpoints written to ``endpoint_slack.txt``
+   * - Clock tree
+     - ``cts_max_skew``, ``cts_setup_margin``, ``cts_hold_margin``
+     - Skew bound of the tree builder, and repair margins
+   * -
+     - ``macro_clock``, ``macro_clock_pin``
+     - The clock whose mean register arrival the macros' clock arrivals are reported against, and the macros' clock pin
+   * - Global route
+     - ``groute_setup_margin``, ``groute_hold_margin``
+     - Repair margins
+   * - Detailed route
+     - ``droute_setup_margin``, ``droute_hold_margin``
+     - Repair margins on extracted wires
+   * - Views
+     - ``view_name``
+     - Suffix of each corner's Liberty view
+   * - Supply bumps
+     - ``bump_layer``, ``bump_straps``, ``bump_row_pitch``, ``bump_pad``
+     - Layer, strap spacing, row pitch and pad size of the supply bumps for the drop analysis
+
+Stages
+------
+
+Each stage script reads the set-up, the block's settings and the database of the stage before, and writes ``build/DESIGN/STAGE/`` with the database (``DESIGN.odb``), DEF, netlist, ``endpoint_slack.txt`` (the worst late endpoints) and ``run.log``. Make prints the lines of each log that tell how the stage went.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+     - Reports besides the database
+   * - Synthesis
+     - in ``tools/``
+     - RTL to cells of the set-up at the slow corner, registers kept under their RTL names and polarity, the don't-use list applied
+     - ``summary.txt`` (cells, areas, SLVT share, estimated slack), ``registers.tsv``, timing, area, cell and estimate reports, ``synth.log``
+   * - Floorplan
+     - ``floorplan.tcl``
+     - Fixed outline from ``core_size``, tracks, the block's macro placement, taps and end caps, the utilization gate, the scan swap and the block's port plan
+     - ``run.log`` lines ``macros:``, ``floorplan:`` and ``scan swap:``
+   * - Power grid
+     - ``pdn.tcl``
+     - Global connection to VDD and VSS, M1 and M2 rails, M5 to M9 straps with pins on M9, denser M5 straps over the macros, and a check that the grid is connected
+     - ``run.log``
+   * - Global placement
+     - ``global_place.tcl``
+     - Timing-driven and routability-driven global placement, then the scan chains stitched by location
+     - ``run.log`` lines ``scan chain``
+   * - Placement
+     - ``place.tcl``
+     - Port buffers, design repair, setup and hold repair at both corners with ideal clocks and the placement uncertainty, detailed placement, the gates of the stage, and slacks timed on a trial global route
+     - ``timing.rpt``, ``failing_before_repair.tsv``, ``failing_paths.tsv``, ``congestion.rpt``
+   * - Clock tree
+     - ``cts.tcl``
+     - Tree with the set-up's buffers and skew bound, propagated clocks, setup then hold repair, and slacks on a trial global route
+     - ``cts.rpt``, ``macro_clock.rpt``, ``skew.rpt``, ``timing.rpt``, ``failing_paths.tsv``
+   * - Global route
+     - ``groute.tcl``
+     - Global route on M2 to M7, then repair with the changed nets routed again
+     - ``congestion.rpt``, ``congestion_repair.rpt``, ``DESIGN.guide``, timing reports
+   * - Detailed route
+     - ``droute.tcl``
+     - Detailed route, repair on extracted wires, fillers, the router's own check, antennas, the grid, and extraction
+     - ``drc.rpt``, ``drc_check.rpt``, ``antenna.rpt``, ``DESIGN.spef``, timing reports
+   * - GDS
+     - ``gds.py``
+     - The routed DEF merged with the kit's cell layouts. Macros without a layout stay empty
+     - ``gds/DESIGN.gds``, ``gds.log``
+   * - Views
+     - ``views.tcl``, ``timing_view.tcl``
+     - Abstract, netlist without fillers and taps, parasitics, constraints of each mode, and Liberty at SS, TT and FF, one corner a session
+     - ``views/``
+
+The gates of the placement stage stop the flow on an unconstrained endpoint, an unclocked register or a loop, a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another, and a supply pin on no net. The make rule also fails when a constraint matched nothing. ``make rc-calibrate`` replaces the block's ``rc_layers`` file with values measured on the routed layout, and ``make bumps``, ``make layout-picture`` and ``make route-picture`` give the bump feed points and pictures.
+
+Scan
+~~~~
+
+When ``scan_enable_port`` is set, every flip-flop is swapped for its scan twin of the same size after the floorplan, with its name and nets kept, and its scan enable is joined to the port. After global placement the flip-flops of each clock in ``scan_chains`` are cut into chains of near-equal length in stripes from the south, each running east and back west, so both ends of a chain lie on the west. Each chain runs from ``scan_input_bus[i]`` to ``scan_output_bus[i]``, whose tie in the RTL is removed. A flip-flop clocked from a clock without chains stops the stage. Placement keeps the scan enable's buffer tree as placed.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds the block to GDS and its views, runs the sign-off command on ``signoff/DESIGN.toml`` and then ``make own-checks``. Only ``hlt`` has a sign-off configuration and own checks today: scan shift through every chain, the four-state reset check, the SLVT share, the floorplan targets on the final layout, RC correlation and stage margins. A new block needs its own configuration with its locked limits before it can be signed off.
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``flow/tech/make_tech.tcl``, which reads the ASAP7 platform in ``$FLOW_HOME/platforms/asap7`` and the kit in ``$PDK_ROOT/asap7`` and writes ``build/tech``. The threshold flavours are an argument (``VT_TAGS``, LVT and RVT, so the specification's SLVT limit is met by construction). The first flavour is the primary one, whose cells take the single-cell roles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Taken from the kit
+   * - Views
+     - Technology LEF, the cell LEFs, GDS and CDL netlists of each flavour, the LEFs and Liberty of the three SRAM macros that the chip uses, the kit's wire values (``setRC.tcl``) and extraction rules
+   * - Liberty
+     - The platform's slow, fast and typical files of each flavour, cells first because the first file sets the units
+   * - Layer stack
+     - Routing layers M1 to M9 with direction and pitch from the technology LEF. The flow routes signals on M2 to M7, clocks on M4 to M7, and keeps M8 and M9 for power
+   * - Tracks
+     - The kit's ``make_tracks.tcl`` without the pad layer
+   * - Site
+     - The platform's placement site
+   * - Logic
+     - Every timed cell of the chosen flavours that the don't-use list leaves
+   * - Clock tree
+     - Buffers BUFx4, BUFx8, BUFx12 and BUFx16f, root buffer BUFx24, inverters CKINVDCx8 to CKINVDCx20, clock gate ICGx1
+   * - Hold fixing
+     - HB1xp67 to HB4xp67 and BUFx2
+   * - Tie, tap, filler
+     - TIEHIx1 and TIELOx1, TAPCELL with the kit's tap distance, and the platform's fill and decap cells of each flavour
+   * - Scan
+     - Pairs of DFFHQNx1 to x3 and SDFHx1 to x3 of the same size
+   * - Don't use
+     - The platform's list, then DFFHQx4 (no scan twin), DFFLQ, DFFASRHQN and the latches, which the clocking plan rules out
+
+The results are ``tech.tcl`` for the stages, ``tech.mk`` for make, ``make_tracks.tcl``, ``dont_use.txt``, ``lib_slow.txt``, ``lib_fast.txt``, ``lib_typical.txt`` and ``kit_files.txt``, the list of kit files that were read. Every stage stamp covers these files and the kit files, so a change in the kit reruns the flow.
+
+The set-up only removes from the kit. It names every kit file where it lies and copies none, it selects cells and track lines, and it adds bars to the don't-use list while keeping the platform's own (``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*``, ``ICG*``). Three roles fall under the platform's bars and are used only where the flow places the cells itself or frees them for one step: the scan flip-flops, which the floorplan swaps in, the clock gate, which the RTL instantiates and synthesis keeps, and the hold cells, which the stages free for the repair steps that fix hold.
+
+Check of the set-up
+~~~~~~~~~~~~~~~~~~~
+
+``make check-tech`` runs ``scripts/check_tech.py`` on ``build/tech``. It names the kit only by ``$FLOW_HOME`` and ``$PDK_ROOT`` and fails when either is unset, a file of the set-up is missing or a line cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - ``files``
+     - Every file that the set-up names resolves into the kit's folders, and every one is listed in ``kit_files.txt``. A file outside the kit is compared by SHA-256 with the kit's file of the same name and reported as a copy or as differing from it
+   * - ``agreement``
+     - ``tech.tcl``, ``tech.mk``, the Liberty lists and ``dont_use.txt`` name the same files and cells
+   * - ``roles``
+     - Every clock, hold, tie, tap, filler and scan cell is a macro of the kit's LEFs and of the set-up's cell LEFs, and every one but taps and fillers has timing at all three corners
+   * - ``logic``
+     - The logic cells are kit cells with LEFs, and at least one is left
+   * - ``dont_use``
+     - Every bar of the platform's list is kept, and every added bar matches some kit cell
+   * - ``site``, ``layers``, ``tracks``, ``tap_distance``
+     - The site, the direction and pitch of each routing layer, the track lines and their order, and the tap distance are the kit's, and the flow's layer choices lie in the stack
+
+Barred role cells are printed as notes. ``make check-tech-bad`` writes a set-up with planted faults (``tests/cases/tech_faults.py``) to ``build/checks/tech_bad`` and passes only when the check fails on every one of them: a wire-value script of its own in place of the kit's ``setRC.tcl``, a hold cell that the kit lacks (HB5xp67), the platform's bar on ``ICG*`` dropped, an M4 track line with another pitch, and another M5 pitch. The check compares with the kit as it is installed: an edit made to the installed kit itself is outside its view, since the kit carries no list of its own hashes.
+
+Adding a block
+--------------
+
+#. Write the RTL and the constraints of each mode, and create ``blocks/name/`` with ``block.mk``, ``settings.tcl``, ``macros.tcl`` and ``pins.tcl``. The settings of ``blocks/ring_node`` are a short example.
+#. Run ``make synth DESIGN=name`` and size ``core_size`` from the cell area in ``summary.txt`` and the utilization target, on the row height (0.27 um) and the site width (0.054 um).
+#. Run ``make place DESIGN=name``. The floorplan stage reports the utilization against the target, and placement stops on any fault that its gates find.
+#. Give the block a sign-off configuration and its own checks before it goes beyond placement.
+
+Limits
+------
+
+The equivalence job in ``tools/`` names ``hlt``'s top, clocks and scan ports, so equivalence serves ``hlt`` alone, as do CI and the own checks in ``scripts/``. The set-up holds the three SRAM macros of the chip, and a block with another macro adds it to ``flow/tech/make_tech.tcl``. The power grid's layer plan (M1 and M2 rails, M5 to M9 straps, pins on M9) and the cell names of the scan swap and clock-gate handling are those of ASAP7 and sit in the stages. ``flow/rc_layers.tcl`` was calibrated on ``hlt``'s routed layout, and the ring node reads it too until it is routed alone.

@@ -75,6 +75,8 @@ The tools the project needs are the sign-off command `signoff`, the team's synth
 | `make bench`, `make bench-sim` | The testbench runs in Verilator and in the simulator |
 | `make model` | The protocol models (outside CI, about four minutes) |
 | `make own-checks` | Scan shift through every chain, four-state reset check, SLVT share, floorplan targets on the final layout, RC correlation and stage margins |
+| `make check-tech`, `make check-tech-bad` | The technology set-up against the installed kit, and the same check on a planted bad set-up |
+| `make place DESIGN=ring_node` | Another block of `blocks/` (here the register-ring node) through the same stages (*Flow guide*) |
 
 Stages keep their results under `build/`, which is best made a link to a cache folder. A stage is redone when the content of its inputs changes.
 
@@ -87,6 +89,7 @@ Stages keep their results under `build/`, which is best made a link to a cache f
 | `model/` | Murphi models of the link protocol and the receive pipeline |
 | `constraints/` | Constraints of the functional and scan-shift modes |
 | `flow/` | Technology set-up generator and the layout stages |
+| `blocks/` | Each block's top, RTL list, constraints, layout settings, macro placement and port plan |
 | `tools/` | Everything that names the team's tools |
 | `scripts/` | The project's own sign-off checks |
 | `signoff/` | Sign-off configuration, locked limits and open items |
