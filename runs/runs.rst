@@ -171,3 +171,12 @@ routing. Area is the standard cells, taps and macros placed.
      -
      - 0
      - 23,084
+   * - ring-node-flow
+     - af1d9f2, the register-ring node alone, outside CI
+     - placement
+     - +294.6
+     - 0
+     - +10.0
+     -
+     -
+     - 66
