@@ -34,31 +34,35 @@ set scan_chains {}
 set rc_layers flow/rc_layers.tcl
 
 # placement
+# No port register is fixed at an edge, no clock gate takes a faster threshold, and the ring inputs wait for
+# the tree for their hold cells, as they do in hlt.
 set place_density 0.62
+set edge_register_ports {}
+set fast_clock_gates {}
 set place_seed 1
 set max_fanout 32
 set report_endpoints 5000
 set place_clock ring_clk
-set place_setup_uncertainty 84
-set place_hold_uncertainty 29
-set place_clock_gate_advance 110
-set place_setup_margin 65
-set place_hold_margin 10
+set place_setup_uncertainty 57
+set place_clock_gate_advance 95
+set place_setup_margin 28
+set place_hold_margin -0.1
+set place_input_hold_ports {}
 
 # clock tree
 set macro_clock ring_clk
 set macro_clock_pin clk
 set cts_max_skew 25
 set cts_setup_margin 50
-set cts_hold_margin 10
+set cts_hold_margin -0.1
 
 # global route
 set groute_setup_margin 10
-set groute_hold_margin 5
+set groute_hold_margin -0.1
 
 # detailed route
 set droute_setup_margin 0
-set droute_hold_margin 3
+set droute_hold_margin 2
 
 # hand-off views
 array set view_name {slow ss typical tt fast ff}
