@@ -96,15 +96,24 @@ The stages read these variables from the block's ``settings.tcl``. Lengths are i
    * - Global placement
      - ``place_density``, ``place_seed``
      - Target density and seed
+   * -
+     - ``edge_register_ports``, ``edge_register_rows``
+     - Input ports whose first register is fixed in the rows along the port's edge before global placement, and the number of those rows. An empty list fixes none
    * - Placement
      - ``place_clock``
-     - The clock that carries the placement uncertainty
+     - The clock that carries the placement uncertainty and the early input delay
    * -
-     - ``place_setup_uncertainty``, ``place_hold_uncertainty``
-     - Uncertainty of ``place_clock`` while clocks are ideal, which stands in for the tree's skew and derate
+     - ``place_setup_uncertainty``
+     - Setup uncertainty of ``place_clock`` while clocks are ideal, which stands in for the tree's skew and derate
    * -
      - ``place_clock_gate_advance``
      - Early clock of the clock gates, which sit higher in the tree than the registers they gate
+   * -
+     - ``place_input_hold_ports``, ``place_input_hold_advance``
+     - Input ports whose data is taken as arriving this much early for hold, so that their hold cells go in before the tree. An empty list leaves every input to the tree stage
+   * -
+     - ``fast_clock_gates``
+     - Clock gates swapped to the first threshold flavour for its shorter setup
    * -
      - ``place_setup_margin``, ``place_hold_margin``
      - Repair margins
@@ -155,16 +164,16 @@ Each stage script reads the set-up, the block's settings and the database of the
      - Global connection to VDD and VSS, M1 and M2 rails, M5 to M9 straps with pins on M9, denser M5 straps over the macros, and a check that the grid is connected
      - ``run.log``
    * - Global placement
-     - ``global_place.tcl``
-     - Timing-driven and routability-driven global placement, then the scan chains stitched by location
-     - ``run.log`` lines ``scan chain``
+     - ``global_place.tcl``, ``edge_registers.tcl``
+     - The listed ports' first registers fixed at the free sites nearest their pins, timing-driven and routability-driven global placement, then the scan chains stitched by location
+     - ``run.log`` lines ``edge registers:`` and ``scan chain``
    * - Placement
      - ``place.tcl``
-     - Port buffers, design repair, setup and hold repair at both corners with ideal clocks and the placement uncertainty, detailed placement, the gates of the stage, and slacks timed on a trial global route
+     - Port buffers, design repair, setup repair at both corners with ideal clocks and the placement uncertainty, hold repair where the listed inputs and the macros need it, detailed placement, the gates of the stage, and slacks timed on a trial global route
      - ``timing.rpt``, ``failing_before_repair.tsv``, ``failing_paths.tsv``, ``congestion.rpt``
    * - Clock tree
      - ``cts.tcl``
-     - Tree with the set-up's buffers and skew bound, propagated clocks, setup then hold repair, and slacks on a trial global route
+     - Tree with the set-up's buffers and skew bound, propagated clocks, setup repair, hold repair on a trial global route, and slacks on that route
      - ``cts.rpt``, ``macro_clock.rpt``, ``skew.rpt``, ``timing.rpt``, ``failing_paths.tsv``
    * - Global route
      - ``groute.tcl``
@@ -180,10 +189,10 @@ Each stage script reads the set-up, the block's settings and the database of the
      - ``gds/DESIGN.gds``, ``gds.log``
    * - Views
      - ``views.tcl``, ``timing_view.tcl``
-     - Abstract, netlist without fillers and taps, parasitics, constraints of each mode, and Liberty at SS, TT and FF, one corner a session
+     - Abstract, netlist without fillers and taps, parasitics, constraints of each mode, and Liberty at SS, TT and FF, one corner a session, each view opening with a line that names the make target in place of the writer's version
      - ``views/``
 
-The gates of the placement stage stop the flow on an unconstrained endpoint, an unclocked register or a loop, a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another, and a supply pin on no net. The make rule also fails when a constraint matched nothing. ``make rc-calibrate`` replaces the block's ``rc_layers`` file with values measured on the routed layout, and ``make bumps``, ``make layout-picture`` and ``make route-picture`` give the bump feed points and pictures.
+Hold buffers that a stage puts in are kept from the setup repair of later stages. ``make release-views`` copies the abstract, the Liberty views and the constraints into the repository's ``views/`` for chip integration. The gates of the placement stage stop the flow on an unconstrained endpoint, an unclocked register or a loop, a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another, and a supply pin on no net. The make rule also fails when a constraint matched nothing. ``make rc-calibrate`` replaces the block's ``rc_layers`` file with values measured on the routed layout, and ``make bumps``, ``make layout-picture`` and ``make route-picture`` give the bump feed points and pictures.
 
 Scan
 ~~~~
@@ -193,7 +202,7 @@ When ``scan_enable_port`` is set, every flip-flop is swapped for its scan twin o
 Sign-off and own checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` builds the block to GDS and its views, runs the sign-off command on ``signoff/DESIGN.toml`` and then ``make own-checks``. Only ``hlt`` has a sign-off configuration and own checks today: scan shift through every chain, the four-state reset check, the SLVT share, the floorplan targets on the final layout, RC correlation and stage margins. A new block needs its own configuration with its locked limits before it can be signed off.
+``make signoff`` builds the block to GDS and its views, runs the sign-off command on ``signoff/DESIGN.toml`` and then ``make own-checks``. Only ``hlt`` has a sign-off configuration and own checks today: scan shift through every chain, the four-state reset check, the SLVT share, the floorplan targets on the final layout, RC correlation, stage margins and the committed views against the routed layout. A new block needs its own configuration with its locked limits before it can be signed off.
 
 Technology set-up
 -----------------
@@ -220,7 +229,7 @@ Technology set-up
    * - Clock tree
      - Buffers BUFx4, BUFx8, BUFx12 and BUFx16f, root buffer BUFx24, inverters CKINVDCx8 to CKINVDCx20, clock gate ICGx1
    * - Hold fixing
-     - HB1xp67 to HB4xp67 and BUFx2
+     - HB1xp67 to HB4xp67 in every flavour, so that hold repair can take the least leaky one
    * - Tie, tap, filler
      - TIEHIx1 and TIELOx1, TAPCELL with the kit's tap distance, and the platform's fill and decap cells of each flavour
    * - Scan
