@@ -16,7 +16,7 @@ What the block supplied
    * - ``ring_node_func.sdc``
      - ``ring_clk`` at 10 ns and a virtual core clock of 909 ps. The ring ports have 5 ns against the ring clock. The crossing ports to the registers have 455 ps outside the node, under a maximum delay of 909 ps between the clocks (the bound of ``hlt``'s constraints on the crossing), so 454 ps is left inside. Hold is not checked across the crossing. Uncertainty, derates, driver and load are those of ``hlt``
    * - ``settings.tcl``
-     - A square core of 10.53 um for ``hlt``'s 52% utilization, ``hlt``'s grid straps, repair margins and placement uncertainty, ``ring_clk`` as the placement clock, and no scan
+     - A square core of 10.53 um for ``hlt``'s 52% utilization, ``hlt``'s grid straps, repair margins and placement uncertainty, ``ring_clk`` as the placement clock, no scan, and no port registers fixed at an edge, fast clock gates or inputs given hold cells before the tree
    * - ``pins.tcl``
      - The ring, its clock and reset on the west edge (20 ports), the crossing on the east edge (75 ports), both on M4
    * - ``macros.tcl``
@@ -29,7 +29,8 @@ Commands
 
 .. code-block:: text
 
-   make place DESIGN=ring_node SYNTH_THREADS=4 PLACE_THREADS=4
+   make place DESIGN=ring_node SYNTH_THREADS=4 PLACE_THREADS=4    the node, at 2b5c332
+   make place SYNTH_THREADS=4                                     hlt, on the branch and on main
 
 The first floorplan, with a core of 10.26 um, stopped at its utilization gate, since the 76 end caps had not been counted in the sizing:
 
@@ -38,7 +39,7 @@ The first floorplan, with a core of 10.26 um, stopped at its utilization gate, s
    floorplan: core 10.260 x 10.260 um, utilization 0.5464
    Error: floorplan.tcl, 58 utilization 0.5464 is not 0.52 within 0.0100: the netlist no longer fits the frozen outline
 
-A core of 10.53 um (39 rows of 195 sites) gives 51.93%, and the run went through. The placed DEF was the same in two runs from an empty build folder (SHA-256 ``680411c9bf77``).
+A core of 10.53 um (39 rows of 195 sites) gives 51.93%, and the run went through. The figures below are from the run on the stages of main at 0c31baa, which the branch was rebased onto. The placed DEF was the same in two runs from an empty build folder (SHA-256 ``fec066bcd482``).
 
 Results
 -------
@@ -51,17 +52,17 @@ Results
    * - Cells after synthesis
      - 374, of which 113 flip-flops, 55.3 um2
    * - Cells after placement
-     - 490 and 78 end caps; placement added 115 buffers (94 at the ports, 15 for hold) and one inverter
+     - 475 and 78 end caps; placement added 100 buffers (94 of them at the ports) and one inverter
    * - Utilization
-     - 51.93% at the floorplan, 60% after placement (66 um2 in a core of 110.9 um2)
+     - 51.93% at the floorplan, 59% after placement (65 um2 in a core of 110.9 um2)
    * - Setup WNS at placement
      - +293.0 ps on the placement estimate, +294.6 ps on the trial global route; TNS 0
    * - Hold WNS at placement
-     - +10.0 ps after repair, with the placement's 29 ps hold uncertainty (58 endpoints at -5.9 ps before it)
+     - +15.1 ps at the worse corner with the constraints' 8 ps; hold repair found no violation and put in no cell
    * - Global route
      - no overflow, the tightest area at 36% of the routing that detailed routing fills with ease
    * - Run time
-     - synthesis 0.8 s, floorplan 1.0 s, power grid 1.3 s, global placement 2.0 s, placement 4.5 s
+     - synthesis 0.8 s, floorplan 1.4 s, power grid 1.1 s, global placement 2.4 s, placement 5.9 s
 
 The worst endpoints are the crossing outputs, each a register straight to its port against the 454 ps left inside the node:
 
@@ -72,34 +73,46 @@ The worst endpoints are the crossing outputs, each a register straight to its po
    ring_addr[5] (output)                 454.00  154.85  299.15 (MET)
    ring_req (output)                     454.00  153.99  300.01 (MET)
 
-The ring ports have over 4 ns of slack, and the read data from the crossing to the response register +349.5 ps. The gates of the placement stage passed (``gate: constraints, macros and supplies clean (0 macros)``), and no constraint matched nothing.
+The ring ports have over 4 ns of slack, and the read data from the crossing to the response register +349.5 ps. Before the rebase, the placement stage still carried a hold uncertainty of 29 ps, and hold repair put 15 buffers on the ring paths for +10.0 ps, with the same setup figures. The gates of the placement stage passed (``gate: constraints, macros and supplies clean (0 macros)``), and no constraint matched nothing.
 
 ``hlt`` through the same stages
 -------------------------------
 
-The refactor that moved ``hlt``'s settings, port plan and macro placement into ``blocks/hlt`` was checked by building ``hlt`` through placement before and after it, both with synthesis on 4 threads and placement on 8. Every netlist and DEF from synthesis to placement was the same file.
+The refactor that moved ``hlt``'s settings, port plan and macro placement into ``blocks/hlt`` was checked by building ``hlt`` through placement on the branch and on main, both with synthesis on 4 threads and placement on 8: first at the branch point (11649e1), and again after the rebase onto 0c31baa, whose stages place the receive port registers at the edge and repair hold later. Every netlist and DEF from synthesis to placement was the same file each time.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before (11649e1)
-     - After
+     - Main at 11649e1
+     - Branch before the rebase
+     - Main at 0c31baa
+     - Branch after the rebase
    * - Placed DEF, SHA-256
      - ``9c6ef66ad818``
      - ``9c6ef66ad818``
+     - ``2c9f0e588706``
+     - ``2c9f0e588706``
    * - Synthesized netlist, SHA-256
+     - ``71f1517c8711``
+     - ``71f1517c8711``
      - ``71f1517c8711``
      - ``71f1517c8711``
    * - Placed instances
      - 55,285
      - 55,285
+     - 47,655
+     - 47,655
    * - Setup WNS, TNS at placement
      - +27.6 ps, 0
      - +27.6 ps, 0
+     - +39.1 ps, 0
+     - +39.1 ps, 0
    * - Area, utilization
      - 22,631 um2, 55%
      - 22,631 um2, 55%
+     - 22,026 um2, 53%
+     - 22,026 um2, 53%
 
 The synthesized netlist has 35,018 cells on 4 threads, against 35,007 in run *signoff-7*, which synthesized on 8.
 

@@ -172,11 +172,11 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 23,084
    * - ring-node-flow
-     - af1d9f2, the register-ring node alone, outside CI
+     - 2b5c332, the register-ring node alone, outside CI
      - placement
      - +294.6
      - 0
-     - +10.0
+     - +15.1
      -
      -
-     - 66
+     - 65
