@@ -47,6 +47,7 @@ set place_setup_uncertainty 57
 set place_clock_gate_advance 95
 set place_setup_margin 28
 set place_hold_margin -0.1
+set place_input_setup_advance 25
 set place_input_hold_ports {}
 
 # clock tree
@@ -62,7 +63,7 @@ set groute_hold_margin -0.1
 
 # detailed route
 set droute_setup_margin 0
-set droute_hold_margin 2
+set droute_hold_margin 1
 
 # hand-off views
 array set view_name {slow ss typical tt fast ff}
