@@ -106,6 +106,9 @@ The stages read these variables from the block's ``settings.tcl``. Lengths are i
      - ``place_setup_uncertainty``
      - Setup uncertainty of ``place_clock`` while clocks are ideal, which stands in for the tree's skew and derate
    * -
+     - ``place_input_setup_advance``
+     - Setup uncertainty added on the registers that inputs reach, since an input path sees the derate on the whole latency of two registers
+   * -
      - ``place_clock_gate_advance``
      - Early clock of the clock gates, which sit higher in the tree than the registers they gate
    * -
