@@ -29,7 +29,7 @@ Commands
 
 .. code-block:: text
 
-   make place DESIGN=ring_node SYNTH_THREADS=4 PLACE_THREADS=4    the node, at 2b5c332
+   make place DESIGN=ring_node SYNTH_THREADS=4 PLACE_THREADS=4    the node, at 9807149
    make place SYNTH_THREADS=4                                     hlt, on the branch and on main
 
 The first floorplan, with a core of 10.26 um, stopped at its utilization gate, since the 76 end caps had not been counted in the sizing:
@@ -39,7 +39,7 @@ The first floorplan, with a core of 10.26 um, stopped at its utilization gate, s
    floorplan: core 10.260 x 10.260 um, utilization 0.5464
    Error: floorplan.tcl, 58 utilization 0.5464 is not 0.52 within 0.0100: the netlist no longer fits the frozen outline
 
-A core of 10.53 um (39 rows of 195 sites) gives 51.93%, and the run went through. The figures below are from the run on the stages of main at 0c31baa, which the branch was rebased onto. The placed DEF was the same in two runs from an empty build folder (SHA-256 ``fec066bcd482``).
+A core of 10.53 um (39 rows of 195 sites) gives 51.93%, and the run went through. The figures below are from the run on the stages of main at 1f77441, which the branch was rebased onto. The placed DEF was the same in two runs from an empty build folder (SHA-256 ``fec066bcd482``).
 
 Results
 -------
@@ -62,7 +62,7 @@ Results
    * - Global route
      - no overflow, the tightest area at 36% of the routing that detailed routing fills with ease
    * - Run time
-     - synthesis 0.8 s, floorplan 1.4 s, power grid 1.1 s, global placement 2.4 s, placement 5.9 s
+     - synthesis 1.2 s, floorplan 1.4 s, power grid 1.7 s, global placement 2.8 s, placement 4.5 s
 
 The worst endpoints are the crossing outputs, each a register straight to its port against the 454 ps left inside the node:
 
@@ -78,7 +78,7 @@ The ring ports have over 4 ns of slack, and the read data from the crossing to t
 ``hlt`` through the same stages
 -------------------------------
 
-The refactor that moved ``hlt``'s settings, port plan and macro placement into ``blocks/hlt`` was checked by building ``hlt`` through placement on the branch and on main, both with synthesis on 4 threads and placement on 8: first at the branch point (11649e1), and again after the rebase onto 0c31baa, whose stages place the receive port registers at the edge and repair hold later. Every netlist and DEF from synthesis to placement was the same file each time.
+The refactor that moved ``hlt``'s settings, port plan and macro placement into ``blocks/hlt`` was checked by building ``hlt`` through placement on the branch and on main, both with synthesis on 4 threads and placement on 8: first at the branch point (11649e1), and again after the rebase onto 1f77441, whose stages place the receive port registers at the edge, repair hold later and give input paths more setup uncertainty. Every netlist and DEF from synthesis to placement was the same file each time, as it also was after an earlier rebase onto 0c31baa (placed DEF ``2c9f0e588706`` on both).
 
 .. list-table::
    :header-rows: 1
@@ -86,13 +86,13 @@ The refactor that moved ``hlt``'s settings, port plan and macro placement into `
    * - Figure
      - Main at 11649e1
      - Branch before the rebase
-     - Main at 0c31baa
+     - Main at 1f77441
      - Branch after the rebase
    * - Placed DEF, SHA-256
      - ``9c6ef66ad818``
      - ``9c6ef66ad818``
-     - ``2c9f0e588706``
-     - ``2c9f0e588706``
+     - ``0951a710c5cd``
+     - ``0951a710c5cd``
    * - Synthesized netlist, SHA-256
      - ``71f1517c8711``
      - ``71f1517c8711``
@@ -101,13 +101,13 @@ The refactor that moved ``hlt``'s settings, port plan and macro placement into `
    * - Placed instances
      - 55,285
      - 55,285
-     - 47,655
-     - 47,655
+     - 47,682
+     - 47,682
    * - Setup WNS, TNS at placement
      - +27.6 ps, 0
      - +27.6 ps, 0
-     - +39.1 ps, 0
-     - +39.1 ps, 0
+     - +35.8 ps, 0
+     - +35.8 ps, 0
    * - Area, utilization
      - 22,631 um2, 55%
      - 22,631 um2, 55%

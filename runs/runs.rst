@@ -172,7 +172,7 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 23,084
    * - ring-node-flow
-     - 2b5c332, the register-ring node alone, outside CI
+     - 9807149, the register-ring node alone, outside CI
      - placement
      - +294.6
      - 0
