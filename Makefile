@@ -68,9 +68,11 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad check-gates-bad
 
 # the whole sign-off of the routed block, then the project's own checks; both run to the end before the verdict
+# (SIGNOFF_FLAGS=--release applies the release bars)
+SIGNOFF_FLAGS ?=
 signoff: droute gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
