@@ -163,7 +163,7 @@ Known gaps
 ----------
 
 * The read-order phase times one case of the order of staging reads: both registers 4 full, after a read of the command ring. It catches the mutant that inverts the enable of ``u_rx_stage.last_read_cmd``, which had survived every run of the bench before it. In the mutant run of the staging read-order check, 30 of 30 mutants were caught and 20 of 20 in control logic. The rule that an empty register 4 is read first, two empty registers 4, the command ring first after a reset, and the cycle of a write whose line comes from the data ring are not timed by any check. The round bound of the staging run holds for any order.
-* The specification does not say plainly whether a flit that reaches an empty ring in the cycle in which the command layer empties its register 4 bypasses, and so leaves the port to a read of the other ring. No check covers that case. The read-order phase does not depend on it, because only the command ring asks while its data flits bypass.
+* A flit that reaches an empty ring in the cycle in which the command layer empties its register 4 takes the staging port like a staging write (*Specification of the host-link terminator*, "Staging reads"), so no read of the other ring goes out in that cycle. No check times that case. The read-order phase does not depend on it, because only the command ring asks while its data flits bypass.
 * Latency is checked only for commands that meet the conditions of the latency rule (listed above), so a command behind a run of reads that fills the tag-map write queue is not timed.
 * The bounds on the answer to a duplicate (40 cycles) and on the first flit after link-up (60 cycles) are the bench's own, not the documents'.
 * The content of the flits that leave the block after a host request (the 12-cycle tail) is not checked, and the cycle at which the link comes up after a restart is known only within the bands above.
