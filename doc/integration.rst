@@ -1,29 +1,7 @@
 Integration of the host-link terminator
 =======================================
 
-The host-link terminator (``hlt``) is delivered as one hard block with its abstract (LEF), timing views (Liberty at SS, TT and FF), the routed netlist, parasitics (SPEF), the GDS and the constraints of both modes. This note gives what the chip level must provide and observe.
-
-Reset coupling
---------------
-
-``rst_n`` must be asserted only together with the reset of the memory-controller fabric that ``mc_cmd`` and ``mc_rsp`` connect to. A read that is in flight across a core reset would otherwise return after the reset with a tag that the block has given to a new read. The block drops and counts a response whose tag is not allocated (STALE_RESPONSES), but a tag that has been allocated again cannot be told apart, so this coupling is a requirement of the system and not a check of the block.
-
-Both resets are synchronous. ``rst_n`` must be held low for at least four ``clk`` cycles, and ``ring_rst_n`` for at least four ``ring_clk`` cycles, so that the registered reset trees settle. Each can be asserted alone. The ring keeps moving during either reset, and the core keeps carrying traffic during a ring reset.
-
-Link initialization
--------------------
-
-After a core reset the block sends init requests until it receives an answer from the host, and both sides then restart at sequence 0 with empty replay buffers. The host's link layer must treat a request (*up* flag at 0) received while its link is up as a restart of the device: it restarts its sequence numbers, empties its replay buffer, drops its credits, abandons its outstanding commands and answers with an init flit with the flag at 1. The block grants its full credit pools (36 command and 28 data flits) in its first sequenced flits. The host can also restart its link alone, without a core reset of the block, by sending requests. The block then abandons every command it holds, waits for the controller to return the abandoned reads, and initializes again (*Interface of the host-link terminator*, "Initialization"). A controller that never returns a read keeps the link down.
-
-PHY connection
---------------
-
-The PHY presents one aligned flit a cycle on ``phy_rx_flit`` with ``phy_rx_valid`` and cannot be stalled. It takes a transmit flit in every cycle in which ``phy_tx_valid`` is high and has no ready signal; the block sends at most 10 flits in any 11 cycles, which matches the link's 64 GB/s. The flit buses leave the block's south edge in the PHY's lane order: lane ``L`` carries bits ``32L+31`` to ``32L`` of both buses, lane 0 at the west end, and the receive and transmit bits of one lane stand together. The PHY's retiming stage takes 590 ps of each 909 ps cycle, so the block's port registers are the first cells behind the pins and the chip must route these buses to the PHY with no logic between.
-
-Controller connection
----------------------
-
-The command and read-response ports leave the north edge, with 410 ps of each cycle outside the block. The controller must complete commands to one line in the order it takes them, since the block issues in host order without comparing addresses. ``mc_rsp_ready`` may be low in any cycle and is low in reset.
+The host-link terminator (``hlt``) is delivered as one hard block with its abstract (LEF), timing views (Liberty at SS, TT and FF), the routed netlist, parasitics (SPEF), the GDS and the constraints of both modes. This note gives what the chip level must provide and observe. Its figures are from run *signoff-8*, the whole sign-off of the layout of commit e0544bb, unless a figure names another run. The views in ``views/`` were written from that layout, and the sign-off run found each equal to the one it built.
 
 Clocks
 ------
@@ -38,25 +16,148 @@ Clocks
    * - ``clk``
      - 909 ps (1.1 GHz)
      - 10 ns
-     - Port budgets count from the mean arrival at the port registers
+     - Port budgets count from the mean arrival at the registers
    * - ``ring_clk``
      - 10 ns
      - 10 ns
      - Asynchronous to ``clk``; its crossing is inside the block
 
-The two clocks are asynchronous. Every signal between them passes a two-stage synchronizer or is held steady under a synchronized handshake, and its delay is bounded in the constraints rather than left false. Both clocks enter on the west edge.
+The two clocks are asynchronous. Every signal between them passes a two-stage synchronizer or is held steady under a synchronized handshake, and its delay is bounded in the constraints rather than left false. Both clocks enter on the west edge, and the chip needs no constraint between them for this block.
+
+The chip's clock tree must treat each clock pin as a sink with the block's insertion delay, so that the block's registers line up with the chip's. The sign-off report gives the mean arrival at the registers for a clock at the pin, and the timing views give the shortest and longest clock-tree paths for a rising edge with an ideal slope.
+
+.. list-table:: Insertion delay in ps, run *signoff-8*
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers (sign-off report)
+     - Clock-tree paths (timing view)
+   * - ``clk``
+     - SS
+     - 314.9
+     - 284.4 to 325.1
+   * - ``clk``
+     - FF
+     - 189.2
+     - 172.0 to 195.8
+   * - ``ring_clk``
+     - SS
+     - 75.6
+     - 55.7 to 60.7
+   * - ``ring_clk``
+     - FF
+     - 44.6
+     - 36.0 to 39.8
+
+The sign-off report gives a clock skew of 31.9 ps and a clock-pin slew of at most 29.2 ps at TT. The port registers of ``clk`` lie within 20.1 ps of their mean arrival at SS and 14.1 ps at FF, against the window of 45.5 ps (5% of the period), and those of ``ring_clk`` within 1.1 ps.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the block's registers, which is the arrival at the clock pin plus the insertion delay above. The minimum input and output delays are 0 from the same reference, so the chip must hold every input until the mean arrival, and the block's outputs change no earlier than that arrival. The block meets that hold requirement with its own hold buffers: 4,015 in run *signoff-8*, of which 512 sit on the PHY inputs and 798 on the controller inputs (``make hold-census``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input and output delay
+     - Assumed outside the block
+   * - PHY receive and transmit (``phy_*``)
+     - 590 ps
+     - The PHY's retiming stage takes 590 ps of each 909 ps cycle
+   * - Controller (``mc_*``)
+     - 410 ps
+     - 410 ps of each cycle is the controller fabric's
+   * - ``rst_n``, and the scan ports in ``func``
+     - 410 ps
+     -
+   * - Ring
+     - 5 ns against ``ring_clk``
+     - Half of the 10 ns cycle on either side
+   * - Every port in ``shift``
+     - 5 ns against the 10 ns shift clock
+     -
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs are loaded with 5 fF. A chip-level driver or load beyond these eats into the budget.
+
+The setup and hold checks of the timing views already hold the block's 5% derates on its internal clock and data paths, while its clock-to-output arcs do not. The chip must therefore time the block with the same early and late derates on cells and nets as the block's constraints, and with no derate on the block's checks (run *timing-model*). The views give each input one lumped pin capacitance. With the constraints' driver on every input, that made 46 of the 513 PHY receive ports up to 4.9 ps optimistic in setup at SS and 5.5 ps at FF in run *timing-model*, where the receive port registers stood up to 174 um from their pins. That comparison was not repeated on the layout of run *signoff-8*, whose receive registers sit next to their pins, so the chip must still keep 6 ps of setup margin on ``phy_rx_*`` or time the PHY connection flat with the block's netlist and SPEF.
+
+The views are written in the functional mode only. ``scan_en`` has no arc, and the shift mode must be timed flat with the netlist, the SPEF and ``hlt_shift.sdc``. The view keeps none of the crossing's exceptions, and none of its arcs relates ``ring_clk`` to ``clk``.
+
+PHY connection
+--------------
+
+The PHY presents one aligned flit a cycle on ``phy_rx_flit`` with ``phy_rx_valid`` and cannot be stalled. It takes a transmit flit in every cycle in which ``phy_tx_valid`` is high and has no ready signal. The block sends at most 10 flits in any 11 cycles, which matches the link's 64 GB/s. The flit buses leave the block's south edge in the PHY's lane order: lane ``L`` carries bits ``32L+31`` to ``32L`` of both buses, lane 0 at the west end, and the receive and transmit bits of one lane stand together. The chip must route these buses to the PHY with no logic between.
+
+The receive port registers are fixed at their lanes in the four rows along the south edge before placement, each at the free site nearest its pin. In the layout of run *signoff-8* they lie a median of 0.7 um and at most 1.0 um along the edge from their pins (``make port-registers``). The transmit port registers are left to the placer. Their median distance along the edge is 3.1 um, but those of lanes 0 and 15 follow the replay select toward the middle, up to 141 um from their pins. Their outputs meet the 590 ps budget at sign-off.
+
+Controller connection
+---------------------
+
+The command and read-response ports leave the north edge, with 410 ps of each cycle outside the block. The controller must complete commands to one line in the order it takes them, since the block issues in host order without comparing addresses. ``mc_rsp_ready`` may be low in any cycle and is low in reset.
+
+Reset coupling
+--------------
+
+``rst_n`` must be asserted only together with the reset of the memory-controller fabric that ``mc_cmd`` and ``mc_rsp`` connect to. A read that is in flight across a core reset would otherwise return after the reset with a tag that the block has given to a new read. The block drops and counts a response whose tag is not allocated (STALE_RESPONSES), but a tag that has been allocated again cannot be told apart, so this coupling is a requirement of the system and not a check of the block.
+
+Both resets are synchronous. ``rst_n`` must be held low for at least four ``clk`` cycles, and ``ring_rst_n`` for at least four ``ring_clk`` cycles, so that the registered reset trees settle. Each can be asserted alone. The ring keeps moving during either reset, and the core keeps carrying traffic during a ring reset.
+
+Link initialization
+-------------------
+
+Init flits bring the link up. A request has the *up* flag at 0 and is sent by a side whose link is down, and an answer has the flag at 1 and is sent by a side whose link is up. After a core reset the block sends requests until it receives an answer, and both sides then restart at sequence 0 with empty replay buffers. The block grants its full credit pools (36 command and 28 data flits) in its first sequenced flits.
+
+The block takes an answer only once its init guard has run out, 1,024 ``clk`` cycles (930 ns) after its link went down, and drops earlier answers. The guard keeps out answers to requests sent before the link went down, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles.
+
+The host's link layer must treat a request received while its link is up as a restart of the device: it restarts its sequence numbers, empties its replay buffer, drops its credits, abandons its outstanding commands and answers. The host can also restart its link alone, without a core reset of the block, by sending requests. The block then abandons every command it holds, waits for the controller to return the abandoned reads, and initializes again with its guard counted from the restart (*Interface of the host-link terminator*, "Initialization"). A controller that never returns a read keeps the link down.
 
 Register ring
 -------------
 
-The block is node 1 of the daisy-chained register ring. The ring master must keep one request outstanding at a time, because a node drops bytes that arrive while it sends a response. ``ring_in`` to ``ring_out`` passes through one register in every case, so the block adds one ``ring_clk`` cycle to the ring's latency.
+The block is node 1 of the daisy-chained register ring. The ring master must keep one request outstanding at a time, because a node drops bytes that arrive while it sends a response. ``ring_in`` to ``ring_out`` passes through one register in every case, so the block adds one ``ring_clk`` cycle to the ring's latency. That register is never reset, so the ring keeps moving during a ring reset.
 
 Scan
 ----
 
-There are 17 chains. Chains 0 to 15 hold the core-clock flops and chain 16 the ring-clock flops, so no chain mixes clocks and no lockup latch is needed. ``scan_en`` is 0 in functional mode. The chains are made of ``SDFH`` flops, which have only an inverting output, so each chain inverts at every stage; the chain lengths and the inversion parity are given in the build's scan report. The clock gates take ``scan_en`` as their test enable, so every register is clocked during shift.
+There are 17 chains of ``SDFH`` flops, which have only an inverting output, so each chain inverts at every stage.
+
+.. list-table:: Run *signoff-8*
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 15
+     - ``clk``
+     - 669 flops, 668 in chain 8
+   * - 16
+     - ``ring_clk``
+     - 115 flops
+
+No chain mixes clocks, so no lockup latch is needed. Chains shift with ``scan_en`` at 1 and both clocks at 10 ns, the ``shift`` mode of ``hlt_shift.sdc``. ``scan_en`` is 0 in functional mode. The clock gates take ``scan_en`` as their test enable, so every register is clocked during shift. The inversion parity of each chain is given in the build's scan report.
 
 Power
 -----
 
-The block uses one supply pair, ``VDD`` and ``VSS``, with pins on M9. Signals route on M1 to M7; M8 and M9 carry power. The static IR drop inside the block is held to 3% of the supply on each rail with the macros' power taken as 6 mW for each 256x128 macro, 5 mW for each 64x256 macro and 2 mW for the 256x34 macro. Any drop above the block, in the chip's own grid, adds to this, so the chip level must share out its limit accordingly.
+The block uses one supply pair, ``VDD`` and ``VSS``, with pins on M9. Signals route on M1 to M7, and M8 and M9 carry power. The drop figure assumes the chip's bumps directly over the block: each supply has a bump on every second M9 strap of its own net (43.2 um apart), in rows 21.6 um apart, with the VDD and VSS arrays offset by half a pitch in both directions, so each bump serves 933 um2. The drop analysis feeds each bump at five points along its 16 um pad (``signoff/hlt.toml``, written by ``flow/bumps.tcl``). A coarser bump array raises the drop, since about 1.4% arises between the macros' M4 power pins and M6 (run *signoff-1*, where rows 43.2 um apart gave 4.1%).
+
+.. list-table:: Run *signoff-8*, workload at TT
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power
+     - 109.9 mW, of which 94.4 mW in the macros (34.4 mW from their Liberty views and the specification's 60 mW)
+   * - Static drop, VDD and VSS
+     - 2.76% (19.3 mV) and 2.73% (19.1 mV), at the tag map macro
+
+The drop inside the block is held to 3% of the supply on each rail. Any drop above the block, in the chip's own grid, adds to this, so the chip level must share out its limit accordingly.
+
+Figures that rest on estimates
+------------------------------
+
+* The SRAM macros have typical-only timing views. Their arcs carry a 10% derate at every corner, twice that of the cells, so every path through a macro is an estimate.
+* The power and the drop take each macro's power from the specification: 6 mW for each 256x128 macro, 5 mW for each 64x256 and 2 mW for the 256x34.
+* The power figure leaves out glitch power, because the workload's activity comes from a simulation without cell delays.
