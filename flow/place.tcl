@@ -56,6 +56,42 @@ buffer_ports
 set_max_fanout $max_fanout [current_design]
 repair_design
 
+# Hold repair buffers a path at its first net, so a hold cell for another load of such a gate's enable would
+# delay the enable too. The enable's other loads move behind a buffer of their own, and the nets from the port
+# to the enable are kept as they are, so that hold repair works behind that buffer.
+foreach name $fast_clock_gates {
+  set gate [$block findInst $name]
+  set net [[$gate findITerm ENA] getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $gate} {
+      lappend others [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $others]} {
+    insert_buffer -load_pins $others -buffer_cell [lindex $hold_cells 0] -buffer_name enable_side -net_name enable_side
+  }
+  set kept [list [$net getName]]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+    lappend kept [$net getName]
+  }
+  set_dont_touch [get_nets $kept]
+  puts "clock gate $name: [llength $others] other loads moved, nets kept: $kept"
+}
 
 detailed_placement
 estimate_parasitics -placement

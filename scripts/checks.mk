@@ -102,6 +102,8 @@ rc-correlation-bad:
 # predicted slack at each stage against sign-off: the sign-off report's rows where it has them, else a timing
 # run of our own on the final layout with extracted parasitics
 SIGNOFF_TIMING ?= build/signoff/hlt/timing/func/SS/sta.tsv
+# the sign-off report's rows only when they are newer than the layout they are compared with
+CURRENT_SIGNOFF_TIMING = $(shell test -f $(SIGNOFF_TIMING) -a $(SIGNOFF_TIMING) -nt $(FINAL_DEF) && echo $(SIGNOFF_TIMING))
 MARGIN_STAGES := place cts groute
 
 signoff-slacks:
@@ -115,7 +117,7 @@ signoff-slacks:
 # The own timing run also gives the paths' hold buffers and the clock gates' advance on the routed tree.
 stage-margins: signoff-slacks
 	python3 scripts/stage_margins.py --stages $(MARGIN_STAGES) --build $(CHECK_LAYOUT_DIR) --settings blocks/hlt/settings.tcl \
-	  --signoff $(if $(wildcard $(SIGNOFF_TIMING)),$(SIGNOFF_TIMING),$(CHECK_DIR)/signoff_slacks/endpoint_slack.txt) \
+	  --signoff $(or $(CURRENT_SIGNOFF_TIMING),$(CHECK_DIR)/signoff_slacks/endpoint_slack.txt) --layout $(FINAL_DEF) \
 	  --paths $(CHECK_DIR)/signoff_slacks/endpoint_slack.txt --gates $(CHECK_DIR)/signoff_slacks/clock_gates.txt
 
 stage-margins-bad:

@@ -141,6 +141,7 @@ parser.add_argument("--design", default="design.json")
 parser.add_argument("--sdc", default="constraints/hlt_func.sdc", help="the specification's constraints, for its uncertainty")
 parser.add_argument("--paths", help="the own timing run's endpoint rows, for the bias on register-to-register paths")
 parser.add_argument("--gates", help="the routed clock gates' measured advance, against a stage's modelled one")
+parser.add_argument("--layout", help="the routed layout; sign-off rows or measurements older than it are refused")
 # the layout tool's setup repair aims 1 to 1.5% of the period beyond the margin on placement wires, under 1% on
 # global routes, so the upper figure of each counts too
 parser.add_argument("--tool-aim-pct", nargs="*", default=["place=1.5", "cts=1.5", "groute=1.0"])
@@ -153,6 +154,13 @@ args = parser.parse_args()
 period = json.load(open(args.design))["clocks"][0]["period_ns"] * 1000.0
 limit = args.margin_pct / 100.0 * period
 signoff_path = Path(args.signoff)
+if args.layout:
+    layout = Path(args.layout)
+    if not layout.exists():
+        fail(f"{layout} does not exist")
+    for given in [args.signoff, args.paths, args.gates]:
+        if given and Path(given).exists() and Path(given).stat().st_mtime < layout.stat().st_mtime:
+            fail(f"{given} is older than the layout {layout}")
 signoff = read_slacks(signoff_path)
 if signoff is None:
     fail(f"{signoff_path} does not exist")
