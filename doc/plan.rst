@@ -273,6 +273,8 @@ Port delays count from the mean clock arrival at the port registers, so those re
 
 The macros' 50 ps hold plus 8 ps of uncertainty exceeds a scan flop's clock-to-output at FF by about 20 ps, so each of the 1,676 macro input pins needs one or two hold buffers. The cell estimate and the channel widths include them.
 
+The budgets set the inputs' hold as well. An input counts from the mean clock arrival, so at FF its data comes with the reference register's early-derated clock while its own register's clock comes late by its derate and its skew. With the 8 ps uncertainty and the register's hold time, a PHY input needs about 35 ps from pin to register at the median (43 ps at the 90th percentile), of which the port buffer gives about 12, so each PHY input carries one HB4xp67 (run *hold-closure*, trial L).
+
 Wire estimates
 ~~~~~~~~~~~~~~
 
@@ -323,56 +325,60 @@ The values are a property of the floorplan, the layer use and the kit's extracti
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage before detailed routing repairs setup to a written margin, and its predicted slack less that margin must not be optimistic by more than 15 ps at 95% of the 1,000 worst sign-off endpoints. Every stage writes its 5,000 worst endpoints, so that all of these are present.
+Each stage before detailed routing repairs setup to a written margin, and its predicted slack less that margin must not be optimistic by more than 15 ps at 95% of the 1,000 worst sign-off endpoints. Every stage writes its 5,000 worst endpoints, so that all of these are present. The slacks that the placement and clock-tree stages write are timed on a trial global route of their own database.
 
-At placement the clocks are still ideal, which hides three effects of the tree: the 5% derate on a clock latency of about 335 ps at SS and 208 ps at FF, the skew of the tree, and the early clock of the clock gates. The placement stage adds them to its own session:
+Every pessimism that a stage writes beyond the constraints' 27 ps of setup and 8 ps of hold uncertainty counts into its margin, and the sum must stay under 8% of the period (72.7 ps). The stage-margin check reads it from the stage script and its settings: the repair margin, clock uncertainty above the constraints', the layout tool's own aim (its setup repair aims 1 to 1.5% of the period beyond the margin on placement wires and under 1% on global routes, and the upper figure counts), and for hold an early minimum input delay. A stage may also write a model of the tree, which the check judges against the routed layout and counts only where it reads pessimistic at the median.
 
-* Setup uncertainty of 84 ps, which is the constraints' 27 ps, 34 ps of derate (10% of the SS latency) and the 23 ps skew of the tree.
-* Hold uncertainty of 29 ps, which is the constraints' 8 ps and 21 ps of derate (10% of the FF latency).
-* Clock gates see their clock 110 ps ahead of the registers, the mean over the 33 gates of a built tree.
+At placement the clocks are still ideal, which hides the tree's skew, the 5% derate on its latency, the early clock of the clock gates and the early data of inputs. The placement stage writes:
 
-With the hold uncertainty the stage also repairs hold, to the same 10 ps margin as the clock-tree stage, so that the hold buffers of the PHY inputs are in place when the setup slack is written. The tree stage reads the constraints again and drops these estimates.
-
-The slacks that the placement and clock-tree stages write for later stages are timed on a trial global route of their own database, since its wires come closer to the routed ones than the placement estimate. On the worst paths the placement estimate was 20 to 30 ps optimistic against the routed wires, whose nets carried 10 to 20% more capacitance than estimated, although the total routed length matched the total Steiner length.
-
-What remains is covered by the margins below, each taken from the 95th percentile of predicted less sign-off slack over the 1,000 worst sign-off endpoints, with room for the spread between runs. At placement it is mostly the PHY input hold buffers that the later stages still add. After the tree it is the hold buffers added at global route and the rest of the wire difference. The percentiles are those of the final run and, in parentheses, the same figure for the database of the run before it.
+* Setup uncertainty of 57 ps, 30 ps over the constraints', for the skew and for the derate on the part of the latency that two registers do not share.
+* 25 ps more setup uncertainty on the registers that inputs reach, whose paths see the derate on the whole latency of their reference register and of their own, with no common path to take back. It is a model, judged by the median of placement's slack less sign-off's on input endpoints.
+* A clock 95 ps early at each clock gate, the routed tree's median over the gates in run *signoff-8* (95.4 ps). It is a model, judged against the gates' measured advance.
+* A minimum input delay of -40 ps on the PHY and controller inputs, for the derated reference at FF against a late port register. Hold repair at placement then inserts the hold cells that the tree will need on inputs and on macro inputs, whose 50 ps hold needs them in any case, and leaves paths between registers to the tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Setup margin
+     - Pessimism written beyond the constraints, setup
      - Hold margin
-     - 95th percentile without margin
+     - 95th percentile of optimism, run *signoff-9*
    * - Placement
-     - 65 ps
-     - 10 ps
-     - 45 ps (70 ps)
+     - 28 ps
+     - 71.6 ps (margin, 30 ps of uncertainty, 13.6 ps of the tool's aim)
+     - -0.1 ps
+     - +14.0 ps
    * - Clock tree
      - 50 ps
-     - 10 ps
-     - 47 ps (61 ps)
+     - 63.6 ps
+     - -0.1 ps
+     - -31.5 ps
    * - Global route
      - 10 ps
-     - 5 ps
-     - 3 ps (23 ps)
+     - 19.1 ps
+     - -0.1 ps
+     - -6.4 ps
    * - Detailed route
      - 0
-     - 3 ps
      - not judged (extracted wires, as at sign-off)
+     - 1 ps
+     - not judged
 
-Hold repair at placement works against an estimate without the tree's common path, so it inserts more hold buffers than the tree needs. About 12,800 hold buffers were in the routed block at the freeze (13,500 after the link-restart change, run *signoff-7*) against 7,700 when hold was first repaired after the tree, and the placed area grew by 1.8%. Without the 10 ps hold margin at placement the count fell to 10,500, but the placement stage was then optimistic at 81 of the 1,000 endpoints and the routed setup slack fell by 7 ps.
+On register paths without hold buffers, each stage's slack less sign-off's has a median of +2.7 ps at placement, -7.1 ps after the tree and -16.9 ps at global route (run *signoff-9*), so the placement stage's estimate of the tree is unbiased at the median to within 3 ps. The later stages read pessimistic by the wires of their trial or incremental global route. The input model reads +15.5 ps at the median on 843 input endpoints, and the gate advance of 95 ps lies below the measured 98.9 ps, so neither counts into the margin.
+
+Hold margins just under 0 stop the layout tool's hold repair from padding ends that already meet hold, which it does at a margin of 0 or more, and hold buffers are marked don't-touch once inserted, so that later setup repair cannot slow them down again. The routed block has 4,426 hold buffers in 3,298 chains, against 13,525 in run *signoff-7* (runs *signoff-9* and *hold-closure*).
 
 Floorplan
 ---------
 
 The macros cover 14,408 um2 by their Liberty areas (eight 16.72 by 84 um, two 33.25 by 46.8 um and one 8.93 by 42 um). The plan estimated the standard cells at 8,400 um2 after synthesis with scan, including about 2,500 hold cells at the macro inputs, and a core of about 44,500 um2.
 
-The RTL is frozen at the RTL of commit 865c7c8. Synthesis of that RTL gives 35,056 cells (10,814 flip-flops, 33 clock gates, no SLVT) and 5,804 um2 of standard cells. With every flip-flop counted as its scan flop, and with the taps that the outline itself needs, 52% utilization fixes the core at 287.388 by 143.640 um (41,280 um2, aspect 2.001) and the die, with a margin of 2.16 um on each side, at 291.708 by 147.960 um (43,161 um2). The planned size of about 50,000 cells is corrected to this measured count: 35,056 cells after synthesis and about 48,500 after scan, the clock trees, hold buffers and repair. Hold buffering is the largest addition, and it reaches well beyond the macro inputs (see *Runs*).
+The RTL is frozen at the RTL of commit 865c7c8. Synthesis of that RTL gives 35,056 cells (10,814 flip-flops, 33 clock gates, no SLVT) and 5,804 um2 of standard cells. With every flip-flop counted as its scan flop, and with the taps that the outline itself needs, 52% utilization fixes the core at 287.388 by 143.640 um (41,280 um2, aspect 2.001) and the die, with a margin of 2.16 um on each side, at 291.708 by 147.960 um (43,161 um2). The planned size of about 50,000 cells is corrected to this measured count: 35,056 cells after synthesis and about 45,000 after scan, the clock trees, hold buffers and repair. Hold buffering is the largest addition, about 4,400 cells, of which the macro inputs take 40% (run *hold-closure*).
 
 The outline stays fixed from then on. The floorplan stage builds it from these figures and fails when the netlist no longer meets 52% within 0.25 points. The restart of the link by the host (*Design review*, S3) changed the RTL after the freeze by four flip-flops and a few gates. Synthesis then gives 35,018 cells (10,818 flip-flops), and the frozen outline is at 52.01% utilization.
 
-The macros form one band across the middle of the core in mirrored pairs, whose pins (all on the macros' left edges, in M4) face a shared channel that holds their input and output registers and hold buffers. The macros block M1 to M4, so M5 to M7 run over the band. From west to east: the tag map and the staging pair, below the command pins in the north-west; the replay pairs in the middle, above the middle of the south edge; the reorder pairs in the east, below the read-response pins in the north-east. The replay read bus reaches lanes 0 and 15, so it is registered once before the replay-or-new select. The south band holds the PHY port registers, the receive CRC check and the transmit CRC and select. The placer keeps every port register within 27 um of the south edge but does not hold it to its lane. The transmit port registers sit at their pins (median 3 um away along the edge), while the receive port registers are drawn toward the CRC trees and the check register (median 43 um, at most 174 um, run *link-restart*). Their input paths are timed with their wires at sign-off, where the worst of them has 7 ps of setup slack. The north band holds the controller port registers, command issue and response intake. Clock, reset, ring and scan pins and the ring node are at the west end.
+The macros form one band across the middle of the core in mirrored pairs, whose pins (all on the macros' left edges, in M4) face a shared channel that holds their input and output registers and hold buffers. The macros block M1 to M4, so M5 to M7 run over the band. From west to east: the tag map and the staging pair, below the command pins in the north-west; the replay pairs in the middle, above the middle of the south edge; the reorder pairs in the east, below the read-response pins in the north-east. The replay read bus reaches lanes 0 and 15, so it is registered once before the replay-or-new select. The south band holds the PHY port registers, the receive CRC check and the transmit CRC and select. The receive port registers are fixed before global placement in the four rows along the south edge, each at the free sites nearest its pin (median 0.7 um, at most 1.0 um from it along the edge), so that the CRC trees take the distance in the cycle after them. The transmit port registers are placed freely. Most sit at their pins (median 3 um along the edge), but those of lanes 0 and 15 follow the replay select toward the middle, up to 141 um away, and their output paths carry that distance. The north band holds the controller port registers, command issue and response intake. Clock, reset, ring and scan pins and the ring node are at the west end.
 
 Pins: PHY buses on the south edge in lane order, lane 0 at the west end, the receive and transmit bits of one lane together; controller ports on the north edge; clocks, resets, ring and scan on the west edge. Signals route on M1 to M7. Power uses the M1 rails, straps on M2 to M7 as the grid needs, and M8 and M9; the block's power pins are on M9. Static IR drop must stay under 3% on each rail with 6 mW for each 256x128 macro, 5 mW for each 64x256 and 2 mW for the 256x34.
 
