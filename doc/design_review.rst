@@ -137,3 +137,43 @@ A second reading of the plan and the requirements, after the block was signed of
      - Serious
      - Already in the specification: 3-bit fields, and the full pools are granted over the first six sequenced flits, seven of each kind a flit, in empty command flits when no response waits.
      - Grant check in every run (first ``k`` flits grant at least ``min(7k, pool)``); ``workload`` (34.88 GB/s)
+
+Closure review
+--------------
+
+A reading of the signed-off block, as a chip team would read it before hand-off, raised four findings on the layout and one on the testbench. None changed the RTL. Each row names the run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The outline fixed at RTL freeze (die 291.708 by 147.960 um) is now a locked goal on die area, 43,100 to 43,200 um2.
+     - Minor
+     - Already held: the floorplan stage builds the frozen outline and fails when utilization leaves 52% by more than 0.25 points. The die is 43,161 um2.
+     - Sign-off goal ``die_area_um2`` in runs *signoff-8* and *signoff-9*
+   * - C2
+     - About 13,500 hold buffers, a quarter of the placed cells, most added at placement against 29 ps of hold uncertainty and costing the PHY inputs two to three times their hold delay in setup at SS.
+     - Serious
+     - Hold cells in every threshold of the set, so repair uses the delay cells. Placement inserts hold cells only on inputs and macro inputs, the tree stage repairs the rest on a trial global route, hold margins just under 0 stop the repair from padding ends that meet, and hold buffers are kept from later setup repair. 4,426 hold buffers in 3,298 chains (run *signoff-9*).
+     - Runs *hold-closure* (census before and after, trials A to N), *signoff-8* and *signoff-9*
+   * - C3
+     - The receive port registers are drawn toward the CRC trees (median 43 um, up to 174 um from their pins), and the block's worst setup path is one of them.
+     - Serious
+     - Each receive port register is fixed before global placement in the four rows along the south edge at the free sites nearest its pin (median 0.7 um, at most 1.0 um along the edge). The CRC trees take the distance in the next cycle.
+     - Runs *hold-closure* and *signoff-9*
+   * - C4
+     - The placement stage writes 57 ps of setup and 21 ps of hold uncertainty beyond the constraints' and clocks the gates 110 ps early, beyond its 65 ps margin and the 8% limit.
+     - Serious
+     - The stage-margin check counts every pessimism that a stage writes beyond the constraints' uncertainty, the layout tool's own aim included, and judges a modelled clock-gate advance or input uncertainty against the routed layout. Placement now writes 71.6 ps in all. Its slack less sign-off's on register paths without hold buffers has a median of +2.7 ps, its input model reads +15.5 ps and its gate advance lies below the measured one, so neither model adds to the margin.
+     - Stage-margin check on the layout of run *signoff-9*; its planted flow fails at 96.6 and 103.6 ps
+   * - C5
+     - The staging-ring mutant survives every run, although the ring order changes the cycle at which commands reach the controller.
+     - Minor
+     - The specification states the order of staging reads and why. The bench's reference model applies it, and a read-order phase of the staging run checks the cycle of each command against it. The mutant now fails.
+     - ``staging`` (read-order phase); run *staging-read-order* (30 of 30 and 20 of 20 mutants caught)
