@@ -28,7 +28,7 @@ Causes
 * The stages' estimates disagreed. On a trial layout, the endpoints that the flow had buffered for hold had a median hold slack at FF of 28 to 42 ps by class after extraction, so most buffers were added by one stage against an estimate that a later one did not share.
 * The layout tool's hold repair pads the ends that already meet hold narrowly unless its margin is below 0. At global route, 8 failing endpoints brought 1,965 buffers in one trial.
 * Setup repair at global route resized 1,659 cells in one trial (958 larger, 631 to LVT), including hold buffers, and hold repair then added about 1,900 buffers back.
-* The receive port registers were free to follow the CRC trees, and the PHY input paths carried both the distance and their hold buffers. Their hold need itself comes from the port budget: an input counts from the mean clock arrival, so at FF its data arrives early by the derate on the reference register's latency while its own register's clock comes late by its derate and its skew. In run *signoff-8* that sum, with the 8 ps uncertainty and the register's hold time, is 35 ps at the median (43 ps at the 90th percentile), of which the port buffer gives about 12.
+* The receive port registers were free to follow the CRC trees, and the PHY input paths carried both the distance and their hold buffers. Their hold need itself comes from the port budget: an input counts from the mean clock arrival, so at FF its data arrives early by the derate on the reference register's latency while its own register's clock comes late by its derate and its skew. On trial L (below) that sum, with the 8 ps uncertainty and the register's hold time, was 35 ps at the median over the 512 PHY inputs (43 ps at the 90th percentile), of which the port buffer gives about 12.
 
 Fix
 ---
@@ -250,9 +250,61 @@ Wire calibration
 
 The own checks of run *signoff-8* failed on one target: M6 capacitance read -7.4% against extraction with the wire values fitted on the second sign-off run's layout, against the 5% limit. The closure layout runs more wires beside M6 wires than the layouts the values were tested on. The values were fitted again on run *signoff-8*'s layout (``make rc-calibrate``, commit 8ec47a7), and the block was laid out again with them for run *signoff-9* (see *Correlation of the wire and timing estimates*).
 
+Released layout
+---------------
+
+The layout laid out again with the new wire values, with the receive port gate's enable kept clear of hold cells, is that of run *signoff-9*:
+
+.. code-block:: text
+
+   class                           buffers  chains  area_um2    place     cts  groute  droute
+   PHY inputs                          786     512      74.1      512     274       0       0
+   controller inputs                   662     521      51.9      307     355       0       0
+   reset, scan and ring ports           17      15       1.6        0      17       0       0
+   macro inputs                       1765    1061     112.1      777     988       0       0
+   scan and synchronizer paths         980     977      61.1        0     980       0       0
+   register to register                216     212      13.1        6     210       0       0
+   total                              4426    3298     313.9     1602    2824       0       0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run *signoff-7*
+     - Run *signoff-9*
+   * - Hold buffers, and their area
+     - 13,525, 1,087 um2
+     - 4,426, 314 um2
+   * - Placed cells, standard cell area
+     - 54,367, 8,202 um2
+     - 45,705, 7,492 um2
+   * - Power of the workload, TT
+     - 110.4 mW
+     - 109.9 mW
+   * - Setup slack, func, SS
+     - +7.0 ps
+     - +12.0 ps
+   * - Hold slack, FF and SS
+     - +8.2 and +20.0 ps
+     - +4.5 and +12.9 ps
+   * - Receive port registers along the edge: median, 95th percentile, maximum
+     - 42.7, 156.3, 173.9 um
+     - 0.7, 0.7, 1.0 um
+   * - PHY input group at sign-off: worst and median setup slack
+     - +7.0 ps, +62.0 ps (own timing)
+     - +12.0 ps, +37.7 ps
+   * - Receive port gate enable, setup
+     - +26.6 ps (own timing)
+     - +20.2 ps
+   * - Stage margins: placement optimistic beyond 15 ps
+     - 0 of 1,000 (stage writing 122 ps before the tool's aim)
+     - 34 of 1,000, 95th percentile +14.0 ps (71.6 ps written)
+
+The new wire values moved the clock tree, and 274 PHY inputs took a second hold cell after the tree, so the PHY group's setup is closer to the limit here than in run *signoff-8*. The medians of stage slack less sign-off's on register paths without hold buffers are +2.7 ps at placement, -7.1 ps after the tree and -16.9 ps at global route.
+
 Not checked
 -----------
 
-* The trials were judged on the flow's own extraction; only trials B, J and N (run *signoff-8*) were timed by the sign-off command.
+* The trials were judged on the flow's own extraction. Only trials B, J and N (run *signoff-8*) and the released layout (run *signoff-9*) were timed by the sign-off command.
 * Trial F (the tree's hold repair on its trial global route, before hold buffers were kept) was stopped before its figures were read, and trial I after global route.
 * The hold slack that quantized cells leave was measured on the PHY inputs of trial L only.
