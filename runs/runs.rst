@@ -180,3 +180,30 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      - 65
+   * - hold-closure, trial N
+     - 376f86d
+     - detailed route
+     - +10.8
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 22,359
+   * - signoff-8
+     - e0544bb, whole sign-off with --record
+     - sign-off (own checks fail on M6 capacitance)
+     - +10.4
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 22,359
+   * - signoff-9
+     - 98140ad, whole sign-off with --record
+     - sign-off
+     - +12.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 22,374
