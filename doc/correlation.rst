@@ -6,14 +6,14 @@ Before detailed routing, the layout stages time ``hlt`` on estimated wires. Plac
 * Wire values: the pre-route resistance and capacitance per micron of each layer from M2 to M7 within 5% of OpenRCX extraction of this block.
 * Stage margins: the pessimism that each of the placement, clock-tree and global-route stages writes is at most 8% of the 909 ps period (72.7 ps), and its predicted slack less its setup margin is optimistic by more than 15 ps at no more than 5% of the 1,000 worst sign-off endpoints.
 
-The figures below are from run *signoff-8*, the whole sign-off of the layout of commit e0544bb, and from the project's own checks that followed it, unless a table names another run.
+The figures below are from run *signoff-9*, the whole sign-off of the released layout (commit 98140ad), and from the project's own checks that followed it, unless a table names another run. Both targets are met there.
 
 Wire values
 -----------
 
 ``make rc-correlation`` (``scripts/rc_correlation.tcl``) reads the routed DEF that sign-off judges, sets the estimate exactly as the stages do, and extracts the layout with the kit's OpenRCX rules, one resistor per wire shape with the vias kept apart. It divides each layer's extracted resistance and capacitance, coupling included, by the layer's routed length. The difference is the estimate over the extraction, less one.
 
-.. list-table:: Run *signoff-8*, output of ``make rc-correlation`` in its own checks
+.. list-table:: Run *signoff-9*, ``build/checks/rc/run.log`` of its own checks
    :header-rows: 1
 
    * - Layer
@@ -25,74 +25,74 @@ Wire values
      - Extracted (fF/um)
      - Difference
    * - M2
-     - 65,169
+     - 64,292
      - 29.712
-     - 29.713
-     - -0.0%
-     - 0.1569
+     - 29.712
+     - +0.0%
      - 0.1577
-     - -0.5%
+     - 0.1569
+     - +0.5%
    * - M3
-     - 124,787
+     - 124,688
      - 31.287
      - 31.287
      - +0.0%
-     - 0.1405
      - 0.1399
+     - 0.1393
      - +0.4%
    * - M4
-     - 129,284
+     - 127,934
      - 18.037
      - 18.037
      - -0.0%
-     - 0.1738
      - 0.1753
-     - -0.8%
+     - 0.1763
+     - -0.5%
    * - M5
-     - 113,294
+     - 113,008
      - 18.993
      - 18.993
      - -0.0%
      - 0.1661
-     - 0.1661
-     - -0.0%
+     - 0.1671
+     - -0.6%
    * - M6
-     - 88,179
+     - 87,061
      - 11.880
      - 11.880
-     - +0.0%
-     - 0.1769
+     - -0.0%
      - 0.1910
-     - -7.4%
+     - 0.1912
+     - -0.1%
    * - M7
-     - 31,678
+     - 32,242
+     - 12.509
      - 12.510
-     - 12.510
-     - +0.0%
-     - 0.1830
+     - -0.0%
      - 0.1878
-     - -2.6%
+     - 0.1856
+     - +1.2%
 
 .. code-block:: text
 
-   placement estimate 21.447 ohm/um 0.1645 fF/um, extracted mean over all layers 21.304 ohm/um 0.1666 fF/um (not judged)
-   FAIL rc_correlation: M6 capacitance -7.4% (47861 routed nets of build/hlt/droute/hlt.def, ...)
+   placement estimate 21.231 ohm/um 0.1676 fF/um, extracted mean over all layers 21.308 ohm/um 0.1666 fF/um (not judged)
+   PASS rc_correlation: R and C of M2, M3, M4, M5, M6, M7 within 5.0% (48245 routed nets of build/hlt/droute/hlt.def, ...)
 
-The target is not met on this layout: M6 capacitance is estimated 7.4% below its extraction, over the 5% limit. Every other layer is within 2.6%.
+The worst layer is M7 capacitance at +1.2%. The last line compares the single value that placement and the clock tree use for every signal net with the mean of the routed wire, and is shown only.
 
-Resistance per micron depends only on the width of the wire and the extraction rules, and every layer draws its signals at one width, so the resistance has matched to 0.0% on every layout since the first calibration. Capacitance depends on how densely the neighbours of a wire run, so it is the figure that moves between layouts.
+Resistance per micron depends only on the width of the wire and the extraction rules, and the router draws every wire of a layer at one width, so the resistance has matched to 0.0% on every layout since the first calibration. Capacitance depends on how densely the neighbours of a wire run, so it is the figure that moves between layouts.
 
 Calibration
 -----------
 
-The values were first fitted on the routed layout of the second sign-off run (run *signoff-2*, commit dfb7d6f). On that layout the kit's own values had missed the extraction by up to +55.6% (M2 resistance) and -19.7% (M7 capacitance), see run *stage-correlation*. They were fitted again on the layout of run *signoff-8* (commit 8ec47a7), whose M6 capacitance had moved beyond the limit. The first line of ``flow/rc_layers.tcl`` names the routed DEF of the build that it was written from. M1 and the vias keep the kit's values.
+The values were first fitted on the routed layout of the second sign-off run (run *signoff-2*, commit dfb7d6f). On that layout the kit's own values had missed the extraction by up to +55.6% (M2 resistance) and -19.7% (M7 capacitance), see run *stage-correlation*. They were tested on every later layout until run *signoff-8*, whose M6 capacitance read -7.4%, and were then fitted again on that layout (commit 8ec47a7). The second fit was tested on the layout of run *signoff-9*. The first line of ``flow/rc_layers.tcl`` names the routed DEF of the build that it was written from. M1 and the vias keep the kit's values.
 
 The fit and every test below use the same extraction: OpenRCX with the kit's rules file, on this block's own layouts. The targets therefore hold the estimate to the extractor that sign-off uses. No independent field solver and no silicon measurement has been compared with that extraction, so its own accuracy is the kit's and is not known here.
 
 Layouts tested
 ~~~~~~~~~~~~~~
 
-Each later layout was tested against the committed values by the RC correlation check. The table gives the worst layer where the run's record states it.
+Each later layout was tested against the committed values by the RC correlation check. The table gives the worst layer where the run's record or its own checks' log states it.
 
 .. list-table::
    :header-rows: 1
@@ -143,15 +143,20 @@ Each later layout was tested against the committed values by the RC correlation 
      - not stated in the record
      - pass
    * - *signoff-8*
-     - commit e0544bb
+     - commit e0544bb, on which the second fit was taken
      - first fit
      - M6 capacitance -7.4%
      - fail
+   * - *signoff-9*
+     - commit 98140ad, the released layout
+     - second fit
+     - M7 capacitance +1.2%
+     - pass
 
 Spread between layouts
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every layout since the freeze has the same outline, macro placement and layer use, yet the M6 capacitance has read from -2.6% to -7.4% against the first fit. The -5.6% of an intermediate layout is recorded in run *link-restart* ("RC correlation"). The extracted M6 capacitance rises with the M6 wire that the router lays in the same area:
+Every layout since the freeze has the same outline, macro placement and layer use, yet the M6 capacitance has read from -2.6% to -7.4% against the first fit. The -5.6% of an intermediate layout is recorded in run *link-restart* ("RC correlation"). The extracted M6 capacitance rises with the M6 wire that the router lays in the same area, and the two layouts routed since the hold closure (run *hold-closure*) lie close together:
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +177,12 @@ Every layout since the freeze has the same outline, macro placement and layer us
      - 88,179
      - 0.1910
      - -7.4%
+   * - *signoff-9*
+     - 87,061
+     - 0.1912
+     - -7.5% computed from the extraction, -0.1% against the second fit
 
-The spread on M6 (4.8 points) is about the width of the limit, so one set of values can keep a layer within 5% only while the routing stays close to the layout it was fitted on.
+The spread on M6, from -2.6% to -7.5% against the first fit, is about the width of the limit, so one set of values can keep a layer within 5% only while the routing stays close to the layout it was fitted on.
 
 Calibrating again
 ~~~~~~~~~~~~~~~~~
@@ -189,15 +198,14 @@ A block must be calibrated again when any of these holds:
 Stage margins
 -------------
 
-``make stage-margins`` (``scripts/stage_margins.py``) reads the stage scripts and the block's settings and adds up what each stage writes beyond the constraints' 27 ps setup and 8 ps hold uncertainty: the repair margin, any uncertainty above the constraints', an advance of the clock gates beyond the median measured on the routed tree, and the repair's own aim beyond its margin (1.5% of the period on placement wires, 1% on global routes). On the hold side it adds an early minimum input delay. The placement stage also gives the registers that inputs reach 25 ps more setup uncertainty. This is counted only as far as the median slack less the own timing run's on input endpoints is below 0, which it was not.
+``make stage-margins`` (``scripts/stage_margins.py``) reads the stage scripts and the block's settings and adds up what each stage writes beyond the constraints' 27 ps setup and 8 ps hold uncertainty: the repair margin, any uncertainty above the constraints', an advance of the clock gates beyond the median measured on the routed tree, and the repair's own aim beyond its margin (1.5% of the period on placement wires, 1% on global routes). On the hold side it adds an early minimum input delay. The placement stage also gives the registers that inputs reach 25 ps more setup uncertainty. This is counted only as far as the median slack less the own timing run's on input endpoints is below 0, and it was +15.5 ps. The clock gates are modelled 95 ps early at placement against a median of 98.9 ps on the routed tree, so the advance adds nothing either.
 
-.. list-table:: Written pessimism in ps, run *signoff-8* (limit 72.7 ps)
+.. list-table:: Written pessimism in ps, run *signoff-9* (limit 72.7 ps)
    :header-rows: 1
 
    * - Stage
      - Setup margin
      - Uncertainty over the constraints'
-     - Gate advance over the routed tree's
      - Repair aim
      - Setup in all
      - Hold margin
@@ -206,7 +214,6 @@ Stage margins
    * - Placement
      - 28
      - 30
-     - 0 (95 modelled, 95.4 measured)
      - 13.6
      - 71.6
      - -0.1
@@ -214,7 +221,6 @@ Stage margins
      - 39.9
    * - Clock tree
      - 50
-     - 0
      - 0
      - 13.6
      - 63.6
@@ -224,16 +230,15 @@ Stage margins
    * - Global route
      - 10
      - 0
-     - 0
      - 9.1
      - 19.1
      - -0.1
      - 0
      - -0.1
 
-Each stage writes its 5,000 worst endpoints. For each of the 1,000 worst setup endpoints of the sign-off report (func, SS) the check takes the stage's slack less its setup margin, less the sign-off slack. A positive figure is optimism. The medians compare the stage's slack with the project's own timing run on the routed layout with extracted parasitics (``make signoff-slacks``), on register-to-register endpoints without hold buffers and, at placement, on the endpoints of input ports.
+Each stage writes its 5,000 worst endpoints. For each of the 1,000 worst setup endpoints of the sign-off report (func, SS) the check takes the stage's slack less its setup margin, less the sign-off slack. A positive figure is optimism, and at most 50 endpoints may be optimistic by more than 15 ps. The medians compare the stage's slack with the project's own timing run on the routed layout with extracted parasitics (``make signoff-slacks``), on register-to-register endpoints without hold buffers and, at placement, on the endpoints of input ports. The figures of run *signoff-8*, with the first fit, are given in parentheses.
 
-.. list-table:: Optimism in ps, run *signoff-8*
+.. list-table:: Optimism in ps, run *signoff-9* (run *signoff-8*)
    :header-rows: 1
 
    * - Stage
@@ -243,26 +248,27 @@ Each stage writes its 5,000 worst endpoints. For each of the 1,000 worst setup e
      - Median less own run, register paths
      - Median less own run, input endpoints
    * - Placement
-     - 12
-     - -4.1
-     - +85.2
-     - -17.8
-     - +2.6
+     - 34 (12)
+     - +14.0 (-4.1)
+     - +42.9 (+85.2)
+     - +2.7 (-17.8)
+     - +15.5 (+2.6)
    * - Clock tree
-     - 0
-     - -12.9
-     - +3.6
-     - -17.2
+     - 0 (0)
+     - -31.5 (-12.9)
+     - +6.1 (+3.6)
+     - -7.1 (-17.2)
      -
    * - Global route
-     - 0
-     - -7.7
-     - +1.0
-     - -17.6
+     - 1 (0)
+     - -6.4 (-7.7)
+     - +22.7 (+1.0)
+     - -16.9 (-17.6)
      -
 
 .. code-block:: text
 
+   place: against build/hlt/place/endpoint_slack.txt: 96.6% within 15 ps, 34 optimistic beyond it, 0 not in the stage's list, 95th percentile +14.0 ps, worst +42.9 ps
    PASS stage_margins: place, cts, groute write at most 8% of 909 ps beyond the uncertainty, predicted slack less margin optimistic by at most 15 ps at 95% of the endpoints
 
-Both parts of the target are met. Placement writes 71.6 ps against the limit of 72.7 ps, so any more margin or uncertainty there fails the check. The three stages are about 17 ps pessimistic at the median on register paths, the tree and global route alike, although neither writes extra uncertainty. The record of run *hold-closure* puts this part down to the global-route wires against extraction.
+Both parts of the target are met, placement narrowly in each. It writes 71.6 ps against the limit of 72.7 ps, so any more margin or uncertainty there fails the check, and its 95th percentile lies 1.0 ps inside the 15 ps bound. Between runs *signoff-8* and *signoff-9* the wire values changed, and the placement stage now keeps hold cells off the receive port gate's enable (commit b55888e). Placement moved from 17.8 ps pessimistic to 2.7 ps optimistic at the median on register paths. The cause of that shift was not examined.

@@ -1,7 +1,7 @@
 Integration of the host-link terminator
 =======================================
 
-The host-link terminator (``hlt``) is delivered as one hard block with its abstract (LEF), timing views (Liberty at SS, TT and FF), the routed netlist, parasitics (SPEF), the GDS and the constraints of both modes. This note gives what the chip level must provide and observe. Its figures are from run *signoff-8*, the whole sign-off of the layout of commit e0544bb, unless a figure names another run. The views in ``views/`` were written from that layout, and the sign-off run found each equal to the one it built.
+The host-link terminator (``hlt``) is delivered as one hard block with its abstract (LEF), timing views (Liberty at SS, TT and FF), the routed netlist, parasitics (SPEF), the GDS and the constraints of both modes. This note gives what the chip level must provide and observe. Its figures are from run *signoff-9*, the whole sign-off of the released layout (commit 98140ad), unless a figure names another run. The views in ``views/`` were written from that layout, and the sign-off run found each equal to the one it built.
 
 Clocks
 ------
@@ -26,7 +26,7 @@ The two clocks are asynchronous. Every signal between them passes a two-stage sy
 
 The chip's clock tree must treat each clock pin as a sink with the block's insertion delay, so that the block's registers line up with the chip's. The sign-off report gives the mean arrival at the registers for a clock at the pin, and the timing views give the shortest and longest clock-tree paths for a rising edge with an ideal slope.
 
-.. list-table:: Insertion delay in ps, run *signoff-8*
+.. list-table:: Insertion delay in ps, run *signoff-9*
    :header-rows: 1
 
    * - Clock
@@ -35,27 +35,27 @@ The chip's clock tree must treat each clock pin as a sink with the block's inser
      - Clock-tree paths (timing view)
    * - ``clk``
      - SS
-     - 314.9
-     - 284.4 to 325.1
+     - 298.9
+     - 266.5 to 309.5
    * - ``clk``
      - FF
-     - 189.2
-     - 172.0 to 195.8
+     - 184.8
+     - 167.9 to 197.6
    * - ``ring_clk``
      - SS
-     - 75.6
-     - 55.7 to 60.7
+     - 73.9
+     - 54.0 to 58.3
    * - ``ring_clk``
      - FF
-     - 44.6
-     - 36.0 to 39.8
+     - 43.1
+     - 34.4 to 37.5
 
-The sign-off report gives a clock skew of 31.9 ps and a clock-pin slew of at most 29.2 ps at TT. The port registers of ``clk`` lie within 20.1 ps of their mean arrival at SS and 14.1 ps at FF, against the window of 45.5 ps (5% of the period), and those of ``ring_clk`` within 1.1 ps.
+The sign-off report gives a clock skew of 28.8 ps and a clock-pin slew of at most 29.5 ps at TT. The port registers of ``clk`` lie within 18.4 ps of their mean arrival at SS and 16.4 ps at FF, against the window of 45.5 ps (5% of the period), and those of ``ring_clk`` within 0.7 ps.
 
 Port budgets
 ------------
 
-Every port delay counts from the mean clock arrival at the block's registers, which is the arrival at the clock pin plus the insertion delay above. The minimum input and output delays are 0 from the same reference, so the chip must hold every input until the mean arrival, and the block's outputs change no earlier than that arrival. The block meets that hold requirement with its own hold buffers: 4,015 in run *signoff-8*, of which 512 sit on the PHY inputs and 798 on the controller inputs (``make hold-census``).
+Every port delay counts from the mean clock arrival at the block's registers, which is the arrival at the clock pin plus the insertion delay above. The minimum input and output delays are 0 from the same reference, so the chip must hold every input until the mean arrival, and the block's outputs change no earlier than that arrival. Hold inside the block is met against that reference by its own hold buffers: 4,426 in all, of which 786 sit on the PHY inputs and 662 on the controller inputs (``make hold-census``).
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ Every port delay counts from the mean clock arrival at the block's registers, wh
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs are loaded with 5 fF. A chip-level driver or load beyond these eats into the budget.
 
-The setup and hold checks of the timing views already hold the block's 5% derates on its internal clock and data paths, while its clock-to-output arcs do not. The chip must therefore time the block with the same early and late derates on cells and nets as the block's constraints, and with no derate on the block's checks (run *timing-model*). The views give each input one lumped pin capacitance. With the constraints' driver on every input, that made 46 of the 513 PHY receive ports up to 4.9 ps optimistic in setup at SS and 5.5 ps at FF in run *timing-model*, where the receive port registers stood up to 174 um from their pins. That comparison was not repeated on the layout of run *signoff-8*, whose receive registers sit next to their pins, so the chip must still keep 6 ps of setup margin on ``phy_rx_*`` or time the PHY connection flat with the block's netlist and SPEF.
+The setup and hold checks of the timing views already hold the block's 5% derates on its internal clock and data paths, while its clock-to-output arcs do not. The chip must therefore time the block with the same early and late derates on cells and nets as the block's constraints, and with no derate on the block's checks (run *timing-model*). The views check of run *signoff-9* found every port's setup, hold and clock-to-output within 1.0 ps of the flat routed block with the derates, and the view's setup 19.6 to 29.9 ps pessimistic at SS without them. The views give each input one lumped pin capacitance. With the constraints' driver on every input, that made 46 of the 513 PHY receive ports up to 4.9 ps optimistic in setup at SS and 5.5 ps at FF in run *timing-model*, where the receive port registers stood up to 174 um from their pins. That comparison was not repeated on the released layout, whose receive registers sit next to their pins, so the chip must still keep 6 ps of setup margin on ``phy_rx_*`` or time the PHY connection flat with the block's netlist and SPEF.
 
 The views are written in the functional mode only. ``scan_en`` has no arc, and the shift mode must be timed flat with the netlist, the SPEF and ``hlt_shift.sdc``. The view keeps none of the crossing's exceptions, and none of its arcs relates ``ring_clk`` to ``clk``.
 
@@ -90,7 +90,7 @@ PHY connection
 
 The PHY presents one aligned flit a cycle on ``phy_rx_flit`` with ``phy_rx_valid`` and cannot be stalled. It takes a transmit flit in every cycle in which ``phy_tx_valid`` is high and has no ready signal. The block sends at most 10 flits in any 11 cycles, which matches the link's 64 GB/s. The flit buses leave the block's south edge in the PHY's lane order: lane ``L`` carries bits ``32L+31`` to ``32L`` of both buses, lane 0 at the west end, and the receive and transmit bits of one lane stand together. The chip must route these buses to the PHY with no logic between.
 
-The receive port registers are fixed at their lanes in the four rows along the south edge before placement, each at the free site nearest its pin. In the layout of run *signoff-8* they lie a median of 0.7 um and at most 1.0 um along the edge from their pins (``make port-registers``). The transmit port registers are left to the placer. Their median distance along the edge is 3.1 um, but those of lanes 0 and 15 follow the replay select toward the middle, up to 141 um from their pins. Their outputs meet the 590 ps budget at sign-off.
+The receive port registers are fixed at their lanes in the four rows along the south edge before placement, each at the free site nearest its pin. They lie a median of 0.7 um and at most 1.0 um along the edge from their pins (``make port-registers``). The transmit port registers are left to the placer. Their median distance along the edge is 3.7 um, but those of the outer lanes at both ends are drawn toward the middle, up to 140 um from their pins. Their outputs meet the 590 ps budget at sign-off with 87.6 ps to spare at SS.
 
 Controller connection
 ---------------------
@@ -123,7 +123,7 @@ Scan
 
 There are 17 chains of ``SDFH`` flops, which have only an inverting output, so each chain inverts at every stage.
 
-.. list-table:: Run *signoff-8*
+.. list-table:: Run *signoff-9*
    :header-rows: 1
 
    * - Chains
@@ -136,22 +136,22 @@ There are 17 chains of ``SDFH`` flops, which have only an inverting output, so e
      - ``ring_clk``
      - 115 flops
 
-No chain mixes clocks, so no lockup latch is needed. Chains shift with ``scan_en`` at 1 and both clocks at 10 ns, the ``shift`` mode of ``hlt_shift.sdc``. ``scan_en`` is 0 in functional mode. The clock gates take ``scan_en`` as their test enable, so every register is clocked during shift. The inversion parity of each chain is given in the build's scan report.
+No chain mixes clocks, so no lockup latch is needed. The scan shift check of run *signoff-9* shifted every chain of the routed netlist with its length and inversions. Chains shift with ``scan_en`` at 1 and both clocks at 10 ns, the ``shift`` mode of ``hlt_shift.sdc``. ``scan_en`` is 0 in functional mode. The clock gates take ``scan_en`` as their test enable, so every register is clocked during shift. The inversion parity of each chain is given in the build's scan report.
 
 Power
 -----
 
 The block uses one supply pair, ``VDD`` and ``VSS``, with pins on M9. Signals route on M1 to M7, and M8 and M9 carry power. The drop figure assumes the chip's bumps directly over the block: each supply has a bump on every second M9 strap of its own net (43.2 um apart), in rows 21.6 um apart, with the VDD and VSS arrays offset by half a pitch in both directions, so each bump serves 933 um2. The drop analysis feeds each bump at five points along its 16 um pad (``signoff/hlt.toml``, written by ``flow/bumps.tcl``). A coarser bump array raises the drop, since about 1.4% arises between the macros' M4 power pins and M6 (run *signoff-1*, where rows 43.2 um apart gave 4.1%).
 
-.. list-table:: Run *signoff-8*, workload at TT
+.. list-table:: Run *signoff-9*, workload at TT
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power
-     - 109.9 mW, of which 94.4 mW in the macros (34.4 mW from their Liberty views and the specification's 60 mW)
+     - 109.9 mW, of which 94.3 mW in the macros (34.3 mW from their Liberty views and the specification's 60 mW)
    * - Static drop, VDD and VSS
-     - 2.76% (19.3 mV) and 2.73% (19.1 mV), at the tag map macro
+     - 2.76% (19.3 mV) and 2.73% (19.1 mV), both at the tag map macro
 
 The drop inside the block is held to 3% of the supply on each rail. Any drop above the block, in the chip's own grid, adds to this, so the chip level must share out its limit accordingly.
 
@@ -159,5 +159,5 @@ Figures that rest on estimates
 ------------------------------
 
 * The SRAM macros have typical-only timing views. Their arcs carry a 10% derate at every corner, twice that of the cells, so every path through a macro is an estimate.
-* The power and the drop take each macro's power from the specification: 6 mW for each 256x128 macro, 5 mW for each 64x256 and 2 mW for the 256x34.
+* The power and the drop take each macro's power from its Liberty view and the specification's figures (6 mW for each 256x128 macro, 5 mW for each 64x256 and 2 mW for the 256x34), not from a model of the macro itself.
 * The power figure leaves out glitch power, because the workload's activity comes from a simulation without cell delays.
