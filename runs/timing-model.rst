@@ -262,3 +262,29 @@ Not checked
 * A second detailed route from the same global route, so whether ``make`` rebuilds the same GDS and
   SPEF from the RTL is not known.
 * The shift-mode constraints beyond their equality with the built copy, which sign-off checks.
+
+Released layout
+---------------
+
+The views of commit 98140ad were compared with the layout of run *signoff-9*, the released one, by ``make check-views`` among its own checks. Both corners passed within 1 ps. The worst differences, model less flat block, in ps:
+
+.. code-block:: text
+
+   worst difference at slow with the constraints as written, model less flat block, in ps
+   group    setup                    hold                     output_max               output_min
+   resets   +0.00 ring_rst_n         -0.00 rst_n              -                        -
+   phy_rx   +0.01 phy_rx_flit[362]   -0.01 phy_rx_flit[160]   -                        -
+   phy_tx   -                        -                        +0.67 phy_tx_flit[492]   -0.36 phy_tx_flit[506]
+   mc_cmd   +0.00 mc_cmd_ready       -0.00 mc_cmd_ready       +0.60 mc_cmd_addr[10]    -0.37 mc_cmd_wbe[60]
+   mc_rsp   +0.01 mc_rsp_data[134]   -0.01 mc_rsp_data[103]   +0.25 mc_rsp_ready       -0.00 mc_rsp_ready
+   ring     +0.09 ring_in_data[0]    -0.00 ring_in_data[1]    +0.46 ring_out_data[7]   -0.01 ring_out_data[6]
+   scan     +0.01 scan_in[12]        +0.00 scan_in[11]        +0.61 scan_out[0]        -0.29 scan_out[0]
+   PASS timing_model: every port's setup, hold and clock-to-output within 1.0 ps (hlt_ss.lib ... at slow, tolerance 1.0 ps)
+
+   worst difference at fast with the constraints as written, model less flat block, in ps
+   phy_tx   -                        -                        +0.43 phy_tx_flit[7]     -0.19 phy_tx_flit[128]
+   mc_cmd   +0.00 mc_cmd_ready       +0.00 mc_cmd_ready       +0.39 mc_cmd_wdata[409]  -0.21 mc_cmd_wbe[54]
+   PASS timing_model: every port's setup, hold and clock-to-output within 1.0 ps (hlt_ff.lib ... at fast, tolerance 1.0 ps)
+   PASS abstract: every pin on its layer, edge and position, and every metal shape covered (views/hlt.lef ... 2235 pins, 11 macros ...)
+
+Timed without the view's derates, which the comparison does not judge, the view reads 11 to 30 ps pessimistic on the inputs, as on the earlier layout.
