@@ -207,3 +207,12 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 22,374
+   * - release-1.0
+     - db49207, clean checkout, make signoff with the release bars
+     - sign-off
+     - +12.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 22,374
