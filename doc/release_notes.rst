@@ -45,7 +45,7 @@ Contents of the hand-off
 Tools
 -----
 
-The sign-off command ``signoff`` 1.6d judged the release. Synthesis, layout, simulation and equivalence ran on the versions listed in *Tools* (``tools/README.rst``): synthesis 0.19.0, layout 0.25.0, equivalence 0.14.0, simulation of 2026-12-14. OpenROAD draws the pictures and runs the wire calibration, KLayout's Python module merges the GDS, and Verilator and Rumur run the testbench and the protocol models.
+The sign-off command ``signoff`` 1.6d judged the release. Synthesis, layout, simulation and equivalence ran on the versions listed in *Tools*: synthesis 0.19.0, layout 0.25.0, equivalence 0.14.0, simulation of 2026-12-14. OpenROAD draws the pictures and runs the wire calibration, KLayout's Python module merges the GDS, and Verilator and Rumur run the testbench and the protocol models.
 
 Locked limits
 -------------

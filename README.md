@@ -6,7 +6,7 @@
 
 The picture is made by `make readme-picture` from the placement stage.
 
-**Status: release 1.0, signed off.** `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit db49207 rebuilt the block from its RTL to GDS and gave SIGNOFF PASS under the release bars, and every one of the project's own checks passed (run *release-1.0* in [runs/](runs/runs.rst)). The figures below come from that run; run *signoff-9*, which wrote the record, gave the same layout and figures. Later commits change only documents, run records and the layout picture. The release notes are *Release notes, hlt 1.0* (`doc/release_notes.rst`). The RTL was frozen at commit 865c7c8 and changed once after that, for the host's restart of the link (case S3 in *Design review*); the outline stayed as frozen and is now a locked goal.
+**Status: release 1.0, signed off.** `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit db49207 rebuilt the block from its RTL to GDS and gave SIGNOFF PASS under the release bars, and every one of the project's own checks passed (run *release-1.0* in [runs/](runs/runs.rst)). The figures below come from that run; run *signoff-9*, which wrote the record, gave the same layout and figures. Later commits change only documents, run records and the layout picture. The release notes are *Release notes, hlt 1.0*. The RTL was frozen at commit 865c7c8 and changed once after that, for the host's restart of the link (case S3 in *Design review*); the outline stayed as frozen and is now a locked goal.
 
 ## Targets and results
 
