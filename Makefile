@@ -82,3 +82,4 @@ signoff: droute gds views
 -include scripts/checks.mk
 -include scripts/views_checks.mk
 -include scripts/tech_checks.mk
+-include eco/eco.mk

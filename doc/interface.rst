@@ -417,8 +417,15 @@ Registers are 32 bits. Unused bits read 0. Addresses that are not listed read 0 
      - RC
      - 0
      - Command slots dropped by the command layer
+   * - 0x18
+     - LINK_RESTARTS
+     - RC
+     - 0
+     - Restarts of the link by the host: init requests with a good CRC received while the link is up (release 1.1 and later; release 1.0 reads 0 here)
 
 The counters (RC) are 16 bits in bits 15:0 and stop at 0xFFFF. A write of any value clears a counter to 0, and its response then carries 0.
+
+LINK_RESTARTS counts each restart once. The requests that the host sends while the link is down, after a restart or a reset, are not counted. A restart abandons commands without a response (see *Initialization*), and the link comes up again by itself, so this counter is the record that a restart happened. The increment of a request on the receive pins in core cycle n falls in core cycle n + 3: a register read in that cycle returns the value before it, and the value after it is read from cycle n + 4 on. The rules for a read or a clearing write in the cycle of an increment, under *Where requests meet*, apply to that cycle.
 
 Where requests meet
 -------------------
@@ -444,6 +451,8 @@ Where requests meet
      - The read returns the value before that increment
    * - A ring write that clears a counter in a cycle with an increment
      - The counter is 0 after the write; that increment is lost
+   * - A host restart in the core cycle of a ring access to LINK_RESTARTS
+     - The increment falls three core cycles after the request is on the receive pins; a read or clearing write in that cycle is treated as above. A clear in the request's own cycle leaves the counter at 1
    * - A configuration write during traffic
      - Takes effect in the core cycle after the write. A new REPLAY_TIMEOUT applies from the next restart of the timer. A REPLAY_WINDOW below the number of outstanding flits only stops new sequenced flits until enough are acknowledged
    * - Credits due while a replay runs
