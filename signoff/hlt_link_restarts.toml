@@ -11,7 +11,6 @@ layout = "build/eco"
 [files]
 synth = "$synthesis/hlt.v"
 def = "$layout/droute/hlt.def"
-odb = "$layout/droute/hlt.odb"
 gds = "$layout/gds/hlt.gds"
 
 [[mode]]
@@ -86,7 +85,7 @@ built = "$layout/views/hlt_shift.sdc"
 # - clock_tree: the new flip-flops are new sinks of the existing leaf buffers.
 # - base_layers: the new cells are drawn on the base layers.
 [frozen]
-start = "build/hlt/droute/hlt.odb"
+start = "build/hlt/droute/hlt.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 
 # the ECO's own goals: none of release 1.0's cells moved or removed, and at most twice the estimate of
@@ -98,6 +97,10 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 270
 
 # Supply bumps of the chip over the block: each supply in columns on every second M9 strap of its net
 # (43.2 um) and rows 21.6 um apart, the two supplies offset by half a pitch both ways, with five feed
