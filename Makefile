@@ -33,7 +33,7 @@ endef
 .PHONY: all tech synth equiv equiv-place ci signoff FORCE
 FORCE:
 
-all: tech synth equiv droute gds views
+all: tech synth equiv droute gds views eco-synth eco-equiv eco-gds eco-views
 
 include tools/tools.mk
 
@@ -63,17 +63,23 @@ equiv-place: $(LAYOUT_DIR)/equiv_place/verdict.txt
 # placed netlist, the early sign-off on the placed layout, and the floorplan and scan targets
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco-function
 	$(MAKE) place equiv-place
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/place/$(DESIGN).def --out build/ci/early
 	$(MAKE) check-floorplan check-floorplan-bad check-gates-bad
 
-# the whole sign-off of the routed block, then the project's own checks; both run to the end before the verdict
-# (SIGNOFF_FLAGS=--release applies the release bars)
+# The whole sign-off of release 1.0's routed block and of the ECO of release 1.1, each followed by the project's
+# own checks on its layout; all run to the end before the verdict. SIGNOFF_FLAGS and ECO_SIGNOFF_FLAGS pass
+# options such as --release or --record to each.
 SIGNOFF_FLAGS ?=
-signoff: droute gds views
+ECO_SIGNOFF_FLAGS ?=
+signoff: droute gds views eco-synth eco-gds eco-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out build/signoff/$(basename $(notdir $(ECO_CONFIG))) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 -include flow/flow.mk

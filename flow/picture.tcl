@@ -17,7 +17,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 if {[info exists env(PICTURE_HIGHLIGHT)]} {
-  select -type Inst -name $env(PICTURE_HIGHLIGHT) -highlight 0
+  foreach pattern $env(PICTURE_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
 }
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 if {[info exists env(PICTURE_AREA)]} {

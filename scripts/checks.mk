@@ -30,9 +30,11 @@ define expect_failure
 endef
 
 # all checks, each run to its end, with one line each at the close
+OWN_CHECKS ?= scan-shift xprop slvt-share floorplan-final rc-correlation stage-margins check-views
+
 own-checks:
 	@failed=""; \
-	for check in scan-shift xprop slvt-share floorplan-final rc-correlation stage-margins check-views; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -56,8 +58,10 @@ scan-shift-bad:
 	$(call expect_failure,scan_shift_bad,$(SCAN_SHIFT) --out $(CHECK_DIR)/scan_bad $(CHECK_DIR)/scan_bad/hlt.v,'breaks after' 'does not shift')
 
 # outputs known after each reset, in a four-state simulation of the RTL
+XPROP_DESIGN ?= design.json
+
 xprop:
-	SIM_RUN="$(SIM_RUN)" python3 scripts/xprop.py --out $(CHECK_DIR)/xprop
+	SIM_RUN="$(SIM_RUN)" python3 scripts/xprop.py --design $(XPROP_DESIGN) --out $(CHECK_DIR)/xprop
 
 xprop-bad:
 	@mkdir -p $(CHECK_DIR)/xprop_bad

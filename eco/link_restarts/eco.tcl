@@ -481,6 +481,15 @@ foreach inst [$block getInsts] {
     lappend added $master
   }
 }
+set names {}
+foreach inst [$block getInsts] {
+  if {![info exists start([$inst getName])] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    lappend names [$inst getName]
+  }
+}
+set channel [open [file join $folder eco_cells.txt] w]
+puts $channel [join [lsort $names] "\n"]
+close $channel
 puts "eco cells added: [llength $added]"
 foreach master [lsort -unique $added] {
   puts [format "  %-28s %d" $master [llength [lsearch -all $added $master]]]
