@@ -269,6 +269,17 @@ Check of the set-up
 
 Barred role cells are printed as notes. ``make check-tech-bad`` writes a set-up with planted faults (``tests/cases/tech_faults.py``) to ``build/checks/tech_bad`` and passes only when the check fails on every one of them: a wire-value script of its own in place of the kit's ``setRC.tcl``, a hold cell that the kit lacks (HB5xp67), the platform's bar on ``ICG*`` dropped, an M4 track line with another pitch, and another M5 pitch. The check compares with the kit as it is installed: an edit made to the installed kit itself is outside its view, since the kit carries no list of its own hashes.
 
+Functional ECOs
+---------------
+
+A change to a released block can be made on its routed database instead of by a new run of the flow, so that the rest of the layout stays as signed off. The released RTL, stage scripts and settings then stay as they are, and ``make`` still rebuilds the release byte for byte. The change lives in a folder of ``eco/`` (release 1.1 of ``hlt``: ``eco/link_restarts``) with three parts:
+
+* patches to the RTL and the testbench, which ``make eco-src`` applies to a copy in ``build/eco/src``, with a design description whose paths count from the project's root (``build/eco/design.json``);
+* the ECO stage, ``eco.tcl``, a script of plain OpenROAD and odb commands on the release's routed database;
+* a sign-off configuration of its own in ``signoff/`` (``hlt_link_restarts.toml``), with the same locked limits, a ``[frozen]`` table that starts from the release's routed DEF, and goals on the cells added, moved and removed.
+
+The ECO stage writes the patch as gates of the flow's own cells on the nets of the released registers, found by their names. It places each new cell at the mean of the cells it connects to, legalizes only the new cells while every released cell is locked, and puts each new scan flop into a core chain ahead of the nearest flop of a chain that has fewer than two new ones. It removes the wires of every net whose pins changed and routes those nets and the new ones, and then repairs setup and hold with every released cell and untouched net marked don't-touch, so that repair works only on the new and touched paths. The fillers are taken out first and put back after routing. The patched RTL is synthesized only as the reference of the equivalence checks (``make eco-synth``, ``make eco-equiv``). ``make eco-gds``, ``make eco-views`` and ``make eco-release-views`` run the flow's own rules on ``build/eco``, ``make eco-own-checks`` runs the own checks on the ECO layout, and ``make eco-picture`` draws it with the added cells highlighted. The stage-margin check stays with the release's stages, since the ECO runs none of them.
+
 Adding a block
 --------------
 

@@ -82,7 +82,8 @@ set nor3 NOR3x1_ASAP7_75t_R
 set xor2 XOR2x2_ASAP7_75t_R
 set flop SDFHx1_ASAP7_75t_R
 
-# the flip-flops have only an inverted output, so each register below is used through its QN net
+# The flip-flops have only an inverted output, so each register below is used through its QN net. Names keep
+# the database's escaped brackets, as a bracket alone would read as a bus index in the netlist and parasitics.
 set rx_reset [pin_net [register {rst_rx_q$_DFF_P_}] QN]
 set regs_reset [pin_net [register {rst_regs_q$_DFF_P_}] QN]
 set crc_event [register {u_rx_link.ev_crc_err$_SDFF_PP0_}]
@@ -106,7 +107,7 @@ set restart [gate $restart_flop $flop [list D $restart_next CLK [pin_net $crc_ev
 set request [gate eco_lr_request $inv [list A [pin_net [register {u_regs.u_req_sync.stage2$_SDFF_PP0_}] QN]]]
 set access [gate eco_lr_access $and2 [list A $request B [pin_net [register {u_regs.req_seen$_SDFF_PP0_}] QN]]]
 for {set bit 0} {$bit < 8} {incr bit} {
-  set address($bit) [pin_net [register "u_ring_node.ring_addr\[$bit\]\$_DFFE_PP_"] QN]
+  set address($bit) [pin_net [register "u_ring_node.ring_addr\\\[$bit\\\]\$_DFFE_PP_"] QN]
 }
 set read [pin_net [register {u_ring_node.ring_write$_DFFE_PP_}] QN]
 set high_zero [gate eco_lr_high_zero $and3 [list A $address(7) B $address(6) C $address(5)]]
@@ -121,8 +122,8 @@ set no_read [gate eco_lr_no_read $inv [list A $read_hit]]
 
 # counter: the flops are created first, so that the increment logic can use their outputs
 for {set bit 0} {$bit < 16} {incr bit} {
-  set name "u_regs.counter\[8\]\[$bit\]\$_SDFFE_PP0P_"
-  set clock [pin_net [register "u_regs.counter\[7\]\[$bit\]\$_SDFFE_PP0P_"] CLK]
+  set name "u_regs.counter\\\[8\\\]\\\[$bit\\\]\$_SDFFE_PP0P_"
+  set clock [pin_net [register "u_regs.counter\\\[7\\\]\\\[$bit\\\]\$_SDFFE_PP0P_"] CLK]
   set count($bit) [gate $name $flop [list CLK $clock] QN eco_lr_count_qn$bit]
   set counter_flop($bit) [$block findInst $name]
 }
@@ -159,7 +160,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 # read value: address 0x18 reads 0 in release 1.0, so the counter is ORed into the held read data's input,
 # which already holds its value while there is no access
 for {set bit 0} {$bit < 16} {incr bit} {
-  set held [register "u_regs.rdata_low\[$bit\]\$_DFFE_PP_"]
+  set held [register "u_regs.rdata_low\\\[$bit\\\]\$_DFFE_PP_"]
   set value [pin_net $held D]
   set term [gate eco_lr_read$bit $nor2 [list A $no_read B $count($bit)]]
   [$held findITerm D] disconnect
