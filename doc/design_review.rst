@@ -177,3 +177,43 @@ A reading of the signed-off block, as a chip team would read it before hand-off,
      - Minor
      - The specification states the order of staging reads and why. The bench's reference model applies it, and a read-order phase of the staging run checks the cycle of each command against it. The mutant now fails.
      - ``staging`` (read-order phase); run *staging-read-order* (30 of 30 and 20 of 20 mutants caught)
+
+Review of the release 1.1 change
+--------------------------------
+
+Release 1.1 adds the counter LINK_RESTARTS as a functional ECO on release 1.0's routed layout. The plan of the change was read against the requirements and the released block, with cases worked through it step by step, and five findings were folded into it before any work began. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Saturation at 0xFFFF cannot be reached in simulation: 65,535 restarts, each followed by the 1,024-cycle guard, take about 61 ms against a bench run of about 120 us, and the bench may not preload the counter.
+     - Minor
+     - The counter is the ninth instance of the existing counter loop (0x10 + 8), so its saturation is the code that the other eight counters share. The bench checks counting, clearing and the same-cycle rules, and saturation is listed as not simulated, as for the other counters.
+     - ``reset_twice`` (restart phase); *Verification of the host-link terminator*
+   * - E2
+     - Seventeen new flops on one core chain would give 686 against a shortest chain of 668, outside the floorplan check's spread of max(2, 2% of the longest).
+     - Serious
+     - Each new flop goes ahead of the nearest flop of a core chain that has fewer than two new ones. The core chains hold 669 to 671 flops.
+     - Floorplan check (``scan_chains``) and scan shift check on the ECO layout, runs *eco-1* and *release-1.1*
+   * - E3
+     - A counter ORed into the read data after the held read register, or at its input without the access qualifier, changes while the acknowledge is high, and the ring node can take a torn value.
+     - Serious
+     - The counter enters the held read register's input, qualified by the access, its address and a read, so it is loaded on the access like every other register; a write's response carries 0. No new path reaches the ring clock.
+     - Crossings check of the ECO configuration; ``reset_twice`` (a read of the counter while restarts occur)
+   * - E4
+     - An ECO stage that only places, reroutes and extracts leaves hold misses on the new scan paths at FF.
+     - Serious
+     - The ECO stage repairs setup and hold on the new and touched nets with the flow's own cells after its global route, before detailed routing. Fourteen hold cells were added, and they count in the ECO's estimate.
+     - Slack check of the ECO configuration, hold at FF in both modes, runs *eco-1* and *release-1.1*
+   * - E5
+     - The restart pulse is registered, so the increment lands a cycle after the receive link's restart, and a clear in the restart's own cycle leaves the counter at 1.
+     - Minor
+     - The rule is worded as for the other counters, on the cycle of the increment, and the specification gives that cycle from the receive pins: a request on the pins in core cycle n increments in cycle n + 3.
+     - ``reset_twice`` (a clear aimed at the increment's cycle)

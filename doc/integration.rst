@@ -1,7 +1,9 @@
 Integration of the host-link terminator
 =======================================
 
-The host-link terminator (``hlt``) is delivered as one hard block with its abstract (LEF), timing views (Liberty at SS, TT and FF), the routed netlist, parasitics (SPEF), the GDS and the constraints of both modes. This note gives what the chip level must provide and observe. Its figures are from run *signoff-9*, the whole sign-off of the released layout (commit 98140ad), unless a figure names another run. The views in ``views/`` were written from that layout, and the sign-off run found each equal to the one it built.
+The host-link terminator (``hlt``) is delivered as one hard block with its abstract (LEF), timing views (Liberty at SS, TT and FF), the routed netlist, parasitics (SPEF), the GDS and the constraints of both modes. This note gives what the chip level must provide and observe. Its figures are from run *signoff-9*, the whole sign-off of release 1.0's layout (commit 98140ad), unless a figure names another run. The views in ``views/`` were written from that layout, and the sign-off run found each equal to the one it built.
+
+Release 1.1 is release 1.0's layout with the counter LINK_RESTARTS added by an ECO (run *eco-1*). Its views are in ``views/1.1/`` and take the place of release 1.0's. The pins, their order, the outline and every cell of release 1.0 are unchanged, so a chip floorplan made for release 1.0 takes release 1.1 as it is. Its timing figures below differ from release 1.0's by less than 0.1 ps, except where a row says otherwise; the scan chains changed (see *Scan*).
 
 Clocks
 ------
@@ -50,7 +52,7 @@ The chip's clock tree must treat each clock pin as a sink with the block's inser
      - 43.1
      - 34.4 to 37.5
 
-The sign-off report gives a clock skew of 28.8 ps and a clock-pin slew of at most 29.5 ps at TT. The port registers of ``clk`` lie within 18.4 ps of their mean arrival at SS and 16.4 ps at FF, against the window of 45.5 ps (5% of the period), and those of ``ring_clk`` within 0.7 ps.
+The sign-off report gives a clock skew of 28.8 ps and a clock-pin slew of at most 29.5 ps at TT (32.7 ps in release 1.1, at a leaf that the ECO's new flops joined). The port registers of ``clk`` lie within 18.4 ps of their mean arrival at SS and 16.4 ps at FF, against the window of 45.5 ps (5% of the period), and those of ``ring_clk`` within 0.7 ps.
 
 Port budgets
 ------------
@@ -118,25 +120,44 @@ Register ring
 
 The block is node 1 of the daisy-chained register ring. The ring master must keep one request outstanding at a time, because a node drops bytes that arrive while it sends a response. ``ring_in`` to ``ring_out`` passes through one register in every case, so the block adds one ``ring_clk`` cycle to the ring's latency. That register is never reset, so the ring keeps moving during a ring reset.
 
+Release 1.1 adds the counter LINK_RESTARTS at address 0x18, which counts the host's restarts of the link; release 1.0 reads 0 there (*Interface of the host-link terminator*, "Registers"). A restart abandons commands without a response and the link comes back by itself, so firmware that polls STATUS can miss one; the counter keeps the record.
+
 Scan
 ----
 
 There are 17 chains of ``SDFH`` flops, which have only an inverting output, so each chain inverts at every stage.
 
-.. list-table:: Run *signoff-9*
+.. list-table:: Chain lengths, runs *signoff-9* (release 1.0) and *eco-1* (release 1.1)
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Length
-   * - 0 to 15
+     - Release 1.0
+     - Release 1.1
+   * - 0, 10 to 15
      - ``clk``
-     - 669 flops, 668 in chain 8
+     - 669 flops
+     - 669 flops
+   * - 1
+     - ``clk``
+     - 669 flops
+     - 670 flops
+   * - 2 to 7, 9
+     - ``clk``
+     - 669 flops
+     - 671 flops
+   * - 8
+     - ``clk``
+     - 668 flops
+     - 670 flops
    * - 16
      - ``ring_clk``
      - 115 flops
+     - 115 flops
 
-No chain mixes clocks, so no lockup latch is needed. The scan shift check of run *signoff-9* shifted every chain of the routed netlist with its length and inversions. Chains shift with ``scan_en`` at 1 and both clocks at 10 ns, the ``shift`` mode of ``hlt_shift.sdc``. ``scan_en`` is 0 in functional mode. The clock gates take ``scan_en`` as their test enable, so every register is clocked during shift. The inversion parity of each chain is given in the build's scan report.
+Release 1.1's 17 new flops stand in chains 1 to 9, ahead of the nearest flops of those chains, so the order of flops changed in those chains and the inversion parity of chain 1 changed from odd to even. Test patterns must be generated from release 1.1's netlist.
+
+No chain mixes clocks, so no lockup latch is needed. The scan shift checks of runs *signoff-9* and *eco-1* shifted every chain of each release's routed netlist with its length and inversions. Chains shift with ``scan_en`` at 1 and both clocks at 10 ns, the ``shift`` mode of ``hlt_shift.sdc``. ``scan_en`` is 0 in functional mode. The clock gates take ``scan_en`` as their test enable, so every register is clocked during shift. The inversion parity of each chain is given in the build's scan report.
 
 Power
 -----
