@@ -116,7 +116,7 @@ Each run is selected by its plusarg. Every run also applies the checks above and
      - No read is issued with a tag in use, STATUS reads 256 tags in use with the link up, the host is credit-starved, and all credits return afterwards.
      -
    * - ``+test=reset_twice``
-     - After each link-up the host's flit 0 is a write. The block is reset again for 10 cycles, 20, 80, 125 and 200 cycles after the init flit that brought the link up. At 20 cycles the write has not yet left the host, and from 80 cycles on it has. In the first two rounds answers to the block's earlier init flits are still in flight and reach it after the reset (76 and 22 of them), so the second round is the protocol model's counterexample. Traffic follows the last initialization. The round trip is 100 ns. Then, from the quiet link, the host restarts its link four times. The first comes in traffic, with ``mc_cmd_ready`` held low, responses held at the controller, ten command flits and twelve data flits sent behind the waiting command, and a write whose line is five words short. The port opens 150 cycles after the restart, every abandoned read but one returns after 250, and the last after 1,300. The second restart comes 500 cycles after the first, while the block is down. The third follows the first flits of the next link-up, with answers to the block's requests still in flight and a write waiting at the closed port until 1,300 cycles after the restart. The fourth comes in workload traffic with the controller ready. Traffic then resumes and drains.
+     - After each link-up the host's flit 0 is a write. The block is reset again for 10 cycles, 20, 80, 125 and 200 cycles after the init flit that brought the link up. At 20 cycles the write has not yet left the host, and from 80 cycles on it has. In the first two rounds answers to the block's earlier init flits are still in flight and reach it after the reset (76 and 22 of them), so the second round is the protocol model's counterexample. Traffic follows the last initialization. The round trip is 100 ns. Then, from the quiet link, the host restarts its link four times. The first comes in traffic, with ``mc_cmd_ready`` held low, responses held at the controller, ten command flits and twelve data flits sent behind the waiting command, and a write whose line is five words short. The port opens once a read of STATUS has returned, about 250 cycles after the restart. Every abandoned read but one returns after 250 cycles, and the last after 1,300. The second restart comes 500 cycles after the first, while the block is down. The third follows the first flits of the next link-up, with answers to the block's requests still in flight and a write waiting at the closed port until 1,300 cycles after the restart. The fourth comes in workload traffic with the controller ready. Traffic then resumes and drains.
      - Stale init answers are dropped, the host receives init flits with the up flag at 0 after every reset, and the link comes up no earlier than 1,024 cycles after the reset. The write completes or is abandoned at the host's restart and never issues after the reset. Credits stay within the pools at the host and in the block's grants. In the restart phase STATUS shows the link down during each restart, and the block sends requests. Only the waiting command is taken in the first restart, unchanged, and the partly sent write never issues. The second request is dropped and the guard runs on from the first. The link comes up after the guard and after the last abandoned read or the waiting write, answers that arrive while it is up change nothing, the first flits grant the full pools, and no response of an abandoned command reaches the host. STALE_RESPONSES and every other counter read the model's values, and the host ends with full pools.
      - R3, M1
    * - ``+test=link_rules``
@@ -169,7 +169,128 @@ Known gaps
 * The content of the flits that leave the block after a host request (the 12-cycle tail) is not checked, and the cycle at which the link comes up after a restart is known only within the bands above.
 * In the restart phase of the ``reset_twice`` run the first three restarts meet a closed controller port, so the issue window of 6 cycles is exercised only by the fourth.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the counter LINK_RESTARTS at ring address 0x18 (*Interface of the host-link terminator*, "Registers"). The bench in ``tb/`` stays that of release 1.0. The bench of release 1.1 is the patch ``eco/link_restarts/tb.patch``, which ``make eco-src`` applies with the RTL patch to a copy in ``build/eco/src``. It keeps every run and check of release 1.0 and adds no run, so the design description still has twelve. Its new checks are steps of the restart phase of ``+test=reset_twice``.
+
+The reference model holds LINK_RESTARTS as it holds the other counters: 16 bits, 0 after a core reset, stopping at 0xFFFF, and cleared by any write, whose response carries 0. It counts each host request with a good CRC that reaches the block while its link is up. Every run reads the counter at its end with the others.
+
+Checks
+~~~~~~
+
+In the table, ``n`` is the cycle in which the host's request is on the receive pins. The steps run in this order, after the four restarts of release 1.0 and the drain that follows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Step
+     - Expected
+   * - One count per restart
+     - A read while the link is down after restarts 1, 3 and 4, and every aimed read below
+     - The model's count. An aimed read returns the count before its restart or one more
+   * - No count while the link is down
+     - A read after restart 2, whose request reaches the block while it is down. The host also sends requests after each restart until the block's request reaches it, and these arrive while the block is down
+     - 1, from restart 1 alone
+   * - Clearing write
+     - After restart 4, with traffic drained
+     - A read returns 3, a write of a random value returns 0, and the next read returns 0
+   * - Read in the cycle of the increment
+     - Reads aimed at ``n + 3`` and ``n + 4`` of a restart
+     - The count before the restart at ``n + 3``, and the count after it at ``n + 4``
+   * - Clear in the cycle of the increment
+     - Writes aimed at ``n + 2``, ``n + 3`` and ``n`` of three restarts, each followed by a read while the link is down
+     - Each write returns 0. The counter then reads 1 after the write at ``n + 2``, 0 after the write at ``n + 3`` and 1 after the write at ``n``
+   * - Read after a core reset
+     - A read aimed at the first cycle after a core reset of 10 cycles, with the counter at 1
+     - 0
+
+Ring accesses aimed at a core cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface gives the cycle of the increment but not the number of core cycles between a ring request and its access, which passes two synchronizers. The bench therefore measures it. A request whose first byte the ring master drives at a rising edge of ``ring_clk`` is taken by the registers a fixed number of core cycles after the core cycle that holds that edge, as long as no ring edge of the crossing falls on or close to a rising edge of ``clk``. The ring period of 10 ns is 11 core periods plus 1 ps, so the ring edges drift by 1 ps a ring cycle against the core clock. The bench uses a ring edge only when it and the next 12 ring edges lie at least 30 ps from every rising edge of ``clk``. The host sends its request in the cycle after the bench restarts it, and the request reaches the receive pins 54 cycles later, so the bench restarts the host in the cycle that puts ``n`` where it is wanted. A request or ring byte that misses its aimed cycle is reported as an error.
+
+The offset is searched for in the range from the node's receipt of the whole request, six ring cycles (66 core cycles) after its first byte, to the start of the response less the two ring cycles in which the node synchronizes the acknowledge. A read aimed at ``n + 3`` returns the count before the restart exactly when the access is no later than the increment, so each restart with such a read halves the range. In run *eco-function-1* the range was 66 to 110 core cycles, and six restarts gave an offset of 79 cycles. Among them were a read aimed at ``n + 3`` that returned the count before the restart and one aimed at ``n + 4`` that returned the count after it. When the search has not made one of these two reads, the bench adds it.
+
+The read rule therefore sets the access cycle, and the clearing writes are checked against it. Because the crossing's latency is measured and not given, a block whose increment falls one cycle late and whose crossing is one cycle shorter gives the same results at the ports. The absolute cycle ``n + 3`` is not checked.
+
+Failing runs
+~~~~~~~~~~~~
+
+Each check was seen to fail once. Copies of the patched RTL, each with one fault, were run with ``+test=reset_twice`` of the patched bench in Verilator outside the repository and then deleted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - First failing check
+   * - Release 1.0, where 0x18 reads 0
+     - One count per restart: the read after restart 1 returns 0, expected 1. The aimed reads at ``n + 3`` and ``n + 4`` return 0, expected 2 and 4
+   * - Every init request with a good CRC counts, also while the link is down
+     - One count per restart: the read after restart 1 returns 0x6A, expected 1. No count while the link is down: the read after restart 2 returns 0x6B, expected 1
+   * - Counters read by the low three address bits, so 0x18 reads CRC_ERRORS
+     - One count per restart: the read after restart 1 returns 0, expected 1
+   * - A write to 0x18 does not clear it
+     - Clearing write: the read after the write returns 3, expected 0
+   * - The response to a write of 0x18 carries the count before the clear
+     - Clearing write: the write returns 3, expected 0
+   * - The increment wins over a clear in the same cycle
+     - Clear in the cycle of the increment: the read after the write at ``n + 3`` returns 1, expected 0
+   * - The clear of 0x18 takes effect three cycles after its access
+     - Clear in the cycle of the increment: the reads after the writes at ``n + 2`` and ``n`` return 0, expected 1
+   * - A read in the cycle of an increment returns the count after it
+     - The search gives an offset of 80. Clear in the cycle of the increment: the read after the write at ``n + 3`` returns 1, expected 0
+   * - LINK_RESTARTS is not reset by a core reset
+     - Read after a core reset: 1, expected 0
+   * - The increment falls in ``n + 4``
+     - None. The search gives an offset of 78, and every check passes
+
+A read rule that is wrong by one cycle moves the offset that the search finds, so it shows in the clearing writes and not in the aimed reads. The aimed reads failed on the copies whose counter holds the wrong count. The copy whose increment is one cycle late passes, as noted above.
+
+Not checked
+~~~~~~~~~~~
+
+* No counter is driven to 0xFFFF, so saturation is not simulated for any counter. For LINK_RESTARTS it would take 65,535 restarts of at least 1,024 cycles each, about 61 ms of simulated time.
+* The absolute cycle of the increment, for the reason given above.
+* Accesses are aimed only on the quiet link of the restart phase. A read or clear near a restart in traffic is not timed.
+
+Results
+~~~~~~~
+
+Run *eco-function-1* ran the function checks of the release 1.1 sign-off configuration (lock, design, bench, coverage and mutants) on the copy patched with the bench of commit e92dfae. Every check passed. Gate-level simulation and the other groups were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 bench
+     - Release 1.1 bench (*eco-function-1*)
+   * - Mutants caught, all modules
+     - 30 of 30 (*staging-read-order*)
+     - 30 of 30
+   * - Mutants caught, control logic
+     - 20 of 20 (*staging-read-order*)
+     - 20 of 20
+   * - Line coverage
+     - 99.56% (*staging-read-order*)
+     - 99.56% (677 of 680)
+   * - Branch coverage
+     - 98.38% (*staging-read-order*)
+     - 98.38% (303 of 308)
+   * - ``dram_gbps`` of the workload run
+     - 34.88 (*release-1.0*)
+     - 34.88
+   * - Cycles of the ``reset_twice`` run
+     - 17,276 (``tb/run.sh`` on the patched RTL)
+     - 32,446
+   * - Twelve runs in Verilator, as timed by sign-off
+     - 1.54 s (*staging-read-order*)
+     - 1.14 s
+
+The mutant draw of release 1.1 holds one mutant in the counters' address decode, which the ``link_rules`` run catches, and none in the new counter's increment or clear, so the faults above stand for those. The restart phase takes 15,170 more cycles than in release 1.0, for nine more restarts and a core reset, and the ``reset_twice`` run remains the longest of the bench at 29.5 us of simulated time, within the watchdog of 120 us. Every other run is 209 cycles longer, for the read of LINK_RESTARTS at its end. In the simulator the twelve runs took 6.4 s, the ``reset_twice`` run 0.92 s of it. The bench times depend on the machine's load.
+
 Running
 -------
 
-``make bench`` builds the bench once in Verilator and runs every plusargs entry of the design description, and ``make bench-sim`` runs them in the simulator. A single run is ``tb/run.sh verilator +test=crc``. The bench takes ``+seed=N`` for other traffic (default 1). Outside sign-off, the kit's clock-gate cell is modelled by ``tb/models/icg_cell.sv``, which sign-off replaces with its own cell models.
+``make bench`` builds the bench once in Verilator and runs every plusargs entry of the design description, and ``make bench-sim`` runs them in the simulator. A single run is ``tb/run.sh verilator +test=crc``. The bench of release 1.1 runs the same way in the patched copy, after ``make eco-src``: ``cd build/eco/src && tb/run.sh verilator +test=reset_twice``. The bench takes ``+seed=N`` for other traffic (default 1). Outside sign-off, the kit's clock-gate cell is modelled by ``tb/models/icg_cell.sv``, which sign-off replaces with its own cell models.
