@@ -425,7 +425,7 @@ Registers are 32 bits. Unused bits read 0. Addresses that are not listed read 0 
 
 The counters (RC) are 16 bits in bits 15:0 and stop at 0xFFFF. A write of any value clears a counter to 0, and its response then carries 0.
 
-LINK_RESTARTS counts each restart once. The requests that the host sends while the link is down, after a restart or a reset, are not counted. A restart abandons commands without a response (see *Initialization*), and the link comes up again by itself, so this counter is the record that a restart happened. The increment of a request on the receive pins in core cycle n falls in core cycle n + 3: a register read in that cycle returns the value before it, and the value after it is read from cycle n + 4 on. The rules for a read or a clearing write in the cycle of an increment, under *Where requests meet*, apply to that cycle.
+LINK_RESTARTS counts each restart once. The requests that the host sends while the link is down, after a restart or a reset, are not counted. A restart abandons commands without a response (see *Initialization*), and the link comes up again by itself, so this counter is the record that a restart happened. The increment of a request on the receive pins in core cycle n falls in core cycle n + 3: a register read in that cycle returns the value before it, and the value after it is read from cycle n + 4 on. CRC_ERRORS counts a flit with a bad CRC on the receive pins in core cycle n in the same cycle, n + 3. The rules for a read or a clearing write in the cycle of an increment, under *Where requests meet*, apply to that cycle.
 
 Where requests meet
 -------------------
