@@ -64,7 +64,7 @@ index abc75a8..4a973d1 100644
              counter[int'(addr) - 16] = 0;
            end
 diff --git a/tb/hlt_tb.sv b/tb/hlt_tb.sv
-index a2dacfa..2e0037e 100644
+index a2dacfa..1b95f3d 100644
 --- a/tb/hlt_tb.sv
 +++ b/tb/hlt_tb.sv
 @@ -101,6 +101,7 @@ module hlt_tb;
@@ -143,7 +143,7 @@ index a2dacfa..2e0037e 100644
        if (index != COUNT_TIMEOUT && model.counter[index] != 0) begin
          ring_check(1'b1, 8'h10 + 8'(index), '0);
        end
-@@ -2168,6 +2184,230 @@ module hlt_tb;
+@@ -2168,6 +2184,297 @@ module hlt_tb;
      end
    endtask
  
@@ -259,26 +259,46 @@ index a2dacfa..2e0037e 100644
 +    end
 +  endtask
 +
-+  // the documents do not give the crossing's latency, so access_offset is searched for first. It lies between
-+  // the node's receipt of the whole request and the start of the response, which waits two ring edges for the
-+  // acknowledge. A read aimed at n + 3 returns the count before the increment exactly when the access is no
-+  // later than the increment, so each restart halves the range.
-+  task automatic phase_restart_counter();
-+    int          clear_offsets [3] = '{2, 3, 0};
++  // bad-crc idle flits on the receive pins from cycle first to cycle last, written straight into the link's delay
++  // line, so the host must be silent from delay_to_block cycles before the first
++  task automatic send_bad_crc(input longint first, input longint last);
++    flit_t flit;
++    int    index;
++    int    bit_index;
++    if (first <= cycle + delay_to_block || last - first >= LINE_SIZE - delay_to_block) begin
++      error($sformatf("bench: bad-crc flits for cycles %0d to %0d placed at cycle %0d", first, last, cycle));
++    end
++    for (longint pin_cycle = first; pin_cycle <= last; pin_cycle++) begin
++      index = int'(pin_cycle % LINE_SIZE);
++      if (to_block_valid[index]) begin
++        error($sformatf("bench: a host flit holds cycle %0d of the bad-crc burst", pin_cycle));
++      end
++      flit = make_flit(KIND_IDLE, '0, host.rx_expected, 1'b0, 0, 0, 0, '0);
++      bit_index = random.below(512);
++      flit[bit_index] = !flit[bit_index];
++      to_block_valid[index] = 1'b1;
++      to_block_flit[index] = flit;
++    end
++  endtask
++
++  // the documents do not give the crossing's latency, so access_offset is measured first with CRC_ERRORS, whose
++  // increment falls in cycle n + 3 as that of LINK_RESTARTS does. The offset lies between the node's receipt of
++  // the whole request and the start of the response, which waits two ring edges for the acknowledge. A burst of
++  // bad-crc flits covers that range with one flit to spare at each end, and a read aimed from one ring edge
++  // returns the number of increments before its own cycle, which places the access.
++  task automatic measure_access_offset();
 +    logic [31:0] value;
 +    realtime     edge_ns;
 +    longint      edge_cycle;
-+    longint      down_cycle;
-+    longint      reset_end;
-+    int          round;
++    longint      first;
++    longint      last;
 +    int          low;
 +    int          high;
-+    int          tried;
-+    int          before_at;
-+    int          after_at;
-+    int unsigned count_before;
-+    int unsigned expected;
-+    round = 4;
++    int          naks_before;
++    int          naks_due_before;
++    int unsigned crc_before;
++    int unsigned counted;
++    bit          strict_before;
 +
 +    // range of the offset, from a read alone
 +    access_offset = 0;
@@ -295,44 +315,89 @@ index a2dacfa..2e0037e 100644
 +                      edge_cycle, response_start_cycle - edge_cycle));
 +    end
 +
-+    // search by reads aimed at the increment
-+    before_at = -1;
-+    after_at = -1;
-+    while (low < high) begin
-+      tried = (low + high) / 2;
-+      access_offset = tried;
-+      count_before = model.counter[COUNT_RESTART];
-+      round++;
-+      aimed_restart(1'b0, 3, round, value, down_cycle);
-+      if (value === 32'(count_before)) begin
-+        high = tried;
-+        before_at = tried;
-+      end else if (value === 32'(count_before + 1)) begin
-+        low = tried + 1;
-+        after_at = tried;
-+      end else begin
-+        error($sformatf("LINK_RESTARTS read %h at restart %0d, expected %0d or %0d", value, round, count_before,
-+                        count_before + 1));
-+        high = low;
-+      end
-+      wait_model_up(1200);
++    // the burst, on the quiet link with the host silent
++    if (!everything_quiet() || !model.link_up) begin
++      error("bench: the link is not quiet before the bad-crc burst");
 +    end
++    host.silent = 1'b1;
++    naks_before = device_naks;
++    naks_due_before = model.naks_due;
++    crc_before = model.counter[COUNT_CRC];
 +    access_offset = low;
-+    $display("ring access %0d core cycles after the ring edge of the request's first byte, %0d restarts", access_offset,
-+             round - 4);
++    ring_idle();
++    find_aim_edge(cycle + delay_to_block + 20, 4, edge_ns, edge_cycle);
++    first = edge_cycle + low - 4;
++    last = edge_cycle + high - 2;
++    send_bad_crc(first, last);
++    wait_time(edge_ns - ring_period_ns / 2.0);
++    queue_aimed(1'b0, REG_CRC_ERRORS, '0);
++    ring_take_response(1'b0, REG_CRC_ERRORS, value);
++    counted = int'(value) - crc_before;
++    access_offset = int'(first + 3 + counted - edge_cycle);
++    $display("ring access %0d core cycles after the ring edge of the request's first byte: CRC_ERRORS read %0d of %0d bad-crc flits on the pins from cycle %0d, ring edge %0d",
++             access_offset, counted, last - first + 1, first, edge_cycle);
++    if (aim_edge_cycle != edge_cycle) begin
++      error($sformatf("bench: CRC_ERRORS read aimed from ring edge %0d, sent from %0d", edge_cycle, aim_edge_cycle));
++    end
++    if (value === 'x || int'(value) <= int'(crc_before) || int'(value) >= int'(crc_before) + int'(last - first + 1)) begin
++      error($sformatf("CRC_ERRORS read %h in a burst of %0d bad-crc flits, expected %0d to %0d", value,
++                      last - first + 1, crc_before + 1, crc_before + last - first));
++      access_offset = low;
++    end
++    if (model.counter[COUNT_CRC] != crc_before + last - first + 1) begin
++      error($sformatf("bench: %0d bad-crc flits of %0d reached the block", model.counter[COUNT_CRC] - crc_before,
++                      last - first + 1));
++    end
++
++    // the burst is counted and answered by one nak. The nak episode is ended by an accepted read before the
++    // restarts, because the documents do not say whether a request is taken while later flits are dropped.
++    host.silent = 1'b0;
++    strict_before = host.strict;
++    host.strict = 1'b1;
++    add_read(40'(random.next64()));
++    end_command_flit();
++    ring_check(1'b0, REG_CRC_ERRORS, '0);
++    if (device_naks != naks_before + 1 || model.naks_due != naks_due_before + 1) begin
++      error($sformatf("block sent %0d naks for a burst of bad-crc flits (%0d due)", device_naks - naks_before,
++                      model.naks_due - naks_due_before));
++    end
++    wait_plan(500);
++    drain(3000);
++    host.strict = strict_before;
++    if (model.nak_episode) begin
++      error("bench: the nak episode of the bad-crc burst did not end");
++    end
++  endtask
++
++  // restarts with ring accesses of LINK_RESTARTS aimed at the cycles around its increment
++  task automatic phase_restart_counter();
++    int          clear_offsets [3] = '{2, 3, 0};
++    logic [31:0] value;
++    realtime     edge_ns;
++    longint      edge_cycle;
++    longint      down_cycle;
++    longint      reset_end;
++    int          round;
++    int unsigned count_before;
++    int unsigned expected;
++    round = 4;
++    measure_access_offset();
 +
 +    // a read in the increment's cycle returns the count before it, and one cycle later the count after it
 +    for (int offset = 3; offset <= 4; offset++) begin
-+      if ((offset == 3 && before_at != access_offset) || (offset == 4 && after_at != access_offset - 1)) begin
-+        count_before = model.counter[COUNT_RESTART];
-+        round++;
-+        aimed_restart(1'b0, offset, round, value, down_cycle);
-+        expected = (offset == 3) ? count_before : count_before + 1;
-+        if (value !== 32'(expected)) begin
-+          error($sformatf("LINK_RESTARTS read %h in cycle n + %0d of a restart, expected %0d", value, offset, expected));
-+        end
-+        wait_model_up(1200);
++      count_before = model.counter[COUNT_RESTART];
++      round++;
++      aimed_restart(1'b0, offset, round, value, down_cycle);
++      expected = (offset == 3) ? count_before : count_before + 1;
++      if (value !== 32'(expected)) begin
++        error($sformatf("LINK_RESTARTS read %h in cycle n + %0d of a restart, expected %0d", value, offset, expected));
 +      end
++
++      // no other counter took the bad-crc burst, read while the guard runs
++      if (offset == 3) begin
++        check_counters(0, 0);
++      end
++      wait_model_up(1200);
 +    end
 +
 +    // clearing writes one cycle before the increment, in its cycle, and in the request's own cycle
@@ -344,10 +409,12 @@ index a2dacfa..2e0037e 100644
 +      end
 +      model.counter[COUNT_RESTART] = (clear_offsets[index] < 3) ? 1 : 0;
 +      ring_check(1'b0, REG_LINK_RESTARTS, '0);
-+      wait_model_up(1200);
++      if (index < $size(clear_offsets) - 1) begin
++        wait_model_up(1200);
++      end
 +    end
 +
-+    // a read aimed at the first cycle after a core reset
++    // a read aimed at the first cycle after a core reset, which falls in the guard of the last restart
 +    if (model.counter[COUNT_RESTART] == 0) begin
 +      error("bench: LINK_RESTARTS holds no count before the core reset");
 +    end
@@ -374,7 +441,7 @@ index a2dacfa..2e0037e 100644
    task automatic phase_host_restart();
      longint      down_cycle;
      longint      held_cycle;
-@@ -2263,6 +2503,7 @@ module hlt_tb;
+@@ -2263,6 +2570,7 @@ module hlt_tb;
      controller.refuse = 1'b0;
      wait_until(down_cycle + 250);
      controller.hold = 1'b0;
@@ -382,7 +449,7 @@ index a2dacfa..2e0037e 100644
  
      // restart 2, while the block is down: its request is dropped and the guard runs on
      wait_until(down_cycle + 500);
-@@ -2275,6 +2516,7 @@ module hlt_tb;
+@@ -2275,6 +2583,7 @@ module hlt_tb;
      if (model.restarts != restarts_before + 1) begin
        error("bench: the second restart's request was taken as a restart");
      end
@@ -390,7 +457,7 @@ index a2dacfa..2e0037e 100644
  
      // the next round's write goes out with the first credits of the link-up
      controller.refuse = 1'b1;
-@@ -2314,6 +2556,7 @@ module hlt_tb;
+@@ -2314,6 +2623,7 @@ module hlt_tb;
      end
      wait_cycles(40);
      check_link_down_status();
@@ -398,7 +465,7 @@ index a2dacfa..2e0037e 100644
      wait_until(down_cycle + 1300);
      controller.refuse = 1'b0;
      while (model.port_abandoned && cycle < down_cycle + 1400) begin
-@@ -2331,6 +2574,7 @@ module hlt_tb;
+@@ -2331,6 +2641,7 @@ module hlt_tb;
      host.restart();
      wait_block_down(restarts_before + 3, down_cycle);
      wait_cycles(20);
@@ -406,7 +473,7 @@ index a2dacfa..2e0037e 100644
      check_restart_up(4, down_cycle, 0);
      $display("%0d flits from before the restarts followed them, %0d abandoned commands issued, %0d abandoned reads returned; block answers dropped: %0d before the guard ended, %0d with commands unfinished",
               restart_tail_flits, model.abandoned_issued - issued_before, model.abandoned_returned - abandoned_returned_before,
-@@ -2347,6 +2591,9 @@ module hlt_tb;
+@@ -2347,6 +2658,9 @@ module hlt_tb;
      ring_check(1'b0, REG_STALE_RESPONSES, '0);
      ring_check_status(1'b1);
      check_counters(0, 0);
@@ -416,7 +483,7 @@ index a2dacfa..2e0037e 100644
    endtask
  
    // staging read order: flits of one read each in the command ring, lines ahead of their writes in the data ring
-@@ -2854,10 +3101,10 @@ module hlt_tb;
+@@ -2854,10 +3168,10 @@ module hlt_tb;
      $display("block sent %0d idle, %0d init, %0d command and %0d data flits; controller took %0d reads, %0d writes, returned %0d lines",
               sent_by_kind[0], sent_by_kind[1], sent_by_kind[2], sent_by_kind[3], controller.reads_taken,
               controller.writes_taken, controller.responses_taken);
