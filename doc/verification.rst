@@ -189,21 +189,27 @@ In the table, ``n`` is the cycle in which the host's request is on the receive p
      - Expected
    * - One count per restart
      - A read while the link is down after restarts 1, 3 and 4, and every aimed read below
-     - The model's count. An aimed read returns the count before its restart or one more
+     - The model's count
    * - No count while the link is down
      - A read after restart 2, whose request reaches the block while it is down. The host also sends requests after each restart until the block's request reaches it, and these arrive while the block is down
      - 1, from restart 1 alone
    * - Clearing write
      - After restart 4, with traffic drained
      - A read returns 3, a write of a random value returns 0, and the next read returns 0
+   * - Cycle of the CRC_ERRORS increment
+     - A burst of flits with a bad CRC on the quiet link, with a read of CRC_ERRORS aimed inside it (see below)
+     - The read returns more than 0 and fewer than the flits of the burst. A read after the burst returns all of them, and the block sends one NAK
+   * - No other effect of a bad CRC
+     - Every counter is read during the guard of the next restart
+     - The model's values, in which only CRC_ERRORS and LINK_RESTARTS have counted
    * - Read in the cycle of the increment
-     - Reads aimed at ``n + 3`` and ``n + 4`` of a restart
+     - Reads aimed at ``n + 3`` and ``n + 4`` of two restarts
      - The count before the restart at ``n + 3``, and the count after it at ``n + 4``
    * - Clear in the cycle of the increment
      - Writes aimed at ``n + 2``, ``n + 3`` and ``n`` of three restarts, each followed by a read while the link is down
      - Each write returns 0. The counter then reads 1 after the write at ``n + 2``, 0 after the write at ``n + 3`` and 1 after the write at ``n``
    * - Read after a core reset
-     - A read aimed at the first cycle after a core reset of 10 cycles, with the counter at 1
+     - A read aimed at the first cycle after a core reset of 10 cycles, with the counter at 1. The reset falls in the guard of the last restart
      - 0
 
 Ring accesses aimed at a core cycle
@@ -211,14 +217,14 @@ Ring accesses aimed at a core cycle
 
 The interface gives the cycle of the increment but not the number of core cycles between a ring request and its access, which passes two synchronizers. The bench therefore measures it. A request whose first byte the ring master drives at a rising edge of ``ring_clk`` is taken by the registers a fixed number of core cycles after the core cycle that holds that edge, as long as no ring edge of the crossing falls on or close to a rising edge of ``clk``. The ring period of 10 ns is 11 core periods plus 1 ps, so the ring edges drift by 1 ps a ring cycle against the core clock. The bench uses a ring edge only when it and the next 12 ring edges lie at least 30 ps from every rising edge of ``clk``. The host sends its request in the cycle after the bench restarts it, and the request reaches the receive pins 54 cycles later, so the bench restarts the host in the cycle that puts ``n`` where it is wanted. A request or ring byte that misses its aimed cycle is reported as an error.
 
-The offset is searched for in the range from the node's receipt of the whole request, six ring cycles (66 core cycles) after its first byte, to the start of the response less the two ring cycles in which the node synchronizes the acknowledge. A read aimed at ``n + 3`` returns the count before the restart exactly when the access is no later than the increment, so each restart with such a read halves the range. In run *eco-function-1* the range was 66 to 110 core cycles, and six restarts gave an offset of 79 cycles. Among them were a read aimed at ``n + 3`` that returned the count before the restart and one aimed at ``n + 4`` that returned the count after it. When the search has not made one of these two reads, the bench adds it.
+The offset is measured with CRC_ERRORS, which counts a flit with a bad CRC on the receive pins in cycle ``n`` in cycle ``n + 3``, the cycle of the LINK_RESTARTS increment. It lies between the node's receipt of the whole request, six ring cycles (66 core cycles) after its first byte, and the start of the response less the two ring cycles in which the node synchronizes the acknowledge. A read of LINK_RESTARTS gives that range. With the host silent, the bench then places an idle flit with one inverted bit on the receive pins in every cycle from four cycles before the range to two cycles before its end, so that the increments cover the range with one cycle to spare at each end, and it aims a read of CRC_ERRORS inside the range. The read returns the increments of the cycles before its own, because an increment in the cycle of the read is not yet seen, and that count places the access. In run *eco-function-2* the range was 66 to 110 core cycles, the burst held 47 flits, and the read returned 14, which gives an offset of 79 cycles. The measurement takes one ring read and no restart.
 
-The read rule therefore sets the access cycle, and the clearing writes are checked against it. Because the crossing's latency is measured and not given, a block whose increment falls one cycle late and whose crossing is one cycle shorter gives the same results at the ports. The absolute cycle ``n + 3`` is not checked.
+The reads and clearing writes of LINK_RESTARTS are then aimed with that offset, so the aimed reads check its increment at ``n + 3`` against that of CRC_ERRORS. The burst comes while the link is up, where the receive rules fix what a bad CRC does. Every flit is counted, and one NAK is sent. The host then sends one read, whose acceptance ends the NAK episode before the next restart, because the documents do not say whether a request is taken while later flits are dropped.
 
 Failing runs
 ~~~~~~~~~~~~
 
-Each check was seen to fail once. Copies of the patched RTL, each with one fault, were run with ``+test=reset_twice`` of the patched bench in Verilator outside the repository and then deleted.
+Each check was seen to fail once. Copies of the patched RTL, each with one fault, were run with ``+test=reset_twice`` of the patched bench in Verilator outside the repository. Every copy failed. No fault touches CRC_ERRORS, and the measured offset was 79 cycles on every copy, as on the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +232,7 @@ Each check was seen to fail once. Copies of the patched RTL, each with one fault
    * - RTL
      - First failing check
    * - Release 1.0, where 0x18 reads 0
-     - One count per restart: the read after restart 1 returns 0, expected 1. The aimed reads at ``n + 3`` and ``n + 4`` return 0, expected 2 and 4
+     - One count per restart: the read after restart 1 returns 0, expected 1
    * - Every init request with a good CRC counts, also while the link is down
      - One count per restart: the read after restart 1 returns 0x6A, expected 1. No count while the link is down: the read after restart 2 returns 0x6B, expected 1
    * - Counters read by the low three address bits, so 0x18 reads CRC_ERRORS
@@ -235,60 +241,73 @@ Each check was seen to fail once. Copies of the patched RTL, each with one fault
      - Clearing write: the read after the write returns 3, expected 0
    * - The response to a write of 0x18 carries the count before the clear
      - Clearing write: the write returns 3, expected 0
+   * - The increment falls in ``n + 4``, one register later
+     - Read in the cycle of the increment: the read at ``n + 4`` returns 1, expected 2. Clear in the cycle of the increment: the read after the write at ``n + 3`` returns 1, expected 0
+   * - The increment falls in ``n + 2``, one register earlier
+     - Read in the cycle of the increment: the read at ``n + 3`` returns 1, expected 0. Clear in the cycle of the increment: the read after the write at ``n + 2`` returns 0, expected 1
+   * - A read in the cycle of an increment returns the count after it
+     - Read in the cycle of the increment: the read at ``n + 3`` returns 1, expected 0
    * - The increment wins over a clear in the same cycle
      - Clear in the cycle of the increment: the read after the write at ``n + 3`` returns 1, expected 0
    * - The clear of 0x18 takes effect three cycles after its access
      - Clear in the cycle of the increment: the reads after the writes at ``n + 2`` and ``n`` return 0, expected 1
-   * - A read in the cycle of an increment returns the count after it
-     - The search gives an offset of 80. Clear in the cycle of the increment: the read after the write at ``n + 3`` returns 1, expected 0
    * - LINK_RESTARTS is not reset by a core reset
      - Read after a core reset: 1, expected 0
-   * - The increment falls in ``n + 4``
-     - None. The search gives an offset of 78, and every check passes
-
-A read rule that is wrong by one cycle moves the offset that the search finds, so it shows in the clearing writes and not in the aimed reads. The aimed reads failed on the copies whose counter holds the wrong count. The copy whose increment is one cycle late passes, as noted above.
 
 Not checked
 ~~~~~~~~~~~
 
+* A fault that moves the increments of CRC_ERRORS and LINK_RESTARTS by the same number of cycles, such as one more register on every event of the register block, moves the measured offset with them and passes. The cycle of the CRC_ERRORS increment is that of release 1.0's RTL, which the change leaves as it is.
 * No counter is driven to 0xFFFF, so saturation is not simulated for any counter. For LINK_RESTARTS it would take 65,535 restarts of at least 1,024 cycles each, about 61 ms of simulated time.
-* The absolute cycle of the increment, for the reason given above.
 * Accesses are aimed only on the quiet link of the restart phase. A read or clear near a restart in traffic is not timed.
+* No flit with a bad CRC reaches the block while its link is down, and no request reaches it during a NAK episode, because the documents do not say whether a NAK follows the first or whether the second is taken.
 
 Results
 ~~~~~~~
 
-Run *eco-function-1* ran the function checks of the release 1.1 sign-off configuration (lock, design, bench, coverage and mutants) on the copy patched with the bench of commit e92dfae. Every check passed. Gate-level simulation and the other groups were not run.
+Run *eco-function-2* ran the function checks of the release 1.1 sign-off configuration (lock, design, bench, coverage and mutants) on the copy patched with this bench. Every check passed. Gate-level simulation and the other groups were not run. Run *eco-function-1* is the same run on the first bench of release 1.1, whose restart phase searched for the offset over restarts.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 bench
-     - Release 1.1 bench (*eco-function-1*)
+     - *eco-function-1*
+     - *eco-function-2*
    * - Mutants caught, all modules
      - 30 of 30 (*staging-read-order*)
+     - 30 of 30
      - 30 of 30
    * - Mutants caught, control logic
      - 20 of 20 (*staging-read-order*)
      - 20 of 20
+     - 20 of 20
    * - Line coverage
      - 99.56% (*staging-read-order*)
+     - 99.56% (677 of 680)
      - 99.56% (677 of 680)
    * - Branch coverage
      - 98.38% (*staging-read-order*)
      - 98.38% (303 of 308)
+     - 98.38% (303 of 308)
    * - ``dram_gbps`` of the workload run
      - 34.88 (*release-1.0*)
+     - 34.88
      - 34.88
    * - Cycles of the ``reset_twice`` run
      - 17,276 (``tb/run.sh`` on the patched RTL)
      - 32,446
+     - 28,409
+   * - Restarts in the restart phase
+     - 4
+     - 13
+     - 9
    * - Twelve runs in Verilator, as timed by sign-off
      - 1.54 s (*staging-read-order*)
      - 1.14 s
+     - 1.63 s
 
-The mutant draw of release 1.1 holds one mutant in the counters' address decode, which the ``link_rules`` run catches, and none in the new counter's increment or clear, so the faults above stand for those. The restart phase takes 15,170 more cycles than in release 1.0, for nine more restarts and a core reset, and the ``reset_twice`` run remains the longest of the bench at 29.5 us of simulated time, within the watchdog of 120 us. Every other run is 209 cycles longer, for the read of LINK_RESTARTS at its end. In the simulator the twelve runs took 6.4 s, the ``reset_twice`` run 0.92 s of it. The bench times depend on the machine's load.
+The mutant draw of release 1.1 holds one mutant in the counters' address decode, which the ``link_rules`` run catches, and none in the new counter's increment or clear, so the faults above stand for those. The ``reset_twice`` run takes 11,133 more cycles than in release 1.0, for five more restarts, the burst, a reading of every counter and a core reset. That is 4,037 fewer than with the first bench, which spent six restarts on its search. The run remains the longest of the bench at 25.8 us of simulated time, within the watchdog of 120 us. Every other run is 209 cycles longer, for the read of LINK_RESTARTS at its end. In the simulator, with ``tb/run.sh sim`` in the patched copy, the twelve runs passed in 5.8 s, the ``reset_twice`` run 1.02 s of it. The bench times depend on the machine's load.
 
 Running
 -------
