@@ -201,7 +201,7 @@ Release 1.1 adds the counter LINK_RESTARTS as a functional ECO on release 1.0's 
      - Seventeen new flops on one core chain would give 686 against a shortest chain of 668, outside the floorplan check's spread of max(2, 2% of the longest).
      - Serious
      - Each new flop goes ahead of the nearest flop of a core chain that has fewer than two new ones. The core chains hold 669 to 671 flops.
-     - Floorplan check (``scan_chains``) and scan shift check on the ECO layout, runs *eco-1* and *release-1.1*
+     - Floorplan check (``scan_chains``) and scan shift check on the ECO layout, runs *eco-2* and *release-1.1*
    * - E3
      - A counter ORed into the read data after the held read register, or at its input without the access qualifier, changes while the acknowledge is high, and the ring node can take a torn value.
      - Serious
@@ -211,7 +211,7 @@ Release 1.1 adds the counter LINK_RESTARTS as a functional ECO on release 1.0's 
      - An ECO stage that only places, reroutes and extracts leaves hold misses on the new scan paths at FF.
      - Serious
      - The ECO stage repairs setup and hold on the new and touched nets with the flow's own cells after its global route, before detailed routing. Fourteen hold cells were added, and they count in the ECO's estimate.
-     - Slack check of the ECO configuration, hold at FF in both modes, runs *eco-1* and *release-1.1*
+     - Slack check of the ECO configuration, hold at FF in both modes, runs *eco-2* and *release-1.1*
    * - E5
      - The restart pulse is registered, so the increment lands a cycle after the receive link's restart, and a clear in the restart's own cycle leaves the counter at 1.
      - Minor

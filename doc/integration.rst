@@ -3,7 +3,7 @@ Integration of the host-link terminator
 
 The host-link terminator (``hlt``) is delivered as one hard block with its abstract (LEF), timing views (Liberty at SS, TT and FF), the routed netlist, parasitics (SPEF), the GDS and the constraints of both modes. This note gives what the chip level must provide and observe. Its figures are from run *signoff-9*, the whole sign-off of release 1.0's layout (commit 98140ad), unless a figure names another run. The views in ``views/`` were written from that layout, and the sign-off run found each equal to the one it built.
 
-Release 1.1 is release 1.0's layout with the counter LINK_RESTARTS added by an ECO (run *eco-1*). Its views are in ``views/1.1/`` and take the place of release 1.0's. The pins, their order, the outline and every cell of release 1.0 are unchanged, so a chip floorplan made for release 1.0 takes release 1.1 as it is. Its timing figures below differ from release 1.0's by less than 0.1 ps, except where a row says otherwise; the scan chains changed (see *Scan*).
+Release 1.1 is release 1.0's layout with the counter LINK_RESTARTS added by an ECO (run *eco-2*). Its views are in ``views/1.1/`` and take the place of release 1.0's. The pins, their order, the outline and every cell of release 1.0 are unchanged, so a chip floorplan made for release 1.0 takes release 1.1 as it is. Its timing figures below differ from release 1.0's by less than 0.1 ps, except where a row says otherwise; the scan chains changed (see *Scan*).
 
 Clocks
 ------
@@ -127,7 +127,7 @@ Scan
 
 There are 17 chains of ``SDFH`` flops, which have only an inverting output, so each chain inverts at every stage.
 
-.. list-table:: Chain lengths, runs *signoff-9* (release 1.0) and *eco-1* (release 1.1)
+.. list-table:: Chain lengths, runs *signoff-9* (release 1.0) and *eco-2* (release 1.1)
    :header-rows: 1
 
    * - Chains
@@ -157,7 +157,7 @@ There are 17 chains of ``SDFH`` flops, which have only an inverting output, so e
 
 Release 1.1's 17 new flops stand in chains 1 to 9, ahead of the nearest flops of those chains, so the order of flops changed in those chains and the inversion parity of chain 1 changed from odd to even. Test patterns must be generated from release 1.1's netlist.
 
-No chain mixes clocks, so no lockup latch is needed. The scan shift checks of runs *signoff-9* and *eco-1* shifted every chain of each release's routed netlist with its length and inversions. Chains shift with ``scan_en`` at 1 and both clocks at 10 ns, the ``shift`` mode of ``hlt_shift.sdc``. ``scan_en`` is 0 in functional mode. The clock gates take ``scan_en`` as their test enable, so every register is clocked during shift. The inversion parity of each chain is given in the build's scan report.
+No chain mixes clocks, so no lockup latch is needed. The scan shift checks of runs *signoff-9* and *eco-2* shifted every chain of each release's routed netlist with its length and inversions. Chains shift with ``scan_en`` at 1 and both clocks at 10 ns, the ``shift`` mode of ``hlt_shift.sdc``. ``scan_en`` is 0 in functional mode. The clock gates take ``scan_en`` as their test enable, so every register is clocked during shift. The inversion parity of each chain is given in the build's scan report.
 
 Power
 -----
