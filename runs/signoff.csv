@@ -14,3 +14,18 @@ hlt,setup_slack_ns,0.012027
 hlt,synth_cells,35007
 hlt,timed_endpoints,48834
 hlt,wire_length_um,540751
+hlt_link_restarts,bench_cycles,7980
+hlt_link_restarts,bench_dram_gbps,34.88
+hlt_link_restarts,cell_area_um2,7509.18
+hlt_link_restarts,core_area_um2,41280.4
+hlt_link_restarts,die_area_um2,43161.1
+hlt_link_restarts,excepted_endpoints,836
+hlt_link_restarts,exceptions,10
+hlt_link_restarts,hold_slack_ns,0.003836
+hlt_link_restarts,max_delays_ns,0.909
+hlt_link_restarts,period_ns,0.909
+hlt_link_restarts,power_mw,109.646
+hlt_link_restarts,setup_slack_ns,0.012086
+hlt_link_restarts,synth_cells,35161
+hlt_link_restarts,timed_endpoints,48902
+hlt_link_restarts,wire_length_um,542437
