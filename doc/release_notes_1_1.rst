@@ -73,7 +73,7 @@ Figures of run *release-1.1*
      - 2.76% and 2.73%
    * - Power of the workload at TT
      - 109.9 mW
-     - 110.0 mW
+     - 109.7 mW
    * - Standard cell area
      - 7,492 um2
      - 7,509 um2

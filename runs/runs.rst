@@ -216,3 +216,39 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 22,374
+   * - eco-trial
+     - db51488, whole sign-off of the ECO configuration, before any record
+     - sign-off (every check passed but ``record``, which had no row yet); the first bench of release 1.1 was not yet applied
+     - +12.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 22,391
+   * - eco-1
+     - 179bcc5 (the first bench of release 1.1), whole sign-off of the ECO configuration with --record
+     - sign-off; its record was replaced by run *eco-2* once the bench changed
+     - +12.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 22,391
+   * - eco-2
+     - 8f3f8c7, whole sign-off of the ECO configuration with --record (run record *eco-link-restarts*)
+     - sign-off
+     - +12.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 22,391
+   * - release-1.1
+     - 8f3f8c7, clean checkout, make signoff with the release bars for release 1.0 and the ECO
+     - sign-off of both releases
+     - +12.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 22,391
