@@ -1,12 +1,12 @@
 # hlt: host-link terminator
 
-`hlt` ends the host's serial memory link at the data-link layer of a DDR5 memory-expansion buffer chip. It checks, sequences and acknowledges the 64-byte flits that the PHY delivers, issues their commands to the memory-controller fabric, puts out-of-order read data back into host order, and sends the responses in flits that it keeps for replay until they are acknowledged. It is one flat block in ASAP7 at 1.1 GHz with 11 SRAM macros, 35,007 synthesized cells and 45,705 placed cells.
+`hlt` ends the host's serial memory link at the data-link layer of a DDR5 memory-expansion buffer chip. It checks, sequences and acknowledges the 64-byte flits that the PHY delivers, issues their commands to the memory-controller fabric, puts out-of-order read data back into host order, and sends the responses in flits that it keeps for replay until they are acknowledged. It is one flat block in ASAP7 at 1.1 GHz with 11 SRAM macros, 35,007 synthesized cells and 45,837 placed cells (release 1.1).
 
 ![Placed block: macro band across the middle, PHY lanes on the south edge, controller ports on the north edge](doc/hlt_placed.png)
 
 The picture is made by `make readme-picture` from the placement stage.
 
-**Status: release 1.1, signed off.** Release 1.1 is release 1.0's routed layout with one functional change made as an ECO: the error counter LINK_RESTARTS at ring address 0x18, which counts the host's restarts of the link (*Release notes, hlt 1.1*). `make signoff ECO_SIGNOFF_FLAGS=--release` from a clean checkout of commit 8f3f8c7 rebuilt release 1.0 from its RTL to GDS, byte for byte as released, made the ECO on its routed database, and gave SIGNOFF PASS for release 1.0's configuration and, under the release bars, for the ECO's; every one of the project's own checks passed on both layouts (run *release-1.1* in [runs/](runs/runs.rst)). The figures below come from that run. Release 1.0 (commit db49207, run *release-1.0*, *Release notes, hlt 1.0*) stays as released: its RTL, stage scripts and settings are unchanged, and the change lives in `eco/link_restarts` as patches and a stage script. The RTL was frozen at commit 865c7c8 and changed once after that, for the host's restart of the link (case S3 in *Design review*); the outline stayed as frozen and is a locked goal.
+**Status: release 1.1, signed off.** Release 1.1 is release 1.0's routed layout with one functional change made as an ECO: the error counter LINK_RESTARTS at ring address 0x18, which counts the host's restarts of the link (*Release notes, hlt 1.1*). `make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release` from a clean checkout of commit 8f3f8c7 rebuilt release 1.0 from its RTL to GDS, byte for byte as released, made the ECO on its routed database, and gave SIGNOFF PASS under the release bars for release 1.0's configuration (30 passed) and for the ECO's (31 passed, the frozen check among them); every one of the project's own checks passed on both layouts (run *release-1.1* in [runs/](runs/runs.rst)). The figures below come from that run, and later commits change only documents and run records. CI passed on the same commit in 9 minutes. Release 1.0 (commit db49207, run *release-1.0*, *Release notes, hlt 1.0*) stays as released: its RTL, stage scripts and settings are unchanged, and the change lives in `eco/link_restarts` as patches and a stage script. The RTL was frozen at commit 865c7c8 and changed once after that, for the host's restart of the link (case S3 in *Design review*); the outline stayed as frozen and is a locked goal.
 
 ## Targets and results
 
@@ -58,13 +58,15 @@ Closed:
 Open and known weaknesses:
 
 * The transmit port registers are not held to their lanes: those of lanes 0 and 15 follow the replay select toward the middle, up to 141 um from their pins (median 3.1 um). Their output paths meet the budget.
-* The setup slack of +12.0 ps is at the PHY inputs, each of which carries one or two hold cells. The hold cells come in fixed steps, so a PHY input keeps more hold slack than it needs, which costs setup at SS (run *hold-closure*).
+* The setup slack of +12.1 ps is at the PHY inputs, each of which carries one or two hold cells. The hold cells come in fixed steps, so a PHY input keeps more hold slack than it needs, which costs setup at SS (run *hold-closure*).
 * The receive port gate's enable, driven from `phy_rx_valid`, sees its clock about 200 ps ahead of the mean register; it takes LVT and keeps its port nets clear of hold cells, and has +20.2 ps.
 * The wire values were fitted on the layout of run *signoff-8* and tested on that of run *signoff-9* only; M6 capacitance read -7.4% with the earlier fit, so a changed layout can move a layer by several percent (*Correlation of the wire and timing estimates*).
 * The protocol model of the host's restart is cut down to stay under five minutes: one read, one restart, no write outstanding at the restart and no controller port register. The bench's restart phase covers the write and the port.
 * The read-order phase of the bench times one case of the staging order; the others are listed in *Verification of the host-link terminator*.
 * LINK_RESTARTS's saturation at 0xFFFF is not simulated (65,535 restarts take about 61 ms), as for the other counters; it shares their code.
 * The ECO's gates are written by hand in the stage script, not taken from synthesis; sign-off's equivalence proves them against the patched RTL's reference synthesis. The formal RTL check leaves 93 compare points to random cycles (86 in release 1.0).
+* The bench places the LINK_RESTARTS increment against that of CRC_ERRORS, so a fault that moved both alike would pass; the specification does not say whether a bad CRC is NAKed while the link is down or whether a request is taken during a NAK episode, and the bench avoids both (*Verification of the host-link terminator*).
+* The ECO's new loads on two clock leaves cost 0.7 ps of hold at FF (+3.8 ps) and raised the largest clock-pin slew to 32.7 ps; shift-mode setup fell to +139.4 ps on the ring address into the held read data.
 * The stage-margin check judges release 1.0's stages only, since the ECO runs none of them.
 * `flow/droute.tcl` calls the layout tool's own routed-timing repair command, which by the project's rule belongs in `tools/`. It is left as it is so that release 1.0 rebuilds byte for byte.
 * The power figure uses activity from a simulation without cell delays, so glitch power is left out.
