@@ -1,7 +1,7 @@
 Release notes, hlt 1.1
 ======================
 
-Release 1.1 of the host-link terminator is release 1.0's routed layout with one functional change, the error counter LINK_RESTARTS, made as an ECO on the routed database. It was rebuilt from a clean checkout with an empty build folder by ``make signoff ECO_SIGNOFF_FLAGS=--release``, which builds release 1.0 and the ECO, judges release 1.0 with its own configuration and release 1.1 under the release bars with the ECO's configuration, and runs the project's own checks on both layouts (run *release-1.1*). Its figures are those of that run.
+Release 1.1 of the host-link terminator is release 1.0's routed layout with one functional change, the error counter LINK_RESTARTS, made as an ECO on the routed database. It was rebuilt from a clean checkout of commit 8f3f8c7 with an empty build folder by ``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release``, which builds release 1.0 and the ECO, judges release 1.0 with its own configuration and release 1.1 with the ECO's, both under the release bars, and runs the project's own checks on both layouts (run *release-1.1*). Its figures are those of that run.
 
 What changed
 ------------
