@@ -13,6 +13,8 @@ SYNTH_THREADS := 8
 EQUIV_THREADS := 4
 
 TECH_DIR := build/tech
+# the stage scripts read the technology set-up and the block's settings from these
+export TECH_DIR BLOCK_DIR
 SYNTH_DIR := build/$(DESIGN)/synth
 EQUIV_DIR := build/$(DESIGN)/equiv
 LAYOUT_DIR := build/$(DESIGN)
@@ -89,3 +91,4 @@ signoff: droute gds views eco-synth eco-gds eco-views
 -include scripts/views_checks.mk
 -include scripts/tech_checks.mk
 -include eco/eco.mk
+-include grade/grade.mk

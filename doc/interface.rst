@@ -3,6 +3,32 @@ Interface of the host-link terminator
 
 The host-link terminator (``hlt``) has four interfaces: the PHY receive and transmit flit buses, the memory-controller command and read-response ports, an 8-bit register ring, and scan. This document gives what is seen at these ports and in the ring-visible registers, in enough detail to verify the block from it. The derivation of sizes and the implementation are in the specification (*Specification of the host-link terminator*).
 
+Grades
+------
+
+The block is built in two grades, which differ only in the core clock and in the two values below. Release 1.1
+is the 1.1 GHz grade and release 2.0 the 1.2 GHz grade (``hlt_1200``). Everything else in this document holds
+for both, in cycles of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - Core clock period
+     - 909 ps
+     - 833 ps
+   * - Transmit pacing period ``P`` (see "Pacing")
+     - 11 cycles: at most 10 flits, one flit a nanosecond
+     - 6 cycles: at most 5 flits, one flit a nanosecond
+   * - Init guard (see "Initialization")
+     - 1,024 cycles, 930 ns
+     - 1,024 cycles, 853 ns
+
+One flit a nanosecond is the rate of the 16-lane, 32 Gb/s link, so the PHY, which cannot stall the block, never
+receives more than the link carries.
+
 Ports
 -----
 
@@ -18,7 +44,7 @@ Every port except the ring ports is sampled or driven on the rising edge of ``cl
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.1 GHz in functional mode
+     - Core clock in functional mode, 1.1 GHz or 1.2 GHz by grade
    * - ``rst_n``
      - in
      - 1
@@ -230,7 +256,7 @@ Init flits bring the link up. One with the *up* flag at 0 is a request, sent by 
 
 After a core reset the link is *down*. While it is down, the block sends a request at every opportunity that pacing allows, accepts no command or data flit, ignores every ack and nak field and drops every request it receives. The first answer with a good CRC that it receives once both of these hold brings the link *up*:
 
-* the init guard has run out, 1,024 cycles (930 ns) after the link went down (after a core reset, counted from the first cycle after the units leave reset);
+* the init guard has run out, 1,024 cycles after the link went down (its time at each grade is given in "Grades") (after a core reset, counted from the first cycle after the units leave reset);
 * every command accepted before the link went down is finished: no local tag is in use and ``mc_cmd_valid`` is low.
 
 Both conditions are judged on the state of the cycle after the answer is on the receive pins. Answers received before both hold are dropped. The guard keeps out answers to requests sent before the link went down, which would otherwise bring the link up while the host has not restarted, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles. Both directions then start at sequence number 0 with empty replay buffers, and the block grants its full credit pools. While the link is up the block sends no init flit and ignores every answer it receives.
@@ -279,7 +305,11 @@ At most REPLAY_WINDOW flits are outstanding. When the window is full, only repla
 Pacing
 ~~~~~~
 
-``phy_tx_valid`` is high in at most 10 of any 11 consecutive cycles.
+Transmit is paced in a pattern of ``P`` cycles, whose length each grade sets (see "Grades"). The pattern
+repeats without a break from the end of a core reset on, a link restart does not move it, and its last cycle
+never carries a flit. ``phy_tx_valid`` is therefore high in at most ``P`` - 1 of any ``P`` consecutive cycles.
+Every other cycle of the pattern may carry a flit of any kind, a replayed flit included. While the link is down
+the block sends a request in each of them.
 
 Credits
 ~~~~~~~

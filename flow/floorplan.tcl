@@ -1,5 +1,5 @@
-source build/tech/tech.tcl
-source blocks/$env(DESIGN)/settings.tcl
+source $env(TECH_DIR)/tech.tcl
+source $env(BLOCK_DIR)/settings.tcl
 source flow/stage.tcl
 
 read_libraries
@@ -37,7 +37,7 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $tracks_script
-source blocks/$env(DESIGN)/macros.tcl
+source $env(BLOCK_DIR)/macros.tcl
 
 lassign $macro_halo halo_x halo_y
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \

@@ -1,4 +1,4 @@
-source build/tech/tech.tcl
+source $env(TECH_DIR)/tech.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {

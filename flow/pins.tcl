@@ -35,7 +35,7 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
 # the block's port plan
-source blocks/$env(DESIGN)/pins.tcl
+source $env(BLOCK_DIR)/pins.tcl
 
 # every signal port must have been placed by the plan
 foreach bterm [$block getBTerms] {

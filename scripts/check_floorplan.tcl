@@ -1,5 +1,5 @@
-source build/tech/tech.tcl
-source blocks/hlt/settings.tcl
+source $env(TECH_DIR)/tech.tcl
+source $env(BLOCK_DIR)/settings.tcl
 
 # the specification's targets
 set target_utilization 0.52

@@ -1,4 +1,4 @@
-source build/tech/tech.tcl
+source $env(TECH_DIR)/tech.tcl
 
 set corner $env(MODEL_CORNER)
 set session $env(MODEL_SESSION)

@@ -5,7 +5,7 @@
 CHECK_DIR := build/checks
 CHECK_LAYOUT_DIR := build/hlt
 CHECK_THREADS := 4
-check_tech = $(if $(wildcard build/tech/tech.mk),$(shell sed -n 's/^$(1) := //p' build/tech/tech.mk),$(error build/tech/tech.mk is missing))
+check_tech = $(if $(wildcard $(TECH_DIR)/tech.mk),$(shell sed -n 's/^$(1) := //p' $(TECH_DIR)/tech.mk),$(error $(TECH_DIR)/tech.mk is missing))
 
 # the layout that sign-off judges, and its netlist
 FINAL_DEF ?= $(shell python3 -c 'import string, tomllib; config = tomllib.load(open("signoff/hlt.toml", "rb")); \
@@ -120,7 +120,7 @@ signoff-slacks:
 
 # The own timing run also gives the paths' hold buffers and the clock gates' advance on the routed tree.
 stage-margins: signoff-slacks
-	python3 scripts/stage_margins.py --stages $(MARGIN_STAGES) --build $(CHECK_LAYOUT_DIR) --settings blocks/hlt/settings.tcl \
+	python3 scripts/stage_margins.py --stages $(MARGIN_STAGES) --build $(CHECK_LAYOUT_DIR) --settings $(BLOCK_DIR)/settings.tcl \
 	  --signoff $(or $(CURRENT_SIGNOFF_TIMING),$(CHECK_DIR)/signoff_slacks/endpoint_slack.txt) --layout $(FINAL_DEF) \
 	  --paths $(CHECK_DIR)/signoff_slacks/endpoint_slack.txt --gates $(CHECK_DIR)/signoff_slacks/clock_gates.txt
 

@@ -1,5 +1,5 @@
-source build/tech/tech.tcl
-source blocks/hlt/settings.tcl
+source $env(TECH_DIR)/tech.tcl
+source $env(BLOCK_DIR)/settings.tcl
 source flow/stage.tcl
 
 set final_def $env(FINAL_DEF)
