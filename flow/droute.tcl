@@ -2,6 +2,7 @@ source $env(TECH_DIR)/tech.tcl
 source $env(BLOCK_DIR)/settings.tcl
 source flow/stage.tcl
 source flow/corners.tcl
+source tools/routed_repair.tcl
 set ::clock_tree_built 1
 read_stage_corners groute
 
@@ -18,8 +19,7 @@ read_sdc $env(SDC)
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_slacks "routed"
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $droute_setup_margin -hold_margin $droute_hold_margin \
-  -extract_args [list -ext_model_file $rcx_rules]
+repair_routed_layout $droute_setup_margin $droute_hold_margin $rcx_rules
 report_slacks "routed, after repair"
 keep_hold_buffers
 

@@ -74,7 +74,7 @@ $(LAYOUT_DIR)/groute/$(DESIGN).odb: $(LAYOUT_DIR)/groute/inputs.sha256
 	grep -E '^(global route|after)|GRT-9011|^Total ' $(@D)/run.log
 
 $(LAYOUT_DIR)/droute/inputs.sha256: $(LAYOUT_DIR)/groute/$(DESIGN).odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/groute/$(DESIGN).odb $(LAYOUT_COMMON) flow/corners.tcl flow/droute.tcl,$(LAYOUT_VERSION) $(ROUTE_THREADS))
+	$(call content_stamp,$(LAYOUT_DIR)/groute/$(DESIGN).odb $(LAYOUT_COMMON) flow/corners.tcl flow/droute.tcl tools/routed_repair.tcl,$(LAYOUT_VERSION) $(ROUTE_THREADS))
 
 $(LAYOUT_DIR)/droute/$(DESIGN).odb: $(LAYOUT_DIR)/droute/inputs.sha256
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/droute.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
