@@ -62,7 +62,8 @@ $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 equiv-place: $(LAYOUT_DIR)/equiv_place/verdict.txt
 
 # continuous integration: the function checks, the flow through placement with its gates, equivalence of the
-# placed netlist, the early sign-off on the placed layout, and the floorplan and scan targets
+# placed netlist, the early sign-off on the placed layout, and the floorplan and scan targets; the same for the
+# 1.2 GHz grade, and the function checks of release 1.1's patched copy
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) eco-src
@@ -70,6 +71,10 @@ ci:
 	$(MAKE) place equiv-place
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/place/$(DESIGN).def --out build/ci/early
 	$(MAKE) check-floorplan check-floorplan-bad check-gates-bad
+	$(MAKE) grade-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/grade-function
+	$(MAKE) grade-place grade-equiv-place grade-check-floorplan
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/place/$(DESIGN).def --out build/ci/grade-early
 
 # The whole sign-off of release 1.0's routed block and of the ECO of release 1.1, each followed by the project's
 # own checks on its layout; all run to the end before the verdict. SIGNOFF_FLAGS and ECO_SIGNOFF_FLAGS pass

@@ -20,7 +20,12 @@ report_slacks "global route"
 
 # repair at global-route parasitics, with the routes of changed nets redone
 global_route -start_incremental
-repair_design
+# A block whose routed slews come close to the limits repairs here with a margin, in percent.
+if {[info exists groute_slew_margin]} {
+  repair_design -slew_margin $groute_slew_margin
+} else {
+  repair_design
+}
 # Setup repair above its margin only speeds up cells that hold repair must then slow down again.
 if {[sta::worst_slack -max] < $groute_setup_margin} {
   repair_timing -setup -setup_margin $groute_setup_margin

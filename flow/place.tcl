@@ -45,9 +45,14 @@ puts "input registers: [llength $input_clock_pins] clock pins with [expr {$place
 # Clock gates whose enable comes straight from an input port see their clock far ahead of the port budget's
 # reference register, so they take the fastest threshold of the set, whose setup time is shorter.
 set block [ord::get_db_block]
+foreach fast_tag {SL L R} {
+  if {$fast_tag in $vt_tags} {
+    break
+  }
+}
 foreach name $fast_clock_gates {
   set inst [$block findInst $name]
-  set master [regsub {_[A-Z]+$} [[$inst getMaster] getName] _[lindex $vt_tags 0]]
+  set master [regsub {_[A-Z]+$} [[$inst getMaster] getName] _$fast_tag]
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 

@@ -57,5 +57,5 @@ GRADE_CHECK_DIR := build/checks/$(GRADE)
 grade-own-checks: grade-src
 	$(GRADE_MAKE) FINAL_DEF=$(GRADE_DIR)/droute/$(DESIGN).def FINAL_GDS=$(GRADE_DIR)/gds/$(DESIGN).gds \
 	  CHECK_DIR=$(GRADE_CHECK_DIR) CHECK_LAYOUT_DIR=$(GRADE_DIR) VIEW_CHECK_DIR=$(GRADE_CHECK_DIR)/views VIEWS=views/2.0 \
-	  XPROP_DESIGN=$(GRADE_DIR)/design.json SIGNOFF_TIMING=build/signoff/$(GRADE)/timing/func/SS/sta.tsv \
+	  XPROP_DESIGN=$(GRADE_DIR)/design.json CHECK_DESIGN=$(GRADE_DIR)/design.json SIGNOFF_TIMING=build/signoff/$(GRADE)/timing/func/SS/sta.tsv \
 	  own-checks 2>&1 | grep -v 'recipe for target'; exit $${PIPESTATUS[0]}

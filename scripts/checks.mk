@@ -119,8 +119,12 @@ signoff-slacks:
 	  exit $$status
 
 # The own timing run also gives the paths' hold buffers and the clock gates' advance on the routed tree.
+# the design description gives the period
+CHECK_DESIGN ?= design.json
+
 stage-margins: signoff-slacks
 	python3 scripts/stage_margins.py --stages $(MARGIN_STAGES) --build $(CHECK_LAYOUT_DIR) --settings $(BLOCK_DIR)/settings.tcl \
+	  --design $(CHECK_DESIGN) --sdc $(SDC_FUNC) \
 	  --signoff $(or $(CURRENT_SIGNOFF_TIMING),$(CHECK_DIR)/signoff_slacks/endpoint_slack.txt) --layout $(FINAL_DEF) \
 	  --paths $(CHECK_DIR)/signoff_slacks/endpoint_slack.txt --gates $(CHECK_DIR)/signoff_slacks/clock_gates.txt
 

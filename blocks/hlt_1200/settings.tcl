@@ -45,7 +45,7 @@ set scan_chains [list clk 0 $scan_core_chains ring_clk $scan_ring_chain 1]
 set scan_sync_first_stage {\.stage1(\[[0-9]+\])?\$}
 
 # wire estimates
-set rc_layers flow/rc_layers.tcl
+set rc_layers blocks/hlt_1200/rc_layers.tcl
 
 # placement
 set place_density 0.62
@@ -56,13 +56,13 @@ set place_seed 1
 set max_fanout 32
 set report_endpoints 5000
 set place_clock clk
-set place_setup_uncertainty 57
+set place_setup_uncertainty 51
 set place_clock_gate_advance 95
 set place_setup_margin 28
 set place_hold_margin -0.1
 set place_input_hold_advance 40
-set place_input_setup_advance 25
-set place_input_hold_ports {phy_rx_valid phy_rx_flit[*] mc_cmd_ready mc_rsp_*}
+set place_input_setup_advance 13
+set place_input_hold_ports {phy_rx_valid mc_cmd_ready mc_rsp_*}
 
 # clock tree
 set macro_clock clk
@@ -73,6 +73,7 @@ set cts_hold_margin -0.1
 
 # global route
 set groute_setup_margin 10
+set groute_slew_margin 10
 set groute_hold_margin -0.1
 
 # detailed route
