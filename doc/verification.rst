@@ -309,6 +309,159 @@ Run *eco-function-2* ran the function checks of the release 1.1 sign-off configu
 
 The mutant draw of release 1.1 holds one mutant in the counters' address decode, which the ``link_rules`` run catches, and none in the new counter's increment or clear, so the faults above stand for those. The ``reset_twice`` run takes 11,133 more cycles than in release 1.0, for five more restarts, the burst, a reading of every counter and a core reset. That is 4,037 fewer than with the first bench, which spent six restarts on its search. The run remains the longest of the bench at 25.8 us of simulated time, within the watchdog of 120 us. Every other run is 209 cycles longer, for the read of LINK_RESTARTS at its end. In the simulator, with ``tb/run.sh sim`` in the patched copy, the twelve runs passed in 5.8 s, the ``reset_twice`` run 1.02 s of it. The bench times depend on the machine's load.
 
+1.2 GHz grade
+-------------
+
+The bench of the 1.2 GHz grade (``hlt_1200``) is the patch ``grade/hlt_1200/tb.patch``, which ``make grade-src`` applies to the bench of release 1.1 in the grade's copy. It makes the link's timing at the bench follow the bench's clock, which sign-off sets with ``+period_ns`` from the design description, so that one bench checks both grades of *Interface of the host-link terminator*, "Grades". At 0.909 ns the host sends the same flits as in the bench of release 1.1, and every check of that bench judges them as before. It keeps every run and check, loosens none and adds one check, the link rate.
+
+Changes
+~~~~~~~
+
+In the table, ``T`` is the bench's clock period in ns and ``P`` the interface's pacing period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1 bench
+     - Grade bench
+     - Reason
+   * - Host pacing
+     - At most 10 flits in any 11 cycles
+     - At most ``P`` - 1 flits in any ``P`` cycles, with ``P`` = 1 / (1 - ``T``) rounded to the nearest integer (11 at 0.909 ns, 6 at 0.833 ns)
+     - The host sends at the link's rate of one flit a nanosecond, whatever the block's clock
+   * - Link round trip
+     - 110 cycles, and 128 cycles in ``+test=replay128``
+     - 100 ns, and 116 ns in ``+test=replay128``, rounded to the nearest cycle (110 and 128 cycles at 0.909 ns, 120 and 139 at 0.833 ns). The delay line to the host takes half the cycles, rounded down, and the one to the block the rest less one
+     - The round trip is set by the link and the host, not by the block's clock
+   * - Wait after each core reset of ``+test=reset_twice``
+     - 110 cycles
+     - One round trip
+     - The stale init answers that the run counts are those still on the link
+   * - ``FIGURE dram_gbps`` and the throughput of ``+test=replay128``
+     - Bytes a cycle times 1.1
+     - Bytes over the window's duration at ``T``
+     - The figure is in GB/s at the bench's clock
+   * - Pacing checks
+     - ``phy_tx_valid`` is never high in 11 consecutive cycles, and while the link is down 10 requests go out in every 11 cycles
+     - The same with ``P`` cycles and ``P`` - 1 requests
+     - The pacing period is ``P`` at each grade
+   * - Link rate (new)
+     -
+     - In any ``n`` consecutive cycles, at most 1 + ``n`` (``T`` + 0.0005) flits leave the block
+     - The PHY cannot stall the block, so the block must never send faster than the link carries
+
+The link-rate check allows a burst of one flit, because a pacing pattern sends its ``P`` - 1 flits back to back. Its tolerance of 0.5 ps a cycle covers the rounding of the period. The grades' periods are 10/11 ns and 5/6 ns, which the design descriptions give rounded down to the picosecond, and at the rounded period a full pattern of ``P`` cycles is 1 ps (0.909 ns) or 2 ps (0.833 ns) short of one nanosecond a flit. Without the tolerance, correct pacing at 0.833 ns would pass the limit after about 80 patterns. With it, a rate less than 0.06% above one flit a nanosecond is not seen. The bench prints ``P`` on its first line.
+
+Results
+~~~~~~~
+
+The sign-off runs were made with copies of the grade's sign-off configuration whose design description was written by ``make grade-src`` in a build folder of their own. Run *grade-function-3* used the design description of release 1.1 with the grade's bench files and the release 1.1 configuration. Run *grade-function-5* was made in the simulator alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and clock
+     - Checks
+     - Result
+   * - *grade-function-1*
+     - The grade's, 0.833 ns
+     - lock, design, bench, coverage, mutants
+     - Every check passed. The bench patch was a first version, whose link-rate message gave three decimals
+   * - *grade-function-2*
+     - The grade's, 0.833 ns
+     - lock, design, bench, coverage, mutants
+     - Every check passed
+   * - *grade-function-3*
+     - Release 1.1, 0.909 ns
+     - lock, design, bench
+     - Every check passed
+   * - *grade-function-4*
+     - The grade's with the pacing period set back to 11 cycles, 0.833 ns
+     - lock, design, bench
+     - All twelve runs fail (see below)
+   * - *grade-function-5*
+     - The grade's, 0.830 ns, ``+test=workload`` in the simulator
+     - bench
+     - The run fails on the link-rate check alone (see below)
+   * - *grade-function-6*
+     - The grade's, 1.0 ns, ``+test=workload`` with the bench built by *grade-function-2*
+     - bench
+     - The run fails before it starts (see below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - *grade-function-2*
+     - *grade-function-3*
+   * - Mutants caught, all modules
+     - 30 of 30
+     - not run
+   * - Mutants caught, control logic
+     - 20 of 20
+     - not run
+   * - Line coverage
+     - 99.56% (677 of 680)
+     - not run
+   * - Branch coverage
+     - 98.38% (303 of 308)
+     - not run
+   * - ``dram_gbps`` of the workload run
+     - 37.60 (1,615 transfers in 3,300 cycles)
+     - 34.88 (1,635 transfers)
+   * - Command latency, worst first and second command
+     - 7 and 8 cycles, 35 commands checked
+     - 7 and 8 cycles, 35 commands checked
+   * - ``+test=replay128``
+     - 139 cycles (115.8 ns), 34.57 GB/s, 116 flits outstanding at most
+     - 128 cycles (116.4 ns), 33.36 GB/s, 117 flits outstanding at most
+   * - Cycles of the ``reset_twice`` run
+     - 29,572
+     - 28,409
+   * - Ring access offset in ``reset_twice``
+     - 86 cycles, in a range of 72 to 120, from 15 of a burst of 51 flits
+     - 79 cycles
+   * - Twelve runs in Verilator, as timed by sign-off
+     - 1.68 s
+     - 1.67 s
+
+Run *grade-function-1* gave the same figures as *grade-function-2*, with the twelve runs timed at 1.87 s. The logs of *grade-function-3* equal line for line those of the release 1.1 bench in run *eco-2* on the same RTL, apart from the first line, which now gives ``P``, and the line of ``+test=replay128``, which now gives the round trip in ns and whose throughput reads 33.36 instead of 33.35 GB/s, because the figure divides by 0.909 ns instead of multiplying by 1.1. In the simulator, started with ``+period_ns`` given, the twelve runs passed on the grade's RTL at 0.833 ns and on release 1.1's RTL at 0.909 ns.
+
+Failing runs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - First failing checks
+   * - *grade-function-4*
+     - The grade's RTL with the transmit pacing period set back to 11 cycles, at 0.833 ns, so that the block sends 10 flits in 9.16 ns
+     - Every run fails. The pacing check fails first, when the sixth request of the run goes out: ``phy_tx_valid high in 6 consecutive cycles`` at cycle 51. The link-rate check fails with the seventh: ``block sends faster than one flit a nanosecond: 1.1655 flits ahead of the link`` at cycle 52
+   * - *grade-function-5*
+     - The grade's RTL at 0.830 ns, so that the block sends 5 flits in 4.98 ns
+     - ``block sends faster than one flit a nanosecond: 1.0005 flits ahead of the link`` at cycle 104 and every 60 cycles while the link is down, then in traffic, 70 errors in all. The pacing checks pass, and the 25 errors printed are all of the link-rate check
+   * - *grade-function-6*
+     - A clock of 1.0 ns, for which no pacing period exists
+     - ``bench: no transmit pacing period for a clock of 1.000 ns`` and ``BENCH FAIL`` at time 0. The bench accepts periods from 0.5 to 0.98 ns
+
+Miss
+~~~~
+
+The workload's throughput misses the grade's goal. Run *grade-function-2* gives ``dram_gbps`` 37.60, and the goal of the grade's sign-off configuration is at least 37.64, 98% of the 38.4 GB/s that one line every other cycle moves at 1.2 GHz. The bench passes, since the figure does not fail a run, but the goals check of a whole sign-off will fail on it.
+
+The cause is the credit loop in cycles. *Specification of the host-link terminator*, "Credits and staging", sizes the pools (36 command and 28 data credits) for a loop of about 130 cycles at 1.1 GHz, of which 110 cycles are the link's 100 ns round trip. At 0.833 ns the same 100 ns is 120 cycles, so the loop is about 10 cycles longer, and the pools hold fewer flits than the loop needs at full rate. Fewer commands are then in flight (1,694 issued in the window against 1,782 in *grade-function-3*), and 35 of the window's 1,650 transfer slots stay empty against 15 in *grade-function-3*. In a diagnostic copy of the bench outside the repository, with the same RTL at 0.833 ns, a round trip of 110 cycles (91.6 ns) gave 38.11 GB/s, and the host alone at 10 flits in 11 cycles gave 37.74. Seeds 2 to 6 of the workload gave 37.37 to 38.21, so the goal lies inside the spread of the traffic. The bench's round trip and pacing are those of the interface and are not changed to reach the goal.
+
+Not run
+~~~~~~~
+
+* Gate-level simulation of the grade's netlists, and a whole sign-off of the grade, whose goals check would judge the throughput.
+* Coverage and mutants of the grade's bench on release 1.1's RTL.
+* ``tb/run.sh`` gives every run ``+period_ns=0.909``, and the patch leaves it as it is. In the grade's copy it therefore runs the grade's RTL at the wrong clock, where the check of requests while the link is down fails. The grade's bench is run by sign-off, which applies the design description's period, or in the simulator with ``+period_ns=0.833``.
+
 Running
 -------
 

@@ -252,3 +252,57 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 22,391
+   * - grade-function-1
+     - 7bb7881 with a first version of the grade's bench patch, lock, design, bench, coverage and mutants only
+     - RTL bench, coverage and mutants of the 1.2 GHz grade
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-function-2
+     - 7bb7881 with the grade's bench patch, lock, design, bench, coverage and mutants only
+     - RTL bench, coverage and mutants of the 1.2 GHz grade
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-function-3
+     - 7bb7881 with the grade's bench patch on release 1.1's RTL at 0.909 ns, lock, design and bench only
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-function-4
+     - 7bb7881 with the grade's bench patch on a copy of the grade's RTL with the pacing period at 11 cycles, lock, design and bench only
+     - RTL bench (fails in every run, as intended)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-function-5
+     - 7bb7881 with the grade's bench patch, ``+test=workload`` at 0.830 ns in the simulator
+     - RTL bench (fails on the link-rate check, as intended)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grade-function-6
+     - 7bb7881 with the grade's bench patch, ``+test=workload`` at 1.0 ns
+     - RTL bench (fails before the run starts, as intended)
+     -
+     -
+     -
+     -
+     -
+     -
