@@ -4,7 +4,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_db [file join $env(BUILD_DIR) droute $env(DESIGN).odb]
+read_db [file join $env(BUILD_DIR) $env(ROUTED_STAGE) $env(DESIGN).odb]
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

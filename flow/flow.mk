@@ -1,7 +1,9 @@
 block_setting = $(shell sed -n 's/^set $(1) //p' $(BLOCK_DIR)/settings.tcl)
 RC_LAYERS := $(call block_setting,rc_layers)
 LAYOUT_COMMON := $(BLOCK_DIR)/settings.tcl flow/stage.tcl $(RC_LAYERS) $(SDC_FUNC) $(TECH_DIR)/kit.sha256
-LAYOUT_ENV := DESIGN=$(DESIGN) TOP=$(TOP) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) BUILD_DIR=$(LAYOUT_DIR)
+# the stage whose layout the GDS and the views are made from: detailed route, or a block's ECO stage after it
+ROUTED_STAGE ?= droute
+LAYOUT_ENV := DESIGN=$(DESIGN) TOP=$(TOP) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) BUILD_DIR=$(LAYOUT_DIR) ROUTED_STAGE=$(ROUTED_STAGE)
 
 .PHONY: floorplan pdn gplace place layout-picture
 
@@ -80,8 +82,20 @@ $(LAYOUT_DIR)/droute/$(DESIGN).odb: $(LAYOUT_DIR)/droute/inputs.sha256
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/droute.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
 	grep -E '^(router|antenna) violations|^extracted' $(@D)/run.log
 
+# ECO on the routed layout, for a block whose ROUTED_STAGE is routed_eco: hold cells on input paths that miss the
+# setup target take a faster threshold in the same footprint
+.PHONY: routed-eco
+routed-eco: $(LAYOUT_DIR)/routed_eco/$(DESIGN).odb
+
+$(LAYOUT_DIR)/routed_eco/inputs.sha256: $(LAYOUT_DIR)/droute/$(DESIGN).odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/droute/$(DESIGN).odb $(LAYOUT_COMMON) flow/corners.tcl flow/eco_input_holds.tcl,$(LAYOUT_VERSION) $(ROUTE_THREADS))
+
+$(LAYOUT_DIR)/routed_eco/$(DESIGN).odb: $(LAYOUT_DIR)/routed_eco/inputs.sha256
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/eco_input_holds.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	grep -E '^(eco|router violations|antenna violations|routed|after|extracted)' $(@D)/run.log
+
 ROUTE_THREADS := 8
-$(LAYOUT_DIR)/cts/$(DESIGN).odb $(LAYOUT_DIR)/groute/$(DESIGN).odb $(LAYOUT_DIR)/droute/$(DESIGN).odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/cts/$(DESIGN).odb $(LAYOUT_DIR)/groute/$(DESIGN).odb $(LAYOUT_DIR)/droute/$(DESIGN).odb $(LAYOUT_DIR)/routed_eco/$(DESIGN).odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
 
 # Wire estimates by layer, calibrated on extraction of the routed layout. The result replaces the file
 # that the block's settings name (rc_layers), which the stages read and which is committed with the run
@@ -103,18 +117,18 @@ PYTHON_EXE ?= python3
 
 gds: $(LAYOUT_DIR)/gds/$(DESIGN).gds
 
-$(LAYOUT_DIR)/gds/$(DESIGN).gds: $(LAYOUT_DIR)/droute/$(DESIGN).odb flow/gds.py
+$(LAYOUT_DIR)/gds/$(DESIGN).gds: $(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb flow/gds.py
 	mkdir -p $(@D)
-	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/droute/$(DESIGN).def --out $@ \
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).def --out $@ \
 	  --lef $(call tech_value,TECH_LEF) $(call tech_value,CELL_LEFS) $(call tech_value,MACRO_LEFS) \
 	  --gds $(call tech_value,CELL_GDS) --empty 'fakeram.*' > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; rm -f $@; exit 1; }
 	grep '^gds:' $(@D)/gds.log
 
-route-picture: $(LAYOUT_DIR)/droute/$(DESIGN).png
+route-picture: $(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).png
 
-$(LAYOUT_DIR)/droute/$(DESIGN).png: $(LAYOUT_DIR)/droute/$(DESIGN).odb flow/picture.tcl
-	DEF=$(LAYOUT_DIR)/droute/$(DESIGN).def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -gui -exit flow/picture.tcl > $(LAYOUT_DIR)/droute/picture.log 2>&1
+$(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).png: $(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb flow/picture.tcl
+	DEF=$(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/picture.tcl > $(LAYOUT_DIR)/$(ROUTED_STAGE)/picture.log 2>&1
 	test -s $@
 
 # hand-off views: abstract, netlist, parasitics, constraints of both modes, and Liberty at three corners, each
@@ -135,7 +149,7 @@ define mark_generated
 	mv $(1).new $(1)
 endef
 
-$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN).v &: $(LAYOUT_DIR)/droute/$(DESIGN).odb flow/views.tcl $(SDC_FUNC) flow/flow.mk
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN).v &: $(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb flow/views.tcl $(SDC_FUNC) flow/flow.mk
 	mkdir -p $(VIEW_DIR)
 	rm -f $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN).v
 	$(LAYOUT_ENV) VIEW_MODE=func $(LAYOUT_RUN) flow/views.tcl > $(VIEW_DIR)/func.log 2>&1 || { tail -20 $(VIEW_DIR)/func.log; exit 1; }
@@ -143,16 +157,16 @@ $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN).v
 	$(call mark_generated,$(VIEW_DIR)/$(DESIGN).lef,#)
 	$(call mark_generated,$(VIEW_DIR)/$(DESIGN)_func.sdc,#)
 
-$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(LAYOUT_DIR)/droute/$(DESIGN).odb flow/views.tcl $(SDC_SHIFT) flow/flow.mk
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb flow/views.tcl $(SDC_SHIFT) flow/flow.mk
 	mkdir -p $(@D)
 	rm -f $@
 	$(LAYOUT_ENV) SDC=$(SDC_SHIFT) VIEW_MODE=shift $(LAYOUT_RUN) flow/views.tcl > $(@D)/shift.log 2>&1 || { tail -20 $(@D)/shift.log; exit 1; }
 	test -s $@
 	$(call mark_generated,$@,#)
 
-$(VIEW_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/droute/$(DESIGN).odb
+$(VIEW_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb
 	mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/droute/$(DESIGN).spef $@
+	cp $(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).spef $@
 
 $(VIEW_DIR)/$(DESIGN)_func_no_driver.sdc: $(SDC_FUNC)
 	mkdir -p $(@D)
@@ -161,7 +175,7 @@ $(VIEW_DIR)/$(DESIGN)_func_no_driver.sdc: $(SDC_FUNC)
 $(VIEW_DIR)/$(DESIGN)_ss.lib: VIEW_CORNER = slow
 $(VIEW_DIR)/$(DESIGN)_tt.lib: VIEW_CORNER = typical
 $(VIEW_DIR)/$(DESIGN)_ff.lib: VIEW_CORNER = fast
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/droute/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN)_func_no_driver.sdc flow/timing_view.tcl flow/flow.mk
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN)_func_no_driver.sdc flow/timing_view.tcl flow/flow.mk
 	rm -f $@
 	$(LAYOUT_ENV) VIEW_CORNER=$(VIEW_CORNER) VIEW_SDC=$(VIEW_DIR)/$(DESIGN)_func_no_driver.sdc \
 	  $(LAYOUT_RUN) flow/timing_view.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
@@ -184,9 +198,9 @@ view-digests: $(LAYOUT_DIR)/gds/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).spef
 
 # feed points of the supply bumps for the sign-off drop analysis, to be copied into the [power] table of the
 # sign-off configuration whenever the outline changes
-bumps: $(LAYOUT_DIR)/droute/bumps.toml
+bumps: $(LAYOUT_DIR)/$(ROUTED_STAGE)/bumps.toml
 
-$(LAYOUT_DIR)/droute/bumps.toml: $(LAYOUT_DIR)/droute/$(DESIGN).odb flow/bumps.tcl
+$(LAYOUT_DIR)/$(ROUTED_STAGE)/bumps.toml: $(LAYOUT_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb flow/bumps.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/bumps.tcl > $(@D)/bumps.log 2>&1 || { tail -20 $(@D)/bumps.log; exit 1; }
 	grep '^sources\.' $(@D)/bumps.log > $@
 	grep '^bumps of' $(@D)/bumps.log

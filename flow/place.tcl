@@ -59,7 +59,15 @@ foreach name $fast_clock_gates {
 # port buffers, then slew, capacitance and fanout repair, the scan enable's tree among them
 buffer_ports
 set_max_fanout $max_fanout [current_design]
-repair_design
+# The functional constraints hold the scan enable constant, and repair then sees no slew on its tree, which the
+# shift mode times. A block may free the enable for this repair and give it a slew margin, in percent.
+if {[info exists place_scan_enable_slew_margin]} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_design -slew_margin $place_scan_enable_slew_margin
+  set_case_analysis 0 [get_ports $scan_enable_port]
+} else {
+  repair_design
+}
 
 # Hold repair buffers a path at its first net, so a hold cell for another load of such a gate's enable would
 # delay the enable too. The enable's other loads move behind a buffer of their own, and the nets from the port

@@ -11,13 +11,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [set lib_$corner] {
   read_liberty $lib
 }
-read_db [file join $env(BUILD_DIR) droute $env(DESIGN).odb]
+read_db [file join $env(BUILD_DIR) $env(ROUTED_STAGE) $env(DESIGN).odb]
 
 # The view's constraints have no driving cell, which would be counted into every arc.
-read_spef [file join $env(BUILD_DIR) droute $env(DESIGN).spef]
+read_spef [file join $env(BUILD_DIR) $env(ROUTED_STAGE) $env(DESIGN).spef]
 set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
-read_spef [file join $env(BUILD_DIR) droute $env(DESIGN).spef]
+read_spef [file join $env(BUILD_DIR) $env(ROUTED_STAGE) $env(DESIGN).spef]
 
 report_worst_slack -max
 report_worst_slack -min

@@ -2,11 +2,11 @@ source $env(TECH_DIR)/tech.tcl
 source $env(BLOCK_DIR)/settings.tcl
 source flow/stage.tcl
 read_libraries
-read_db [file join $env(BUILD_DIR) droute $env(DESIGN).odb]
-read_spef [file join $env(BUILD_DIR) droute $env(DESIGN).spef]
+read_db [file join $env(BUILD_DIR) $env(ROUTED_STAGE) $env(DESIGN).odb]
+read_spef [file join $env(BUILD_DIR) $env(ROUTED_STAGE) $env(DESIGN).spef]
 set ::clock_tree_built 1
 read_sdc $env(SDC)
-read_spef [file join $env(BUILD_DIR) droute $env(DESIGN).spef]
+read_spef [file join $env(BUILD_DIR) $env(ROUTED_STAGE) $env(DESIGN).spef]
 
 set folder [file join $env(BUILD_DIR) views]
 write_sdc [file join $folder $env(DESIGN)_$env(VIEW_MODE).sdc]

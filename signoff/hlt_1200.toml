@@ -11,7 +11,7 @@ layout = "build/hlt_1200"
 
 [files]
 synth = "$synthesis/hlt.v"
-def = "$layout/droute/hlt.def"
+def = "$layout/routed_eco/hlt.def"
 gds = "$layout/gds/hlt.gds"
 
 [[mode]]

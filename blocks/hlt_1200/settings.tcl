@@ -31,7 +31,8 @@ set pdn_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set pdn_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set pdn_cut_pitch(M6) 0.078
 set pdn_cut_pitch(M8) 0.114
-set pdn_macro_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.08}
+set pdn_macro_m5 {width 0.216 spacing 0.072 pitch 2.16 offset 1.08}
+set pdn_macro_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 set pdn_macro_halo 0.54
 
 # scan
@@ -54,6 +55,7 @@ set edge_register_rows 4
 set fast_clock_gates {u_rx_link.u_port_gate.u_icg}
 set place_seed 1
 set max_fanout 32
+set place_scan_enable_slew_margin 25
 set report_endpoints 5000
 set place_clock clk
 set place_setup_uncertainty 51
@@ -62,7 +64,7 @@ set place_setup_margin 28
 set place_hold_margin -0.1
 set place_input_hold_advance 40
 set place_input_setup_advance 13
-set place_input_hold_ports {phy_rx_valid mc_cmd_ready mc_rsp_*}
+set place_input_hold_ports {phy_rx_valid phy_rx_flit[*] mc_cmd_ready mc_rsp_*}
 
 # clock tree
 set macro_clock clk
@@ -77,7 +79,7 @@ set groute_slew_margin 10
 set groute_hold_margin -0.1
 
 # detailed route
-set droute_setup_margin 0
+set droute_setup_margin 3
 set droute_hold_margin 1
 
 # hand-off views
@@ -88,3 +90,8 @@ set bump_layer M9
 set bump_straps 2
 set bump_row_pitch 21.6
 set bump_pad 16.0
+
+# threshold swaps of hold cells on input paths, after detailed routing
+set eco_input_setup_target 15
+set eco_input_hold_floor 5
+set eco_vt_order {R L SL}
