@@ -12,6 +12,9 @@ pdn: $(LAYOUT_DIR)/pdn/$(DESIGN).odb
 gplace: $(LAYOUT_DIR)/gplace/$(DESIGN).odb
 place: $(LAYOUT_DIR)/place/$(DESIGN).odb
 
+# A make that only takes a routed layout from elsewhere, such as an ECO's, passes FLOW_STAGES=no, so that the
+# stages' rules do not build the flow again in its folder.
+ifneq ($(FLOW_STAGES),no)
 # Each stage reads the database of the one before and writes its own folder. It reruns when the content of its
 # scripts, settings or input database changes.
 $(LAYOUT_DIR)/floorplan/inputs.sha256: $(NETLIST) $(TECH_DIR)/kit.sha256 FORCE
@@ -41,6 +44,7 @@ $(LAYOUT_DIR)/place/$(DESIGN).odb: $(LAYOUT_DIR)/place/inputs.sha256
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/place.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
 	grep -A2 '^Design area' $(@D)/run.log
 	! grep -H 'WARNING STA-[0-9]*\].* not found' $(LAYOUT_DIR)/{floorplan,pdn,gplace,place}/run.log
+endif
 
 # placement runs on more threads than the other stages; a fixed count keeps runs repeatable
 PLACE_THREADS := 8
@@ -61,6 +65,7 @@ cts: $(LAYOUT_DIR)/cts/$(DESIGN).odb
 groute: $(LAYOUT_DIR)/groute/$(DESIGN).odb
 droute: $(LAYOUT_DIR)/droute/$(DESIGN).odb
 
+ifneq ($(FLOW_STAGES),no)
 $(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/place/$(DESIGN).odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/place/$(DESIGN).odb $(LAYOUT_COMMON) flow/corners.tcl flow/cts.tcl,$(LAYOUT_VERSION) $(ROUTE_THREADS))
 
@@ -93,6 +98,7 @@ $(LAYOUT_DIR)/routed_eco/inputs.sha256: $(LAYOUT_DIR)/droute/$(DESIGN).odb FORCE
 $(LAYOUT_DIR)/routed_eco/$(DESIGN).odb: $(LAYOUT_DIR)/routed_eco/inputs.sha256
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/eco_input_holds.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
 	grep -E '^(eco|router violations|antenna violations|routed|after|extracted)' $(@D)/run.log
+endif
 
 ROUTE_THREADS := 8
 $(LAYOUT_DIR)/cts/$(DESIGN).odb $(LAYOUT_DIR)/groute/$(DESIGN).odb $(LAYOUT_DIR)/droute/$(DESIGN).odb $(LAYOUT_DIR)/routed_eco/$(DESIGN).odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
