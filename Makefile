@@ -35,7 +35,7 @@ endef
 .PHONY: all tech synth equiv equiv-place ci signoff FORCE
 FORCE:
 
-all: tech synth equiv droute gds views eco-synth eco-equiv eco-gds eco-views
+all: tech synth equiv droute gds views eco-synth eco-equiv eco-gds eco-views grade-equiv grade-gds grade-views
 
 include tools/tools.mk
 
@@ -76,17 +76,29 @@ ci:
 	$(MAKE) grade-place grade-equiv-place grade-check-floorplan
 	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/place/$(DESIGN).def --out build/ci/grade-early
 
-# The whole sign-off of release 1.0's routed block and of the ECO of release 1.1, each followed by the project's
-# own checks on its layout; all run to the end before the verdict. SIGNOFF_FLAGS and ECO_SIGNOFF_FLAGS pass
-# options such as --release or --record to each.
+# The whole sign-off of release 1.0's routed block, of the ECO of release 1.1 and of the 1.2 GHz grade, one after
+# the other, each followed by the project's own checks on its layout, which run beside the next sign-off. All run
+# to the end before the verdict. SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS pass options such as
+# --release or --record to each.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
-signoff: droute gds views eco-synth eco-gds eco-views
+GRADE_SIGNOFF_FLAGS ?=
+OWN_CHECK_LOGS := build/signoff/own-checks
+signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views
+	rm -rf $(OWN_CHECK_LOGS)
+	mkdir -p $(OWN_CHECK_LOGS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	{ $(MAKE) own-checks > $(OWN_CHECK_LOGS)/$(DESIGN).log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/$(DESIGN).exit; } & \
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out build/signoff/$(basename $(notdir $(ECO_CONFIG))) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
+	{ $(MAKE) eco-own-checks > $(OWN_CHECK_LOGS)/eco.log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/eco.exit; } & \
+	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; \
+	wait; \
+	$(MAKE) grade-own-checks > $(OWN_CHECK_LOGS)/$(GRADE).log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/$(GRADE).exit; \
+	for name in $(DESIGN) eco $(GRADE); do \
+	  tail -3 $(OWN_CHECK_LOGS)/$$name.log; \
+	  test "$$(cat $(OWN_CHECK_LOGS)/$$name.exit)" = 0 || { echo "own checks of $$name failed"; status=1; }; \
+	done; \
 	exit $$status
 
 -include flow/flow.mk

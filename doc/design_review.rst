@@ -217,3 +217,43 @@ Release 1.1 adds the counter LINK_RESTARTS as a functional ECO on release 1.0's 
      - Minor
      - The rule is worded as for the other counters, on the cycle of the increment, and the specification gives that cycle from the receive pins: a request on the pins in core cycle n increments in cycle n + 3.
      - ``reset_twice`` (a clear aimed at the increment's cycle)
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade (``hlt_1200``) was read against the requirements, the released block and the draft limits, with its budgets recomputed at 833 ps, and five findings were folded into it before any work began. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Pacing of 10 flits in 11 cycles, kept at 1.2 GHz, sends 1.09 flits a nanosecond: a 256-flit replay leaves the block in 235 ns against the link's 256 ns, and the PHY, which has no ready, must drop about 21 flits. A bench whose host is paced in cycles cannot see it, and at depth 128 a 116 ns round trip then needs 139 entries.
+     - Serious
+     - The grade paces 5 flits in 6 cycles, a parameter of the transmit link in the grade's RTL patch. The grade's bench patch paces the host at one flit a nanosecond, sets the link's delays in nanoseconds and checks that the block never sends faster than one flit a nanosecond.
+     - Bench of the grade, ``replay128`` at 116 ns and the link-rate check in every run; run *grade-function-2*, and runs *grade-function-4* and *-5*, in which a pacing of 11 cycles and a clock of 0.830 ns fail
+   * - G2
+     - 8% of 833 ps is 66.6 ps. Release 1.0's placement stage writes 70.5 ps at 833 ps, and cutting 3.9 ps from its margin moves the 95th percentile of its optimism from +14.0 to about +17.9 ps, over the 15 ps bound.
+     - Serious
+     - The placement estimate gains accuracy on the grade's layout first: its extra uncertainty on register and input paths set to what the grade's first routed layout measured, and its wire values fitted on the grade's layout. It then writes 64.5 ps.
+     - Stage-margin check on the grade's stages (runs *grade-trial* and *grade-closure*)
+   * - G3
+     - The draft limits gave the controller and other functional ports 45% of 833 ps, 376 ps. The fabric's 410 ps are its own logic and wires, so a path signed off at 376 ps misses by 34 ps at the chip.
+     - Serious
+     - The controller and other functional ports keep 410 ps; only the PHY budget, a share of the period, scales.
+     - Slack, sdc and constrained checks of the grade's sign-off
+   * - G4
+     - The receive port gate's enable had +20.2 ps at 909 ps with its clock about 200 ps ahead of the mean register; 76 ps less period and 48 ps back from the input delay leave about -8 ps, and an SLVT gate gains only 5 to 7 ps.
+     - Minor
+     - The gate takes the fastest threshold of the set, SLVT in the grade, and its enable path from the port buffer (SLVT) is kept clear of hold cells. The first routed layout read -7.4 ps with an LVT gate and +0.1 ps with the SLVT gate.
+     - Placement and sign-off timing of the grade (runs *grade-trial* and *grade-closure*)
+   * - G5
+     - The guard of 1,024 cycles is 930 ns at 1.1 GHz and 853 ns at 1.2 GHz; a host that relies on release 1.1's stated figure would find it shorter.
+     - Minor
+     - The guard stays 1,024 cycles, far above the longest link round trip (about 256 ns at depth 256). The interface's table of grades and the integration notes give 853 ns for the grade.
+     - Restart runs of the grade's bench (``reset_twice``, ``link_rules``), run *grade-function-2*

@@ -280,6 +280,29 @@ A change to a released block can be made on its routed database instead of by a 
 
 The ECO stage writes the patch as gates of the flow's own cells on the nets of the released registers, found by their names. It places each new cell at the mean of the cells it connects to, legalizes only the new cells while every released cell is locked, and puts each new scan flop into a core chain ahead of the nearest flop of a chain that has fewer than two new ones. It removes the wires of every net whose pins changed and routes those nets and the new ones, and then repairs setup and hold with every released cell and untouched net marked don't-touch, so that repair works only on the new and touched paths. The fillers are taken out first and put back after routing. The patched RTL is synthesized only as the reference of the equivalence checks (``make eco-synth``, ``make eco-equiv``). ``make eco-gds``, ``make eco-views`` and ``make eco-release-views`` run the flow's own rules on ``build/eco``, ``make eco-own-checks`` runs the own checks on the ECO layout, and ``make eco-picture`` draws it with the added cells highlighted. The stage-margin check stays with the release's stages, since the ECO runs none of them.
 
+Grades and second implementations
+----------------------------------
+
+One design can be laid out more than once from the same checkout. The 1.2 GHz grade of ``hlt`` (``hlt_1200``) is
+release 1.1's patched copy with the patches in ``grade/hlt_1200`` applied on top (``make grade-src``), laid out by
+the same stage scripts with its own block folder (``blocks/hlt_1200``), constraints, technology set-up and build
+folder. ``grade/grade.mk`` runs the flow's own rules in a second make with ``BLOCK_DIR``, ``TECH_DIR``,
+``VT_TAGS``, ``LAYOUT_DIR`` and the synthesis folders set for the grade (``make grade-place``, ``make
+grade-droute``, ``make grade-gds`` and so on), ``make grade-release-views`` copies its views into ``views/2.0``,
+and ``make grade-own-checks`` runs every own check on its layout, the stage-margin check on its own stages among
+them. The stage scripts read the technology set-up and the block's settings from ``TECH_DIR`` and ``BLOCK_DIR``.
+
+A block can end its flow with an ECO stage on the routed layout. With ``ROUTED_STAGE`` set to ``routed_eco`` in
+its ``block.mk``, ``flow/eco_input_holds.tcl`` runs after detailed routing (``make routed-eco``): each hold cell on
+an input path under the setup target (``eco_input_setup_target``) takes the next faster threshold of the same
+cell in ``eco_vt_order``, which keeps its footprint and routing, while the path's hold slack at FF stays above
+``eco_input_hold_floor``. The GDS, the views and the sign-off then read that stage's layout.
+
+Settings that a block may add to release 1.0's, each read only when it is set: ``place_scan_enable_slew_margin``
+(placement repairs the scan enable's tree for slew with the enable freed from its constant, since the functional
+constraints hide its slews), ``groute_slew_margin`` (slew repair at global route with a margin) and
+``pdn_macro_m6`` (M6 straps over the macros, joined to the core's M7).
+
 Adding a block
 --------------
 
@@ -291,4 +314,4 @@ Adding a block
 Limits
 ------
 
-The equivalence job in ``tools/`` names ``hlt``'s top, clocks and scan ports, so equivalence serves ``hlt`` alone, as do CI and the own checks in ``scripts/``. The set-up holds the three SRAM macros of the chip, and a block with another macro adds it to ``flow/tech/make_tech.tcl``. The power grid's layer plan (M1 and M2 rails, M5 to M9 straps, pins on M9) and the cell names of the scan swap and clock-gate handling are those of ASAP7 and sit in the stages. ``flow/rc_layers.tcl`` was calibrated on ``hlt``'s routed layout, and the ring node reads it too until it is routed alone.
+The equivalence job in ``tools/`` names ``hlt``'s top, clocks and scan ports, so equivalence serves ``hlt`` and its grade alone, as do CI and the own checks in ``scripts/``. The set-up holds the three SRAM macros of the chip, and a block with another macro adds it to ``flow/tech/make_tech.tcl``. The power grid's layer plan (M1 and M2 rails, M5 to M9 straps, pins on M9) and the cell names of the scan swap and clock-gate handling are those of ASAP7 and sit in the stages. ``flow/rc_layers.tcl`` was calibrated on ``hlt``'s routed layout, and the ring node reads it too until it is routed alone. The 1.2 GHz grade reads its own values, ``blocks/hlt_1200/rc_layers.tcl``, fitted on its own routed layout.

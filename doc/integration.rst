@@ -90,7 +90,7 @@ The views are written in the functional mode only. ``scan_en`` has no arc, and t
 PHY connection
 --------------
 
-The PHY presents one aligned flit a cycle on ``phy_rx_flit`` with ``phy_rx_valid`` and cannot be stalled. It takes a transmit flit in every cycle in which ``phy_tx_valid`` is high and has no ready signal. The block sends at most 10 flits in any 11 cycles, which matches the link's 64 GB/s. The flit buses leave the block's south edge in the PHY's lane order: lane ``L`` carries bits ``32L+31`` to ``32L`` of both buses, lane 0 at the west end, and the receive and transmit bits of one lane stand together. The chip must route these buses to the PHY with no logic between.
+The PHY presents one aligned flit a cycle on ``phy_rx_flit`` with ``phy_rx_valid`` and cannot be stalled. It takes a transmit flit in every cycle in which ``phy_tx_valid`` is high and has no ready signal. The block sends at most one flit a nanosecond, which matches the link's 64 GB/s: 10 flits in any 11 cycles in release 1.1 and 5 in any 6 in the 1.2 GHz grade (*Interface of the host-link terminator*, "Grades"). The flit buses leave the block's south edge in the PHY's lane order: lane ``L`` carries bits ``32L+31`` to ``32L`` of both buses, lane 0 at the west end, and the receive and transmit bits of one lane stand together. The chip must route these buses to the PHY with no logic between.
 
 The receive port registers are fixed at their lanes in the four rows along the south edge before placement, each at the free site nearest its pin. They lie a median of 0.7 um and at most 1.0 um along the edge from their pins (``make port-registers``). The transmit port registers are left to the placer. Their median distance along the edge is 3.7 um, but those of the outer lanes at both ends are drawn toward the middle, up to 140 um from their pins. Their outputs meet the 590 ps budget at sign-off with 87.6 ps to spare at SS.
 
@@ -111,7 +111,7 @@ Link initialization
 
 Init flits bring the link up. A request has the *up* flag at 0 and is sent by a side whose link is down, and an answer has the flag at 1 and is sent by a side whose link is up. After a core reset the block sends requests until it receives an answer, and both sides then restart at sequence 0 with empty replay buffers. The block grants its full credit pools (36 command and 28 data flits) in its first sequenced flits.
 
-The block takes an answer only once its init guard has run out, 1,024 ``clk`` cycles (930 ns) after its link went down, and drops earlier answers. The guard keeps out answers to requests sent before the link went down, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles.
+The block takes an answer only once its init guard has run out, 1,024 ``clk`` cycles after its link went down (930 ns in release 1.1, 853 ns in the 1.2 GHz grade), and drops earlier answers. The guard keeps out answers to requests sent before the link went down, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles.
 
 The host's link layer must treat a request received while its link is up as a restart of the device: it restarts its sequence numbers, empties its replay buffer, drops its credits, abandons its outstanding commands and answers. The host can also restart its link alone, without a core reset of the block, by sending requests. The block then abandons every command it holds, waits for the controller to return the abandoned reads, and initializes again with its guard counted from the restart (*Interface of the host-link terminator*, "Initialization"). A controller that never returns a read keeps the link down.
 

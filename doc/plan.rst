@@ -389,3 +389,102 @@ Power feed
 
 The block is fed from the chip's bumps through its M9 straps. Each supply has a bump on every second M9 strap of its own net (43.2 um apart), in rows 21.6 um apart, with the VDD and VSS arrays offset by half a pitch in both directions, so each bump serves 933 um2 of the block. The sign-off drop analysis feeds each bump at five points along its 16 um pad. At the workload's power (about 110 mW at TT, 2.6 W/mm2) the static drop is then just under 3% on each rail; with rows 43.2 um apart it was 4.1%. About 1.4% arises between the macros' M4 power pins and M6, so a coarser bump array needs a stronger grid over the macros first.
 
+
+The 1.2 GHz grade
+-----------------
+
+The grade ``hlt_1200`` is release 1.1's block for the chip's DDR5-4800 bin, with the core clock at 1.2 GHz
+(833 ps). DDR5-4800 moves one 64-byte line every other cycle at that clock, 38.4 GB/s. The host link stays at
+one flit a nanosecond, so the grade sets the transmit pacing and states the init guard in time as the
+interface's "Grades" table gives. Everything else keeps its cycle behaviour: command latency, the counters'
+increment cycle, the alternation of the staging and reorder macros, the replay depth of 256 and the credit pools.
+
+Build
+~~~~~
+
+The grade's sources are release 1.1's patched copy with the patches in ``grade/hlt_1200``: the transmit link's
+pacing period as a parameter (``TX_PACE_CYCLES``, 6), the design description at 833 ps and the bench's link
+timing in nanoseconds. ``make grade-src`` writes the copy into ``build/hlt_1200/src``. The grade runs the flow's
+stage scripts with its own settings (``blocks/hlt_1200``), constraints (``constraints/hlt_1200_*.sdc``),
+technology set-up with LVT, RVT and SLVT (``build/hlt_1200/tech``) and build folder, through the ``grade-*``
+targets. Releases 1.0 and 1.1 are built from the same checkout and do not change.
+
+Footprint
+~~~~~~~~~
+
+The die, the ports, their pin shapes, edges and order, and the bump array stay as in release 1.1, so the grade
+replaces release 1.1 on the chip without a change to the floorplan, bump map or routing. The grade's floorplan
+stage builds the same outline and places the pins by release 1.0's pin script. The macros keep release 1.0's
+places. The grade's synthesized netlist fills the outline to 52.11%.
+
+Timing budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input and output delay
+     - Left inside at 833 ps
+   * - PHY receive and transmit
+     - 542 ps (65%, as the PHY's retiming stage scales with its clock)
+     - 264 ps less skew and derate
+   * - Controller, other functional ports
+     - 410 ps, the fabric's own logic and wires
+     - 396 ps
+   * - Ring
+     - 5 ns against ``ring_clk``
+     - 5 ns
+   * - Every port in ``shift``
+     - 5 ns against the 10 ns shift clock
+     - 5 ns
+
+Uncertainty stays 27 ps for setup and 8 ps for hold. The crossing between the clocks is bounded by one
+functional core period, 833 ps. The macro powers scale with the clock to 6.55, 5.45 and 2.18 mW.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+The grade closes 76 ps less than release 1.0 with the same logic. Synthesis maps with all three thresholds and
+gave 6.3% SLVT at 833 ps. Placement and the later repairs change thresholds by slack, and the routed grade stays
+far below the specification's 28% of SLVT. The receive port gate, whose enable comes straight from
+``phy_rx_valid`` and whose clock is about 200 ps ahead of the port budget's reference register, takes the SLVT
+clock gate, whose setup time is shorter.
+
+The binding class is the PHY inputs. Their registers sit at the pins and each input carries hold cells, because
+at FF the input data comes with the reference register's early clock against the port register's late one. The
+trial global route of the clock-tree stage, on which hold is repaired, reads the hold of these inputs 20 to
+25 ps worse than extraction does, so they get more delay than hold needs, at about three times its cost in
+setup at SS. An ECO stage after detailed routing (``flow/eco_input_holds.tcl``, ``routed_eco``) gives each hold
+cell on an input path under 15 ps of setup slack the next faster threshold of the same cell, which keeps its
+footprint and routing, as long as the path's hold slack at FF stays above 5 ps. The GDS and views are made from
+that stage.
+
+Stage margins at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage may write at most 8% of 833 ps, 66.6 ps, beyond the uncertainty. Release 1.0's placement settings
+wrote 70.5 ps at 833 ps. On the grade's first routed layout they read 23.4 ps pessimistic at the median on
+register paths and 11.2 ps on input paths, with the 95th percentile of optimism at +4.6 ps. The grade's
+placement therefore writes 24 ps of extra setup uncertainty (30 in release 1.0) and 13 ps more on input
+registers (25), with the wire values fitted on the grade's own routed layout, and keeps release 1.0's repair
+margin of 28 ps: 64.5 ps in all. The detailed-route stage repairs to 3 ps, and the global-route stage repairs
+slew with a 10% margin.
+
+Credit loop at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The credit pools were sized at 1.1 GHz for a credit loop of about 130 cycles. At 833 ps the host's 100 ns are
+120 cycles, so the loop is about 140 cycles, while the workload's flit rates in flits a cycle stay the same
+(0.25 command and 0.19 data flits). One loop then needs 35 command and 27 data credits of the 36 and 28 that the
+staging's 64 entries give, and bursts of the random workload find the host without credits more often. The
+workload run of the grade's bench reaches 37.60 GB/s, 97.9% of the channel, against the goal of 37.64 GB/s
+(98%). More staging would need larger macros, which the grade does not change. The miss is listed as pending.
+
+Power feed at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade draws about 119 mW at TT on the workload, against 110 mW for release 1.1, with the same bump array.
+The drop rose to 3.0% on VDD at the tag-map macro, which is fed from its M4 pins through M5 and M6. The grade's
+grid over the macros therefore has M5 straps of 0.216 um (0.12 um in release 1.0) and its own M6 straps every
+5.4 um, joined to the core's M7.

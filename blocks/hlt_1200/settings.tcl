@@ -25,14 +25,13 @@ set phy_lane_bits 32
 
 # power grid
 set pdn_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
-set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 set pdn_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
 set pdn_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set pdn_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
 set pdn_cut_pitch(M6) 0.078
 set pdn_cut_pitch(M8) 0.114
 set pdn_macro_m5 {width 0.216 spacing 0.072 pitch 2.16 offset 1.08}
-set pdn_macro_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
 set pdn_macro_halo 0.54
 
 # scan
