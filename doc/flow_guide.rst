@@ -300,8 +300,7 @@ cell in ``eco_vt_order``, which keeps its footprint and routing, while the path'
 
 Settings that a block may add to release 1.0's, each read only when it is set: ``place_scan_enable_slew_margin``
 (placement repairs the scan enable's tree for slew with the enable freed from its constant, since the functional
-constraints hide its slews), ``groute_slew_margin`` (slew repair at global route with a margin) and
-``pdn_macro_m6`` (M6 straps over the macros, joined to the core's M7).
+constraints hide its slews), ``groute_slew_margin`` (slew repair at global route with a margin).
 
 Adding a block
 --------------

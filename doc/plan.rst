@@ -486,5 +486,7 @@ Power feed at 1.2 GHz
 
 The grade draws about 119 mW at TT on the workload, against 110 mW for release 1.1, with the same bump array.
 The drop rose to 3.0% on VDD at the tag-map macro, which is fed from its M4 pins through M5 and M6. The grade's
-grid over the macros therefore has M5 straps of 0.216 um (0.12 um in release 1.0) and its own M6 straps every
-5.4 um, joined to the core's M7.
+grid therefore has M5 straps of 0.216 um over the macros (0.12 um in release 1.0) and the core's M6 straps every
+5.4 um (10.8 um), which cross the macros' M5 straps twice as often. An M6 grid of each macro's own was tried
+first: it cut the core's M6 over the macros, and four macros without an M7 strap above them were fed through a
+few lengthened straps (run *grade-closure*).

@@ -32,13 +32,6 @@ add_pdn_stripe -grid macros -layer M5 -width [dict get $strap width] -spacing [d
   -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-# A block may add M6 straps over its macros, joined to the core's M7, where its drop arises below M6.
-if {[info exists pdn_macro_m6]} {
-  set strap $pdn_macro_m6
-  add_pdn_stripe -grid macros -layer M6 -width [dict get $strap width] -spacing [dict get $strap spacing] \
-    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
-  add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $pdn_cut_pitch(M6)
-}
 
 pdngen
 check_power_grid -net VDD -floorplanning
