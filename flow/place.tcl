@@ -4,6 +4,29 @@ source flow/stage.tcl
 source flow/corners.tcl
 read_stage_corners gplace
 
+# buffers and inverters of the scan enable's tree
+proc scan_enable_tree {} {
+  global scan_enable_port
+  set cells {}
+  set nets [list [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend cells [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 # Clocks are ideal until the tree is built. The tree's skew and the derate on its latency are taken into the
 # setup uncertainty, and the clock gates, which sit higher in the tree than the registers they gate, see their
 # clock early. The tree stage reads the constraints again.
@@ -60,11 +83,13 @@ foreach name $fast_clock_gates {
 buffer_ports
 set_max_fanout $max_fanout [current_design]
 # The functional constraints hold the scan enable constant, and repair then sees no slew on its tree, which the
-# shift mode times. A block may free the enable for this repair and give it a slew margin, in percent.
+# shift mode times. A block may free the enable for this repair and give it a slew margin, in percent. Its tree
+# is then kept from setup repair, which would size it down for area.
 if {[info exists place_scan_enable_slew_margin]} {
   unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin $place_scan_enable_slew_margin
   set_case_analysis 0 [get_ports $scan_enable_port]
+  set_dont_touch [get_cells [scan_enable_tree]]
 } else {
   repair_design
 }
@@ -142,23 +167,7 @@ estimate_parasitics -global_routing
 # Setup repair after the tree removed buffers of the scan enable's tree, which func timing does not see, and
 # merged their loads past the fanout limit that the shift mode needs. The tree is kept as placed.
 if {$scan_enable_port ne ""} {
-  set scan_enable_buffers {}
-  set nets [list [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      lappend scan_enable_buffers [$inst getName]
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
+  set scan_enable_buffers [scan_enable_tree]
   set_dont_touch [get_cells $scan_enable_buffers]
   puts "$scan_enable_port tree: [llength $scan_enable_buffers] buffers kept"
 }
