@@ -14,6 +14,21 @@ hlt,setup_slack_ns,0.012027
 hlt,synth_cells,35007
 hlt,timed_endpoints,48834
 hlt,wire_length_um,540751
+hlt_1200,bench_cycles,8060
+hlt_1200,bench_dram_gbps,37.6
+hlt_1200,cell_area_um2,7590.44
+hlt_1200,core_area_um2,41280.4
+hlt_1200,die_area_um2,43161.1
+hlt_1200,excepted_endpoints,836
+hlt_1200,exceptions,10
+hlt_1200,hold_slack_ns,0.006373
+hlt_1200,max_delays_ns,0.833
+hlt_1200,period_ns,0.833
+hlt_1200,power_mw,118.927
+hlt_1200,setup_slack_ns,0.018069
+hlt_1200,synth_cells,35637
+hlt_1200,timed_endpoints,48902
+hlt_1200,wire_length_um,548380
 hlt_link_restarts,bench_cycles,7980
 hlt_link_restarts,bench_dram_gbps,34.88
 hlt_link_restarts,cell_area_um2,7509.18
