@@ -152,6 +152,21 @@ Each later layout was tested against the committed values by the RC correlation 
      - second fit
      - M7 capacitance +1.2%
      - pass
+   * - *grade-trial*
+     - the 1.2 GHz grade's first routed layout, commit 7bb7881
+     - second fit (release 1.0's)
+     - M6 capacitance +2.1%
+     - pass
+   * - *grade-h*
+     - the 1.2 GHz grade's final layout, commit bc994cb
+     - the grade's own fit, taken on the layout of *grade-a*
+     - M6 capacitance -2.8%
+     - pass
+
+The 1.2 GHz grade reads its own values (``blocks/hlt_1200/rc_layers.tcl``). Release 1.0's values were tested on
+the grade's first routed layout before any refit and read within 2.1% on every layer. The grade's values were
+then fitted on its second routed layout (*grade-a*, with the SLVT receive port gate) and tested on its final
+layout (*grade-h*), within 2.8%. Both fits use this block's own extraction.
 
 Spread between layouts
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -182,3 +182,63 @@ Figures that rest on estimates
 * The SRAM macros have typical-only timing views. Their arcs carry a 10% derate at every corner, twice that of the cells, so every path through a macro is an estimate.
 * The power and the drop take each macro's power from its Liberty view and the specification's figures (6 mW for each 256x128 macro, 5 mW for each 64x256 and 2 mW for the 256x34), not from a model of the macro itself.
 * The power figure leaves out glitch power, because the workload's activity comes from a simulation without cell delays.
+
+The 1.2 GHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 is the grade ``hlt_1200``: release 1.1's function at 833 ps, laid out anew in release 1.1's
+footprint. Its die, pins, pin shapes, their edges and order are release 1.1's, which sign-off's ``frozen`` check
+holds against release 1.1's routed layout, so a chip floorplan, bump map and routing made for release 1.1 take it
+as it is. Its views are in ``views/2.0/``. The figures below are from run *signoff-grade-2*, the whole sign-off of
+the grade with ``--record``, and hold for the release run too, which rebuilt the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - ``clk`` in ``func``
+     - 909 ps
+     - 833 ps
+   * - PHY input and output delay
+     - 590 ps
+     - 542 ps (65% of the period)
+   * - Controller and other functional ports
+     - 410 ps
+     - 410 ps
+   * - Ring, and every port in ``shift``
+     - 5 ns
+     - 5 ns
+   * - Transmit pacing
+     - at most 10 flits in any 11 cycles
+     - at most 5 flits in any 6 cycles
+   * - Init guard
+     - 1,024 cycles, 930 ns
+     - 1,024 cycles, 853 ns
+   * - Mean arrival of ``clk`` at the registers, SS and FF
+     - 298.9 and 184.8 ps
+     - 297.2 and 184.2 ps
+   * - Mean arrival of ``ring_clk``, SS and FF
+     - 73.9 and 43.1 ps
+     - 70.9 and 42.3 ps
+   * - Clock skew, largest clock-pin slew at TT
+     - 28.8 ps, 32.7 ps
+     - 29.7 ps, 33.0 ps
+   * - Port registers of ``clk`` from their mean arrival, SS
+     - 18.4 ps (window 45.5 ps)
+     - 17.0 ps (window 41.7 ps)
+   * - Power of the workload at TT, macros by the specification's figures
+     - 109.7 mW
+     - 118.9 mW, of which the macros 102.8 mW at 6.55, 5.45 and 2.18 mW each
+   * - Static drop, VDD and VSS
+     - 2.76% and 2.73%
+     - 1.69% and 1.72%
+   * - Thresholds of the standard cells
+     - LVT and RVT
+     - LVT, RVT and SLVT (at most 28% SLVT; see *Release notes, hlt 2.0*)
+
+The grade's scan has the same 16 core chains and the ring chain, with 670 flops in each core chain and 115 in the
+ring chain, but the order of flops in every chain is the grade's own, so test patterns must be generated from the
+grade's netlist. The ring, the resets, the link bring-up and the register map are release 1.1's. The link round
+trip, including the host's time to answer a request, must be shorter than the guard, 853 ns at this grade.

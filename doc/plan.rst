@@ -468,7 +468,7 @@ wrote 70.5 ps at 833 ps. On the grade's first routed layout they read 23.4 ps pe
 register paths and 11.2 ps on input paths, with the 95th percentile of optimism at +4.6 ps. The grade's
 placement therefore writes 24 ps of extra setup uncertainty (30 in release 1.0) and 13 ps more on input
 registers (25), with the wire values fitted on the grade's own routed layout, and keeps release 1.0's repair
-margin of 28 ps: 64.5 ps in all. The detailed-route stage repairs to 3 ps, and the global-route stage repairs
+margin of 28 ps: 64.5 ps in all, and 65.5 ps with the 1 ps by which its clock-gate advance of 95 ps exceeded the routed tree's median in run *signoff-grade-2*. Its 95th percentile of optimism there was +6.7 ps. The detailed-route stage repairs to 3 ps, and the global-route stage repairs
 slew with a 10% margin.
 
 Credit loop at 1.2 GHz

@@ -1,9 +1,9 @@
-Runs grade-a to grade-f: timing, hold and power closure of the 1.2 GHz grade
+Runs grade-a to grade-h: timing, hold and power closure of the 1.2 GHz grade
 =============================================================================
 
 After the trial (*grade-trial*) the grade missed by 7.4 ps at the receive port gate's enable, its PHY inputs
 carried more hold delay than hold needed, and the placement stage wrote more than the 66.6 ps that 8% of 833 ps
-allows. Six runs followed, each from placement to detailed routing, judged on the flow's own extracted timing,
+allows. Eight runs followed, each from placement to detailed routing, judged on the flow's own extracted timing,
 the stage-margin check and partial sign-off runs. Figures are the flow's own after extraction unless marked.
 
 .. list-table::
@@ -52,7 +52,18 @@ the stage-margin check and partial sign-off runs. Figures are the flow's own aft
      - Wider M5 and new M6 straps over the macros; the ECO stage after detailed routing
      - -9.2, +6.1 after the ECO
      - +2.6
-     - First whole sign-off of the grade (*signoff-grade-1*)
+     - Whole sign-off *signoff-grade-1*: 27 passed; drop 25.2% (VDD) and 29.8% (VSS) at four macros; 24 pins of
+       the scan enable's tree up to 339 ps
+   * - grade-g
+     - The macros' own M6 straps removed; the core's M6 straps every 5.4 um (10.8 um)
+     - +0.3, +9.1 after the ECO
+     - +6.3
+     - Drop 1.69% (VDD) and 1.72% (VSS) at sign-off (``--only power,ir``)
+   * - grade-h
+     - Scan enable's tree kept from setup repair once repaired for slew
+     - +0.6, +15.6 after the ECO
+     - +6.9
+     - Whole sign-off *signoff-grade-2* with ``--record``: 29 passed, throughput goal open; every own check passes
 
 Receive port gate
 -----------------
@@ -105,4 +116,51 @@ VDD read 3.002% at the tag-map macro, whose drop arises between its M4 pins and 
 the M5 straps over the macros from 0.12 to 0.216 um and adds M6 straps every 5.4 um over each macro, joined to
 the core's M7 (``pdn_macro_m5``, ``pdn_macro_m6`` in the grade's settings).
 
-The result of the whole sign-off of *grade-f* follows in *signoff-grade-1*.
+The first attempt at it, in *grade-f*, gave each macro an M6 grid of its own, joined to the core's M7. The
+whole sign-off then read 25.2% on VDD and 29.8% on VSS at the reorder, replay and tag-map macros that have no M7
+strap above them. A macro grid's M6 cuts the core's M6 over its macro, and those four macros were left with
+their M6 joined to the rest through a few straps that the grid generator lengthened. *grade-g* keeps the wider
+M5 straps, drops the macros' own M6 and makes the core's M6 straps twice as dense (5.4 um), so that they run
+across every macro. The drop fell to 1.69% on VDD and 1.72% on VSS:
+
+::
+
+  PASS  ir           2 of 2 items passed, 1271 s
+  drop/VDD: 1.69 % (at most 3), 11.8 mV at u_rob.g_macro[1].u_sram.u_macro (236.564, 73.776)
+  drop/VSS: 1.721 % (at most 3), 12 mV at u_cmd.u_tag_map.u_ram.u_macro (17.425, 73.728)
+
+Scan enable's tree, second step
+-------------------------------
+
+*signoff-grade-1* still found 24 pins up to 339 ps in the scan enable's tree: setup repair at placement, which
+sizes all cells together for slack and area, had sized an inverter of the tree down, since functional timing sees
+no slew on it. The tree is now kept from setup repair as soon as its slew repair is done (*grade-h*), and the
+electrical check passes (13 of 13).
+
+Sign-off of grade-h
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - *signoff-grade-2*
+   * - Setup slack at SS, func and shift
+     - +18.1 ps (``phy_rx_flit[317]``), +176.1 ps
+   * - Hold slack at FF and SS
+     - +6.4 ps, +24.9 ps (``ring_rst_n`` into its first register)
+   * - Clock skew, port registers from their mean, clock-pin slew at TT
+     - 29.7 ps, 17.0 ps (window 41.7 ps), 33.0 ps
+   * - Power of the workload at TT, drop VDD and VSS
+     - 118.9 mW, 1.69% and 1.72%
+   * - Standard-cell area, SLVT share
+     - 7,590 um2, 5.5% (own check)
+   * - Stage margins written beyond the uncertainty, 95th percentile of optimism
+     - placement 65.5 ps (+6.7 ps), clock tree 62.5 ps (-39.1 ps), global route 18.3 ps (-10.8 ps)
+   * - Wire values fitted on *grade-a*, tested on *grade-h*
+     - every layer within 2.8% (M6 capacitance -2.8%)
+
+The verdict was SIGNOFF OPEN: 29 checks passed and the goals check holds the throughput goal open
+(37.60 GB/s against 37.64, listed in ``signoff/pending`` with its cause; *Specification of the host-link
+terminator*, "Credit loop at 1.2 GHz"). Placement's stage writes 65.5 ps, 1 ps of it the clock gates' advance of
+95 ps against the routed tree's measured median of 94.0 ps.

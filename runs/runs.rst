@@ -306,3 +306,102 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      -
+   * - grade-trial
+     - 7bb7881, release 1.0's settings on the grade
+     - detailed route
+     - -7.4
+     - -7.4
+     - +3.4
+     - 0
+     - 0
+     - -
+   * - grade-a
+     - abe4080's fast clock gate alone
+     - detailed route
+     - +0.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - -
+   * - grade-b
+     - abe4080
+     - detailed route
+     - 0.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - -
+   * - grade-c
+     - abe4080 with the PHY receive inputs out of placement's hold model, not committed
+     - detailed route
+     - +0.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - -
+   * - grade-d
+     - abe4080 with an early-input model of 20 ps and hold margins of -10 ps, not committed
+     - detailed route
+     - +15.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - -
+   * - grade-e
+     - b47fb34 without the grid change
+     - detailed route
+     - -3.6
+     - -16.1
+     - +4.7
+     - 0
+     - 0
+     - -
+   * - grade-f
+     - b47fb34
+     - ECO stage after detailed route
+     - +6.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 22,365
+   * - signoff-grade-1
+     - b47fb34, whole sign-off
+     - sign-off (fails on drop, slew and the missing record)
+     - +6.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 22,365
+   * - grade-g
+     - 5c6f484
+     - ECO stage after detailed route
+     - +9.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - -
+   * - grade-h
+     - bc994cb
+     - ECO stage after detailed route
+     - +15.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 22,473
+   * - signoff-grade-2
+     - bc994cb, whole sign-off with --record
+     - sign-off (OPEN: throughput goal)
+     - +18.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 22,473

@@ -1,0 +1,80 @@
+Release notes, hlt 2.0
+======================
+
+Release 2.0 of the host-link terminator is the 1.2 GHz grade ``hlt_1200`` for the chip's DDR5-4800 bin: release
+1.1's function at a core clock of 833 ps, laid out anew in release 1.1's footprint. It is pin-compatible with
+release 1.1. Its layout is built from a clean checkout by ``make signoff``, which builds releases 1.0, 1.1 and 2.0
+and judges each with its own sign-off configuration and the project's own checks (run *release-2.0*). The grade
+is not signed off: its throughput goal stays open, 37.60 GB/s against 37.64 GB/s (see "Open item").
+
+For the integrator
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 against release 1.1
+   * - Ports, pin shapes, edges, pin order, outline, bump array
+     - unchanged; sign-off's ``frozen`` check holds ports, pins, pin order and outline against release 1.1's routed
+       layout. A chip floorplan, bump map and routing made for release 1.1 take release 2.0 as it is
+   * - Core clock
+     - 833 ps in ``func`` (909 ps); 10 ns in ``shift`` as before
+   * - Transmit pacing
+     - at most 5 flits in any 6 cycles, one flit a nanosecond, the rate of the 16-lane, 32 Gb/s link (10 in 11
+       at 1.1 GHz) (*Interface of the host-link terminator*, "Grades" and "Pacing")
+   * - Init guard
+     - 1,024 cycles as before, which is 853 ns at 833 ps (930 ns). The link round trip, including the host's time
+       to answer, must stay below it
+   * - Port budgets
+     - PHY 542 ps (65% of the period, was 590 ps); controller and other functional ports 410 ps as before; ring
+       and shift 5 ns
+   * - Timing views
+     - ``views/2.0/``: abstract, Liberty at SS, TT and FF written at 833 ps, each corner in a session of its own,
+       and the constraints of both modes
+   * - Power and drop
+     - 118.9 mW at TT on the workload (109.7 mW), of which 102.8 mW are the macros at the specification's figures
+       scaled with the clock (6.55, 5.45 and 2.18 mW); static drop 1.69% on VDD and 1.72% on VSS (2.76% and
+       2.73%), with the same bump array. The core's M6 straps are twice as dense, and the M5 straps over the
+       macros wider
+   * - Thresholds
+     - LVT, RVT and SLVT; SLVT is a small share of the cells (the own check's figure is in the table below)
+       against the specification's 28%. Release 1.1 has no SLVT
+   * - Scan
+     - 16 core chains of 670 flops and the ring chain of 115; the order of flops is the grade's own, so test
+       patterns must come from release 2.0's netlist
+   * - Clock
+     - mean arrival at the registers 297.2 ps at SS and 184.2 ps at FF; skew 29.7 ps; largest clock-pin slew
+       33.0 ps at TT
+   * - Function
+     - release 1.1's, LINK_RESTARTS included; command latency, counter increments and the alternation of the
+       macros keep their cycles
+
+Contents of the hand-off
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+     - Identified by
+   * - Abstract (LEF), Liberty at SS, TT and FF, constraints of both modes
+     - ``views/2.0/``
+     - committed; the grade's ``rebuilt`` check proves each equal to the one built from its layout
+   * - GDS
+     - ``build/hlt_1200/gds/hlt.gds``, built by ``make``
+     - sha256 ``b88e72216178bebf6c7529a35ef5f5d50db316ab1e844d869f11edcca2df2c2d``
+   * - Parasitics (SPEF)
+     - ``build/hlt_1200/views/hlt.spef``, built by ``make``
+     - 49,818 nets, total capacitance 99.708629 pF, digest of the nets' capacitances
+       ``a935af40b99ca06ea6212bd7f85935d98611df99a2b703ccb77ccc5bf09b1f88``
+   * - Routed netlist
+     - ``build/hlt_1200/views/hlt.v``, built by ``make``
+     - written from the layout of the ECO stage after detailed routing
+   * - The grade
+     - ``grade/hlt_1200`` (RTL, design-description and testbench patches), ``blocks/hlt_1200``,
+       ``constraints/hlt_1200_*.sdc``, ``signoff/hlt_1200.toml``
+     - this commit
+
+Releases 1.0 and 1.1 stay in ``views/`` and ``views/1.1/`` and rebuild byte for byte from the same checkout.
