@@ -240,8 +240,8 @@ The plan of the 1.2 GHz grade (``hlt_1200``) was read against the requirements, 
    * - G2
      - 8% of 833 ps is 66.6 ps. Release 1.0's placement stage writes 70.5 ps at 833 ps, and cutting 3.9 ps from its margin moves the 95th percentile of its optimism from +14.0 to about +17.9 ps, over the 15 ps bound.
      - Serious
-     - The placement estimate gains accuracy on the grade's layout first: its extra uncertainty on register and input paths set to what the grade's first routed layout measured, and its wire values fitted on the grade's layout. It then writes 64.5 ps.
-     - Stage-margin check on the grade's stages (runs *grade-trial* and *grade-closure*)
+     - The placement estimate gains accuracy on the grade's layout first: its extra uncertainty on register and input paths set to what the grade's first routed layout measured, and its wire values fitted on the grade's layout. It then writes 65.5 ps, and its 95th percentile of optimism is +6.7 ps (run *signoff-grade-2*).
+     - Stage-margin check on the grade's stages (runs *grade-trial*, *grade-closure* and *release-2.0*)
    * - G3
      - The draft limits gave the controller and other functional ports 45% of 833 ps, 376 ps. The fabric's 410 ps are its own logic and wires, so a path signed off at 376 ps misses by 34 ps at the chip.
      - Serious
