@@ -137,6 +137,29 @@ sizes all cells together for slack and area, had sized an inverter of the tree d
 no slew on it. The tree is now kept from setup repair as soon as its slew repair is done (*grade-h*), and the
 electrical check passes (13 of 13).
 
+Port registers
+--------------
+
+The receive port registers stand at their pins as in release 1.0 (median 0.7 um along the edge, at most 1.0 um).
+The transmit port registers were not held to their lanes, since the PHY outputs never bound: their worst output
+setup at sign-off is +65.2 ps. ``make port-registers`` on the final layout of each release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transmit port registers, distance from the pin along the edge
+     - Median
+     - 95th percentile
+     - Maximum
+   * - Release 1.1
+     - 3.7 um
+     - 121.3 um
+     - 139.8 um
+   * - Release 2.0 (*grade-h*)
+     - 3.0 um
+     - 117.7 um
+     - 138.2 um
+
 Sign-off of grade-h
 -------------------
 

@@ -135,7 +135,7 @@ stage-margins-bad:
 	  --gates tests/cases/stage_margins/clock_gates.txt,'place optimistic' 'cts setup pessimism 103.6 ps' 'place setup pessimism 96.6 ps')
 
 # reports for the run records: hold buffers by class and by the stage that inserted them, the receive port
-# registers' distance from their pins, and a picture of the south edge
+# and transmit port registers' distance from their pins, and a picture of the south edge
 CENSUS_STAGES = $(foreach stage,place cts groute droute,$(stage)=$(CHECK_LAYOUT_DIR)/$(stage)/hlt.def)
 
 hold-census:
@@ -144,6 +144,7 @@ hold-census:
 
 port-registers:
 	python3 scripts/port_registers.py $(FINAL_DEF)
+	python3 scripts/port_registers.py $(FINAL_DEF) --port phy_tx_flit --register 'u_tx_link\.phy_tx_flit\\\[(\d+)\\\]\$$_DFF_P_'
 
 south-edge-picture:
 	@mkdir -p $(CHECK_DIR)
