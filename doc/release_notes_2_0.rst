@@ -4,8 +4,11 @@ Release notes, hlt 2.0
 Release 2.0 of the host-link terminator is the 1.2 GHz grade ``hlt_1200`` for the chip's DDR5-4800 bin: release
 1.1's function at a core clock of 833 ps, laid out anew in release 1.1's footprint. It is pin-compatible with
 release 1.1. Its layout is built from a clean checkout by ``make signoff``, which builds releases 1.0, 1.1 and 2.0
-and judges each with its own sign-off configuration and the project's own checks (run *release-2.0*). The grade
-is not signed off: its throughput goal stays open, 37.60 GB/s against 37.64 GB/s (see "Open item").
+and judges each with its own sign-off configuration and the project's own checks (run *release-2.0*). The release
+run, from a clean checkout of commit fd35920, rebuilt the layout of run *signoff-grade-2* byte for byte. The
+grade passed 30 checks of the sign-off under the release bars, the frozen check against release 1.1 among them,
+and every one of the project's own checks, and failed on one item: the throughput goal, 37.60 GB/s against
+37.64 GB/s, which stands open (see "Open item"). The grade is not signed off.
 
 For the integrator
 ------------------
@@ -38,8 +41,8 @@ For the integrator
        2.73%), with the same bump array. The core's M6 straps are twice as dense, and the M5 straps over the
        macros wider
    * - Thresholds
-     - LVT, RVT and SLVT; SLVT is a small share of the cells (the own check's figure is in the table below)
-       against the specification's 28%. Release 1.1 has no SLVT
+     - LVT, RVT and SLVT: 5.5% SLVT, 16.9% LVT and 77.6% RVT of 47,280 cells, against the specification's 28% of
+       SLVT. Release 1.1 has no SLVT
    * - Scan
      - 16 core chains of 670 flops and the ring chain of 115; the order of flops is the grade's own, so test
        patterns must come from release 2.0's netlist
@@ -78,3 +81,61 @@ Contents of the hand-off
      - this commit
 
 Releases 1.0 and 1.1 stay in ``views/`` and ``views/1.1/`` and rebuild byte for byte from the same checkout.
+
+Figures of runs *signoff-grade-2* and *release-2.0*
+----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (909 ps)
+     - Release 2.0 (833 ps)
+   * - Setup slack at SS, func and shift
+     - +12.1 and +139.4 ps
+     - +18.1 and +176.1 ps
+   * - Hold slack at FF and SS
+     - +3.8 and +12.9 ps
+     - +6.4 and +24.9 ps
+   * - Static drop, VDD and VSS
+     - 2.76% and 2.73%
+     - 1.69% and 1.72%
+   * - Power of the workload at TT
+     - 109.7 mW
+     - 118.9 mW
+   * - Standard cell area, placed cells, hold buffers
+     - 7,509 um2, 45,837, 4,440
+     - 7,590 um2, 47,280, 5,001
+   * - Throughput of the workload
+     - 34.88 GB/s (goal 34.5)
+     - 37.60 GB/s (goal 37.64, open)
+   * - Router violations, DRC, LVS
+     - 0; pass; pass
+     - 0; pass; pass
+
+The worst setup path of the grade is a PHY input into its port register; the worst hold path is ``ring_rst_n``
+into its first register at FF.
+
+Open item
+---------
+
+The workload run of the grade's bench reaches 37.60 GB/s against the goal of 37.64 GB/s, 98% of the channel's
+38.4 GB/s. The staging's 36 command and 28 data credits were sized at 1.1 GHz for a credit loop of about 130
+cycles. At 833 ps the host's 100 ns round trip is 120 cycles, the loop about 140, and one loop needs 35 command
+and 27 data credits at the workload's rates, so the random workload's bursts find the host without credits more
+often (*Specification of the host-link terminator*, "Credit loop at 1.2 GHz"). The grade keeps release 1.1's
+function, credit pools and staging macros, and no change of the layout moves the figure. A host whose link round
+trip is shorter sees more throughput: in a copy of the bench outside the repository, 92 ns gave 38.11 GB/s.
+
+Known weaknesses
+----------------
+
+The weaknesses of releases 1.0 and 1.1 stand where they concern the function and the flow. Release 2.0 adds
+these:
+
+* Its PHY inputs carry more hold delay than extraction says they need, because the tree stage repairs hold on a
+  trial global route that reads their hold 20 to 25 ps worse. An ECO stage after routing gives those hold cells a
+  faster threshold in the same footprint, which recovers setup; the cells stay.
+* The transmit port registers are not held to their lanes (median 3.0 um from their pins along the edge, at most
+  138 um); the PHY outputs have +65 ps of output setup.
+* The grade's wire values were fitted on its second routed layout and tested on its final one only.

@@ -405,3 +405,12 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 22,473
+   * - release-2.0
+     - fd35920, clean checkout, make signoff with the release bars for all three levels
+     - sign-off of releases 1.0 and 1.1 (PASS) and the grade (FAIL on the open throughput goal)
+     - +18.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 22,473
