@@ -109,3 +109,4 @@ signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views
 -include scripts/tech_checks.mk
 -include eco/eco.mk
 -include grade/grade.mk
+-include grade/diag/diag.mk
