@@ -414,3 +414,21 @@ routing. Area is the standard cells, taps and macros placed.
      - 0
      - 0
      - 22,473
+   * - measure-grade
+     - 6b8a362, make diag-grade, ``+test=workload`` with seeds 1 to 6 at 0.833 ns and the credit-loop bench patch
+     - RTL bench, workload run only (``dram_gbps`` 37.37 to 38.21, see *credit-loop*)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - measure-reference
+     - 6b8a362, make diag-reference, release 1.1's RTL with the grade's bench and the credit-loop bench patch, seed 1 at 0.909 ns
+     - RTL bench, workload run only (``dram_gbps`` 34.88, see *credit-loop*)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,0 +1,198 @@
+Credit loop of the 1.2 GHz grade
+================================
+
+The workload run of the grade's bench was measured with a diagnostic bench patch (``grade/diag/tb.patch``), which adds ``DIAG`` lines to the log and leaves the traffic, the random draws and the checks as they are. Over the throughput window it counts the host's transmit opportunities in which a command or data flit was ready but had no credit of its kind, and the stall episodes. A command flit counts only where no full data flit with credit would have gone ahead of it. It also counts the empty transfer slots (half the window's cycles less the transfers). It follows every credit that the host used in the window around the loop, by cycle, from the host to the receive pins, into staging or register 4, to the command layer's take, to ``credit_return``, into the header of a new flit (``send_new``), to the transmit pins and back to the host's count. On commit 6b8a362, ``make diag-grade`` applied the patch to a copy of the grade's sources in ``build/diag/hlt_1200`` and ran seeds 1 to 6 at 0.833 ns in Verilator (run *measure-grade*). ``make diag-reference`` ran release 1.1's RTL with the grade's bench at 0.909 ns, seed 1 (run *measure-reference*). Both write ``table.txt`` beside the logs. With seeds 1 and 2 the grade's logs equal those of the unpatched bench apart from the ``DIAG`` lines, with ``dram_gbps`` at 37.60 and 37.67.
+
+Results
+-------
+
+.. list-table:: Throughput and host stalls in the window of 3,300 cycles
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - ``dram_gbps``
+     - Transfers
+     - Empty slots
+     - Command stall cycles (episodes)
+     - Data stall cycles (episodes)
+     - Command and data flits sent
+   * - *measure-grade*
+     - 1
+     - 37.60
+     - 1,615
+     - 35
+     - 1,324 (520)
+     - 776 (215)
+     - 833, 656
+   * - *measure-grade*
+     - 2
+     - 37.67
+     - 1,618
+     - 32
+     - 1,334 (517)
+     - 940 (267)
+     - 815, 652
+   * - *measure-grade*
+     - 3
+     - 38.09
+     - 1,636
+     - 14
+     - 1,340 (494)
+     - 553 (148)
+     - 827, 634
+   * - *measure-grade*
+     - 4
+     - 37.37
+     - 1,605
+     - 45
+     - 1,366 (523)
+     - 1,019 (268)
+     - 807, 635
+   * - *measure-grade*
+     - 5
+     - 37.67
+     - 1,618
+     - 32
+     - 1,341 (537)
+     - 1,054 (305)
+     - 806, 654
+   * - *measure-grade*
+     - 6
+     - 38.21
+     - 1,641
+     - 9
+     - 1,348 (508)
+     - 509 (141)
+     - 836, 620
+   * - *measure-reference*
+     - 1
+     - 34.88
+     - 1,635
+     - 15
+     - 1,487 (618)
+     - 844 (239)
+     - 880, 697
+
+The loop's parts are means in cycles over the credits used in the window (806 to 880 command and 620 to 697 data credits a run). Host to pin, pin to staging, take to credit pulse, transmit to pin and the host's own part were the same for every credit of a run. Their sum with the link's round trip is the loop less the time in staging and the wait for a header.
+
+.. list-table:: Credit loop in cycles, mean over the credits used in the window
+   :header-rows: 1
+
+   * - Part
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Seed 5
+     - Seed 6
+     - Reference
+   * - Host to pin
+     - 59
+     - 59
+     - 59
+     - 59
+     - 59
+     - 59
+     - 54
+   * - Pin to staging
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - Command flit in staging and register 4
+     - 14.81
+     - 17.90
+     - 14.85
+     - 18.66
+     - 19.92
+     - 14.46
+     - 17.15
+   * - Data flit in staging and register 4
+     - 4.03
+     - 4.72
+     - 4.35
+     - 6.72
+     - 4.49
+     - 5.43
+     - 6.14
+   * - Take to credit pulse
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - Due counter to header, command
+     - 1.17
+     - 1.20
+     - 1.21
+     - 1.17
+     - 1.19
+     - 1.19
+     - 1.07
+   * - Due counter to header, data
+     - 1.17
+     - 1.17
+     - 1.18
+     - 1.18
+     - 1.18
+     - 1.15
+     - 1.09
+   * - Transmit pipeline to pin
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+   * - Host's own
+     - 61
+     - 61
+     - 61
+     - 61
+     - 61
+     - 61
+     - 56
+   * - Command loop
+     - 141.98
+     - 145.10
+     - 142.06
+     - 145.83
+     - 147.11
+     - 141.65
+     - 134.22
+   * - Data loop
+     - 131.20
+     - 131.89
+     - 131.53
+     - 133.90
+     - 131.66
+     - 132.59
+     - 123.23
+
+Over the six seeds the longest loops were 196 cycles for a command credit and 177 for a data credit, with up to 69 and 50 cycles in staging (172 and 163, with 55 and 46, in the reference). The bookkeeping of every run closed with no mismatch, and every credit used in the window had returned to the host before the run ended. The table script was seen to fail (exit 1) on copies of the seed 1 log with the line of the command loop's due counter removed, with a value made unreadable, and with ``BENCH PASS`` replaced by a failure.
+
+Reading
+-------
+
+Host to pin and the host's own part are the link's round trip, 120 cycles at 0.833 ns and 110 at 0.909 ns. The block's own parts are pin to staging, the time in staging, take to credit pulse, due counter to header and transmit to pin. Without the time in staging they take 7.2 cycles at 0.833 ns and 7.1 at 0.909 ns, and the credits wait at most 2 cycles for a header, because an empty command flit carries them when nothing else is ready. The loop less staging is therefore 127 cycles at 0.833 ns against 117 at 0.909 ns, and the link accounts for 10 of the 10.1 cycles between them.
+
+At 0.25 command flits a cycle the 36 command credits cover 144 cycles, and at 0.19 data flits a cycle the 28 data credits cover 147. The fixed loop of 127 cycles holds 32 command and 24 data credits, so about 4 command flits (17 cycles of channel work) and 4 data flits (20 cycles) are left to absorb bursts, against 7 and 6 at 0.909 ns. The host holds a command credit for 0.3 to 0.4 cycles before it uses it and a data credit for 9 to 16, so every command credit is in the loop and the command flit rate is the pool over the loop (36 over 142 cycles is 0.254, and seed 1 sent 0.252 a cycle). A command loop of more than 144 cycles therefore sends fewer than the 825 command flits that 1,650 slots need. That was the case in seeds 2, 4 and 5, whose loops of 145 to 147 cycles sent 806 to 815 flits.
+
+The host was without command credit in about half of its opportunities in every run, the reference included, because the workload always has a command flit ready. These stalls are the host's normal state and do not separate the runs. The data stalls do. The runs with the most data stall cycles (940 to 1,054 in seeds 2, 4 and 5) lost 32 to 45 slots and had the longest command flit times in staging (17.9 to 19.9 cycles), and the two with the fewest (seeds 3 and 6, 553 and 509) lost 14 and 9. This fits writes that wait in the command layer for lines whose data flits are held at the host, with the command flits behind them waiting in staging, so that the command loop grows while the command pool is already all in flight. Seed 1 lies between, with 776 data stall cycles and 35 empty slots from 833 command flits. The diagnostic does not tie each empty slot to its cause, and the host's order of data and command flits was not varied.
+
+Not run
+~~~~~~~
+
+Only the workload run was measured, in Verilator, on the RTL. The reference was run with seed 1 alone. No change to the pools, the staging or the host was tried.
+
+Attempts
+--------
+
+None yet.
