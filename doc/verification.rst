@@ -462,6 +462,243 @@ Not run
 * Coverage and mutants of the grade's bench on release 1.1's RTL.
 * ``tb/run.sh`` gives every run ``+period_ns=0.909``, and the patch leaves it as it is. In the grade's copy it therefore runs the grade's RTL at the wrong clock, where the check of requests while the link is down fails. The grade's bench is run by sign-off, which applies the design description's period, or in the simulator with ``+period_ns=0.833``.
 
+Credit pools of release 2.1
+---------------------------
+
+Release 2.1 grants 37 command and 29 data credits after link-up, and with these pools the first flit beyond a
+pool is dropped (*Interface of the host-link terminator*, "Grades" and "Credits"). Its bench is the patch
+``grade/hlt_1200_pools/tb.patch`` on the grade's bench, which ``make pools-src`` applies with the RTL patch in
+its own copy. The pools are run options, ``+cmd_pool`` and ``+data_pool``, read at the start of a run like
+``+period_ns``. Release 2.1's design description gives every run ``+cmd_pool=37 +data_pool=29``. Releases 1.1
+and 2.0 give none and run at the default pools of 36 and 28, where the bench sends the same flits and expects
+the same results as the grade's bench.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Grade bench
+     - Pools patch
+     - Reason
+   * - Credit pools
+     - Constants of 36 command and 28 data credits
+     - Set from ``+cmd_pool`` and ``+data_pool``, 36 and 28 when not given
+     - The pools are a value of the grade, and one bench checks releases 1.1, 2.0 and 2.1
+   * - Pool values (new check)
+     -
+     - A pool that is neither its ring's depth (36 command and 28 data entries) nor one more ends the run with ``BENCH FAIL`` at time 0
+     - The staging run's expectation is defined for room for one flit beyond the pool or for none
+   * - Flits beyond the pool in ``+test=staging``
+     - The first is stored and issued, and the second is dropped. PROTOCOL_ERRORS is 1 and one credit never returns
+     - The room beyond the pool is the command ring's depth plus one, less the command pool. With room for one the phase is unchanged. With no room both flits are dropped, PROTOCOL_ERRORS is 2 and two credits never return
+     - Each kind holds one flit more than its ring's depth, in register 4, and release 2.1's pools include that flit
+   * - Flits due to be dropped, in the reference model
+     - One sequence number
+     - A queue of sequence numbers
+     - The second flit beyond the pool is sent two cycles after the first, before the first reaches the block
+
+The room is derived from the command pool and the ring's depth, not from the clock, so the patched bench at
+0.833 ns with the default pools still expects release 2.0's rule. Every other check that counts against the
+pools follows the options with no change of its own: credits granted against the pools plus the flits
+accepted, the grant of at least ``min(7k, pool)`` in the first ``k`` flits, the host's credits never above
+the pools and back at the full pools when traffic has drained, the wait for the full grant at link-up, the
+opening of the throughput window at the first credit beyond the pools, and the count of flits held in the
+block before the first restart of ``+test=reset_twice``. The figures 36 and 28 in "Checks" are the default
+pools.
+
+Results
+~~~~~~~
+
+The sign-off runs used copies of the sign-off configuration of each release whose design description names
+the patched bench. For release 2.1 it was written by ``make pools-src`` in a build folder of its own. The
+thirty-six runs are the twelve of *pools-function-1*, *pools-function-3* and *pools-function-5*. Runs
+*pools-function-4* and *pools-function-6* are the grade's bench without the patch, as the reference for the
+logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, clock and pools
+     - Checks
+     - Result
+   * - *pools-function-1*
+     - Release 2.1, 0.833 ns, 37 and 29
+     - lock, design, bench
+     - Every check passed
+   * - *pools-function-2*
+     - Release 2.1, 0.833 ns, 37 and 29
+     - lock, design, bench, coverage, mutants
+     - Every check passed
+   * - *pools-function-3*
+     - Release 1.1, 0.909 ns, 36 and 28
+     - lock, design, bench
+     - Every check passed, and the logs equal those of *pools-function-4*
+   * - *pools-function-4*
+     - Release 1.1, 0.909 ns, the grade's bench
+     - lock, design, bench
+     - Every check passed
+   * - *pools-function-5*
+     - Release 2.0, 0.833 ns, 36 and 28
+     - lock, design, bench
+     - Every check passed, and the logs equal those of *pools-function-6*
+   * - *pools-function-6*
+     - Release 2.0, 0.833 ns, the grade's bench
+     - lock, design, bench
+     - Every check passed
+   * - *pools-function-7*
+     - Release 2.1, 0.833 ns, 36 and 28
+     - lock, design, bench
+     - All twelve runs fail (see below)
+   * - *pools-function-8*
+     - Release 2.0, 0.833 ns, 37 and 29
+     - lock, design, bench
+     - All twelve runs fail (see below)
+   * - *pools-function-9*
+     - ``+test=workload`` with the bench built by *pools-function-2*, at pools of 38 and 29, 35 and 28, and 36 and 30
+     - bench
+     - Each run fails before it starts (see below)
+   * - *pools-function-10*
+     - The twelve runs of releases 1.1, 2.0 and 2.1 as in *pools-function-3*, *-5* and *-1*, in the simulator
+     - bench
+     - All 36 runs passed
+
+Every one of the thirty-six runs printed ``BENCH PASS``. The table gives the length of each run in cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1 (*pools-function-3*)
+     - Release 2.0 (*pools-function-5*)
+     - Release 2.1 (*pools-function-1*)
+   * - ``+test=workload``
+     - 7,980
+     - 8,060
+     - 8,060
+   * - ``+test=latency``
+     - 4,636
+     - 4,866
+     - 4,866
+   * - ``+test=crc``
+     - 7,969
+     - 8,144
+     - 8,168
+   * - ``+test=write_ahead``
+     - 3,371
+     - 3,570
+     - 3,582
+   * - ``+test=replay128``
+     - 7,188
+     - 7,387
+     - 7,387
+   * - ``+test=core_reset``
+     - 7,177
+     - 7,339
+     - 7,423
+   * - ``+test=ring``
+     - 10,631
+     - 11,469
+     - 11,481
+   * - ``+test=tags``
+     - 6,242
+     - 6,571
+     - 6,571
+   * - ``+test=reset_twice``
+     - 28,409
+     - 29,572
+     - 29,572
+   * - ``+test=link_rules``
+     - 16,176
+     - 17,231
+     - 17,267
+   * - ``+test=staging``
+     - 7,155
+     - 7,471
+     - 7,459
+   * - ``+test=slots``
+     - 13,470
+     - 14,338
+     - 14,314
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - *pools-function-2*
+     - *pools-function-3*
+     - *pools-function-5*
+   * - Mutants caught, all modules
+     - 30 of 30
+     - not run
+     - not run
+   * - Mutants caught, control logic
+     - 20 of 20
+     - not run
+     - not run
+   * - Line coverage
+     - 99.56% (685 of 688)
+     - not run
+     - not run
+   * - Branch coverage
+     - 98.40% (307 of 312)
+     - not run
+     - not run
+   * - ``dram_gbps`` of the workload run
+     - 37.65 (1,617 transfers in 3,300 cycles)
+     - 34.88 (1,635 transfers)
+     - 37.60 (1,615 transfers)
+   * - Command latency, worst first and second command
+     - 7 and 8 cycles, 35 commands checked
+     - 7 and 8 cycles, 35 commands checked
+     - 7 and 8 cycles, 35 commands checked
+   * - ``+test=replay128``
+     - 139 cycles (115.8 ns), 35.20 GB/s, 116 flits outstanding at most
+     - 128 cycles (116.4 ns), 33.36 GB/s, 117 flits outstanding at most
+     - 139 cycles (115.8 ns), 34.57 GB/s, 116 flits outstanding at most
+   * - Twelve runs in Verilator, as timed by sign-off
+     - 1.66 s
+     - 1.85 s
+     - 1.79 s
+
+*pools-function-1* gave the same logs and figures as the bench of *pools-function-2*, with the twelve runs
+timed at 1.77 s. The logs of *pools-function-3* and *pools-function-5* equal line for line those of the
+grade's bench on the same RTL and clock in *pools-function-4* and *pools-function-6*, apart from the
+simulator's closing report, which gives the source line of ``$finish`` and the run time. With release 2.1's
+pools the workload run reaches ``dram_gbps`` 37.65 with seed 1, 0.01 GB/s above the goal of 37.64 GB/s of the
+grade's sign-off configuration. Other seeds were not run with these pools.
+
+Failing runs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - First failing checks
+   * - *pools-function-7*
+     - Release 2.1's RTL at the default pools, so that the block grants one credit of each kind more than the host expects
+     - Every run fails at link-up: ``credits granted (35, 29) exceed the pools plus flits accepted (0, 0)`` at cycle 1076, and from cycle 1136 ``host holds 35 command and 29 data credits, beyond the pools``. The runs end with 5,974 to 30,523 errors
+   * - *pools-function-8*
+     - Release 2.0's RTL with ``+cmd_pool=37 +data_pool=29``, so that the block grants one credit of each kind less and takes the first flit beyond the pool
+     - Every run fails at link-up: ``first sequenced flits grant only 35 command and 28 data credits after 5 flits`` at cycle 1076 and ``link did not come up with full credits (host up 1, credits 64)``. In ``+test=staging`` the phase beyond the pool also fails on the room rule: ``register 13 read 00000001, expected 00000002`` (PROTOCOL_ERRORS) at cycle 12898 and ``controller took a read to 00000209c0 that the host never sent`` at cycle 12974, the read of the first flit beyond the pool
+   * - *pools-function-9*
+     - Pools that no grade has
+     - ``bench: each pool must be its ring's depth or one more, not 38 command and 29 data credits`` and ``BENCH FAIL`` at time 0, and likewise for 35 and 28 and for 36 and 30
+
+Not run
+~~~~~~~
+
+* Coverage and mutants of the patched bench on the RTL of releases 1.1 and 2.0, and seeds other than 1.
+* Gate-level simulation and the whole sign-off of release 2.1, whose goals check judges the throughput.
+* ``tb/run.sh`` passes no pool options, so in release 2.1's copy it runs at the default pools and fails as in
+  *pools-function-7*. Release 2.1's bench is run by sign-off with its design description, or in the simulator
+  with the options given.
+
 Running
 -------
 
