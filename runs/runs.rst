@@ -432,3 +432,93 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      -
+   * - pools-function-1
+     - 6f59d1b with release 2.1's RTL and design patches (not yet committed), 0.833 ns, pools 37 and 29, lock, design and bench only
+     - RTL bench of release 2.1 (``dram_gbps`` 37.65)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-2
+     - 6f59d1b with release 2.1's RTL and design patches (not yet committed), 0.833 ns, pools 37 and 29, lock, design, bench, coverage and mutants only
+     - RTL bench, coverage and mutants of release 2.1
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-3
+     - 6f59d1b, the pools bench patch on release 1.1's RTL at 0.909 ns, default pools, lock, design and bench only
+     - RTL bench (``dram_gbps`` 34.88)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-4
+     - 6f59d1b, the grade's bench without the pools patch on release 1.1's RTL at 0.909 ns, lock, design and bench only
+     - RTL bench (reference logs)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-5
+     - 6f59d1b, the pools bench patch on the grade's RTL (release 2.0) at 0.833 ns, default pools, lock, design and bench only
+     - RTL bench (``dram_gbps`` 37.60)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-6
+     - 6f59d1b, the grade's bench without the pools patch on the grade's RTL at 0.833 ns, lock, design and bench only
+     - RTL bench (reference logs)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-7
+     - 6f59d1b, the pools bench patch on release 2.1's RTL at the default pools, lock, design and bench only
+     - RTL bench (fails in every run, as intended)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-8
+     - 6f59d1b, the pools bench patch on the grade's RTL (release 2.0) with pools 37 and 29, lock, design and bench only
+     - RTL bench (fails in every run, as intended)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-9
+     - 6f59d1b, ``+test=workload`` with pools that no grade has, bench built by *pools-function-2*
+     - RTL bench (fails before the run starts, as intended)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-10
+     - 6f59d1b, the twelve runs of releases 1.1, 2.0 and 2.1 in the simulator
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
