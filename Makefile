@@ -110,3 +110,4 @@ signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views
 -include eco/eco.mk
 -include grade/grade.mk
 -include grade/diag/diag.mk
+-include grade/pools.mk
