@@ -699,6 +699,122 @@ Not run
   *pools-function-7*. Release 2.1's bench is run by sign-off with its design description, or in the simulator
   with the options given.
 
+Reading of the pools patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench patch was read hunk by hunk in the copy that ``make pools-src`` writes, against *Interface of the
+host-link terminator* ("Grades", "Credits", "Initialization" and the PROTOCOL_ERRORS register) and
+*Specification of the host-link terminator* ("Credits and staging", "Staging reads" and "Credit loop at
+1.2 GHz"). The RTL patch was read only afterwards, to build the faulty copies below. Line numbers are those of
+the hunk headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hunk
+     - Follows from
+     - Loosens a check?
+     - Finding
+   * - ``hlt_ref_pkg.sv`` line 12, the pools become variables and the ring depths are added
+     - "Credits", 36 command and 28 data entries with room for one flit more
+     - No
+     - The pools that the credit checks hold the block to now come from the run's options, so the design
+       description sets them and the bench no longer fixes them. Without options every use reads 36 and 28
+   * - ``hlt_ref_pkg.sv`` line 213, the flag and sequence number of the flit due to be dropped become a queue
+     - "Credits", with a grant of the depth plus one the first flit beyond the pool is dropped, and so is the
+       second
+     - No
+     - Each entry is one exact sequence number and is removed by the accepted flit that carries it, so the model
+       expects no more drops than it has queued
+   * - ``hlt_ref_pkg.sv`` line 290, the queue is emptied at a core reset
+     - "Initialization"
+     - No
+     - As the flag before it
+   * - ``hlt_ref_pkg.sv`` line 333, the queue is emptied at a host restart
+     - "Initialization", commands abandoned at a restart
+     - No
+     - As the flag before it
+   * - ``hlt_ref_pkg.sv`` line 429, the flit at the head of the queue is counted in PROTOCOL_ERRORS
+     - PROTOCOL_ERRORS
+     - No
+     - Any other flit is accepted and its commands are expected at the controller as before, so a drop of a
+       credited flit shows in the counter or at the controller port
+   * - ``hlt_tb.sv`` line 395, each flit beyond the pool that is due to be dropped is queued when it is sent
+     - As line 213
+     - No
+     - One entry for each flit sent
+   * - ``hlt_tb.sv`` line 2876, the variable ``room``
+     - None needed
+     - No
+     - A declaration only
+   * - ``hlt_tb.sv`` line 2958, the phase beyond the pool in ``+test=staging``
+     - "Credits" as edited in the working tree (room for the depth plus one, no room with a grant of the depth
+       plus one when the command layer takes no flit of that kind)
+     - No, in effect
+     - The room is the command ring's depth plus one less the command pool, from the documents and not from the
+       RTL. The phase holds ``mc_cmd_ready`` low and waits until the host has had no command credit for 200
+       cycles, more than one credit loop, so the command layer takes no flit while the two arrive, as the
+       interface requires. With room for one the statements are those of the locked bench. Until the host's
+       count is raised by 2 less the room after the drain, it lies two credits below the true balance (one
+       before), so the check that the host never holds more than its pools has that slack during the phase.
+       The check of grants against the pools plus flits accepted has none and fails first, and the drain then
+       requires exactly full pools
+   * - ``hlt_tb.sv`` line 3160, the options ``+cmd_pool`` and ``+data_pool`` and the check of their range
+     - "Credits", which names only the depth and the depth plus one
+     - No, it adds a check
+     - It ends the run at time 0 outside the range (*pools-function-9*). It admits 37 with 28 and 36 with 29,
+       which no document names. Its comment cites the interface's grades, but the table in "Grades" gives no
+       pools, and "Credits" gives 36 and 28 for both grades. The pools in use are not printed in the log
+
+At the default pools the patched bench behaves as the locked one. Run *pools-review-1* built the grade's bench
+and the patched bench on release 2.0's RTL in Verilator and ran the twelve runs of each at 0.833 ns. All 24
+passed, and the logs are equal line for line apart from the source line of ``$finish`` in the closing report.
+
+Run *pools-review-2* used a copy of release 2.1's RTL with four faults of the command ring, each chosen by a
+run option, and with counters of the most flits each ring held. It ran ``+test=staging`` at 37 and 29 with each
+fault, and the twelve runs at 37 and 29 without one, which all passed. The design's own staging assertion was
+left out of the copy so that the bench's checks are seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the command ring
+     - First failing check
+     - Errors
+   * - None
+     - ``BENCH PASS``
+     - 0
+   * - Full at 35 entries, so that a credited flit is dropped as well (a third drop)
+     - ``register 13 read 00000003, expected 00000002``
+     - 16
+   * - A flit that meets a full ring overwrites the last entry, so that the last credited flit is lost and the
+       second flit beyond the pool issues in its place (PROTOCOL_ERRORS reads 2)
+     - ``command 303: expected read addr 00000209c0 tag 202, got read addr 0000020a40 tag 202``
+     - 2
+   * - A credit returned for each dropped flit
+     - ``credits granted (262, 167) exceed the pools plus flits accepted (224, 138)``
+     - 6,831
+   * - One more credit lost after the drops
+     - ``traffic did not drain in 4000 cycles`` with ``host credits 36/29``
+     - 1
+
+The expectation of two drops hides neither a third drop nor the drop of another flit, and the three credit
+checks still bind with two credits missing. Note that when another flit is dropped in place of a flit beyond the
+pool, PROTOCOL_ERRORS and every credit count read as expected. Only the check of command order catches it, and
+only because each flit of the phase reads its own address.
+
+One weakness was found. The patch derives the room and sends flits beyond the pool for the command kind alone,
+although the data pool of 29 counts the data ring's register 4 in the same way. No run fills the data ring. In
+*pools-review-2* the most data flits held against credits in any of the twelve runs at 37 and 29 was 21, against
+37 command flits in the staging and tags runs. Run *pools-review-3* used a copy whose data ring is full at 27
+entries, so that it holds 28 flits against a grant of 29 and drops a credited data flit once 28 are held. All
+twelve runs passed on it. At the default pools the same fault leaves room equal to the pool, so the gap opens
+with the grant of 29. That the data kind has the room its pool assumes therefore rests on the design's
+assertion, which no run of the bench shows failing on the data ring.
+
+The review runs used seed 1 in Verilator only, and were not repeated in the simulator. The pools 37 with 28 and
+36 with 29 were not run. The faulty copies were built in a build folder and are not kept in the repository.
+
 Running
 -------
 
