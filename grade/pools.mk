@@ -48,7 +48,9 @@ POOLS_LAYOUT_MAKE = $(GRADE_MAKE) LAYOUT_DIR=$(POOLS_DIR) ROUTED_STAGE=pools FLO
 
 pools-eco: $(POOLS_LAYOUT)
 
-# release 2.0's routed layout is brought up to date first
+# Release 2.0's routed layout is brought up to date first. The make that writes the GDS and views from the ECO's
+# folder passes FLOW_STAGES=no and takes the ECO's database as it stands.
+ifneq ($(FLOW_STAGES),no)
 $(POOLS_DIR)/pools/inputs.sha256: grade-routed-eco FORCE
 	$(call content_stamp,$(GRADE_DIR)/routed_eco/$(DESIGN).odb $(GRADE_DIR)/tech/kit.sha256 blocks/$(GRADE)/settings.tcl \
 	  flow/stage.tcl flow/corners.tcl constraints/$(GRADE)_func.sdc $(POOLS_PATCHES)/eco.tcl,$(LAYOUT_VERSION) $(ROUTE_THREADS))
@@ -56,6 +58,8 @@ $(POOLS_DIR)/pools/inputs.sha256: grade-routed-eco FORCE
 $(POOLS_LAYOUT): $(POOLS_DIR)/pools/inputs.sha256
 	$(POOLS_ENV) $(LAYOUT_RUN) $(POOLS_PATCHES)/eco.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
 	grep -E '^(eco|router violations|antenna violations|extracted)' $(@D)/run.log
+
+endif
 
 $(POOLS_LAYOUT): private LAYOUT_THREADS = $(ROUTE_THREADS)
 
