@@ -257,3 +257,48 @@ The plan of the 1.2 GHz grade (``hlt_1200``) was read against the requirements, 
      - Minor
      - The guard stays 1,024 cycles, far above the longest link round trip (about 256 ns at depth 256). The interface's table of grades and the integration notes give 853 ns for the grade.
      - Restart runs of the grade's bench (``reset_twice``, ``link_rules``), run *grade-function-2*
+
+Review of the grade's credit loop
+---------------------------------
+
+The plan to close the grade's throughput goal in its credit loop was read against the specification, the staging ring, the transmit link and the testbench, and three serious and three minor findings were folded into it before any change. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The block's own part of the loop yields at most one cycle, and that cycle lies on failing paths: the returning credit's adder lands on ``send_new`` (flit select, CRC partial sums, replay enables), and the ring's ``credit_return`` register holds back ``mc_cmd_ready``.
+     - Serious
+     - The ring's register 4 counted in the pool (B) came first. The one cycle was tried as A only after the routed layout of release 2.0 showed room at 833 ps (+90.0 ps from the credit counters to the CRC's partial sums, +77.3 ps from ``mc_cmd_ready`` to the data ring's count), and as C at the other end, the take to the pulse. Neither was kept.
+     - Loop by part, runs *measure-grade* and *attempt-a*; timing read on release 2.0's routed layout (*Credit loop of the 1.2 GHz grade*, "Attempts")
+   * - H2
+     - Raising the ring depth to 37 overlaps the rings in the macros, and a full test of ``count + flit_valid`` overwrites an unread flit, so counting register 4 by the depth or the full test corrupts staging.
+     - Serious
+     - B changes the grant alone: ``CMD_POOL`` and ``DATA_POOL`` (depth plus one) set the credit counters' reset values, and the depths, addresses and full test stay. The specification gives why a credited flit never finds its ring full, an assertion in each ring holds it, and the interface gives the rule for the first flit beyond a pool at each grant. B was not kept.
+     - Every bench run of B with no unexpected drop (*pools-function-1*); the assertion failing on held-off staging reads (``make pools-assertion-bad``); the staging run's last phase at 37 and 29
+   * - H3
+     - A bench with constant pools of 37 and 29 waits for 66 credits on release 1.1's RTL, and the staging run's last phase expects one drop where two occur.
+     - Serious
+     - A second bench patch takes the pools as run options (``+cmd_pool``, ``+data_pool``, default 36 and 28) from the design description, and its last staging phase expects two drops, PROTOCOL_ERRORS 2 and two credits not returned when the ring has no room beyond the pool. It was read against the specification by an engineer who did not write it, who found that no run fills the data ring at 29.
+     - *pools-function-1* to *-10* (releases 1.1 and 2.0 with their logs, and B); *pools-review-1* to *-3*
+   * - Minor 1
+     - A credit put into a replayed flit would be lost, and break the check that a replay equals its first transmission.
+     - Minor
+     - A and C put credits into new flits only; a replay carries what it first carried.
+     - Replay runs of *attempt-a-function* and *attempt-c-function*
+   * - Minor 2
+     - The plan allowed a new layout and an ECO without a rule.
+     - Minor
+     - B alone would be an ECO on release 2.0's routed layout, A or C a new layout. B's ECO was made to show its cost (2 cells, equivalence and frozen pass); nothing was released.
+     - *pools-eco-1*, *pools-eq-1*
+   * - Minor 3
+     - A loop ten cycles shorter gave about 22 more transfers, so seed 1 should pass with B while the lowest seed may not; the rule is that seed 1 meets the goal and no seed falls.
+     - Minor
+     - Applied as written. Every attempt met the goal at seed 1, and seed 6 fell in each (38.21 to 38.14 or 38.18), so none was kept. The figure of one seed moves by up to 0.7 GB/s when the round trip changes by 1 ns.
+     - *attempt-b*, *attempt-a*, *attempt-c*; *spread-20*, *spread-b*, *spread-a*

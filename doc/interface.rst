@@ -316,7 +316,7 @@ Credits
 
 The host needs a command credit to send a command flit and a data credit to send a data flit. The block's pools are 36 command credits and 28 data credits. After the link comes up the host holds no credits, and the block grants the full pools as increments in its first sequenced flits, up to seven of each kind in a flit. A credit is returned when the command layer takes the flit from staging, and a returned credit is sent in the next sequenced flit that goes out. When credits are due and no response is waiting, an empty command flit (``slots`` = 0) carries them. Replayed flits return nothing new: a host counts the credits of each sequence number once.
 
-A command or data flit that is accepted while its staging ring is full is dropped and counted in PROTOCOL_ERRORS. This happens only if the host sends without credit. The command layer's input register holds one flit besides the ring, so the first flit beyond a pool can still be taken, and the drops start with the second.
+A command or data flit that is accepted while its staging ring is full is dropped and counted in PROTOCOL_ERRORS. This happens only if the host sends without credit. Each kind has room for one flit more than its ring's depth (36 command and 28 data entries), because the command layer's input register holds one flit besides the ring. With pools equal to the depths, the first flit beyond a pool can still be taken, and the drops start with the second. A grant of the depth plus one (37 command and 29 data credits, evaluated for the 1.2 GHz grade and not released, see *Specification of the host-link terminator*, "Credit loop at 1.2 GHz") would leave no room: when the command layer takes no flit of that kind, the first flit beyond the pool would find the ring full and be dropped.
 
 Controller ports
 ----------------

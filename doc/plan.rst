@@ -479,7 +479,36 @@ The credit pools were sized at 1.1 GHz for a credit loop of about 130 cycles. At
 (0.25 command and 0.19 data flits). One loop then needs 35 command and 27 data credits of the 36 and 28 that the
 staging's 64 entries give, and bursts of the random workload find the host without credits more often. The
 workload run of the grade's bench reaches 37.60 GB/s, 97.9% of the channel, against the goal of 37.64 GB/s
-(98%). More staging would need larger macros, which the grade does not change. The miss is listed as pending.
+(98%). The miss is listed as pending.
+
+Measured by cycle, the loop less the time in staging is 127 cycles at 833 ps against 117 at 909 ps, and the
+difference is the link's. The block's own fixed part is 7 cycles: 3 from the receive pins to staging, 1 from
+the command layer's take to the credit pulse, 1 from the pulse to the header of a new flit and 2 from there to
+the transmit pins.
+
+Three changes of the loop were evaluated and none was adopted. Each was judged by seeds 1 to 6 of the workload
+and would have been kept only if seed 1 met the goal and no seed fell below release 2.0:
+
+* B: each ring's register 4 counted in its pool, a grant of 37 command and 29 data credits (``CMD_POOL`` and
+  ``DATA_POOL``, the ring depth plus one, as the reset values of the credit counters), with the ring depths, the
+  macro addresses and the full test unchanged;
+* A: B, with a returning credit put into the new flit being built, one cycle earlier;
+* C: B, with the credit pulse in the cycle of the take, one cycle earlier.
+
+Each raised seed 1 above the goal (37.65, 38.14 and 38.14 GB/s) and seeds 2 to 5 as well, but seed 6 fell from
+38.21 to 38.14, 38.18 and 38.18 GB/s. A and C give the same figures in every seed. The figures and their spread
+are in the run record *Credit loop of the 1.2 GHz grade*.
+
+With B, a credited flit never finds its ring full. The ring can be full while a credited flit is on its way only
+if register 4 has been emptied and not yet refilled, and the credit that the command layer's take frees comes
+back as a flit only after the whole loop, at least the link's round trip of 120 cycles. The head's read is
+issued in the first cycle without an arrival, and arrivals leave at least one cycle in six to reads because the
+host sends at most one flit a nanosecond. Rule 3 gives the port to the ring whose register 4 is empty, and the
+data lands at the end of the next cycle, so register 4 is refilled within about eight cycles. B's RTL holds this
+with an assertion in each ring, which counts the flits held against credits from acceptance to the credit's
+return and fails if a flit is dropped while fewer than the pool are held. That is the case for every flit within
+the host's credits. With the ring full, the first flit beyond a pool is then dropped, where the grant of the
+ring depth still takes it (*Interface of the host-link terminator*, "Credits").
 
 Power feed at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~

@@ -462,14 +462,14 @@ Not run
 * Coverage and mutants of the grade's bench on release 1.1's RTL.
 * ``tb/run.sh`` gives every run ``+period_ns=0.909``, and the patch leaves it as it is. In the grade's copy it therefore runs the grade's RTL at the wrong clock, where the check of requests while the link is down fails. The grade's bench is run by sign-off, which applies the design description's period, or in the simulator with ``+period_ns=0.833``.
 
-Credit pools of release 2.1
+Credit pools as run options
 ---------------------------
 
-Release 2.1 grants 37 command and 29 data credits after link-up, and with these pools the first flit beyond a
-pool is dropped (*Interface of the host-link terminator*, "Grades" and "Credits"). Its bench is the patch
+Change B of the grade's credit loop (*Specification of the host-link terminator*, "Credit loop at 1.2 GHz"), which was evaluated and not released, grants 37 command and 29 data credits after link-up, and with these pools the first flit beyond a
+pool is dropped (*Interface of the host-link terminator*, "Credits"). Its bench is the patch
 ``grade/hlt_1200_pools/tb.patch`` on the grade's bench, which ``make pools-src`` applies with the RTL patch in
 its own copy. The pools are run options, ``+cmd_pool`` and ``+data_pool``, read at the start of a run like
-``+period_ns``. Release 2.1's design description gives every run ``+cmd_pool=37 +data_pool=29``. Releases 1.1
+``+period_ns``. Change B's design description gives every run ``+cmd_pool=37 +data_pool=29``. Releases 1.1
 and 2.0 give none and run at the default pools of 36 and 28, where the bench sends the same flits and expects
 the same results as the grade's bench.
 
@@ -486,7 +486,7 @@ Changes
    * - Credit pools
      - Constants of 36 command and 28 data credits
      - Set from ``+cmd_pool`` and ``+data_pool``, 36 and 28 when not given
-     - The pools are a value of the grade, and one bench checks releases 1.1, 2.0 and 2.1
+     - The pools are a value of the design, and one bench checks releases 1.1 and 2.0 and change B
    * - Pool values (new check)
      -
      - A pool that is neither its ring's depth (36 command and 28 data entries) nor one more ends the run with ``BENCH FAIL`` at time 0
@@ -494,7 +494,7 @@ Changes
    * - Flits beyond the pool in ``+test=staging``
      - The first is stored and issued, and the second is dropped. PROTOCOL_ERRORS is 1 and one credit never returns
      - The room beyond the pool is the command ring's depth plus one, less the command pool. With room for one the phase is unchanged. With no room both flits are dropped, PROTOCOL_ERRORS is 2 and two credits never return
-     - Each kind holds one flit more than its ring's depth, in register 4, and release 2.1's pools include that flit
+     - Each kind holds one flit more than its ring's depth, in register 4, and change B's pools include that flit
    * - Flits due to be dropped, in the reference model
      - One sequence number
      - A queue of sequence numbers
@@ -513,7 +513,7 @@ Results
 ~~~~~~~
 
 The sign-off runs used copies of the sign-off configuration of each release whose design description names
-the patched bench. For release 2.1 it was written by ``make pools-src`` in a build folder of its own. The
+the patched bench. For change B it was written by ``make pools-src`` in a build folder of its own. The
 thirty-six runs are the twelve of *pools-function-1*, *pools-function-3* and *pools-function-5*. Runs
 *pools-function-4* and *pools-function-6* are the grade's bench without the patch, as the reference for the
 logs.
@@ -526,11 +526,11 @@ logs.
      - Checks
      - Result
    * - *pools-function-1*
-     - Release 2.1, 0.833 ns, 37 and 29
+     - Change B, 0.833 ns, 37 and 29
      - lock, design, bench
      - Every check passed
    * - *pools-function-2*
-     - Release 2.1, 0.833 ns, 37 and 29
+     - Change B, 0.833 ns, 37 and 29
      - lock, design, bench, coverage, mutants
      - Every check passed
    * - *pools-function-3*
@@ -550,7 +550,7 @@ logs.
      - lock, design, bench
      - Every check passed
    * - *pools-function-7*
-     - Release 2.1, 0.833 ns, 36 and 28
+     - Change B, 0.833 ns, 36 and 28
      - lock, design, bench
      - All twelve runs fail (see below)
    * - *pools-function-8*
@@ -562,7 +562,7 @@ logs.
      - bench
      - Each run fails before it starts (see below)
    * - *pools-function-10*
-     - The twelve runs of releases 1.1, 2.0 and 2.1 as in *pools-function-3*, *-5* and *-1*, in the simulator
+     - The twelve runs of releases 1.1 and 2.0 and of change B as in *pools-function-3*, *-5* and *-1*, in the simulator
      - bench
      - All 36 runs passed
 
@@ -574,7 +574,7 @@ Every one of the thirty-six runs printed ``BENCH PASS``. The table gives the len
    * - Run
      - Release 1.1 (*pools-function-3*)
      - Release 2.0 (*pools-function-5*)
-     - Release 2.1 (*pools-function-1*)
+     - Change B (*pools-function-1*)
    * - ``+test=workload``
      - 7,980
      - 8,060
@@ -667,7 +667,7 @@ Every one of the thirty-six runs printed ``BENCH PASS``. The table gives the len
 *pools-function-1* gave the same logs and figures as the bench of *pools-function-2*, with the twelve runs
 timed at 1.77 s. The logs of *pools-function-3* and *pools-function-5* equal line for line those of the
 grade's bench on the same RTL and clock in *pools-function-4* and *pools-function-6*, apart from the
-simulator's closing report, which gives the source line of ``$finish`` and the run time. With release 2.1's
+simulator's closing report, which gives the source line of ``$finish`` and the run time. With change B's
 pools the workload run reaches ``dram_gbps`` 37.65 with seed 1, 0.01 GB/s above the goal of 37.64 GB/s of the
 grade's sign-off configuration. Other seeds were not run with these pools.
 
@@ -681,7 +681,7 @@ Failing runs
      - Input
      - First failing checks
    * - *pools-function-7*
-     - Release 2.1's RTL at the default pools, so that the block grants one credit of each kind more than the host expects
+     - Change B's RTL at the default pools, so that the block grants one credit of each kind more than the host expects
      - Every run fails at link-up: ``credits granted (35, 29) exceed the pools plus flits accepted (0, 0)`` at cycle 1076, and from cycle 1136 ``host holds 35 command and 29 data credits, beyond the pools``. The runs end with 5,974 to 30,523 errors
    * - *pools-function-8*
      - Release 2.0's RTL with ``+cmd_pool=37 +data_pool=29``, so that the block grants one credit of each kind less and takes the first flit beyond the pool
@@ -694,9 +694,9 @@ Not run
 ~~~~~~~
 
 * Coverage and mutants of the patched bench on the RTL of releases 1.1 and 2.0, and seeds other than 1.
-* Gate-level simulation and the whole sign-off of release 2.1, whose goals check judges the throughput.
-* ``tb/run.sh`` passes no pool options, so in release 2.1's copy it runs at the default pools and fails as in
-  *pools-function-7*. Release 2.1's bench is run by sign-off with its design description, or in the simulator
+* Gate-level simulation and the whole sign-off of change B, whose goals check judges the throughput.
+* ``tb/run.sh`` passes no pool options, so in change B's copy it runs at the default pools and fails as in
+  *pools-function-7*. Change B's bench is run by sign-off with its design description, or in the simulator
   with the options given.
 
 Reading of the pools patch
@@ -770,7 +770,7 @@ At the default pools the patched bench behaves as the locked one. Run *pools-rev
 and the patched bench on release 2.0's RTL in Verilator and ran the twelve runs of each at 0.833 ns. All 24
 passed, and the logs are equal line for line apart from the source line of ``$finish`` in the closing report.
 
-Run *pools-review-2* used a copy of release 2.1's RTL with four faults of the command ring, each chosen by a
+Run *pools-review-2* used a copy of change B's RTL with four faults of the command ring, each chosen by a
 run option, and with counters of the most flits each ring held. It ran ``+test=staging`` at 37 and 29 with each
 fault, and the twelve runs at 37 and 29 without one, which all passed. The design's own staging assertion was
 left out of the copy so that the bench's checks are seen.

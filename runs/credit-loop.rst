@@ -190,9 +190,229 @@ The host was without command credit in about half of its opportunities in every 
 Not run
 ~~~~~~~
 
-Only the workload run was measured, in Verilator, on the RTL. The reference was run with seed 1 alone. No change to the pools, the staging or the host was tried.
+Only the workload run was measured, in Verilator, on the RTL. The reference was run with seed 1 alone. The changes tried after the measurement are under "Attempts".
 
 Attempts
 --------
 
-None yet.
+Three changes were tried, in the order B, A, C, each aimed at a measured part of the loop. An attempt is kept when seed 1's figure meets 37.64 GB/s and no seed's figure falls below release 2.0's. Each was measured with ``make diag-grade``, its patches in ``DIAG_RTL_PATCHES`` and ``DIAG_PLUSARGS="+cmd_pool=37 +data_pool=29"``, on commit 21cc66a, whose diagnostic also counts a flit's take, its credit's return and the credit's header in one cycle (runs *attempt-b*, *attempt-a*, *attempt-c*; the grade's table above is unchanged by that). A first reading of B and A with an uncommitted copy of the bench, its pools set as constants, gave the same figures.
+
+* B counts each ring's register 4 in its pool. The credit counters of the transmit link leave reset at 37 and 29 (``CMD_POOL`` and ``DATA_POOL``, the ring depth plus one); the ring depths, macro addresses and full test are unchanged (``grade/hlt_1200_pools/rtl.patch``, with the bench's pools as run options, ``grade/hlt_1200_pools/tb.patch``).
+* A is B with the returning credit put into the new flit being built, one cycle from the credit pulse to the header (``grade/diag/attempts/credit_in_header.patch``). It was tried because the 833 ps timing had room: on release 2.0's routed layout at SS, the worst path from the credit counters (through ``send_new`` to the transmit CRC's partial sums) had +90.0 ps, and ``mc_cmd_ready`` to the data ring's count +77.3 ps, read in OpenROAD from the layout's extracted parasitics.
+* C is B with the credit pulse in the cycle of the command layer's take, one cycle from the take to the pulse (``grade/diag/attempts/credit_at_take.patch``). Its timing was not analysed, since its figures decided it.
+
+.. list-table:: Workload window at 0.833 ns, round trip 100 ns
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - ``dram_gbps``
+     - Empty slots
+     - Command stall cycles
+     - Data stall cycles
+   * - release 2.0 (*measure-grade*)
+     - 1
+     - 37.60
+     - 35
+     - 1,324
+     - 776
+   * - release 2.0 (*measure-grade*)
+     - 2
+     - 37.67
+     - 32
+     - 1,334
+     - 940
+   * - release 2.0 (*measure-grade*)
+     - 3
+     - 38.09
+     - 14
+     - 1,340
+     - 553
+   * - release 2.0 (*measure-grade*)
+     - 4
+     - 37.37
+     - 45
+     - 1,366
+     - 1,019
+   * - release 2.0 (*measure-grade*)
+     - 5
+     - 37.67
+     - 32
+     - 1,341
+     - 1,054
+   * - release 2.0 (*measure-grade*)
+     - 6
+     - 38.21
+     - 9
+     - 1,348
+     - 509
+   * - B (*attempt-b*)
+     - 1
+     - 37.65
+     - 33
+     - 1,301
+     - 830
+   * - B (*attempt-b*)
+     - 2
+     - 38.16
+     - 11
+     - 1,274
+     - 649
+   * - B (*attempt-b*)
+     - 3
+     - 38.16
+     - 11
+     - 1,295
+     - 624
+   * - B (*attempt-b*)
+     - 4
+     - 37.72
+     - 30
+     - 1,294
+     - 471
+   * - B (*attempt-b*)
+     - 5
+     - 38.14
+     - 12
+     - 1,286
+     - 578
+   * - B (*attempt-b*)
+     - 6
+     - 38.14
+     - 12
+     - 1,284
+     - 590
+   * - A (*attempt-a*)
+     - 1
+     - 38.14
+     - 12
+     - 1,280
+     - 770
+   * - A (*attempt-a*)
+     - 2
+     - 38.30
+     - 5
+     - 1,270
+     - 354
+   * - A (*attempt-a*)
+     - 3
+     - 38.14
+     - 12
+     - 1,278
+     - 754
+   * - A (*attempt-a*)
+     - 4
+     - 37.93
+     - 21
+     - 1,308
+     - 421
+   * - A (*attempt-a*)
+     - 5
+     - 38.14
+     - 12
+     - 1,294
+     - 1,151
+   * - A (*attempt-a*)
+     - 6
+     - 38.18
+     - 10
+     - 1,256
+     - 717
+   * - C (*attempt-c*)
+     - 1
+     - 38.14
+     - 12
+     - 1,280
+     - 770
+   * - C (*attempt-c*)
+     - 2
+     - 38.30
+     - 5
+     - 1,270
+     - 354
+   * - C (*attempt-c*)
+     - 3
+     - 38.14
+     - 12
+     - 1,278
+     - 754
+   * - C (*attempt-c*)
+     - 4
+     - 37.93
+     - 21
+     - 1,308
+     - 421
+   * - C (*attempt-c*)
+     - 5
+     - 38.14
+     - 12
+     - 1,294
+     - 1,151
+   * - C (*attempt-c*)
+     - 6
+     - 38.18
+     - 10
+     - 1,256
+     - 717
+
+Every attempt raised seed 1 above the goal (37.65, 38.14 and 38.14) and seeds 2 to 5, but seed 6 fell from 38.21 to 38.14 (B) and 38.18 (A and C), three and one transfers of 1,650. No attempt is kept, so release 2.0 stays the 1.2 GHz grade with its goal pending, and no release 2.1 was made. A and C give the same figures in every seed and every loop part but the one they shorten: the figure follows the loop's length, not where the cycle is saved.
+
+All three keep the bench passing with the mutants caught and coverage above 90%. B: runs *pools-function-1* and *-2* (*Verification of the host-link terminator*). A and C: ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` on copies of the design description with the attempt's patch (runs *attempt-a-function*, *attempt-c-function*), each 12 of 12 runs, 100% of the 30 drawn and of the 20 control mutants, 99.56% of lines and 98.40% of branches, ``bench_dram_gbps`` 38.14.
+
+Spread of the figures
+~~~~~~~~~~~~~~~~~~~~~
+
+The figure of one seed moves far more with the traffic's phase than with these changes. With ``grade/diag/attempts/round_trip_option.patch`` the bench takes the round trip as a run option (``+round_trip_ns``), and the six seeds were run at 98 to 102 ns (runs *spread-20*, *spread-b*, *spread-a*, 30 runs each; the locked bench keeps 100 ns). Seed 6 of release 2.0 reads 38.14, 38.21, 38.21, 37.48 and 38.00 GB/s at 98 to 102 ns, and seed 5 of release 2.0 36.81 and 38.28 at 98 and 99 ns.
+
+.. list-table:: Six seeds at round trips of 98 to 102 ns, 30 runs each
+   :header-rows: 1
+
+   * - Design
+     - Mean ``dram_gbps``
+     - Lowest
+     - Runs below 37.64
+     - Mean empty slots
+   * - release 2.0
+     - 37.81
+     - 36.81
+     - 9
+     - 25.9
+   * - B
+     - 38.04
+     - 37.44
+     - 2
+     - 16.2
+   * - A
+     - 38.10
+     - 37.81
+     - 0
+     - 13.7
+
+By these figures B and A remove most of the credit loop's loss, and A leaves no run below the goal. The rule of this job judges seeds 1 to 6 at 100 ns alone, and by it no attempt passes. The spread runs were made after the three attempts had been judged, and took no part in it.
+
+Change B as an ECO
+~~~~~~~~~~~~~~~~~~
+
+B changes only the reset value of bit 0 of each credit counter, so it was also made as an ECO on release 2.0's routed layout (``make pools-eco``, ``grade/hlt_1200_pools/eco.tcl``), to show the cost of a release. The estimate, 6 added cells (an OR gate a counter on the flip-flop's D input with the two reset conditions, and at most one hold cell on each of the four new paths from the reset registers), was worked out before the first ECO run but written here only after it. The goal in ``signoff/hlt_1200_pools.toml`` is twice that, 12.
+
+.. code-block:: text
+
+   eco cells: 2
+   eco nets: 2 new, 4 touched
+   router violations: 0
+   antenna violations: 0
+   extracted: setup wns 15.6 tns 0.0, hold wns 6.9 tns 0.0 ps
+   extracted: changed registers setup 239.7, hold 34.8 ps
+   eco cells added: 2
+     OR3x1_ASAP7_75t_R            2
+
+Release 2.0's routed stage read the same worst setup and hold (+15.6 and +6.9 ps). The reference synthesis of B's RTL was proved equal to it (``make pools-equiv``). Sign-off with ``--only equiv,frozen,rtl`` (run *pools-eq-1*) passed all three: 2 cells added, 0 moved, removed or resized, 6 nets rerouted, with ports, placement, clock tree, pins, pin order and outline kept.
+
+Each ring's assertion was seen to fail on a copy of B's RTL whose staging reads are held off (``make pools-assertion-bad``, ``tests/cases/staging_read_held.patch``)::
+
+   [1115000] %Error: hlt_stage_ring.sv:122: Assertion failed in hlt_tb.dut.u_rx_stage.u_cmd_ring: 'assert' failed.
+
+Not run
+~~~~~~~
+
+No change with new storage was tried, such as a second output register per ring that reads ahead, which would need a new layout of the grade. The spread runs cover round trips of 98 to 102 ns only, and C was not run in them. The data side of B's rule for flits beyond a pool is not exercised by the bench (*Verification of the host-link terminator*, "Reading of the pools patch").

@@ -433,8 +433,8 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
    * - pools-function-1
-     - 6f59d1b with release 2.1's RTL and design patches (not yet committed), 0.833 ns, pools 37 and 29, lock, design and bench only
-     - RTL bench of release 2.1 (``dram_gbps`` 37.65)
+     - 6f59d1b with change B's RTL and design patches (not yet committed), 0.833 ns, pools 37 and 29, lock, design and bench only
+     - RTL bench of change B (``dram_gbps`` 37.65)
      -
      -
      -
@@ -442,8 +442,8 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
    * - pools-function-2
-     - 6f59d1b with release 2.1's RTL and design patches (not yet committed), 0.833 ns, pools 37 and 29, lock, design, bench, coverage and mutants only
-     - RTL bench, coverage and mutants of release 2.1
+     - 6f59d1b with change B's RTL and design patches (not yet committed), 0.833 ns, pools 37 and 29, lock, design, bench, coverage and mutants only
+     - RTL bench, coverage and mutants of change B
      -
      -
      -
@@ -487,7 +487,7 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
    * - pools-function-7
-     - 6f59d1b, the pools bench patch on release 2.1's RTL at the default pools, lock, design and bench only
+     - 6f59d1b, the pools bench patch on change B's RTL at the default pools, lock, design and bench only
      - RTL bench (fails in every run, as intended)
      -
      -
@@ -514,8 +514,80 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
    * - pools-function-10
-     - 6f59d1b, the twelve runs of releases 1.1, 2.0 and 2.1 in the simulator
+     - 6f59d1b, the twelve runs of releases 1.1 and 2.0 and of change B in the simulator
      - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - attempt-b
+     - 21cc66a, ``make diag-grade`` with change B's RTL and bench patches, seeds 1 to 6
+     - RTL workload (seed 1 37.65 GB/s, seed 6 38.14 against 38.21)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - attempt-a
+     - 21cc66a, as *attempt-b* with ``grade/diag/attempts/credit_in_header.patch``
+     - RTL workload (seed 1 38.14 GB/s, seed 6 38.18 against 38.21)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - attempt-c
+     - 21cc66a, as *attempt-b* with ``grade/diag/attempts/credit_at_take.patch``
+     - RTL workload (as *attempt-a* in every seed)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - attempt-a-function
+     - ccc2c8e, change B's copy with the patch of *attempt-a*, lock, design, bench, coverage and mutants only
+     - RTL bench, coverage and mutants (all pass)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - attempt-c-function
+     - ccc2c8e, change B's copy with the patch of *attempt-c*, lock, design, bench, coverage and mutants only
+     - RTL bench, coverage and mutants (all pass)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - spread-20, spread-b, spread-a
+     - 21cc66a, ``make diag-grade`` with ``grade/diag/attempts/round_trip_option.patch``, round trips 98 to 102 ns, seeds 1 to 6
+     - RTL workload (means 37.81, 38.04 and 38.10 GB/s)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-eco-1
+     - ccc2c8e, ``make pools-eco`` on release 2.0's routed layout
+     - ECO, detailed route, extracted
+     - +15.6
+     - 0
+     - +6.9
+     -
+     - 0
+     -
+   * - pools-eq-1
+     - ccc2c8e, sign-off of the ECO with ``--only equiv,frozen,rtl``
+     - sign-off, three checks (pass; 2 cells added, 0 moved or removed)
      -
      -
      -
