@@ -408,6 +408,16 @@ B changes only the reset value of bit 0 of each credit counter, so it was also m
 
 Release 2.0's routed stage read the same worst setup and hold (+15.6 and +6.9 ps). The reference synthesis of B's RTL was proved equal to it (``make pools-equiv``). Sign-off with ``--only equiv,frozen,rtl`` (run *pools-eq-1*) passed all three: 2 cells added, 0 moved, removed or resized, 6 nets rerouted, with ports, placement, clock tree, pins, pin order and outline kept.
 
+The whole sign-off of the ECO (run *pools-signoff-1*, configuration and layout of commit ccc2c8e, without ``--record`` or ``--release``) passed 29 checks and gave SIGNOFF FAIL on the record alone, since ``runs/signoff.csv`` has no row for a configuration that was never recorded; ``rebuilt`` had nothing to judge, since no views of B are committed:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        6 of 6 items passed
+   ERROR record       0 of 1 items passed
+   figures: bench_dram_gbps=37.65 ... power_mw=118.99 period_ns=0.833 setup_slack_ns=0.018069 hold_slack_ns=0.006373
+   SIGNOFF FAIL hlt_1200_pools (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
 Each ring's assertion was seen to fail on a copy of B's RTL whose staging reads are held off (``make pools-assertion-bad``, ``tests/cases/staging_read_held.patch``)::
 
    [1115000] %Error: hlt_stage_ring.sv:122: Assertion failed in hlt_tb.dut.u_rx_stage.u_cmd_ring: 'assert' failed.

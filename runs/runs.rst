@@ -594,3 +594,12 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      -
+   * - pools-signoff-1
+     - ccc2c8e, the whole sign-off of change B's ECO without ``--record``
+     - sign-off (29 passed; fails on the record alone, as it was never recorded)
+     - +18.1
+     - 0
+     - +6.4
+     -
+     - 0
+     -
