@@ -499,6 +499,21 @@ Changes
      - One sequence number
      - A queue of sequence numbers
      - The second flit beyond the pool is sent two cycles after the first, before the first reaches the block
+   * - Data flits beyond the pool in ``+test=staging`` (new phase)
+     -
+     - Run only with a data pool of 29, after the command phase. While the controller refuses commands, 21
+       command flits of two writes each are sent and then their 48 data flits, until the host has had no data
+       credit for 200 cycles. Two data flits beyond the pool follow, with words that belong to no write. As in
+       the command phase, the drops, PROTOCOL_ERRORS and the credits that never return follow from the data
+       ring's depth plus one less the data pool, so both flits are dropped, PROTOCOL_ERRORS is 2 and two data
+       credits never return
+     - No other run fills the data ring, and a data ring without room for its pool passed every run
+       (*pools-review-3*). At a data pool of 28 the first flit would be stored and its words would join the
+       write data, and the run must stay that of the grade's bench, so the phase is left out there
+   * - Credit taken by the host for a flit beyond the pool
+     - A command credit
+     - A credit of the flit's own kind
+     - The data phase sends data flits beyond the pool
 
 The room is derived from the command pool and the ring's depth, not from the clock, so the patched bench at
 0.833 ns with the default pools still expects release 2.0's rule. Every other check that counts against the
@@ -565,6 +580,30 @@ logs.
      - The twelve runs of releases 1.1 and 2.0 and of change B as in *pools-function-3*, *-5* and *-1*, in the simulator
      - bench
      - All 36 runs passed
+   * - *pools-function-11*
+     - Change B, 0.833 ns, 37 and 29, with the data phase
+     - lock, design, bench
+     - Every check passed
+   * - *pools-function-12*
+     - Change B, 0.833 ns, 37 and 29, with the data phase
+     - lock, design, bench, coverage, mutants
+     - Every check passed
+   * - *pools-function-13*
+     - Release 1.1, 0.909 ns, 36 and 28, with the data phase
+     - lock, design, bench
+     - Every check passed, and the logs equal those of *pools-function-4*
+   * - *pools-function-14*
+     - Release 2.0, 0.833 ns, 36 and 28, with the data phase
+     - lock, design, bench
+     - Every check passed, and the logs equal those of *pools-function-6*
+   * - *pools-function-15*
+     - Release 2.0, 0.833 ns, 37 and 29, with the data phase
+     - lock, design, bench
+     - All twelve runs fail (see below)
+   * - *pools-function-16*
+     - The faulty copy of *pools-review-3* at 0.833 ns, 37 and 29, with the data phase, in Verilator outside sign-off
+     - bench
+     - ``+test=staging`` fails (see below), and the other eleven runs pass
 
 Every one of the thirty-six runs printed ``BENCH PASS``. The table gives the length of each run in cycles.
 
@@ -671,6 +710,58 @@ simulator's closing report, which gives the source line of ``$finish`` and the r
 pools the workload run reaches ``dram_gbps`` 37.65 with seed 1, 0.01 GB/s above the goal of 37.64 GB/s of the
 grade's sign-off configuration. Other seeds were not run with these pools.
 
+Runs *pools-function-11* to *-16* used the patch with the data phase of ``+test=staging`` (commit af36a74),
+set up as the runs before them. The reference logs for *pools-function-13* and *-14* are those of
+*pools-function-4* and *-6*, which were not run again because the grade's bench and the RTL of releases 1.1
+and 2.0 have not changed since. On change B's RTL only ``+test=staging`` differs from *pools-function-1*. Its
+log gains the line ``host holds 0 data credits with 16 flits unsent; two more go without credit``, and the run
+issues 42 more writes in 3,806 more cycles. The other eleven logs equal those of *pools-function-1*. At the
+default pools the data phase is not run, and every log of *pools-function-13* and *-14* equals the grade
+bench's apart from the simulator's closing report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - *pools-function-12*
+     - *pools-function-13*
+     - *pools-function-14*
+   * - Mutants caught, all modules
+     - 30 of 30
+     - not run
+     - not run
+   * - Mutants caught, control logic
+     - 20 of 20
+     - not run
+     - not run
+   * - Line coverage
+     - 99.56% (685 of 688)
+     - not run
+     - not run
+   * - Branch coverage
+     - 98.40% (307 of 312)
+     - not run
+     - not run
+   * - ``dram_gbps`` of the workload run
+     - 37.65
+     - 34.88
+     - 37.60
+   * - Command latency, worst first and second command
+     - 7 and 8 cycles, 35 commands checked
+     - 7 and 8 cycles, 35 commands checked
+     - 7 and 8 cycles, 35 commands checked
+   * - Length of ``+test=staging``
+     - 11,265 cycles
+     - 7,155 cycles
+     - 7,471 cycles
+   * - Twelve runs in Verilator, as timed by sign-off
+     - 1.58 s
+     - 1.65 s
+     - 1.46 s
+
+*pools-function-11* gave the same logs and figures as *pools-function-12*, with the twelve runs timed at
+1.52 s.
+
 Failing runs
 ~~~~~~~~~~~~
 
@@ -689,11 +780,18 @@ Failing runs
    * - *pools-function-9*
      - Pools that no grade has
      - ``bench: each pool must be its ring's depth or one more, not 38 command and 29 data credits`` and ``BENCH FAIL`` at time 0, and likewise for 35 and 28 and for 36 and 30
+   * - *pools-function-15*
+     - Release 2.0's RTL with ``+cmd_pool=37 +data_pool=29``, as *pools-function-8*
+     - Every run fails at link-up with the same first lines as *pools-function-8*. ``+test=staging`` ends with 49 errors, of which the bench prints the first 25, all before the data phase
+   * - *pools-function-16*
+     - The faulty copy of *pools-review-3*, whose data ring drops a credited flit once 28 are held, with the design's staging assertion left out
+     - ``+test=staging`` fails in the data phase: ``register 13 read 00000003, expected 00000002`` (PROTOCOL_ERRORS) at cycle 8096, then ``command 337: expected write addr c512a3c110 wbe ffffffffffffffff, got write addr c512a3c110 wbe ffffffffffffffff tag 0 with wrong data`` at cycle 8232 and the same for commands 338 to 350, and ``traffic did not drain in 4000 cycles`` with ``host credits 37/28`` at cycle 12496. The run ends with 18 errors
 
 Not run
 ~~~~~~~
 
 * Coverage and mutants of the patched bench on the RTL of releases 1.1 and 2.0, and seeds other than 1.
+* The data phase in the simulator. *pools-function-11* to *-16* ran in Verilator only.
 * Gate-level simulation and the whole sign-off of change B, whose goals check judges the throughput.
 * ``tb/run.sh`` passes no pool options, so in change B's copy it runs at the default pools and fails as in
   *pools-function-7*. Change B's bench is run by sign-off with its design description, or in the simulator
@@ -810,7 +908,8 @@ although the data pool of 29 counts the data ring's register 4 in the same way. 
 entries, so that it holds 28 flits against a grant of 29 and drops a credited data flit once 28 are held. All
 twelve runs passed on it. At the default pools the same fault leaves room equal to the pool, so the gap opens
 with the grant of 29. That the data kind has the room its pool assumes therefore rests on the design's
-assertion, which no run of the bench shows failing on the data ring.
+assertion, which no run of the bench shows failing on the data ring. The data phase of ``+test=staging`` now
+covers this gap, and the faulty copy of *pools-review-3* fails it in run *pools-function-16*.
 
 The review runs used seed 1 in Verilator only, and were not repeated in the simulator. The pools 37 with 28 and
 36 with 29 were not run. The faulty copies were built in a build folder and are not kept in the repository.
