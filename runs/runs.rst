@@ -603,3 +603,57 @@ routing. Area is the standard cells, taps and macros placed.
      -
      - 0
      -
+   * - pools-function-11
+     - af36a74, the pools bench patch with the data phase on change B's RTL at 0.833 ns, pools 37 and 29, lock, design and bench only
+     - RTL bench of change B (``dram_gbps`` 37.65, ``+test=staging`` 11,265 cycles)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-12
+     - af36a74, as *pools-function-11* with lock, design, bench, coverage and mutants only
+     - RTL bench, coverage and mutants of change B (30 of 30 mutants, 99.56% of lines)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-13
+     - af36a74, the pools bench patch with the data phase on release 1.1's RTL at 0.909 ns, default pools, lock, design and bench only
+     - RTL bench (logs equal those of *pools-function-4*)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-14
+     - af36a74, the pools bench patch with the data phase on the grade's RTL (release 2.0) at 0.833 ns, default pools, lock, design and bench only
+     - RTL bench (logs equal those of *pools-function-6*)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-15
+     - af36a74, the pools bench patch with the data phase on the grade's RTL (release 2.0) with pools 37 and 29, lock, design and bench only
+     - RTL bench (fails in every run, as intended)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pools-function-16
+     - af36a74, the pools bench patch with the data phase on the faulty copy of *pools-review-3* at pools 37 and 29, in Verilator outside sign-off
+     - RTL bench (``+test=staging`` fails, as intended)
+     -
+     -
+     -
+     -
+     -
+     -
