@@ -418,6 +418,8 @@ The whole sign-off of the ECO (run *pools-signoff-1*, configuration and layout o
    figures: bench_dram_gbps=37.65 ... power_mw=118.99 period_ns=0.833 setup_slack_ns=0.018069 hold_slack_ns=0.006373
    SIGNOFF FAIL hlt_1200_pools (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
+The project's own checks passed on the ECO's layout (``make pools-own-checks``, run *pools-own-1*): scan shift through all 17 chains, the four-state reset check, 5.5% SLVT, the floorplan targets, RC correlation and the views built from it against the layout.
+
 Each ring's assertion was seen to fail on a copy of B's RTL whose staging reads are held off (``make pools-assertion-bad``, ``tests/cases/staging_read_held.patch``)::
 
    [1115000] %Error: hlt_stage_ring.sv:122: Assertion failed in hlt_tb.dut.u_rx_stage.u_cmd_ring: 'assert' failed.
@@ -425,4 +427,4 @@ Each ring's assertion was seen to fail on a copy of B's RTL whose staging reads 
 Not run
 ~~~~~~~
 
-No change with new storage was tried, such as a second output register per ring that reads ahead, which would need a new layout of the grade. The spread runs cover round trips of 98 to 102 ns only, and C was not run in them. The data side of B's rule for flits beyond a pool is not exercised by the bench (*Verification of the host-link terminator*, "Reading of the pools patch").
+No change with new storage was tried, such as a second output register per ring that reads ahead, which would need a new layout of the grade. The spread runs cover round trips of 98 to 102 ns only, and C was not run in them. The data side of B's rule for flits beyond a pool was not exercised by the pools bench when B was judged and signed off here; a data phase added after the reading of the patch now covers it (runs *pools-function-11* to *-16*, *Verification of the host-link terminator*, "Credit pools as run options").

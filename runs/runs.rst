@@ -657,3 +657,12 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      -
+   * - pools-own-1
+     - 9dbc4b8, ``make pools-own-checks`` on change B's ECO layout
+     - own checks (all pass)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -8,7 +8,7 @@ The picture is made by `make readme-picture` from the placement stage of release
 
 **Status: release 1.1 signed off; release 2.0 built and released, not signed off.** Release 1.0 (commit db49207) and release 1.1 (commit 8f3f8c7) stay as released. Release 2.0 is the 1.2 GHz grade `hlt_1200` (*Release notes, hlt 2.0*): release 1.1's function with the transmit pacing at 5 flits in 6 cycles, laid out anew at 833 ps in release 1.1's footprint, pin-compatible with it. The release run *release-2.0* (`make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--release` from a clean checkout of commit fd35920, 106 minutes) rebuilt releases 1.0 and 1.1 byte for byte and gave SIGNOFF PASS for both; the grade passed 30 checks, the frozen check against release 1.1 among them, and failed the release bars on one item, its throughput goal of 37.64 GB/s, which reaches 37.60 GB/s and stands open in `signoff/pending` with its cause. Every one of the project's own checks passed on all three layouts. The grade is therefore not signed off. Commits after fd35920 change no stage, setting or RTL of the three releases.
 
-The grade's credit loop was then measured by cycle and three changes of it were evaluated (*Credit loop of the 1.2 GHz grade*, runs *measure-grade*, *attempt-b*, *attempt-a*, *attempt-c*): a grant of 37 command and 29 data credits that counts each staging ring's output register (B), and B with one cycle less before the header (A, C). Each met the goal at seed 1 (37.65, 38.14 and 38.14 GB/s) and raised seeds 2 to 5, but seed 6 fell from 38.21 to 38.14 or 38.18 GB/s, and a change was to be kept only if no seed fell. None was kept, no release 2.1 was made, and release 2.0 stays the 1.2 GHz grade with its goal open. B's RTL, its bench with the pools as run options and its 2-cell ECO on release 2.0's routed layout are in the repository (`grade/hlt_1200_pools`, `signoff/hlt_1200_pools.toml`), outside `make`, `make signoff` and CI. A whole sign-off of that ECO without `--record` (run *pools-signoff-1*) passed 29 checks, the goals among them at 37.65 GB/s, and failed only on the record that a never-recorded configuration lacks.
+The grade's credit loop was then measured by cycle and three changes of it were evaluated (*Credit loop of the 1.2 GHz grade*, runs *measure-grade*, *attempt-b*, *attempt-a*, *attempt-c*): a grant of 37 command and 29 data credits that counts each staging ring's output register (B), and B with one cycle less before the header (A, C). Each met the goal at seed 1 (37.65, 38.14 and 38.14 GB/s) and raised seeds 2 to 5, but seed 6 fell from 38.21 to 38.14 or 38.18 GB/s, and a change was to be kept only if no seed fell. None was kept, no release 2.1 was made, and release 2.0 stays the 1.2 GHz grade with its goal open. B's RTL, its bench with the pools as run options and its 2-cell ECO on release 2.0's routed layout are in the repository (`grade/hlt_1200_pools`, `signoff/hlt_1200_pools.toml`), outside `make`, `make signoff` and CI. A whole sign-off of that ECO without `--record` (run *pools-signoff-1*) passed 29 checks, the goals among them at 37.65 GB/s, and failed only on the record that a never-recorded configuration lacks; the project's own checks passed on its layout (run *pools-own-1*).
 
 ## Targets and results
 
@@ -52,13 +52,12 @@ Closed:
 * RTL at full size with all 11 macros; the testbench of twelve runs against a reference model, in Verilator and in the simulator; the protocol models (`make model`).
 * The flow from the generated technology set-up to GDS and the hand-off views, with stages that name no block (`blocks/`) and no tool command (the routed-timing repair is now a procedure in `tools/`), its guide, the check of the set-up against the kit, and CI.
 * Release 1.0 and release 1.1 (*Design review*, E1 to E5), signed off and rebuilt byte for byte from this checkout (DEF and GDS digests in run *release-2.0*).
-* The grade's credit loop (*Design review*, H1 to H3): a diagnostic of the bench that measures the loop by part, the host's credit stalls and the empty transfer slots (`make diag-grade`, `make diag-reference`); three changes of the loop evaluated with their bench, coverage and mutants; a second bench patch that takes the pools as run options and checks the rule for flits beyond a pool at either grant, read against the specification by an engineer who did not write it; B's ECO (2 cells), its equivalence and frozen checks, and its ring assertion seen failing on held-off staging reads (runs *measure-grade*, *attempt-b* to *-c*, *pools-function-1* to *-10*, *pools-eco-1*, *pools-eq-1*).
+* The grade's credit loop (*Design review*, H1 to H3): a diagnostic of the bench that measures the loop by part, the host's credit stalls and the empty transfer slots (`make diag-grade`, `make diag-reference`); three changes of the loop evaluated with their bench, coverage and mutants; a second bench patch that takes the pools as run options and checks the rule for flits beyond a pool at either grant, read against the specification by an engineer who did not write it, with a data phase added for the gap that reading found; B's ECO (2 cells), its equivalence and frozen checks, and its ring assertion seen failing on held-off staging reads (runs *measure-grade*, *attempt-b* to *-c*, *pools-function-1* to *-10*, *pools-eco-1*, *pools-eq-1*).
 * Release 2.0, the 1.2 GHz grade (*Design review*, G1 to G5): the pacing of 5 flits in 6 cycles as a parameter in a patch on release 1.1's copy, the grade's bench patch (one flit a nanosecond, round trips in nanoseconds, GB/s at the bench's clock, a link-rate check), the grade's own settings, constraints and build folder through the shared stages, an ECO stage after detailed routing for the hold cells of input paths, the strengthened grid, the views in `views/2.0/`, and every own check on its layout (runs *grade-trial*, *grade-closure*, *signoff-grade-2*, *release-2.0*).
 
 Open and known weaknesses:
 
 * **The grade's throughput goal is open**: the workload reaches 37.60 GB/s against 37.64 (`signoff/pending`). The staging's 36 command and 28 data credits, sized at 1.1 GHz, cover a credit loop of about 140 cycles at 1.2 GHz, where the host's 100 ns are 120 cycles; less the time in staging the loop is 127 cycles against 117 at 1.1 GHz, and the 10 more are the link's (*Specification of the host-link terminator*, "Credit loop at 1.2 GHz"). Of the three changes evaluated, none passed the rule that no seed of 1 to 6 falls against release 2.0, though each met the goal at seed 1. The figure of one seed moves by up to 0.7 GB/s when the round trip changes by 1 ns: over round trips of 98 to 102 ns the six seeds average 37.81 GB/s with release 2.0 (9 of 30 runs below the goal), 38.04 with B (2 below) and 38.10 with A (none below) (runs *spread-20*, *spread-b*, *spread-a*). The grade therefore gives SIGNOFF OPEN, and FAIL under the release bars.
-* The pools bench does not fill the data ring at a grant of 29, so the data side of B's rule for flits beyond a pool rests on the design's assertion alone (*Verification of the host-link terminator*, "Reading of the pools patch").
 * The grade's PHY inputs carry more hold delay than extraction says they need, because the tree stage repairs hold on a trial global route that reads their hold 20 to 25 ps worse. The ECO stage after routing recovers setup by faster thresholds on those hold cells; the cells themselves stay.
 * The transmit port registers are not held to their lanes: those of lanes 0 and 15 follow the replay select toward the middle (release 1.0: up to 141 um from their pins, median 3.1 um). Their output paths meet the budget in both grades.
 * The receive port gate's enable, driven from `phy_rx_valid`, sees its clock about 200 ps ahead of the mean register. It takes the fastest threshold of each grade's set (LVT in release 1.1, SLVT in the grade) and keeps its port nets clear of hold cells.
