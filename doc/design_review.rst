@@ -285,8 +285,8 @@ The plan to close the grade's throughput goal in its credit loop was read agains
    * - H3
      - A bench with constant pools of 37 and 29 waits for 66 credits on release 1.1's RTL, and the staging run's last phase expects one drop where two occur.
      - Serious
-     - A second bench patch takes the pools as run options (``+cmd_pool``, ``+data_pool``, default 36 and 28) from the design description, and its last staging phase expects two drops, PROTOCOL_ERRORS 2 and two credits not returned when the ring has no room beyond the pool. It was read against the specification by an engineer who did not write it, who found that no run fills the data ring at 29.
-     - *pools-function-1* to *-10* (releases 1.1 and 2.0 with their logs, and B); *pools-review-1* to *-3*
+     - A second bench patch takes the pools as run options (``+cmd_pool``, ``+data_pool``, default 36 and 28) from the design description, and its last staging phase expects two drops, PROTOCOL_ERRORS 2 and two credits not returned when the ring has no room beyond the pool. It was read against the specification by an engineer who did not write it, who found that no run filled the data ring at 29; a data phase at that pool now does, and fails a data ring that drops a credited flit.
+     - *pools-function-1* to *-16* (releases 1.1 and 2.0 with their logs, and B); *pools-review-1* to *-3*
    * - Minor 1
      - A credit put into a replayed flit would be lost, and break the check that a replay equals its first transmission.
      - Minor
