@@ -510,6 +510,33 @@ return and fails if a flit is dropped while fewer than the pool are held. That i
 the host's credits. With the ring full, the first flit beyond a pool is then dropped, where the grant of the
 ring depth still takes it (*Interface of the host-link terminator*, "Credits").
 
+Keep rule, restated
+~~~~~~~~~~~~~~~~~~~
+
+The rule above judged single seeds at one round trip, below the figure's resolution: seeds 1 to 6 at 100 ns
+spread from 37.37 to 38.21 GB/s on one design, while B moves their mean by about 0.23 GB/s. The goal, its figure
+(seed 1 at 100 ns, at least 37.64 GB/s, as sign-off reads it) and the locked bench stay. Only the condition that
+no seed falls is replaced, by a paired comparison over seeds that no design had run:
+
+* the held-out set is seeds 7 to 56 at 100 ns (120 cycles), the workload run of the sign-off bench itself (the
+  locked bench with the grade's and the pools bench patches, no diagnostic patch), at each design's pools: 36 and
+  28 for release 2.0, 37 and 29 for B, A and C;
+* every run is reported, none dropped or run again, and a candidate with a failing run is rejected;
+* a candidate is kept when its seed 1 meets 37.64 GB/s, the mean of its 50 paired differences against release 2.0
+  (same seed) is above zero by at least three standard errors of that mean, and its own mean over the 50 seeds
+  less two standard errors is at least 37.64 GB/s;
+* the count of runs below 37.64 GB/s is reported for every design and not judged;
+* candidates are judged in order of size, B first; if B fails, A and C, whose figures are identical, are each
+  laid out through placement on the grade's settings, and the one with more setup slack at SS and hold slack at FF
+  on its changed paths goes on;
+* the throughput at 98 to 102 ns for seeds 7 to 16, for release 2.0 and the kept change, with the diagnostic
+  patch that takes the round trip as a run option, is reported for the integrator and takes no part in the
+  decision.
+
+The rule, the seed list, the make rule (``make heldout``) and the table script were committed before the first
+held-out run. The run record *Held-out judgement of the grade's credit-loop changes* names that commit and gives
+the table.
+
 Power feed at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~
 
