@@ -1,7 +1,7 @@
 Protocol models of the host-link terminator
 ===========================================
 
-The link rules of *Interface of the host-link terminator* (section "Link layer") and the receive pipeline of *Specification of the host-link terminator* are checked with two Murphi models, which the Rumur model checker explores exhaustively. Each model is kept at the smallest size at which flits collide. ``make model`` generates each checker, compiles it with ``-O2 -mcx16`` and runs it on four threads. It fails when a property is violated or a model runs longer than five minutes. The models are not run in CI.
+The link rules of *Interface of the host-link terminator* (section "Link layer") and the receive pipeline of *Specification of the host-link terminator* are checked with two Murphi models, and the staging port with a third, which the Rumur model checker explores exhaustively. Each model is kept at the smallest size at which flits collide. ``make model`` generates each checker, compiles it with ``-O2 -mcx16`` and runs it on four threads. It fails when a property is violated or a model runs longer than five minutes. The models are not run in CI.
 
 Link model
 ----------
@@ -148,6 +148,36 @@ A pool of three is the smallest at which a command flit can be accepted while on
      - A state is reachable from which the controller can no longer take every command
 
 The model leaves out register stages 1 and 2, which only delay the flit, link initialization and resets, the transmit side (replaced by the feedback input above), slot errors and the tag map's write queue. Stage 6 is merged into the step from the slot decoder to the controller port register, so the model does not check the latency limit.
+
+The ring depths (``CMD_RING``, ``DATA_RING``) are constants of their own beside the pools, and a flit finds its ring full by the count at the start of the cycle, as the staging RTL's registered count, so that a read that lands in the same cycle frees its entry only in the next. Two more constants, ``RETURN_DELAY`` (the fewest cycles from a take to the host's receipt of its credit) and ``SEND_RUN`` (the most consecutive cycles in which the host sends), are 1 and 0 (no limit) in ``make model``, where the model explores the same 455,800 states as before these changes. With a pool of the ring depth plus one (rings of 2, pools of 3), ``SEND_RUN`` at 5 and ``RETURN_DELAY`` at 1, 2 and 3 cycles, copies of the model reported no drop before they were stopped in their liveness phase; at 11 cycles, the shortest round trip's value in this model, the search passed 11 million states in 6 minutes and was stopped. Its seven flits cannot keep the staging port busy while a ring waits for its read, so this model cannot find the drop that a short round trip causes, and the staging port model below takes that question.
+
+Staging port model
+------------------
+
+``model/staging_port.m`` answers one question: the shortest link round trip at which a grant of the ring depth plus one holds (*Interface of the host-link terminator*, "Credits"). It follows one ring (X, depth 2, pool 3) with its credits, and the other ring (Y, depth 12) shares the macros' port with a host that needs no credits, so any traffic of the other kind is covered. Both rings follow the staging RTL cycle by cycle: the bypass into an empty input register of the command layer, a write for every other arrival, reads issued ahead whenever the ring holds a flit and no read of it is in flight, a read's data loaded one cycle after its grant only into a register that is empty or taken in that cycle, the full test on the registered count, and the port given to writes first, then to the ring whose register is empty, then in turn. In every cycle the host chooses to send a flit of either kind or none, within X's credits and never in more than five consecutive cycles (one flit a nanosecond at 833 ps), and the command layer chooses to take from either register or not. A credit freed by a take in cycle t brings a flit to X no sooner than cycle t + ``TAKE_TO_ARRIVAL``, which is 7 plus the link round trip in cycles.
+
+``make model`` runs it with X as the command ring and as the data ring at a round trip of 6 cycles (``TAKE_TO_ARRIVAL`` 13), and requires that a credited flit never finds X full and that X's credits are conserved. ``make model-bad`` runs both at 5 cycles and requires the checker to find the drop. Its trace is the case that the interface derives: the take of X's register, the first cycle without a write given to Y, whose register is empty too, five writes of Y, the second free cycle given to X, and X's next credited flit arriving in the cycle in which the read's data lands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States explored (to the first error, where one is found)
+     - Result
+   * - X the command ring, round trip 6 cycles
+     - 122,341
+     - No error found
+   * - X the data ring, round trip 6 cycles
+     - 122,341
+     - No error found
+   * - X the command ring, round trip 5 cycles (``make model-bad``)
+     - 76,430 (in run *model-staging-port*; the count to the first error varies with the threads)
+     - A credited flit found its ring full
+   * - X the data ring, round trip 5 cycles (``make model-bad``)
+     - 75,374
+     - A credited flit found its ring full
+
+The model leaves out everything before staging and after the command layer's registers, and the rate of one flit a nanosecond is stood for by its weaker consequence, no six consecutive flits, so the model allows more arrival patterns than the link can carry.
 
 Readings of the documents
 -------------------------
@@ -415,4 +445,4 @@ To show that the checks can fail, faults were put into copies of the models outs
      - 2 s
      - Bypassed flit collides in register 4
 
-``make model`` passes both models in 4 minutes 26 seconds, compilation included, with the figures of the rows *Link* and *Receive pipeline* above. The link model alone takes 163 s of its five minutes. Before the host's restart was added, ``make model`` also failed, as it should, on copies without the init guard and without acknowledgement of duplicates, and on a run limited to 5 s.
+``make model`` passes the link and receive pipeline models and the staging port model with each ring followed in 4 minutes 49 seconds, compilation included, with the figures of the rows *Link* and *Receive pipeline* above and of the staging port table (run *model-staging-port*). The link model alone takes 157 s of its five minutes. Before the host's restart was added, ``make model`` also failed, as it should, on copies without the init guard and without acknowledgement of duplicates, and on a run limited to 5 s.

@@ -2,6 +2,8 @@ const
   SEQ_MOD: 8;
   WINDOW: 4;
   NUM_CMDS: 4;
+  CMD_RING: 3;
+  DATA_RING: 3;
   CMD_POOL: 3;
   DATA_POOL: 3;
   LINE_WORDS: 3;
@@ -11,6 +13,12 @@ const
 
   -- a ring counts as empty for the bypass only when no read of it is in flight
   BYPASS_SEES_READ: true;
+
+  -- A returned credit reaches the host at the earliest RETURN_DELAY cycles after the cycle in which the
+  -- command layer took the flit (1: in any later cycle). A host that sends in SEND_RUN consecutive cycles sends
+  -- nothing in the next (0: no limit). The run with a pool of the ring depth plus one sets both.
+  RETURN_DELAY: 1;
+  SEND_RUN: 0;
 
 type
   seq_t: 0..SEQ_MOD-1;
@@ -52,16 +60,22 @@ var
   reg3: slot_t;
 
   -- staging
-  cmd_ring: array [0..CMD_POOL-1] of flit_t;
-  cmd_count: 0..CMD_POOL;
-  data_ring: array [0..DATA_POOL-1] of flit_t;
-  data_count: 0..DATA_POOL;
+  cmd_ring: array [0..CMD_RING-1] of flit_t;
+  cmd_count: 0..CMD_RING;
+  data_ring: array [0..DATA_RING-1] of flit_t;
+  data_count: 0..DATA_RING;
   reading: read_t;
   read_cmd_first: boolean;
   cmd_reg4: slot_t;
   data_reg4: slot_t;
   cmd_returns: 0..CMD_POOL;
   data_returns: 0..DATA_POOL;
+  -- cycles since each returned credit was freed, oldest first, up to RETURN_DELAY
+  cmd_ages: array [0..CMD_POOL-1] of 1..RETURN_DELAY;
+  data_ages: array [0..DATA_POOL-1] of 1..RETURN_DELAY;
+
+  -- host's consecutive cycles with a flit on the link
+  send_run: 0..SEND_RUN;
 
   -- command layer
   decode_next: 0..NUM_CMDS;
@@ -96,7 +110,7 @@ begin
   return data_taken * FLIT_WORDS - writes_issued * LINE_WORDS;
 end;
 
-function cmd_waiting(): 0..CMD_POOL;
+function cmd_waiting(): 0..CMD_RING;
 begin
   if !BYPASS_SEES_READ & reading = CMD_READ then
     return cmd_count - 1;
@@ -104,7 +118,7 @@ begin
   return cmd_count;
 end;
 
-function data_waiting(): 0..DATA_POOL;
+function data_waiting(): 0..DATA_RING;
 begin
   if !BYPASS_SEES_READ & reading = DATA_READ then
     return data_count - 1;
@@ -133,9 +147,39 @@ begin
   return true;
 end;
 
+function cmd_matured(): 0..CMD_POOL;
+var
+  count: 0..CMD_POOL;
+begin
+  count := 0;
+  for i: 0..CMD_POOL-1 do
+    if i < cmd_returns then
+      if cmd_ages[i] = RETURN_DELAY then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function data_matured(): 0..DATA_POOL;
+var
+  count: 0..DATA_POOL;
+begin
+  count := 0;
+  for i: 0..DATA_POOL-1 do
+    if i < data_returns then
+      if data_ages[i] = RETURN_DELAY then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 procedure pop_cmd_ring();
 begin
-  for i: 0..CMD_POOL-1 do
+  for i: 0..CMD_RING-1 do
     if i + 1 < cmd_count then
       cmd_ring[i] := cmd_ring[i + 1];
     end;
@@ -146,7 +190,7 @@ end;
 
 procedure pop_data_ring();
 begin
-  for i: 0..DATA_POOL-1 do
+  for i: 0..DATA_RING-1 do
     if i + 1 < data_count then
       data_ring[i] := data_ring[i + 1];
     end;
@@ -204,6 +248,9 @@ begin
   data_reg4.valid := false;
   cmd_returns := 0;
   data_returns := 0;
+  undefine cmd_ages;
+  undefine data_ages;
+  send_run := 0;
 
   decode_next := 0;
   decode_last := 0;
@@ -225,6 +272,8 @@ rule "cycle"
   & !(corrupt & (action = TIMEOUT))
   & (feedback != NAK_LOST | nak_waiting)
   & (!tag_release | tags_used > 0)
+  & (SEND_RUN = 0 | send_run < SEND_RUN
+     | !(action = SEND_ONE | action = SEND_TWO | action = SEND_DATA | action = REPLAY | corrupt))
 ==>
 var
   head: cmd_t;
@@ -245,13 +294,21 @@ var
   returned_data: 0..DATA_POOL;
   cmd_empty: boolean;
   data_empty: boolean;
+  cmd_start: 0..CMD_RING;
+  data_start: 0..DATA_RING;
+  cmd_aged: 0..CMD_POOL;
+  data_aged: 0..DATA_POOL;
 begin
   -- values seen by the host this cycle
   acked := expected;
   nak_value := expected;
   deliver_nak := feedback = FEEDBACK & nak_waiting;
-  returned_cmd := cmd_returns;
-  returned_data := data_returns;
+  returned_cmd := cmd_matured();
+  returned_data := data_matured();
+  cmd_aged := cmd_returns;
+  data_aged := data_returns;
+  cmd_start := cmd_count;
+  data_start := data_count;
   if feedback != NO_FEEDBACK then
     nak_waiting := false;
   end;
@@ -298,12 +355,14 @@ begin
     decode_next := cmd_reg4.flit.first;
     decode_last := cmd_reg4.flit.first + cmd_reg4.flit.count - 1;
     decoded := decode_last;
+    cmd_ages[cmd_returns] := 1;
     cmd_returns := cmd_returns + 1;
   end;
   data_take := data_reg4.valid & words_ready() < LINE_WORDS;
   if data_take then
     assert data_reg4.flit.index = data_taken + 1 "data flit out of order at the command layer";
     data_taken := data_taken + 1;
+    data_ages[data_returns] := 1;
     data_returns := data_returns + 1;
   end;
   cmd_reg4_next := cmd_reg4;
@@ -339,7 +398,7 @@ begin
         assert !cmd_reg4_next.valid "bypassed command flit collides in register 4";
         cmd_reg4_next := reg3;
       else
-        if cmd_count = CMD_POOL then
+        if cmd_start = CMD_RING then
           error "command ring overflow";
         end;
         cmd_ring[cmd_count] := reg3.flit;
@@ -351,7 +410,7 @@ begin
         assert !data_reg4_next.valid "bypassed data flit collides in register 4";
         data_reg4_next := reg3;
       else
-        if data_count = DATA_POOL then
+        if data_start = DATA_RING then
           error "data ring overflow";
         end;
         data_ring[data_count] := reg3.flit;
@@ -442,6 +501,31 @@ begin
   end;
   reg3 := arriving;
 
+  -- credits returned before this cycle age by one cycle
+  for i: 0..CMD_POOL-1 do
+    if i < cmd_aged then
+      if cmd_ages[i] < RETURN_DELAY then
+        cmd_ages[i] := cmd_ages[i] + 1;
+      end;
+    end;
+  end;
+  for i: 0..DATA_POOL-1 do
+    if i < data_aged then
+      if data_ages[i] < RETURN_DELAY then
+        data_ages[i] := data_ages[i] + 1;
+      end;
+    end;
+  end;
+
+  -- the host's run of cycles with a flit on the link
+  if SEND_RUN > 0 then
+    if action = SEND_ONE | action = SEND_TWO | action = SEND_DATA | action = REPLAY | corrupt then
+      send_run := send_run + 1;
+    else
+      send_run := 0;
+    end;
+  end;
+
   -- acknowledgement, NAK and credits reach the host
   if feedback = FEEDBACK then
     host_take_ack(acked);
@@ -461,6 +545,21 @@ begin
     end;
     host_cmd_credit := host_cmd_credit + returned_cmd;
     host_data_credit := host_data_credit + returned_data;
+    -- the credits that reach the host are the oldest
+    for i: 0..CMD_POOL-1 do
+      if i + returned_cmd < cmd_returns then
+        cmd_ages[i] := cmd_ages[i + returned_cmd];
+      else
+        undefine cmd_ages[i];
+      end;
+    end;
+    for i: 0..DATA_POOL-1 do
+      if i + returned_data < data_returns then
+        data_ages[i] := data_ages[i + returned_data];
+      else
+        undefine data_ages[i];
+      end;
+    end;
     cmd_returns := cmd_returns - returned_cmd;
     data_returns := data_returns - returned_data;
   end;
