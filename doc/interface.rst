@@ -318,6 +318,8 @@ The host needs a command credit to send a command flit and a data credit to send
 
 A command or data flit that is accepted while its staging ring is full is dropped and counted in PROTOCOL_ERRORS. This happens only if the host sends without credit. Each kind has room for one flit more than its ring's depth (36 command and 28 data entries), because the command layer's input register holds one flit besides the ring. With pools equal to the depths, the first flit beyond a pool can still be taken, and the drops start with the second. A grant of the depth plus one (37 command and 29 data credits, evaluated for the 1.2 GHz grade and not released, see *Specification of the host-link terminator*, "Credit loop at 1.2 GHz") would leave no room: when the command layer takes no flit of that kind, the first flit beyond the pool would find the ring full and be dropped.
 
+That grant also holds only above a shortest link round trip. With the ring full and the input register emptied by a take, a credited flit finds room only once the ring's head has been read into the register, and the credit that the take frees can come back as a flit no sooner than 7 cycles plus the link round trip after the take (1 cycle to the credit pulse, 1 to the header of a new flit, 2 to the transmit pins, the round trip from the transmit pins to the receive pins with the host's own time, and 3 from the receive pins to staging). The staging reads wait longest during an arrival burst: the host sends at most one flit a nanosecond, which leaves at least one cycle in six without a staging write at 833 ps, and the other ring may take the first such cycle when its own input register is empty too. The head is then read in the second free cycle, at most 11 cycles after the take, its data is in the register one cycle later, and the ring counts the entry as free from the cycle after that, 13 cycles after the take. The grant of the depth plus one therefore holds for a link round trip of at least 6 cycles (5.0 ns) at 833 ps; at 5 cycles a burst of the worst alignment drops a credited flit. The grants of the released grades (the depths) hold at any round trip.
+
 Controller ports
 ----------------
 

@@ -797,6 +797,46 @@ Not run
   *pools-function-7*. Change B's bench is run by sign-off with its design description, or in the simulator
   with the options given.
 
+Round trip of the grant of the depth plus one
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface gives 6 cycles (5.0 ns at 833 ps) as the shortest link round trip at which the grant of the ring
+depth plus one holds (*Interface of the host-link terminator*, "Credits"). ``make pools-round-trip`` copies change
+B's sources, applies ``grade/diag/attempts/round_trip_option.patch``, so that the bench takes the round trip as
+``+round_trip_ns``, and runs ``+test=staging`` and ``+test=workload`` at 37 and 29 credits with the rings'
+assertion on. A run fails on an assertion or without BENCH PASS. A diagnostic run of seed 1 at 5.0 ns (run
+*round-trip-diag*, ``make diag-grade`` with the same patches) measured 2 cycles from the host to the receive pins
+and 4 from the transmit pins back to the host's use of a credit, a round trip of 6 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Round trip
+     - Staging run
+     - Workload runs, seeds 1 to 56
+   * - *round-trip-4*
+     - 4 cycles (3.332 ns)
+     - Pass
+     - 53 fail on the staging assertion (the data ring at seed 1, the command ring at seed 2), 3 pass
+   * - *round-trip-5*
+     - 5 cycles (4.165 ns)
+     - Pass
+     - All pass
+   * - *round-trip-6*
+     - 6 cycles (5.0 ns), the interface's shortest
+     - Pass
+     - All pass, 37.25 to 37.46 GB/s in seeds 1 to 6
+   * - *round-trip-7*
+     - 7 cycles (5.831 ns)
+     - Pass
+     - All pass
+
+The bench's random traffic does not reach the worst alignment that the interface derives for 5 cycles; the
+staging port model finds it (*Protocol models of the host-link terminator*, "Staging port model"). The staging
+run passes even at 4 cycles: its phases do not fill a ring while the other ring's arrivals hold the port. These
+runs are not part of sign-off, whose bench stays at 100 ns.
+
 Reading of the pools patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -111,3 +111,43 @@ pools-assertion-bad: pools-src
 	  grep -m 1 'Assertion failed' run.log | grep 'hlt_stage_ring' || { echo "no staging assertion failed"; exit 1; }
 	! grep -q '^BENCH PASS' $(POOLS_ASSERT_DIR)/run.log
 	@echo "pools-assertion-bad: the staging assertion failed on held-off reads, as it must"
+
+# The grant of the ring depth plus one holds only above a shortest link round trip (*Interface of the host-link
+# terminator*, "Credits"). The staging and workload runs of the pools bench at that round trip, with the rings'
+# assertion on, on a copy of the pools sources whose bench takes the round trip as a run option
+# (grade/diag/attempts/round_trip_option.patch). POOLS_ROUND_TRIP_NS is the round trip in ns, 6 cycles at 833 ps.
+POOLS_ROUND_TRIP_DIR := build/checks/pools_round_trip
+POOLS_ROUND_TRIP_NS ?= 5.0
+POOLS_ROUND_TRIP_SEEDS ?= 1 2 3 4 5 6
+
+.PHONY: pools-round-trip
+
+pools-round-trip: pools-src
+	rm -rf $(POOLS_ROUND_TRIP_DIR)/src $(POOLS_ROUND_TRIP_DIR)/*.log
+	mkdir -p $(POOLS_ROUND_TRIP_DIR)/src
+	cp -r $(POOLS_SRC)/rtl $(POOLS_SRC)/tb $(POOLS_SRC)/design.json $(POOLS_ROUND_TRIP_DIR)/src/
+	patch -p1 --no-backup-if-mismatch -d $(POOLS_ROUND_TRIP_DIR)/src < grade/diag/attempts/round_trip_option.patch
+	cd $(POOLS_ROUND_TRIP_DIR)/src && python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  print("\n".join(["-y rtl"] + design["files"] + sys.argv[1:] + design["bench"]["files"]))' \
+	  $(addprefix $(CURDIR)/,$(CHECK_MACRO_MODELS) tb/models/icg_cell.sv) > ../files.f
+	cd $(POOLS_ROUND_TRIP_DIR)/src && { sha256sum rtl/* tb/*.sv ../files.f; verilator --version; } > ../sources.sha256
+	if cmp -s $(POOLS_ROUND_TRIP_DIR)/sources.sha256 $(POOLS_ROUND_TRIP_DIR)/obj/sources.sha256 && \
+	  test -x $(POOLS_ROUND_TRIP_DIR)/obj/hlt_tb; then \
+	  echo "pools-round-trip: bench unchanged, not built again"; \
+	else \
+	  rm -rf $(POOLS_ROUND_TRIP_DIR)/obj; \
+	  cd $(POOLS_ROUND_TRIP_DIR)/src && verilator --binary --timing -Wno-fatal --build-jobs 4 -j 4 --top-module hlt_tb \
+	    -f ../files.f -Mdir ../obj -o hlt_tb > ../build.log 2>&1 || { tail -20 ../build.log; exit 1; }; \
+	  cp ../sources.sha256 ../obj/sources.sha256; \
+	fi
+	cd $(POOLS_ROUND_TRIP_DIR) && status=0; \
+	for run in staging $(addprefix workload-,$(POOLS_ROUND_TRIP_SEEDS)); do \
+	  test=$${run%%-*}; seed=$${run#*-}; test "$$seed" = "$$run" && seed=1; \
+	  obj/hlt_tb +test=$$test +seed=$$seed +cmd_pool=37 +data_pool=29 +period_ns=0.833 \
+	    +round_trip_ns=$(POOLS_ROUND_TRIP_NS) > $$run.log 2>&1; \
+	  if grep -q 'Assertion failed' $$run.log || ! grep -q '^BENCH PASS' $$run.log; then \
+	    echo "$$run at $(POOLS_ROUND_TRIP_NS) ns: FAIL"; grep -m 3 'Assertion failed\|BENCH FAIL\|PROTOCOL' $$run.log; status=1; \
+	  else \
+	    echo "$$run at $(POOLS_ROUND_TRIP_NS) ns: pass, $$(grep -m 1 '^FIGURE' $$run.log)"; \
+	  fi; \
+	done; exit $$status
