@@ -302,3 +302,61 @@ The plan to close the grade's throughput goal in its credit loop was read agains
      - Minor
      - Applied as written. Every attempt met the goal at seed 1, and seed 6 fell in each (38.21 to 38.14 or 38.18), so none was kept. The figure of one seed moves by up to 0.7 GB/s when the round trip changes by 1 ns.
      - *attempt-b*, *attempt-a*, *attempt-c*; *spread-20*, *spread-b*, *spread-a*
+
+Review of the restated keep rule
+--------------------------------
+
+The first keep rule of the grade's credit loop judged single seeds below the figure's resolution (*Specification
+of the host-link terminator*, "Keep rule, restated"). The restated rule was read against the credit loop's run
+record, the grade's patches and the pools configuration before the first held-out run, and five serious and
+three minor findings were folded into it. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Varying the round trip from 98 to 102 ns changes the loop by a cycle a step, the cycle that A and C save, so such runs do not only vary the traffic's phase.
+     - Serious
+     - The held-out set is 50 new seeds (7 to 56) at 100 ns with the sign-off bench itself. Round trips of 98 to 102 ns are only for a sensitivity table for the integrator, which was not run, since no change was kept.
+     - *heldout-1*
+   * - J2
+     - A limit on the count below the goal, chosen after the spread runs, decides by one run and ignores the pairing.
+     - Serious
+     - The decision is on the paired differences against release 2.0 (mean at least three standard errors above zero), the candidate's mean less two standard errors against the goal, and seed 1 as sign-off reads it. The count below the goal is reported and not judged. The rule, seeds, make rule and table script were committed (d1d187c) before the first held-out run. No candidate passed: B 1.8, A and C 2.7 standard errors.
+     - *heldout-1*; ``make heldout-table-bad``
+   * - J3
+     - A or C cannot be made as an ECO under B's frozen table: C removes flops, and A's adder lands on ``send_new``.
+     - Serious
+     - A pipeline change is laid out anew as its own level, and A and C, with identical figures, are chosen between by their slack after placement. Neither passed the held-out rule, so neither was laid out.
+     - *heldout-1* (A and C not kept); no placement trial
+   * - J4
+     - A new layout with the grade's own settings and folder would stop release 2.0 from rebuilding byte for byte, and release 2.1's function checks would pass CI's budget.
+     - Serious
+     - B would be the configuration ``hlt_1200_pools``, A or C the level ``hlt_1200_loop``, each with its own folder, and CI measured on the release commit. No release 2.1 was made: release 2.0's settings, folder and make rules, ``make signoff`` and CI are unchanged.
+     - CI on the final commit (*ci-5*)
+   * - J5
+     - B's grant holds only above a shortest round trip that nothing states or checks; a host with a round trip of a few cycles would have a credited flit dropped.
+     - Serious
+     - The interface states 6 cycles (5.0 ns at 833 ps) with its derivation from the staging reads' worst wait. The staging port model passes at 6 cycles and finds the drop at 5, with either ring followed; the bench passes at 6 with the rings' assertion on, and fails at 4. The receive pipeline model with a pool of the depth plus one found no drop, but its seven flits cannot hold the port, so it does not decide the question. B was not kept; this was done for the record.
+     - ``make model`` (staging port), ``make model-bad``; *round-trip-4* to *-7*, *round-trip-diag*
+   * - Minor 1
+     - B's only whole sign-off came before the pools bench gained its data phase and failed on the record, and its cell goal was written after the ECO's result.
+     - Minor
+     - B was not released, so it was not signed off again. The credit loop's run record still says that the cell goal was written after the first ECO run.
+     - *pools-signoff-1* remains B's only sign-off
+   * - Minor 2
+     - The diagnostic patch was shown to leave the logs unchanged for seeds 1 and 2 only.
+     - Minor
+     - The held-out runs use the sign-off bench without it.
+     - *heldout-1*
+   * - Minor 3
+     - A and C give identical figures, so the second can change only the timing verdict.
+     - Minor
+     - The plan says so. They were identical in all 51 seeds of the held-out runs.
+     - *heldout-1*

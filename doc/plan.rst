@@ -537,6 +537,13 @@ The rule, the seed list, the make rule (``make heldout``) and the table script w
 held-out run. The run record *Held-out judgement of the grade's credit-loop changes* names that commit and gives
 the table.
 
+No change passed. Over the 50 held-out seeds release 2.0 reads 37.97 GB/s on average (standard error 0.034, 5 runs
+below 37.64), B 38.04 and A and C 38.05. Each meets the goal at seed 1 and holds its mean above 37.64 by more than
+two standard errors, but the paired gains are 0.073 GB/s for B (1.8 standard errors) and 0.082 GB/s for A and C
+(2.7), short of three. A and C were therefore not laid out, no release 2.1 was made, and the goal stays open for
+release 2.0. By this rule the three changes are spent. Only 5 of release 2.0's 50 held-out runs read less than its
+seed-1 figure of 37.60, and its mean over them is 0.33 GB/s above the goal.
+
 Power feed at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~
 

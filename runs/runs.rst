@@ -666,3 +666,66 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      -
+   * - heldout-1
+     - d1d187c, ``make heldout``: the workload run of the sign-off bench at seed 1 and seeds 7 to 56 for release 2.0, B, A and C (204 runs)
+     - RTL bench (all pass; no change kept, *Held-out judgement of the grade's credit-loop changes*)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - round-trip-diag
+     - e65ede3, ``make diag-grade`` on change B with the round trip option at 5.0 ns, seed 1
+     - RTL bench with the diagnostic (round trip measured at 6 cycles)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - round-trip-4
+     - e65ede3, ``make pools-round-trip POOLS_ROUND_TRIP_NS=3.332``, seeds 1 to 56, on change B
+     - RTL bench (53 workload runs fail on the rings' assertion, as a round trip below the shortest may)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - round-trip-5
+     - e65ede3, ``make pools-round-trip POOLS_ROUND_TRIP_NS=4.165``, seeds 1 to 56, on change B
+     - RTL bench (all pass)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - round-trip-6
+     - e65ede3, ``make pools-round-trip POOLS_ROUND_TRIP_NS=5.0``, seeds 1 to 56, on change B
+     - RTL bench (all pass)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - round-trip-7
+     - e65ede3, ``make pools-round-trip POOLS_ROUND_TRIP_NS=5.831``, seeds 1 to 56, on change B
+     - RTL bench (all pass)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - model-staging-port
+     - be9099e (run on the working tree just before it, with the same model files), ``make model`` (link, receive pipeline, staging port with either ring followed at a round trip of 6 cycles), then ``make model-bad`` (staging port at 5 cycles)
+     - protocol models (all pass in 4 min 49 s; ``make model-bad`` finds the drop in both orientations, as it must)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -8,7 +8,16 @@ The picture is made by `make readme-picture` from the placement stage of release
 
 **Status: release 1.1 signed off; release 2.0 built and released, not signed off.** Release 1.0 (commit db49207) and release 1.1 (commit 8f3f8c7) stay as released. Release 2.0 is the 1.2 GHz grade `hlt_1200` (*Release notes, hlt 2.0*): release 1.1's function with the transmit pacing at 5 flits in 6 cycles, laid out anew at 833 ps in release 1.1's footprint, pin-compatible with it. The release run *release-2.0* (`make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--release` from a clean checkout of commit fd35920, 106 minutes) rebuilt releases 1.0 and 1.1 byte for byte and gave SIGNOFF PASS for both; the grade passed 30 checks, the frozen check against release 1.1 among them, and failed the release bars on one item, its throughput goal of 37.64 GB/s, which reaches 37.60 GB/s and stands open in `signoff/pending` with its cause. Every one of the project's own checks passed on all three layouts. The grade is therefore not signed off. Commits after fd35920 change no stage, setting or RTL of the three releases.
 
-The grade's credit loop was then measured by cycle and three changes of it were evaluated (*Credit loop of the 1.2 GHz grade*, runs *measure-grade*, *attempt-b*, *attempt-a*, *attempt-c*): a grant of 37 command and 29 data credits that counts each staging ring's output register (B), and B with one cycle less before the header (A, C). Each met the goal at seed 1 (37.65, 38.14 and 38.14 GB/s) and raised seeds 2 to 5, but seed 6 fell from 38.21 to 38.14 or 38.18 GB/s, and a change was to be kept only if no seed fell. None was kept, no release 2.1 was made, and release 2.0 stays the 1.2 GHz grade with its goal open. B's RTL, its bench with the pools as run options and its 2-cell ECO on release 2.0's routed layout are in the repository (`grade/hlt_1200_pools`, `signoff/hlt_1200_pools.toml`), outside `make`, `make signoff` and CI. A whole sign-off of that ECO without `--record` (run *pools-signoff-1*) passed 29 checks, the goals among them at 37.65 GB/s, and failed only on the record that a never-recorded configuration lacks; the project's own checks passed on its layout (run *pools-own-1*).
+The grade's credit loop was then measured by cycle and three changes of it were evaluated (*Credit loop of the 1.2 GHz grade*, runs *measure-grade*, *attempt-b*, *attempt-a*, *attempt-c*): a grant of 37 command and 29 data credits that counts each staging ring's output register (B), and B with one cycle less before the header (A, C). Each met the goal at seed 1 (37.65, 38.14 and 38.14 GB/s). They were judged by a held-out rule committed before its runs (commit d1d187c; *Held-out judgement of the grade's credit-loop changes*, run *heldout-1*): over 50 seeds that no design had run, a change is kept if its mean gain against release 2.0 is at least three standard errors, its own mean less two standard errors meets the goal, and its seed 1 meets it. None passed:
+
+| Held-out seeds 7 to 56 at 100 ns (run *heldout-1*) | Release 2.0 | B | A | C |
+|---|---|---|---|---|
+| Seed 1, as sign-off reads it | 37.60 | 37.65 | 38.14 | 38.14 |
+| Mean (standard error), GB/s | 37.97 (0.034) | 38.04 (0.031) | 38.05 (0.023) | 38.05 (0.023) |
+| Lowest; runs below 37.64 | 37.25; 5 | 37.44; 3 | 37.55; 1 | 37.55; 1 |
+| Paired gain against release 2.0 (standard error) | | 0.073 (0.040), 1.8 se | 0.082 (0.030), 2.7 se | 0.082 (0.030), 2.7 se |
+
+No release 2.1 was made, and release 2.0 stays the 1.2 GHz grade with its goal open. B's RTL, its bench with the pools as run options and its 2-cell ECO on release 2.0's routed layout are in the repository (`grade/hlt_1200_pools`, `signoff/hlt_1200_pools.toml`), outside `make`, `make signoff` and CI. A whole sign-off of that ECO without `--record` (run *pools-signoff-1*) passed 29 checks and failed only on the record that a never-recorded configuration lacks. B's grant holds only for a link round trip of at least 6 cycles (5.0 ns), which the interface now states with its derivation; a staging port model passes at 6 cycles and finds the drop at 5, and the bench passes at 6 with the rings' assertion on.
 
 ## Targets and results
 
@@ -53,11 +62,12 @@ Closed:
 * The flow from the generated technology set-up to GDS and the hand-off views, with stages that name no block (`blocks/`) and no tool command (the routed-timing repair is now a procedure in `tools/`), its guide, the check of the set-up against the kit, and CI.
 * Release 1.0 and release 1.1 (*Design review*, E1 to E5), signed off and rebuilt byte for byte from this checkout (DEF and GDS digests in run *release-2.0*).
 * The grade's credit loop (*Design review*, H1 to H3): a diagnostic of the bench that measures the loop by part, the host's credit stalls and the empty transfer slots (`make diag-grade`, `make diag-reference`); three changes of the loop evaluated with their bench, coverage and mutants; a second bench patch that takes the pools as run options and checks the rule for flits beyond a pool at either grant, read against the specification by an engineer who did not write it, with a data phase added for the gap that reading found; B's ECO (2 cells), its equivalence and frozen checks, and its ring assertion seen failing on held-off staging reads (runs *measure-grade*, *attempt-b* to *-c*, *pools-function-1* to *-10*, *pools-eco-1*, *pools-eq-1*).
+* The held-out judgement of the three changes (*Design review*, J1 to J5): the restated rule, the seed list, `make heldout` and its table script committed before the first held-out run, the table script seen failing on a missing run, an unparsed figure and a failed run (`make heldout-table-bad`), and all 204 runs reported (run *heldout-1*). The shortest round trip of a grant of the ring depth plus one, derived in the interface and checked by the staging port model in `make model` (with `make model-bad` finding the drop one cycle shorter) and by `make pools-round-trip` (runs *round-trip-4* to *-7*).
 * Release 2.0, the 1.2 GHz grade (*Design review*, G1 to G5): the pacing of 5 flits in 6 cycles as a parameter in a patch on release 1.1's copy, the grade's bench patch (one flit a nanosecond, round trips in nanoseconds, GB/s at the bench's clock, a link-rate check), the grade's own settings, constraints and build folder through the shared stages, an ECO stage after detailed routing for the hold cells of input paths, the strengthened grid, the views in `views/2.0/`, and every own check on its layout (runs *grade-trial*, *grade-closure*, *signoff-grade-2*, *release-2.0*).
 
 Open and known weaknesses:
 
-* **The grade's throughput goal is open**: the workload reaches 37.60 GB/s against 37.64 (`signoff/pending`). The staging's 36 command and 28 data credits, sized at 1.1 GHz, cover a credit loop of about 140 cycles at 1.2 GHz, where the host's 100 ns are 120 cycles; less the time in staging the loop is 127 cycles against 117 at 1.1 GHz, and the 10 more are the link's (*Specification of the host-link terminator*, "Credit loop at 1.2 GHz"). Of the three changes evaluated, none passed the rule that no seed of 1 to 6 falls against release 2.0, though each met the goal at seed 1. The figure of one seed moves by up to 0.7 GB/s when the round trip changes by 1 ns: over round trips of 98 to 102 ns the six seeds average 37.81 GB/s with release 2.0 (9 of 30 runs below the goal), 38.04 with B (2 below) and 38.10 with A (none below) (runs *spread-20*, *spread-b*, *spread-a*). The grade therefore gives SIGNOFF OPEN, and FAIL under the release bars.
+* **The grade's throughput goal is open**: the workload reaches 37.60 GB/s at seed 1 against 37.64 (`signoff/pending`). The staging's 36 command and 28 data credits, sized at 1.1 GHz, cover a credit loop of about 140 cycles at 1.2 GHz, where the host's 100 ns are 120 cycles; less the time in staging the loop is 127 cycles against 117 at 1.1 GHz, and the 10 more are the link's (*Specification of the host-link terminator*, "Credit loop at 1.2 GHz"). Over 50 held-out seeds release 2.0 reads 37.97 GB/s on average, with 5 runs below the goal, all of them below its seed 1. The three changes of the loop gained 0.07 to 0.08 GB/s on average, short of the held-out rule's three standard errors, so none was kept and the three are spent (run *heldout-1*). The grade therefore gives SIGNOFF OPEN, and FAIL under the release bars.
 * The grade's PHY inputs carry more hold delay than extraction says they need, because the tree stage repairs hold on a trial global route that reads their hold 20 to 25 ps worse. The ECO stage after routing recovers setup by faster thresholds on those hold cells; the cells themselves stay.
 * The transmit port registers are not held to their lanes: those of lanes 0 and 15 follow the replay select toward the middle (release 1.0: up to 141 um from their pins, median 3.1 um). Their output paths meet the budget in both grades.
 * The receive port gate's enable, driven from `phy_rx_valid`, sees its clock about 200 ps ahead of the mean register. It takes the fastest threshold of each grade's set (LVT in release 1.1, SLVT in the grade) and keeps its port nets clear of hold cells.
@@ -89,8 +99,10 @@ The tools the project needs are the sign-off command `signoff`, the team's synth
 | `make grade-equiv`, `make grade-equiv-place`, `make grade-release-views`, `make grade-own-checks` | The grade's equivalence of the synthesized and placed netlists with its RTL; its views copied into `views/2.0/`; the own checks on its layout |
 | `make diag-grade`, `make diag-reference` | The credit-loop diagnostic of the grade's workload run, seeds 1 to 6, and of release 1.1's RTL with the grade's bench; `DIAG_NAME`, `DIAG_RTL_PATCHES` and `DIAG_PLUSARGS` measure a changed copy |
 | `make pools-src`, `make pools-synth`, `make pools-equiv`, `make pools-eco`, `make pools-gds`, `make pools-views`, `make pools-own-checks`, `make pools-assertion-bad` | The grade's change B, not released: its patched copy, reference synthesis and equivalence, its ECO on release 2.0's routed layout with GDS and views in `build/hlt_1200_pools`, the own checks on it, and the ring assertion on a copy with held-off staging reads |
+| `make heldout`, `make heldout-table`, `make heldout-table-bad` | The held-out judgement of the grade's credit-loop changes: the workload run of the sign-off bench at seed 1 and seeds 7 to 56 for release 2.0, B, A and C in `build/heldout`, its table, and the table script's three planted faults |
+| `make pools-round-trip` | Change B's staging and workload runs at a short link round trip (`POOLS_ROUND_TRIP_NS`, default 5.0 ns, 6 cycles) with the rings' assertion on |
 | `make bench`, `make bench-sim` | The testbench runs in Verilator and in the simulator |
-| `make model` | The protocol models (outside CI, about four minutes) |
+| `make model`, `make model-bad` | The protocol models and the staging port model (outside CI, about five minutes), and the staging port model one cycle below the shortest round trip, where it must find the drop |
 | `make own-checks` | Scan shift through every chain, four-state reset check, SLVT share, floorplan targets on the final layout, RC correlation, stage margins, and the views against the layout |
 | `make hold-census`, `make port-registers`, `make south-edge-picture` | Reports for the run records: hold buffers by class and stage, the receive port registers' distance from their pins, a picture of the south edge |
 | `make check-tech`, `make check-tech-bad` | The technology set-up against the installed kit, and the same check on a planted bad set-up |
