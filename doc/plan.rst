@@ -503,8 +503,11 @@ With B, a credited flit never finds its ring full. The ring can be full while a 
 if register 4 has been emptied and not yet refilled, and the credit that the command layer's take frees comes
 back as a flit only after the whole loop, at least the link's round trip of 120 cycles. The head's read is
 issued in the first cycle without an arrival, and arrivals leave at least one cycle in six to reads because the
-host sends at most one flit a nanosecond. Rule 3 gives the port to the ring whose register 4 is empty, and the
-data lands at the end of the next cycle, so register 4 is refilled within about eight cycles. B's RTL holds this
+host sends at most one flit a nanosecond. Rule 3 gives the port to the ring whose register 4 is empty, or in turn
+when both are, so the read comes at the latest in the second free cycle, 11 cycles after the take, its data lands
+at the end of the next cycle, and the ring counts the entry as free 13 cycles after the take. The grant therefore
+holds for a link round trip of at least 6 cycles; the interface gives the derivation, and the staging port model
+finds the drop at 5 (*Protocol models of the host-link terminator*, "Staging port model"). B's RTL holds this
 with an assertion in each ring, which counts the flits held against credits from acceptance to the credit's
 return and fails if a flit is dropped while fewer than the pool are held. That is the case for every flit within
 the host's credits. With the ring full, the first flit beyond a pool is then dropped, where the grant of the

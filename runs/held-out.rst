@@ -145,3 +145,12 @@ are a third of the 0.23 GB/s that seeds 1 to 6 suggested.
    b                  0.073    0.040       1.8   37.65    37.979 yes  no yes  not kept
    a                  0.082    0.030       2.7   38.14    38.003 yes  no yes  not kept
    c                  0.082    0.030       2.7   38.14    38.003 yes  no yes  not kept
+
+Not run
+-------
+
+* The sensitivity table at 98 to 102 ns, which the rule asks for release 2.0 and the kept change: no change was
+  kept.
+* The placement trials of A and C, which choose between them only for a change that goes on: neither passed.
+* Any implementation, sign-off or release of a change: no release 2.1 was made.
+* Seeds other than 1 and 7 to 56, and round trips other than 100 ns, in the judgement.
