@@ -729,3 +729,12 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      -
+   * - ci-5
+     - 1fe563b, ``.ci/run`` (``make ci``, unchanged) in a fresh clone with an empty build folder and HOME, alone on the machine
+     - CI (passes in 998 s)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -88,7 +88,7 @@ The tools the project needs are the sign-off command `signoff`, the team's synth
 | Command | Result |
 |---|---|
 | `.ci/run` | The test command of CI: installs what it uses and runs `make ci` |
-| `make ci` | Testbench, coverage and mutants through the sign-off command for release 1.0, the ECO's patched copy and the grade; synthesis and layout through placement with their gates for release 1.0 and the grade; equivalence of each placed netlist with its RTL; the early sign-off of each placed layout; the floorplan and scan checks and their planted-fault twins (22.5 minutes in a fresh clone of commit eda4955, run beside a whole sign-off) |
+| `make ci` | Testbench, coverage and mutants through the sign-off command for release 1.0, the ECO's patched copy and the grade; synthesis and layout through placement with their gates for release 1.0 and the grade; equivalence of each placed netlist with its RTL; the early sign-off of each placed layout; the floorplan and scan checks and their planted-fault twins (16.6 minutes in a fresh clone of commit 1fe563b, run *ci-5*, alone on the machine; 22.5 minutes in a fresh clone of eda4955 beside a whole sign-off) |
 | `make` | Every result from the committed files: technology set-up, synthesis, equivalence, layout through detailed route, GDS and the hand-off views of release 1.0; the ECO of release 1.1 with its reference synthesis, equivalence, GDS and views; the grade's synthesis, equivalence, layout, GDS and views |
 | `make signoff` | `make`, then the whole sign-off of release 1.0 (`signoff/hlt.toml`), of the ECO (`signoff/hlt_link_restarts.toml`) and of the grade (`signoff/hlt_1200.toml`), one after the other, each with the project's own checks on its layout; `SIGNOFF_FLAGS`, `ECO_SIGNOFF_FLAGS` and `GRADE_SIGNOFF_FLAGS` pass options such as `--release` to each |
 | `make release-views` | The hand-off views written from the routed layout and copied into `views/`, with the digests of the GDS and the parasitics |
