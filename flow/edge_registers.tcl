@@ -9,8 +9,45 @@ foreach port [get_ports $edge_register_ports] {
     }
   }
 }
-if {[llength $edge_flops] != [llength [get_ports $edge_register_ports]]} {
-  error "[llength $edge_flops] edge registers for [llength [get_ports $edge_register_ports]] ports"
+set edge_port_count [llength [get_ports $edge_register_ports]]
+
+# Registers that drive an output port, through inverters or buffers, are found from the port back to the
+# first flop. A block lists such ports in edge_register_output_ports.
+if {[info exists edge_register_output_ports]} {
+  foreach port [get_ports $edge_register_output_ports] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set net [$bterm getNet]
+    set register ""
+    for {set depth 0} {$depth < 4 && $register eq ""} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      if {[[$driver getMaster] isSequential]} {
+        set register $driver
+        break
+      }
+      set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $inputs] != 1 || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {$register eq "" || [$register isPlaced]} {
+      error "no register drives [get_full_name $port] through inverters or buffers alone"
+    }
+    lappend edge_flops [list $pin_x $pin_y $register]
+  }
+  incr edge_port_count [llength [get_ports $edge_register_output_ports]]
+}
+if {[llength $edge_flops] != $edge_port_count} {
+  error "[llength $edge_flops] edge registers for $edge_port_count ports"
 }
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [lindex [$row getOrigin] 1] $row }]]

@@ -31,7 +31,7 @@ $(LAYOUT_DIR)/pdn/$(DESIGN).odb: $(LAYOUT_DIR)/pdn/inputs.sha256
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/pdn.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
 
 $(LAYOUT_DIR)/gplace/inputs.sha256: $(LAYOUT_DIR)/pdn/$(DESIGN).odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/pdn/$(DESIGN).odb $(LAYOUT_COMMON) flow/global_place.tcl flow/edge_registers.tcl flow/scan_stitch.tcl,$(LAYOUT_VERSION) $(PLACE_THREADS))
+	$(call content_stamp,$(LAYOUT_DIR)/pdn/$(DESIGN).odb $(LAYOUT_COMMON) flow/global_place.tcl flow/edge_registers.tcl flow/scan_stitch.tcl flow/spares.tcl,$(LAYOUT_VERSION) $(PLACE_THREADS))
 
 $(LAYOUT_DIR)/gplace/$(DESIGN).odb: $(LAYOUT_DIR)/gplace/inputs.sha256
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/global_place.tcl > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }

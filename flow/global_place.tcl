@@ -20,5 +20,10 @@ if {$scan_enable_port ne ""} {
   puts "scan chains: none, the block's settings name no scan enable"
 }
 
+# spare cells for metal-only changes, for a block whose settings list them, outside the chains
+if {[info exists spare_group_cells]} {
+  source flow/spares.tcl
+}
+
 estimate_parasitics -placement
 write_stage gplace

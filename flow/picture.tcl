@@ -21,6 +21,12 @@ if {[info exists env(PICTURE_HIGHLIGHT)]} {
     select -type Inst -name $pattern -highlight 0
   }
 }
+# a second set of cells in the next highlight colour
+if {[info exists env(PICTURE_HIGHLIGHT_2)]} {
+  foreach pattern $env(PICTURE_HIGHLIGHT_2) {
+    select -type Inst -name $pattern -highlight 1
+  }
+}
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 if {[info exists env(PICTURE_AREA)]} {
   set area $env(PICTURE_AREA)
