@@ -112,3 +112,4 @@ signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views
 -include grade/diag/diag.mk
 -include grade/pools.mk
 -include grade/heldout/heldout.mk
+-include spares/spares.mk
