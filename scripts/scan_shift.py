@@ -109,6 +109,25 @@ def trace_chains(instances, directions):
     return chains
 
 
+def unused_spare(name, pins, net_pins, instances, ports):
+    group = re.fullmatch(r"spare_g(\d+)_flop\d+", name.lstrip("\\"))
+    if not group:
+        return "no spare flop"
+    tie = f"spare_g{group.group(1)}_lo"
+    faults = [f"{pin} on {pins.get(pin) or 'no net'}, not {tie}" for pin in ("D", "SI", "SE") if pins.get(pin) != tie]
+    drivers = [other for other, pin, direction in net_pins.get(tie, []) if direction == "OUTPUT"]
+    if len(drivers) != 1 or not instances[drivers[0]][0].startswith("TIELO"):
+        faults.append(f"{tie} is driven by {' '.join(drivers) or 'nothing'}, not by one tie-low cell")
+    output = pins.get("QN")
+    if output:
+        loads = [f"{other} {pin}" for other, pin, direction in net_pins.get(output, []) if direction == "INPUT"]
+        if ports.get(output, ("",))[0] == "output":
+            loads.append(f"port {output}")
+        if loads:
+            faults.append(f"QN drives {len(loads)} load{'s' if len(loads) > 1 else ''} on {output} ({', '.join(loads[:3])})")
+    return "; ".join(faults) or None
+
+
 def cell_models(folder, cells, out):
     models = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*.v"))) + [os.path.join(folder, "empty.v")]
     if len(models) < 2 or not all(os.path.exists(path) for path in models):
@@ -189,7 +208,8 @@ def main():
     top, ports, instances = read_netlist(args.netlist)
     if top != "hlt" or "scan_in" not in ports or "scan_out" not in ports:
         fail(f"{args.netlist} has no hlt module with scan ports")
-    chains = trace_chains(instances, read_directions(args.lef))
+    directions = read_directions(args.lef)
+    chains = trace_chains(instances, directions)
     scan_flops = sum(cell.startswith("SDFH") for cell, pins in instances.values())
     chained = sum(len(chain["flops"]) for chain in chains)
 
@@ -232,11 +252,33 @@ def main():
             print(f"FAIL chain {index}: {problem} ({figure})")
         else:
             print(f"PASS chain {index}: {figure}")
-    if chained != scan_flops:
+    # A spare flop may stay outside the chains while it is unused, with D, SI and SE on its own group's
+    # tie-low and QN open. Every other flop outside a chain fails.
+    in_chains = {flop for chain in chains for flop in chain["flops"]}
+    outside = sorted(name for name, (cell, pins) in instances.items() if cell.startswith("SDFH") and name not in in_chains)
+    net_pins = {}
+    if outside:
+        for other, (cell, pins) in instances.items():
+            for pin, net in pins.items():
+                if net:
+                    net_pins.setdefault(net, []).append((other, pin, directions[cell].get(pin)))
+    spares = 0
+    for name in outside:
+        fault = unused_spare(name, instances[name][1], net_pins, instances, ports)
+        if fault is None:
+            spares += 1
+        elif fault != "no spare flop":
+            print(f"FAIL spare flop {name}: outside every chain, {fault}")
+    if spares:
+        print(f"PASS spare flops: {spares} unused spare flops outside the chains, each with D, SI and SE on its "
+              f"group's tie-low and QN open")
+    if chained + spares != scan_flops:
         problems.append("unchained")
-        print(f"FAIL chains: {scan_flops - chained} of {scan_flops} scan flops lie in no chain")
+        print(f"FAIL chains: {scan_flops - chained - spares} of {scan_flops} scan flops lie in no chain")
 
     summary = f"{chained} of {scan_flops} scan flops in {len(chains)} chains of {args.netlist}"
+    if spares:
+        summary += f", {spares} unused spare flops outside them"
     if problems:
         fail(f"{len(problems)} faults, {summary}")
     print(f"PASS scan_shift: every chain shifts with its length and inversions, {summary}")
