@@ -469,6 +469,48 @@ proc feeds_one_flop {inst} {
   return 0
 }
 
+# Why a flop outside the chains is no unused spare, or "" when it is one: D, SI and SE on its own
+# group's tie-low, driven by one tie-low cell, and QN open.
+proc spare_fault {inst} {
+  if {![regexp {^spare_g([0-9]+)_flop[0-9]+$} [plain_name $inst] -> group]} {
+    return "no spare flop"
+  }
+  set tie spare_g${group}_lo
+  set faults {}
+  foreach pin {D SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    set name [expr {$net eq "NULL" ? "no net" : [plain_name $net]}]
+    if {$name ne $tie} {
+      lappend faults "$pin on $name, not $tie"
+    }
+  }
+  set tie_net [[$inst getBlock] findNet $tie]
+  set drivers {}
+  if {$tie_net ne "NULL"} {
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [[$iterm getInst] getMaster]
+      }
+    }
+  }
+  if {[llength $drivers] != 1 || ![string match TIELO* [[lindex $drivers 0] getName]]} {
+    lappend faults "$tie is driven by [llength $drivers] cells, not by one tie-low cell"
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} {
+      lappend faults "QN drives $loads load[expr {$loads > 1 ? "s" : ""}] on [plain_name $net]"
+    }
+  }
+  return [join $faults ", "]
+}
+
 # scan chains from each scan_in to its scan_out
 set problems {}
 set chained [dict create]
@@ -520,26 +562,41 @@ for {set chain 0} {$chain <= $target_ring_chain} {incr chain} {
   }
 }
 set unchained 0
+set spares 0
+set used_spares {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       lappend problems "[plain_name $inst] is no scan flop"
     } elseif {![dict exists $chained $inst]} {
+      set fault [spare_fault $inst]
+      if {$fault eq ""} {
+        incr spares
+        continue
+      }
       incr unchained
+      if {$fault ne "no spare flop"} {
+        lappend used_spares "spare flop [plain_name $inst] is outside every chain with $fault"
+      }
     }
   }
 }
 if {$unchained} {
   lappend problems "$unchained scan flops are in no chain"
 }
+set problems [concat $problems $used_spares]
 set core_lengths [lrange $lengths 0 [expr {$target_core_chains - 1}]]
 set shortest [tcl::mathfunc::min {*}$core_lengths]
 set longest [tcl::mathfunc::max {*}$core_lengths]
 if {$longest - $shortest > max(2, $chain_spread * $longest) || $scan_core_chains != $target_core_chains} {
   lappend problems "core chains run from $shortest to $longest flops"
 }
+set passed_chains "$target_core_chains core chains of $shortest to $longest flops on clk, chain $target_ring_chain of [lindex $lengths end] on ring_clk, none ends on a synchronizer"
+if {$spares} {
+  append passed_chains ", $spares unused spare flops outside them"
+}
 verdict scan_chains [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$target_core_chains core chains of $shortest to $longest flops on clk, chain $target_ring_chain of [lindex $lengths end] on ring_clk, none ends on a synchronizer"}]
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : $passed_chains}]
 
 # scan_en reaches every scan enable through a buffer tree
 set problems {}
