@@ -60,12 +60,15 @@ set max_fanout 32
 set place_scan_enable_slew_margin 25
 set report_endpoints 5000
 set place_clock clk
-set place_setup_uncertainty 57
+# Placement's uncertainty follows the bias that the stage-margin check measured on this level's third trial
+# layout with its own wire values: register-to-register slack read 14.9 ps pessimistic at the median, input
+# paths 14.3 ps optimistic beyond their extra 25 ps (runs spares-trial-3, spares-trial-4).
+set place_setup_uncertainty 42
 set place_clock_gate_advance 95
 set place_setup_margin 28
 set place_hold_margin -0.1
 set place_input_hold_advance 40
-set place_input_setup_advance 25
+set place_input_setup_advance 54
 set place_input_hold_ports {phy_rx_valid phy_rx_flit[*] mc_cmd_ready mc_rsp_*}
 
 # clock tree
