@@ -35,7 +35,8 @@ endef
 .PHONY: all tech synth equiv equiv-place ci signoff FORCE
 FORCE:
 
-all: tech synth equiv droute gds views eco-synth eco-equiv eco-gds eco-views grade-equiv grade-gds grade-views
+all: tech synth equiv droute gds views eco-synth eco-equiv eco-gds eco-views grade-equiv grade-gds grade-views \
+  spares-equiv spares-equiv-place spares-gds spares-views
 
 include tools/tools.mk
 
@@ -61,30 +62,32 @@ $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 # equivalence of the placed netlist, with its scan chains, and the RTL
 equiv-place: $(LAYOUT_DIR)/equiv_place/verdict.txt
 
-# continuous integration: the function checks, the flow through placement with its gates, equivalence of the
-# placed netlist, the early sign-off on the placed layout, and the floorplan and scan targets; the same for the
-# 1.2 GHz grade, and the function checks of release 1.1's patched copy
+# continuous integration: the function checks of releases 1.0 and 1.1; release 1.2's flow through placement with
+# its gates, the equivalence of its placed netlist, the early sign-off on its placed layout, and the floorplan and
+# scan targets; the same for the 1.2 GHz grade. Release 1.0's flow is left to make signoff, which rebuilds and
+# judges it.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco-function
-	$(MAKE) place equiv-place
-	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/place/$(DESIGN).def --out build/ci/early
-	$(MAKE) check-floorplan check-floorplan-bad check-gates-bad
+	$(MAKE) spares-place spares-equiv-place
+	signoff run $(SPARES_CONFIG) --early $(SPARES_DIR)/place/$(DESIGN).def --out build/ci/spares-early
+	$(MAKE) spares-check-floorplan spares-check-floorplan-bad spares-check-gates-bad
 	$(MAKE) grade-src
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/grade-function
 	$(MAKE) grade-place grade-equiv-place grade-check-floorplan
 	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/place/$(DESIGN).def --out build/ci/grade-early
 
-# The whole sign-off of release 1.0's routed block, of the ECO of release 1.1 and of the 1.2 GHz grade, one after
-# the other, each followed by the project's own checks on its layout, which run beside the next sign-off. All run
-# to the end before the verdict. SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS pass options such as
-# --release or --record to each.
+# The whole sign-off of release 1.0's routed block, of the ECO of release 1.1, of the 1.2 GHz grade and of
+# release 1.2, one after the other, each followed by the project's own checks on its layout, which run beside
+# the next sign-off. All run to the end before the verdict. SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS,
+# GRADE_SIGNOFF_FLAGS and SPARES_SIGNOFF_FLAGS pass options such as --release or --record to each.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?=
+SPARES_SIGNOFF_FLAGS ?=
 OWN_CHECK_LOGS := build/signoff/own-checks
-signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views
+signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views spares-gds spares-views
 	rm -rf $(OWN_CHECK_LOGS)
 	mkdir -p $(OWN_CHECK_LOGS)
 	status=0; \
@@ -93,9 +96,11 @@ signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out build/signoff/$(basename $(notdir $(ECO_CONFIG))) || status=1; \
 	{ $(MAKE) eco-own-checks > $(OWN_CHECK_LOGS)/eco.log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/eco.exit; } & \
 	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; \
+	{ $(MAKE) grade-own-checks > $(OWN_CHECK_LOGS)/$(GRADE).log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/$(GRADE).exit; } & \
+	signoff run $(SPARES_CONFIG) $(SPARES_SIGNOFF_FLAGS) --out build/signoff/$(SPARES) || status=1; \
 	wait; \
-	$(MAKE) grade-own-checks > $(OWN_CHECK_LOGS)/$(GRADE).log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/$(GRADE).exit; \
-	for name in $(DESIGN) eco $(GRADE); do \
+	$(MAKE) spares-own-checks > $(OWN_CHECK_LOGS)/$(SPARES).log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/$(SPARES).exit; \
+	for name in $(DESIGN) eco $(GRADE) $(SPARES); do \
 	  tail -3 $(OWN_CHECK_LOGS)/$$name.log; \
 	  test "$$(cat $(OWN_CHECK_LOGS)/$$name.exit)" = 0 || { echo "own checks of $$name failed"; status=1; }; \
 	done; \
@@ -113,3 +118,5 @@ signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views
 -include grade/pools.mk
 -include grade/heldout/heldout.mk
 -include spares/spares.mk
+-include scripts/port_checks.mk
+-include scripts/spares_checks.mk
