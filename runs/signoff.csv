@@ -44,3 +44,18 @@ hlt_link_restarts,setup_slack_ns,0.012086
 hlt_link_restarts,synth_cells,35161
 hlt_link_restarts,timed_endpoints,48902
 hlt_link_restarts,wire_length_um,542437
+hlt_spares,bench_cycles,7980
+hlt_spares,bench_dram_gbps,34.88
+hlt_spares,cell_area_um2,7716.36
+hlt_spares,core_area_um2,41280.4
+hlt_spares,die_area_um2,43161.1
+hlt_spares,excepted_endpoints,836
+hlt_spares,exceptions,10
+hlt_spares,hold_slack_ns,0.003094
+hlt_spares,max_delays_ns,0.909
+hlt_spares,period_ns,0.909
+hlt_spares,power_mw,110.357
+hlt_spares,setup_slack_ns,0.017114
+hlt_spares,synth_cells,35161
+hlt_spares,timed_endpoints,48902
+hlt_spares,wire_length_um,553585
