@@ -19,19 +19,20 @@ SPARES_STEPS := synth equiv floorplan pdn gplace place equiv-place cts groute dr
 $(addprefix spares-,$(SPARES_STEPS)): eco-src
 	$(SPARES_MAKE) $(patsubst spares-%,%,$@)
 
-# pictures of the final layout: the whole block with the spare groups highlighted, and the west end of the south
-# edge with the receive port registers in the first highlight colour and the transmit ones in the second
+# pictures: the final layout with the spare groups highlighted, and the west end of the south edge of the placed
+# layout, without wires, with the receive port registers in the first highlight colour and the transmit ones in
+# the second
 SPARES_ROUTED_STAGE := routed_eco
 SPARES_FINAL_DEF := $(SPARES_DIR)/$(SPARES_ROUTED_STAGE)/$(DESIGN).def
-spares_picture = DEF=$(SPARES_FINAL_DEF) PICTURE=$(abspath $(1)) $(2) QT_QPA_PLATFORM=offscreen \
+spares_picture = DEF=$(3) PICTURE=$(abspath $(1)) $(2) QT_QPA_PLATFORM=offscreen \
   openroad -no_splash -gui -exit flow/picture.tcl > $(1).log 2>&1
 
 .PHONY: spares-pictures
 
 spares-pictures: spares-routed-eco flow/picture.tcl
-	$(call spares_picture,$(SPARES_DIR)/$(SPARES_ROUTED_STAGE)/spares.png,PICTURE_HIGHLIGHT='spare_g*')
-	$(call spares_picture,$(SPARES_DIR)/$(SPARES_ROUTED_STAGE)/south_edge.png,PICTURE_AREA="0 0 72 14" \
-	  PICTURE_HIGHLIGHT='u_rx_link.port_flit* u_rx_link.port_valid*' PICTURE_HIGHLIGHT_2='u_tx_link.phy_tx_flit* u_tx_link.phy_tx_valid*')
+	$(call spares_picture,$(SPARES_DIR)/$(SPARES_ROUTED_STAGE)/spares.png,PICTURE_HIGHLIGHT='spare_g*',$(SPARES_FINAL_DEF))
+	$(call spares_picture,$(SPARES_DIR)/$(SPARES_ROUTED_STAGE)/south_edge.png,PICTURE_AREA="0 0 30 6" \
+	  PICTURE_HIGHLIGHT='u_rx_link.port_flit* u_rx_link.port_valid*' PICTURE_HIGHLIGHT_2='u_tx_link.phy_tx_flit* u_tx_link.phy_tx_valid*',$(SPARES_DIR)/place/$(DESIGN).def)
 	test -s $(SPARES_DIR)/$(SPARES_ROUTED_STAGE)/spares.png && test -s $(SPARES_DIR)/$(SPARES_ROUTED_STAGE)/south_edge.png
 
 # release 1.2's views, committed beside those of the earlier releases
