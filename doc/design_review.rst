@@ -360,3 +360,82 @@ three minor findings were folded into it. Each row names the test or run that co
      - Minor
      - The plan says so. They were identical in all 51 seeds of the held-out runs.
      - *heldout-1*
+
+Review of the base re-spin with spare cells (release 1.2)
+---------------------------------------------------------
+
+The plan of release 1.2 (*Specification of the host-link terminator*, "Base re-spin with spare cells (release
+1.2)") was read against the requirements and the records of releases 1.0, 1.1 and 2.0 before its first layout,
+and five serious and three minor findings were folded into it. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Release 1.0's block settings have no slew repair of the scan enable's tree, and ``func`` holds ``scan_en``
+       at 0, so the tree is sized for fanout alone; the grade's first layouts failed the electrical check this
+       way, and release 1.2 puts 1,026 scan flops into the edge rows.
+     - Serious
+     - Release 1.2's settings take the grade's repair at placement (25% slew margin, the tree then kept from setup
+       repair).
+     - Electrical check of *spares-signoff-record* in both modes (13 of 13), of *spares-signoff-1*, and of the
+       release run; the early sign-off of the placed layout in CI
+   * - K2
+     - A metal-only change that uses spare flops and wires only their data and outputs leaves working flops
+       outside every chain, while a scan check that skips every spare by name would pass.
+     - Serious
+     - The scan check (and the floorplan check's chain count) exempts a spare flop only while its data, scan
+       input and scan enable sit on its own group's tie-low and its output is open, and fails on any other flop
+       outside a chain. The integration notes say how a used spare flop is stitched in metal, with its scan
+       enable from the nearest scan-enable net, and that one change's flops are spread over the chains.
+     - ``make spares-own-checks-bad`` (a spare flop's output connected with its scan input still tied; a scan
+       input on another group's tie-low); the scan check on the final layout (*spares-own-final*)
+   * - K3
+     - A port-register clock window of 50 ps at SS alone is looser than the receive inputs can bear and leaves FF
+       unchecked.
+     - Serious
+     - Every PHY port register must arrive within 20 ps of the port registers' mean at SS and at FF, measured on
+       the clock-tree and the final layouts.
+     - ``make port-register-clocks`` (*spares-own-final*), ``make port-register-clocks-bad``; sign-off's clocks
+       check
+   * - K4
+     - Release 1.0's wire values were fitted with M6 straps every 10.8 um, and release 1.2 takes the grade's grid
+       of 5.4 um.
+     - Serious
+     - The values were fitted on the level's second trial layout and tested on its final one, and placement's
+       uncertainty was set at the bias that the stage-margin check measured on the third trial, within 72.7 ps.
+     - RC correlation and stage margins on the final layout (*spares-own-final*); fit on *spares-trial-2*, bias
+       read on *spares-trial-3*
+   * - K5
+     - A third flow through placement in CI would bring it near its 30-minute limit.
+     - Serious
+     - CI runs release 1.2's flow through placement, its early sign-off and its placed netlist's equivalence in
+       place of release 1.0's; release 1.1's function checks stay, and ``make signoff`` still rebuilds and judges
+       release 1.0.
+     - CI on the release commit beside a whole sign-off (*ci-6*)
+   * - Minor 1
+     - The edge-register step finds a register by its D pin on the port's net, which a transmit register, which
+       drives its port, does not have.
+     - Minor
+     - A branch of its own, under the setting ``edge_register_output_ports`` that releases 1.0 and 2.0 leave unset,
+       traces from the port back through inverters and buffers to the register. Releases 1.0 and 2.0 rebuild byte
+       for byte.
+     - ``make port-register-places`` on the placed and final layouts; the release run's digests
+   * - Minor 2
+     - Spare flops on ``clk`` alone would make a fix in the ring node a new crossing.
+     - Minor
+     - The groups within 50 um of the west edge hold their flops on ``ring_clk``.
+     - ``make spares-check`` (clocks: 16 spare flops on ``ring_clk``); its planted flop on the wrong clock
+   * - Minor 3
+     - The outer lanes' transmit registers move about 140 um of wire from an output path into the CRC and select
+       paths.
+     - Minor
+     - Their D-pin slack was read from release 1.1's sign-off before they were fixed (at least +149.7 ps, lane 15),
+       and is given again on the final layout.
+     - *spares-d-pin*; *spares-signoff-record*

@@ -98,7 +98,7 @@ The stages read these variables from the block's ``settings.tcl``. Lengths are i
      - Target density and seed
    * -
      - ``edge_register_ports``, ``edge_register_rows``
-     - Input ports whose first register is fixed in the rows along the port's edge before global placement, and the number of those rows. An empty list fixes none
+     - Input ports whose first register is fixed in the rows along the port's edge before global placement, and the number of those rows. An empty list fixes none. ``edge_register_output_ports``, where set, adds output ports by their driving register
    * - Placement
      - ``place_clock``
      - The clock that carries the placement uncertainty and the early input delay
@@ -300,7 +300,22 @@ cell in ``eco_vt_order``, which keeps its footprint and routing, while the path'
 
 Settings that a block may add to release 1.0's, each read only when it is set: ``place_scan_enable_slew_margin``
 (placement repairs the scan enable's tree for slew with the enable freed from its constant, since the functional
-constraints hide its slews), ``groute_slew_margin`` (slew repair at global route with a margin).
+constraints hide its slews), ``groute_slew_margin`` (slew repair at global route with a margin),
+``edge_register_output_ports`` (output ports whose driving register, found from the port back through inverters
+and buffers, is fixed in the edge rows with the input ports' registers), and ``spare_group_cells`` with the other
+``spare_*`` settings (groups of spare cells placed by ``flow/spares.tcl`` after global placement and the scan
+stitch: ``spare_group_cells`` lists each cell's name and master without threshold, ``spare_vt`` the threshold,
+``spare_tie_high_cells`` the masters whose inputs go to the tie-high, ``spare_group_radius`` the grid's radius
+in um, ``spare_sample_step`` and ``spare_sample_rows`` the row samples that the grid must reach,
+``spare_row_reach`` the rows searched around a point, and ``spare_ring_clock_west`` with ``spare_west_clock`` the
+groups whose flops take the second clock).
+
+Release 1.2 of ``hlt`` (``hlt_spares``) is laid out the same way: release 1.1's patched copy (``make eco-src``)
+with the block folder ``blocks/hlt_spares``, release 1.0's constraints and technology set-up, and the build folder
+``build/hlt_spares``. ``spares/spares.mk`` runs the flow's rules on it (``make spares-place``, ``make
+spares-routed-eco``, ``make spares-gds`` and so on), ``make spares-release-views`` copies its views into
+``views/1.2``, ``make spares-own-checks`` runs the own checks on its layout, the port registers' and the spare
+cells' among them, and ``make spares-own-checks-bad`` runs those new checks on planted faults.
 
 Adding a block
 --------------
@@ -313,4 +328,4 @@ Adding a block
 Limits
 ------
 
-The equivalence job in ``tools/`` names ``hlt``'s top, clocks and scan ports, so equivalence serves ``hlt`` and its grade alone, as do CI and the own checks in ``scripts/``. The set-up holds the three SRAM macros of the chip, and a block with another macro adds it to ``flow/tech/make_tech.tcl``. The power grid's layer plan (M1 and M2 rails, M5 to M9 straps, pins on M9) and the cell names of the scan swap and clock-gate handling are those of ASAP7 and sit in the stages. ``flow/rc_layers.tcl`` was calibrated on ``hlt``'s routed layout, and the ring node reads it too until it is routed alone. The 1.2 GHz grade reads its own values, ``blocks/hlt_1200/rc_layers.tcl``, fitted on its own routed layout.
+The equivalence job in ``tools/`` names ``hlt``'s top, clocks and scan ports, so equivalence serves ``hlt`` and its grade alone, as do CI and the own checks in ``scripts/``. The set-up holds the three SRAM macros of the chip, and a block with another macro adds it to ``flow/tech/make_tech.tcl``. The power grid's layer plan (M1 and M2 rails, M5 to M9 straps, pins on M9) and the cell names of the scan swap and clock-gate handling are those of ASAP7 and sit in the stages. ``flow/rc_layers.tcl`` was calibrated on ``hlt``'s routed layout, and the ring node reads it too until it is routed alone. The 1.2 GHz grade reads its own values, ``blocks/hlt_1200/rc_layers.tcl``, fitted on its own routed layout, and release 1.2 its own, ``blocks/hlt_spares/rc_layers.tcl``.

@@ -242,3 +242,38 @@ The grade's scan has the same 16 core chains and the ring chain, with 670 flops 
 ring chain, but the order of flops in every chain is the grade's own, so test patterns must be generated from the
 grade's netlist. The ring, the resets, the link bring-up and the register map are release 1.1's. The link round
 trip, including the host's time to answer a request, must be shorter than the guard, 853 ns at this grade.
+
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 carries groups of spare cells in its base layers for a change that may only alter the metal masks.
+*Specification of the host-link terminator*, "Base re-spin with spare cells (release 1.2)", gives their grid and
+contents; the run record *Release 1.2: the base re-spin with spare cells* gives the census of the final layout.
+Every standard cell lies within 25 um (Manhattan) of a group's centre.
+
+* Group ``g`` holds the instances ``spare_g<g>_inv0`` and ``_inv1`` (INVx2), ``_nand0`` and ``_nand1``
+  (NAND2x1), ``_nor0`` and ``_nor1`` (NOR2x1), ``_aoi22`` (AOI22x1), ``_oai22`` (OAI22x1), ``_xor2`` (XOR2x1),
+  ``_buf`` (BUFx4), ``_flop0`` and ``_flop1`` (SDFHx1), all in RVT, and ``_tiehi`` and ``_tielo`` on the nets
+  ``spare_g<g>_hi`` and ``spare_g<g>_lo``.
+* The inputs of the NAND2s and the AOI22 sit on the group's tie-high, every other input on its tie-low; every
+  output is open.
+* Each spare flop's clock pin is on a leaf net of the clock tree: ``ring_clk`` for the groups within 50 um of the
+  west edge, beside the ring node, and ``clk`` for the others. A change takes a flop of the clock it needs from a
+  nearby group, and the tree stays as built.
+
+A metal-only change that uses spare cells:
+
+1. takes the gates from the groups nearest the logic it changes, and disconnects the inputs it uses from the
+   group's ties in metal; the unused inputs of a used gate stay on the tie net that keeps its function;
+2. stitches each spare flop that it uses into a scan chain in metal, ahead of the nearest flop of a chain: the
+   spare flop's scan input takes that flop's scan input, and that flop's scan input takes the spare flop's
+   output, so that the chain's inversion parity changes, as chain 1's did in release 1.1; the spare flop's scan
+   enable moves from the tie-low to the nearest net of the ``scan_en`` tree;
+3. spreads the flops of one change over the chains, as release 1.1's change did, so that no chain grows by more
+   than the others;
+4. is checked with the scan shift check, which exempts a spare flop only while its data, scan input and scan
+   enable sit on its group's tie-low and its output is open, and fails on any other flop outside a chain.
+
+Full scan then survives the change, and test patterns are generated again from the changed netlist. A spare flop
+has no asynchronous reset, so a change that needs one builds it from a spare gate on the data path, as the RTL's
+synchronous resets do.

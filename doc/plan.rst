@@ -556,3 +556,84 @@ grid therefore has M5 straps of 0.216 um over the macros (0.12 um in release 1.0
 5.4 um (10.8 um), which cross the macros' M5 straps twice as often. An M6 grid of each macro's own was tried
 first: it cut the core's M6 over the macros, and four macros without an M7 strap above them were fed through a
 few lengthened straps (run *grade-closure*).
+
+Base re-spin with spare cells (release 1.2)
+-------------------------------------------
+
+Release 1.1 is the layout the chip takes, and its next change is likely to come when only metal masks can still
+change. Release 1.2 is release 1.1's RTL laid out anew at 909 ps in release 1.1's footprint, with three things
+that release 1.1 lacks: spare cells in the base layers for a metal-only change, its logic synthesized whole (no
+ECO gates written by hand), and every PHY port register at its lane in the rows along the south edge. Its function,
+pins, bench and limits are release 1.1's, and it becomes the layout the chip takes. Releases 1.0, 1.1 and 2.0 stay
+as released and keep rebuilding byte for byte: each new behaviour of a shared stage sits under a setting that they
+leave unset.
+
+Build
+~~~~~
+
+The level is ``hlt_spares``, with its configuration ``signoff/hlt_spares.toml``, which includes release 1.0's
+limits and loosens nothing. The top, clocks, modes and port prefixes are release 1.0's, and so are the constraints
+(``constraints/hlt_func.sdc``, ``constraints/hlt_shift.sdc``) and the technology set-up (LVT and RVT). The
+sources are release 1.1's patched copy (``make eco-src``), synthesized whole into ``build/hlt_spares/synth``, and
+laid out through the shared stages with the block settings in ``blocks/hlt_spares`` and the build folder
+``build/hlt_spares`` (``make spares-*``). Equivalence is proved between release 1.1's RTL and both the synthesized
+and the placed netlists. Sign-off's frozen check holds ports, pins, pin order and outline against release 1.1's
+routed layout.
+
+The grid is the grade's: M5 straps of 0.216 um over the macros and the core's M6 straps every 5.4 um, since release
+1.1 drops 2.76% against the 3% limit at the tag-map macro and this layout puts 513 more registers into the edge
+rows. Release 1.0's wire values were fitted with M6 straps every 10.8 um, so the level fits its own on a first
+routed layout and tests them on its final one (``make spares-rc-calibrate``, ``make rc-correlation``), and its
+placement's uncertainty follows the bias that the stage-margin check measures, within 8% of the period (72.7 ps).
+The placement stage repairs the scan enable's tree for slew with a 25% margin and then keeps it from setup repair,
+as the grade does, because ``func`` holds ``scan_en`` at 0 and would leave the tree sized for fanout alone.
+
+Port registers at their lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 1,026 PHY port registers, the 513 receive registers (``phy_rx_flit[*]`` and ``phy_rx_valid``, found by their
+D pin on the port's net) and the 513 transmit registers (``phy_tx_flit[*]`` and ``phy_tx_valid``, found from the
+port back through the inverter of the scan flop's inverted output), are placed before global placement at the
+free sites nearest their pins in the first eight rows along the south edge (2.16 um). They need about 1,390 um of
+row against the edge's 288 um a row, and leave room for taps, port buffers and the receive inputs' hold cells.
+The transmit registers take a branch of the edge-register step of their own, under the setting
+``edge_register_output_ports``.
+
+Every port register must lie within those rows and within 5 um along the edge of its pin, measured on the placed
+and the final layouts, and its clock must arrive within 20 ps of the port registers' mean arrival at SS and at FF,
+measured on the clock-tree and the final layouts (``make port-register-places``, ``make port-register-clocks``).
+Sign-off allows 5% of the period (45.5 ps), but the receive inputs close with about 20 ps, and an early port
+register costs its input that much setup.
+
+The transmit registers of lanes 0 and 15 sat up to 140 um from their pins in release 1.1, with their output
+paths 87.5 to 89.1 ps inside the budget at SS. At their lanes, the CRC generator and the replay-or-new select
+drive them across half the die inside the cycle. Their D-pin slack in release 1.1's sign-off was at least
++548.0 ps in lane 0 and +149.7 ps in lane 15 (run *spares-d-pin*), so the move was expected to close, and a
+path that did not would be fixed by placement and buffering, not by moving a register off its lane.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells stand on a grid over the standard-cell area, placed after global placement at the free
+sites nearest their points and fixed there, so that every standard cell lies within 25 um (Manhattan) of a
+group's centre (``flow/spares.tcl``, under the settings ``spare_*``). The grid's points are the centres of
+diamonds of radius 24.2 um: rows 24.2 um apart, each offset by the radius from the one below, points twice the
+radius apart along a row. A point that falls on a macro moves to the nearest row, and a group is added wherever a
+row stays beyond the radius of every group's centre. Samples every 1 um along every second row lie within 0.8 um
+of any cell's centre, so 24.2 um over the samples holds every cell within 25 um.
+
+Each group holds two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1, one BUFx4 and two
+SDFHx1, the design's scan flop, all in RVT, with a TIEHIx1 and a TIELOx1 of its own. The inputs of the NAND2s and
+the AOI22 sit on the group's tie-high, all other inputs on its tie-low, the flops' data, scan input and scan enable
+among them; every output is open. The gates and ties are kept from the resizer (don't-touch). The flops are not,
+so that the tree builder sees their clock pins, which sit on ``clk``, or on ``ring_clk`` for the groups whose
+centre lies within 50 um of the west edge, beside the ring node, so that a change there needs no new crossing.
+The spare flops lie outside the scan chains until a change uses them. *Integration of the host-link terminator*,
+"Spare cells (release 1.2)", says how a metal-only change uses them.
+
+The own checks count the spares by type and group, check their ties, open outputs and clocks and the largest
+distance from a standard cell to the nearest group's centre (``make spares-check``). The scan check exempts a
+spare flop only while its data, scan input and scan enable sit on its group's tie-low and its output is open, and
+fails on any other flop outside a chain, so a used spare flop left out of the chains is found. Each is seen
+failing on planted layouts (``make spares-own-checks-bad``). Sign-off needs no entry for the spares; its power
+and drop include them.
