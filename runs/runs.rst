@@ -738,3 +738,84 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      -
+   * - spares-d-pin
+     - d3fc087, ``signoff run signoff/hlt_link_restarts.toml --only timing`` on release 1.1's rebuilt layout
+     - sign-off timing (setup +12.1, hold +3.8; transmit registers' D pins at least +149.7 in lane 15, +548.0 in lane 0)
+     - +12.1
+     - 0
+     - +3.8
+     -
+     -
+     -
+   * - spares-trial-1
+     - working tree before ee05f8d, ``make spares-droute`` (grade's wire values, release 1.0's placement settings, spare grid sampled every 2 um on every fourth row)
+     - detailed route (57 spare groups)
+     - -2.6
+     - -2.6
+     - +9.7
+     - 0
+     - 0
+     -
+   * - spares-trial-2
+     - working tree before ee05f8d, ``make spares-droute`` (spare grid sampled every 1 um on every second row); wire values fitted on it
+     - detailed route (60 spare groups)
+     - -10.7
+     - -74.2
+     - +9.4
+     - 0
+     - 0
+     - 22,597
+   * - spares-trial-3
+     - 7f81d94, ``make spares-routed-eco`` (the level's wire values, the ECO stage after routing)
+     - routed ECO stage
+     - +15.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 22,570
+   * - spares-signoff-1
+     - 7f81d94 with views of *spares-trial-3*, whole sign-off of ``hlt_spares`` without ``--record``
+     - sign-off (30 passed; ``record`` failed, no row yet; setup +18.7, hold +5.3)
+     - +18.7
+     - 0
+     - +5.3
+     -
+     - 0
+     -
+   * - spares-own-1
+     - 7f81d94, ``make spares-own-checks`` on *spares-trial-3*
+     - own checks (all pass; the port-register scripts were still being edited in its first minutes, so *spares-own-final* stands for them)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - spares-trial-4
+     - 7fd9fd6, ``make spares-routed-eco`` (placement uncertainty at the measured bias), built in a folder of its own and again in ``build/hlt_spares`` with the same DEF (20c884e2...)
+     - routed ECO stage (release 1.2's layout)
+     - +15.1
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 22,599
+   * - spares-own-final
+     - 220bead, ``make spares-own-checks`` on release 1.2's layout
+     - own checks (all pass: scan shift with 120 unused spare flops outside the chains, four-state reset, SLVT 0%, floorplan, RC within 1.4%, stage margins, views, port-register places and clocks, spares)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - spares-signoff-record
+     - 220bead, ``signoff run signoff/hlt_spares.toml --record`` on release 1.2's layout
+     - sign-off (SIGNOFF PASS, 30 passed; setup +17.1, shift +219.8, hold +3.1 at FF, +18.5 at SS; drop 1.73% and 1.67%; 110.4 mW)
+     - +17.1
+     - 0
+     - +3.1
+     -
+     - 0
+     - 22,599
