@@ -582,8 +582,9 @@ routed layout.
 
 The grid is the grade's: M5 straps of 0.216 um over the macros and the core's M6 straps every 5.4 um, since release
 1.1 drops 2.76% against the 3% limit at the tag-map macro and this layout puts 513 more registers into the edge
-rows. Release 1.0's wire values were fitted with M6 straps every 10.8 um, so the level fits its own on a first
-routed layout and tests them on its final one (``make spares-rc-calibrate``, ``make rc-correlation``), and its
+rows. Release 1.0's wire values were fitted with M6 straps every 10.8 um, so the level fits its own on an early
+routed layout of its own (its second trial) and tests them on its final one (``make spares-rc-calibrate``,
+``make rc-correlation``), and its
 placement's uncertainty follows the bias that the stage-margin check measures, within 8% of the period (72.7 ps).
 The placement stage repairs the scan enable's tree for slew with a 25% margin and then keeps it from setup repair,
 as the grade does, because ``func`` holds ``scan_en`` at 0 and would leave the tree sized for fanout alone.
@@ -609,7 +610,9 @@ The transmit registers of lanes 0 and 15 sat up to 140 um from their pins in rel
 paths 87.5 to 89.1 ps inside the budget at SS. At their lanes, the CRC generator and the replay-or-new select
 drive them across half the die inside the cycle. Their D-pin slack in release 1.1's sign-off was at least
 +548.0 ps in lane 0 and +149.7 ps in lane 15 (run *spares-d-pin*), so the move was expected to close, and a
-path that did not would be fixed by placement and buffering, not by moving a register off its lane.
+path that did not would be fixed by placement and buffering, not by moving a register off its lane. At their
+lanes the worst is +354.1 ps in lane 0 and +82.5 ps in lane 15, where a CRC partial sum feeds the register, and
+the outputs gain about 50 ps (run *spares-signoff-record*).
 
 Spare cells
 ~~~~~~~~~~~
