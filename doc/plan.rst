@@ -612,7 +612,8 @@ drive them across half the die inside the cycle. Their D-pin slack in release 1.
 +548.0 ps in lane 0 and +149.7 ps in lane 15 (run *spares-d-pin*), so the move was expected to close, and a
 path that did not would be fixed by placement and buffering, not by moving a register off its lane. At their
 lanes the worst is +354.1 ps in lane 0 and +82.5 ps in lane 15, where a CRC partial sum feeds the register, and
-the outputs gain about 50 ps (run *spares-signoff-record*).
+the outer lanes' output setup rises from +87.5 and +89.1 ps to +135.2 and +168.3 ps (run
+*spares-signoff-record*).
 
 Spare cells
 ~~~~~~~~~~~
