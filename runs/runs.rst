@@ -819,3 +819,21 @@ routing. Area is the standard cells, taps and macros placed.
      -
      - 0
      - 22,599
+   * - spares-own-bad
+     - fd098b9, ``make spares-own-checks-bad`` on release 1.2's layout
+     - own checks on planted layouts (all fail as they must: a register moved along the edge and one out of the rows, one clocked from the port, a group removed, a used spare flop, a flop's scan input on another group's tie-low, a gate input on another group's tie-high, flops on the wrong clock)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-6
+     - 3bc8e9b, ``.ci/run`` (``make ci`` with release 1.2's flow in place of release 1.0's) in a fresh clone with an empty build folder and HOME, beside the release run *release-1.2* (its builds and release 1.0's sign-off)
+     - CI (passes in 1,106 s, 18.4 minutes; release 1.2's placed DEF equals the working build's)
+     -
+     -
+     -
+     -
+     -
+     -
