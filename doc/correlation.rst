@@ -162,11 +162,26 @@ Each later layout was tested against the committed values by the RC correlation 
      - the grade's own fit, taken on the layout of *grade-a*
      - M6 capacitance -2.8%
      - pass
+   * - *spares-own-1*
+     - release 1.2's third trial layout (*spares-trial-3*), commit 7f81d94
+     - release 1.2's own fit, taken on the layout of *spares-trial-2*
+     - M6 capacitance -1.4%
+     - pass
+   * - *spares-own-final*
+     - release 1.2's final layout (*spares-trial-4*), commit 7fd9fd6
+     - release 1.2's own fit, taken on the layout of *spares-trial-2*
+     - M6 capacitance -1.4%
+     - pass
 
 The 1.2 GHz grade reads its own values (``blocks/hlt_1200/rc_layers.tcl``). Release 1.0's values were tested on
 the grade's first routed layout before any refit and read within 2.1% on every layer. The grade's values were
 then fitted on its second routed layout (*grade-a*, with the SLVT receive port gate) and tested on its final
 layout (*grade-h*), within 2.8%. Both fits use this block's own extraction.
+
+Release 1.2 has the grade's grid and reads its own values (``blocks/hlt_spares/rc_layers.tcl``), fitted on its
+second trial layout (*spares-trial-2*). Its first trial used the grade's values, against which the second trial
+read M6 capacitance 4.4% higher (0.1961 against 0.1878 fF/um). The level's own values held its final layout within
+1.4% on every layer (M6 and M7 capacitance -1.4% and -1.3%).
 
 Spread between layouts
 ~~~~~~~~~~~~~~~~~~~~~~
