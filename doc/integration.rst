@@ -274,6 +274,9 @@ A metal-only change that uses spare cells:
 4. is checked with the scan shift check, which exempts a spare flop only while its data, scan input and scan
    enable sit on its group's tie-low and its output is open, and fails on any other flop outside a chain.
 
-Full scan then survives the change, and test patterns are generated again from the changed netlist. A spare flop
+Full scan then survives the change, and test patterns are generated again from the changed netlist. Release
+1.2's own chains are 16 core chains of 670 flops and the ring chain of 115, each shifting with its length and
+inversions in the scan check of run *spares-own-final*; the order of flops is release 1.2's own, so patterns come
+from its netlist. A spare flop
 has no asynchronous reset, so a change that needs one builds it from a spare gate on the data path, as the RTL's
 synchronous resets do.
