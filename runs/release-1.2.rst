@@ -337,4 +337,48 @@ its nets (K1). *spares-signoff-1* on *spares-trial-3* had passed the same 30 che
 Release run
 -----------
 
-Not yet run at the commit that adds this record; see the table of runs.
+Run *release-1.2*: ``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release SPARES_SIGNOFF_FLAGS=--release``
+in a fresh clone of commit 3bc8e9b beside the lock folder, with an empty build folder, from 05:17 to 08:12 (175 minutes), with exit 0.
+Make rebuilt release 1.0 from the technology set-up to its views, release 1.1's ECO and views, the 1.2 GHz grade
+and release 1.2 from their sources, then the sign-off command judged the four levels one after the other, the
+grade without the release bars, and the project's own checks ran on each layout beside the next sign-off. CI
+(run *ci-6*) ran in another fresh clone of the same commit during the first half of it.
+
+Rebuilt layouts:
+
+.. code-block:: text
+
+   f86cf60651e70e496b639d853459789339d110c89b66b096cdd428628fab55e9  hlt/droute/hlt.def
+   e88f54eaba4b81662b38d2e5c197e86f5b9174373fc3af7a8a2ffdd421568f9b  hlt/gds/hlt.gds
+   6a1d0b41ede45ce329b32cb5df36e11891a1e8498cf345af10200ec994835f37  eco/droute/hlt.def
+   c435a91818775647ee8b9dba020cbc5db6f82d553fa18b5fa19f3cf4b37918a2  eco/gds/hlt.gds
+   5e49d70c683c1c9edccfeb5c99a678f9ba1a876eb56e486dc05a6fb7f078f48a  hlt_1200/routed_eco/hlt.def
+   b88e72216178bebf6c7529a35ef5f5d50db316ab1e844d869f11edcca2df2c2d  hlt_1200/gds/hlt.gds
+   20c884e2d3226f55f3cf35ac6d36fe8d5e0e50b748b8bd3198887fa119d8a97b  hlt_spares/routed_eco/hlt.def
+   c5f1aa408ff1fca382c25091fac7e49701a6edf99154e391e2560124d12cc50a  hlt_spares/gds/hlt.gds
+
+Releases 1.0, 1.1 and 2.0 are byte for byte the released layouts (run *release-2.0*), and release 1.2 equals the
+layout of *spares-signoff-record*.
+
+Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS hlt: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS hlt_link_restarts: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF OPEN hlt_1200 (not signed off): 30 passed; open: goals; not applicable: antenna, levels, faults
+   PASS  rebuilt      6 of 6 items passed, 18 s
+   PASS  frozen       4 of 4 items passed, 443 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hlt_spares: 31 passed; not applicable: antenna, levels, faults
+
+The last four lines before release 1.2's verdict are its own. Under ``--release`` its record check compared its 17
+figures with the rows of *spares-signoff-record* and found them equal. The grade stays open on its throughput
+goal alone, as in *release-2.0*.
+
+Every own check passed on each of the four layouts (``own checks passed`` four times): on release 1.2's layout
+the scan shift with 120 unused spare flops outside the chains, the four-state reset, the SLVT share, the floorplan
+targets, RC correlation, stage margins, the views, the port registers' places and clock window, and the spare
+cells.
+

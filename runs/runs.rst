@@ -837,3 +837,12 @@ routing. Area is the standard cells, taps and macros placed.
      -
      -
      -
+   * - release-1.2
+     - 3bc8e9b, ``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release SPARES_SIGNOFF_FLAGS=--release`` in a fresh clone beside the lock folder, with an empty build folder
+     - sign-off of releases 1.0 (PASS, 30), 1.1 (PASS, 31), 2.0 (OPEN on its throughput goal) and 1.2 (PASS, 31, record 17 of 17); own checks pass on all four; 175 minutes, exit 0; DEF and GDS of 1.0, 1.1 and 2.0 byte for byte as released, 1.2's equal to *spares-signoff-record*'s
+     - +17.1
+     - 0
+     - +3.1
+     -
+     - 0
+     - 22,599
