@@ -67,7 +67,6 @@ Closed:
 * The grade's credit loop (*Design review*, H1 to H3): a diagnostic of the bench that measures the loop by part, the host's credit stalls and the empty transfer slots (`make diag-grade`, `make diag-reference`); three changes of the loop evaluated with their bench, coverage and mutants; a second bench patch that takes the pools as run options and checks the rule for flits beyond a pool at either grant, read against the specification by an engineer who did not write it, with a data phase added for the gap that reading found; B's ECO (2 cells), its equivalence and frozen checks, and its ring assertion seen failing on held-off staging reads (runs *measure-grade*, *attempt-b* to *-c*, *pools-function-1* to *-10*, *pools-eco-1*, *pools-eq-1*).
 * The held-out judgement of the three changes (*Design review*, J1 to J5): the restated rule, the seed list, `make heldout` and its table script committed before the first held-out run, the table script seen failing on a missing run, an unparsed figure and a failed run (`make heldout-table-bad`), and all 204 runs reported (run *heldout-1*). The shortest round trip of a grant of the ring depth plus one, derived in the interface and checked by the staging port model in `make model` (with `make model-bad` finding the drop one cycle shorter) and by `make pools-round-trip` (runs *round-trip-4* to *-7*).
 * Release 2.0, the 1.2 GHz grade (*Design review*, G1 to G5): the pacing of 5 flits in 6 cycles as a parameter in a patch on release 1.1's copy, the grade's bench patch (one flit a nanosecond, round trips in nanoseconds, GB/s at the bench's clock, a link-rate check), the grade's own settings, constraints and build folder through the shared stages, an ECO stage after detailed routing for the hold cells of input paths, the strengthened grid, the views in `views/2.0/`, and every own check on its layout (runs *grade-trial*, *grade-closure*, *signoff-grade-2*, *release-2.0*).
-
 * Release 1.2, the base re-spin with spare cells (*Design review*, K1 to K5): the level `hlt_spares` from release 1.1's patched sources through the shared stages with its own settings and folder; the transmit registers found from their ports and fixed at their lanes under a setting of the edge-register step that releases 1.0 and 2.0 leave unset; spare groups placed after global placement by `flow/spares.tcl`; the scan enable's tree repaired for slew at placement; wire values fitted on its second trial and tested on its final layout; placement's uncertainty at the bias measured on its third trial; the own checks of the port registers' places and clock window and of the spare cells, and the scan check's exemption of unused spare flops only, each seen failing on planted layouts (`make spares-own-checks-bad`); the integration notes on how a metal-only change uses the spares; views in `views/1.2/` (runs *spares-d-pin*, *spares-trial-1* to *-4*, *spares-signoff-1*, *spares-signoff-record*, *spares-own-final*, *release-1.2*, *ci-6*).
 
 Open and known weaknesses:
