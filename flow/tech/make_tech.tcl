@@ -81,7 +81,7 @@ foreach tag $vt_tags {
 set primary [lindex $vt_tags 0]
 
 # liberty by corner, standard cells first because the first file sets the units
-set macros {fakeram_256x128 fakeram7_64x256 fakeram7_256x34}
+set macros {fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeram7_128x64}
 set lib_dir [file join $platform_dir lib NLDM]
 foreach {corner template} {slow WC_NLDM_LIB_FILES_T fast BC_NLDM_LIB_FILES_T typical TC_NLDM_LIB_FILES_T} {
   set files {}
