@@ -120,6 +120,8 @@ signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views spar
 -include scripts/tech_checks.mk
 -include eco/eco.mk
 -include eco/timer_off.mk
+-include derivative/derivative.mk
+-include derivative/bench.mk
 -include scripts/timer_off_checks.mk
 -include grade/grade.mk
 -include grade/diag/diag.mk
