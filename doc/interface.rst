@@ -30,6 +30,10 @@ a REPLAY_TIMEOUT of 0 (see "Replay timer off (release 1.3)") and in the ID regis
 One flit a nanosecond is the rate of the 16-lane, 32 Gb/s link, so the PHY, which cannot stall the block, never
 receives more than the link carries.
 
+Release 3.0 (``hlt_r128``) is a second part of the 1.1 GHz grade, whose replay buffer holds 128 flits in place of
+256. It differs from release 1.3 only in the reset value and write rule of REPLAY_WINDOW and in the part named by
+the ID register (see "Registers"). Its link round trip must stay under 116 ns for full rate (see "Replay").
+
 Ports
 -----
 
@@ -303,6 +307,13 @@ Sent command and data flits are kept until they are acknowledged. A replay sends
 
 At most REPLAY_WINDOW flits are outstanding. When the window is full, only replays, idle flits and no new sequenced flits are sent.
 
+An acknowledgement on the receive pins in core cycle n that frees room in a full window lets a new sequenced flit
+be taken in cycle n + 5 at the earliest, and that flit is then on the transmit pins in cycle n + 7. A flit therefore holds its place in
+the window for the link round trip, from the transmit pins to its acknowledgement on the receive pins with the
+host's own time, plus 7 cycles. At full pacing, the 128-flit part of release 3.0 with REPLAY_WINDOW at 128 holds
+back no new flit for a round trip of up to about 122 ns (*Specification of the host-link terminator*, "Derivative
+with a 128-flit replay buffer (release 3.0)").
+
 The timer is loaded with REPLAY_TIMEOUT in every cycle in which it restarts and in every cycle without an
 outstanding flit, and counts down by one in each other cycle. A replay by the timer starts in the cycle in which it
 reads 0 with flits outstanding, unless the window advances or a nak starts a replay in that cycle. An ack or nak on
@@ -499,9 +510,10 @@ Registers are 32 bits. Unused bits read 0. Addresses that are not listed read 0 
    * - 0x00
      - ID
      - RO
-     - 0x484C5401
-     - Block identifier. Bits 7:0 give the revision: 0x01 in releases 1.0 to 1.2 and 2.0, 0x02 in release 1.3
-       (0x484C5402)
+     - See description
+     - Block identifier. Bits 7:4 give the part and bits 3:0 the revision. Part 0 has a replay buffer of 256
+       flits and reads 0x484C5401 (revision 1) in releases 1.0 to 1.2 and 2.0, and 0x484C5402 (revision 2) in
+       release 1.3. Part 1 has a replay buffer of 128 flits and reads 0x484C5412 (revision 2) in release 3.0
    * - 0x01
      - STATUS
      - RO
@@ -515,8 +527,9 @@ Registers are 32 bits. Unused bits read 0. Addresses that are not listed read 0 
    * - 0x03
      - REPLAY_WINDOW
      - RW
-     - 256
-     - Bits 8:0: largest number of outstanding sequenced flits. A written value of 0 or above 256 is stored as 256
+     - 256, and 128 in release 3.0
+     - Bits 8:0: largest number of outstanding sequenced flits, at most the replay depth. A written value of 0 or
+       above 256 is stored as 256. In release 3.0 a written value of 0 or above 128 is stored as 128
    * - 0x10
      - CRC_ERRORS
      - RC

@@ -729,3 +729,125 @@ run record *Release 1.3: the replay timer off, in metal* gives the table. The ti
 ``u_regs.counter[8][3]`` (+26.9 ps hold at FF, through a hold buffer). The new logic adds an inverter and a NAND to
 the timer's path from the outstanding count, and an XOR to the read data's path, well inside those margins; the
 zero detect feeds a register of its own from configuration registers that change only on a ring write.
+
+Derivative with a 128-flit replay buffer (release 3.0)
+------------------------------------------------------
+
+Release 3.0 is a cost-down part for hosts attached directly to the chip, whose link round trip stays under
+116 ns. It is release 1.3's function with a replay depth of 128, the replay buffer in eight 128x64 macros in place
+of four 256x128, and a smaller die at the same utilization rule. The level is ``hlt_r128``, with its
+configuration ``signoff/hlt_r128.toml`` and limits of its own. The sources are release 1.3's patched copy with
+the patches in ``derivative/r128`` applied (``make r128-src``), synthesized whole (``make r128-synth``) and proved
+equal to that RTL (``make r128-equiv``). Results are in ``build/hlt_r128``. Releases 1.0 to 1.3 and 2.0 stay as
+released.
+
+Function
+~~~~~~~~
+
+``REPLAY_DEPTH`` is 128. REPLAY_WINDOW resets to 128, and a write of 0 or of a value above 128 stores 128. Both
+follow from the package constant, and the register keeps its 9 bits. Sequence numbers stay 10 bits, so a
+duplicate is still never taken for new data. Since 1,024 is a multiple of 128, the replay address, which is the
+sequence number's low 7 bits, runs on without a break when the sequence number wraps.
+
+The ID register reads 0x484C5412. Bits 7:4 name the part and bits 3:0 the revision, so the earlier values keep
+their meaning:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Part (bits 7:4)
+     - Revision (bits 3:0)
+     - Releases
+   * - 0x484C5401
+     - 0, 256-flit replay buffer
+     - 1
+     - 1.0 to 1.2, 2.0
+   * - 0x484C5402
+     - 0, 256-flit replay buffer
+     - 2, REPLAY_TIMEOUT of 0 turns the timer off
+     - 1.3
+   * - 0x484C5412
+     - 1, 128-flit replay buffer
+     - 2
+     - 3.0
+
+The block has 15 macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+   * - ``fakeram7_64x256``
+     - 2
+     - Staging, as in release 1.3
+   * - ``fakeram7_256x34``
+     - 1
+     - Tag map, as in release 1.3
+   * - ``fakeram_256x128``
+     - 4
+     - Reorder buffer, as in release 1.3
+   * - ``fakeram7_128x64``
+     - 8
+     - Replay buffer: 128 flits by sequence number modulo 128, bits ``64k+63:64k`` of a flit in macro ``k``.
+       Macro 7 holds bits 479:448 and 32 bits written as 0
+
+The replay macros are instantiated through ``hlt_sram_128x64`` as ``u_tx_link.g_replay[k].u_sram.u_macro``. A
+flit is written across all eight at one address for every new sequenced flit and read only during a replay, as
+before. The 128x64 macro measures 16.72 by 21.6 um, has its 74 inputs and 64 outputs on M4 along its left edge,
+and has the same 218 ps read and 50 ps setup and hold as the other macros, from a typical view alone. The macros
+cover 11,994 um2 by their outlines, against 14,723 um2 in release 1.3. The replay buffer has 584 macro inputs
+besides the clocks, against 552, and each needs the hold cells described under "Memories".
+
+The specification gives no power for the 128x64 macro, so 2.5 mW is assumed for each. Scaled by bit count, the
+specification's 6 mW for a 256x128 gives 1.5 mW, its 5 mW for a 64x256 gives 2.5 mW and its 2 mW for the 256x34
+gives 1.9 mW, and the largest is taken. The value is locked in the derivative's limits until the memory has a
+figure of its own, and every IR-drop figure that rests on it is an estimate.
+
+The timer-off setting, the link restart and its counter, the credit pools, the command latency, the register map
+and the ports with their order on each edge are release 1.3's.
+
+Round trip
+~~~~~~~~~~
+
+The round trip ``R`` counts from a flit on the transmit pins to its acknowledgement on the receive pins, the
+host's own time included. An entry of the replay buffer is held from the cycle in which transmit takes a new
+sequenced flit until a later flit can take the entry. The interface gives the block's own part of that time
+(*Interface of the host-link terminator*, "Replay"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``t``
+     - A new sequenced flit is taken and holds an entry
+   * - ``t + 2``
+     - The flit is on the transmit pins
+   * - ``n = t + 2 + R``
+     - Its acknowledgement is on the receive pins
+   * - ``n + 4``
+     - The acknowledgement acts and frees the entry
+   * - ``n + 5 = t + R + 7``
+     - A new flit can be taken into the freed entry
+
+An entry is therefore held for ``R`` + 7 cycles. Transmit takes at most 10 flits in any 11 cycles, so a window of
+``W`` entries never holds back a new flit while 10 (``R`` + 7) / 11 stays within ``W``. At 128 entries that
+allows ``R`` + 7 up to 140.8 cycles, a round trip of 133.8 cycles or 121.6 ns at 909 ps, about 122 ns. A round
+trip of 116 ns is 127.6 cycles, so an entry is held for 134.6 cycles, in which transmit takes at most 123 flits
+at the pacing's worst alignment. That leaves 5 of the 128 entries to spare, and the link runs at full rate.
+
+Of the ``R`` + 7 cycles, 7 lie inside the block: 2 before the transmit pins and 5 from the acknowledgement on
+the receive pins until the entry is free. They hold at most 7 flits at full pacing, with a host that
+acknowledges each flit as it arrives. While no new flit waits for the window, the number of flits outstanding
+at the pins (on the transmit pins, and not yet acknowledged on the receive pins) therefore stays below 121, the
+window less those 7 flits. When the window binds, that number reaches at least 121 and new flits wait. At 116 ns, which
+is 128 cycles at 909 ps rounded as the bench rounds it, the number is at most 117.
+
+The DRAM rate does not show the window. The credit pools are sized for a 100 ns round trip (see "Credits and
+staging"), and a longer round trip lengthens the credit loop, so between a 100 and a 116 ns round trip the
+credit pools, not the depth, set the DRAM rate. The replay run of the 1.1 GHz grade, with REPLAY_WINDOW at 128,
+reads 33.36 GB/s at 116.4 ns, against 34.88 GB/s for the workload at 100 ns (*Verification of the host-link
+terminator*). The workload keeps its 100 ns round trip and its goal of 34.5 GB/s.
