@@ -1,0 +1,1 @@
+source blocks/hlt/pins.tcl
