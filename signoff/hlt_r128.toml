@@ -14,11 +14,11 @@ gds = "$layout/gds/hlt.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/hlt_func.sdc"]
+sdc = ["constraints/hlt_r128_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/hlt_shift.sdc"]
+sdc = ["constraints/hlt_r128_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -7,3 +7,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R
 
 # the GDS and views come from the ECO stage after detailed routing
 ROUTED_STAGE := routed_eco
+
+# release 1.0's constraints with the derate of the macros' single view on the 128x64 macro as well
+SDC_FUNC := constraints/hlt_r128_func.sdc
+SDC_SHIFT := constraints/hlt_r128_shift.sdc
