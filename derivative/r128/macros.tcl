@@ -73,7 +73,8 @@ proc place_band_macro {inst x orient {y ""}} {
 # faces the channel on its west.
 set replay_width [macro_width [lindex $macro_group(replay) 0]]
 set replay_height [macro_height [lindex $macro_group(replay) 0]]
-set replay_stack_height [expr {$replay_stack * $replay_height}]
+set replay_pitch [expr {$replay_height + $replay_stack_gap}]
+set replay_stack_height [expr {$replay_stack * $replay_pitch - $replay_stack_gap}]
 switch $replay_channels {
   shared {
     set replay_orients {MY R0}
@@ -114,7 +115,7 @@ foreach stack {0 1} orient $replay_orients {
   }
   for {set level 0} {$level < $replay_stack} {incr level} {
     set inst [lindex $macro_group(replay) [expr {$stack * $replay_stack + $level}]]
-    set right [place_band_macro $inst $x $orient [expr {$stack_y + $level * $replay_height}]]
+    set right [place_band_macro $inst $x $orient [expr {$stack_y + $level * $replay_pitch}]]
   }
   set x $right
   if {$replay_channels eq "shared" && $stack == 0} {

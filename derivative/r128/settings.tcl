@@ -13,6 +13,9 @@ set staging_channel 15.12
 set buffer_channel 10.8
 # the replay buffer's two stacks of four 128x64 macros: both facing one shared channel, or each its own
 set replay_stack 4
+# A row between stacked macros: a read-data pin 48 nm above a macro's lower edge is too close to the
+# obstruction of the macro below on M4.
+set replay_stack_gap 1.08
 set replay_channels shared
 set replay_channel 10.8
 set macro_gap_min 5.4
@@ -88,7 +91,9 @@ set groute_hold_margin -0.1
 
 # detailed route
 set droute_setup_margin 0
-set droute_hold_margin 1
+# Just under 0: at 1 ps the routed repair also pads every end that meets hold narrowly, 983 buffers in the
+# first layout, which cost the controller's input paths up to 50 ps of setup after the stages had timed them.
+set droute_hold_margin -0.1
 
 # threshold swaps of hold cells on input paths, after detailed routing
 set eco_input_setup_target 15
