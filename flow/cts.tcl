@@ -34,7 +34,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-repair_timing -setup -setup_margin $cts_setup_margin
+# A block may narrow setup repair after the tree, so that paths that met keep the cells that placement timed
+# them with.
+if {[info exists cts_setup_repair_options]} {
+  repair_timing -setup -setup_margin $cts_setup_margin {*}$cts_setup_repair_options
+} else {
+  repair_timing -setup -setup_margin $cts_setup_margin
+}
 detailed_placement
 
 # Hold is repaired on a trial global route, whose wires the later stages estimate alike, so that they seldom
