@@ -104,6 +104,10 @@ verdict outline [expr {abs($aspect - $target_aspect) <= $aspect_margin * $target
   [format "core %.2f x %.2f um, aspect %.3f" [microns $floorplan_block $core_width] [microns $floorplan_block $core_height] $aspect]
 
 # macros by master and unit, with the edge that their pins face
+# Where the block's settings name replay_stack, the replay buffer is 128x64 macros in stacks, and otherwise
+# 256x128 macros in mirrored pairs.
+set replay_stacked [info exists replay_stack]
+set replay_master [expr {$replay_stacked ? "fakeram7_128x64" : "fakeram_256x128"}]
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -126,8 +130,12 @@ foreach inst [$block getInsts] {
   switch -glob -- "[[$inst getMaster] getName] [plain_name $inst]" {
     "fakeram7_256x34 u_cmd.*" { set group tagmap }
     "fakeram7_64x256 u_rx_stage.*" { set group staging }
-    "fakeram_256x128 u_tx_link.*" { set group replay }
     "fakeram_256x128 u_rob.*" { set group reorder }
+    "* u_tx_link.*" {
+      if {[[$inst getMaster] getName] eq $replay_master} {
+        set group replay
+      }
+    }
   }
   lappend macros [list [$box xMin] $inst $group $pin_side]
 }
@@ -147,21 +155,80 @@ foreach entry $macros {
     lappend problems "[plain_name $inst] is [$inst getPlacementStatus], not fixed"
   }
 }
-for {set i 0} {$i < [llength $macros] - 1} {incr i} {
-  set left [[lindex $macros $i 1] getBBox]
-  set right [[lindex $macros [expr {$i + 1}] 1] getBBox]
-  if {[$right xMin] < [$left xMax]} {
-    lappend problems "[plain_name [lindex $macros $i 1]] overlaps its neighbour"
+if {$replay_stacked} {
+  set macro_count 15
+  foreach {group wanted} {tagmap 1 staging 2 replay 8 reorder 4} {
+    set found [llength [lsearch -all -index 2 $macros $group]]
+    if {$found != $wanted} {
+      lappend problems "$found $group macros, not $wanted"
+    }
+  }
+  # stacked macros share an x, so every two macros are compared in x and y
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set first [lindex $macros $i 1]
+    set box [$first getBBox]
+    foreach entry [lrange $macros [expr {$i + 1}] end] {
+      set other [[lindex $entry 1] getBBox]
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        lappend problems "[plain_name $first] overlaps [plain_name [lindex $entry 1]]"
+      }
+    }
+  }
+} else {
+  set macro_count 11
+  for {set i 0} {$i < [llength $macros] - 1} {incr i} {
+    set left [[lindex $macros $i 1] getBBox]
+    set right [[lindex $macros [expr {$i + 1}] 1] getBBox]
+    if {[$right xMin] < [$left xMax]} {
+      lappend problems "[plain_name [lindex $macros $i 1]] overlaps its neighbour"
+    }
   }
 }
+
+# replay stacks west to east, each the replay macros at one x from the bottom up
+# Placement snaps the macros to the routing tracks, so the gap between two of them is held to the settings'
+# within half a row.
+set stacks {}
+if {$replay_stacked} {
+  set stack_gap [expr {[info exists replay_stack_gap] ? $replay_stack_gap : 0.0}]
+  set gap_tolerance [expr {[microns $block [[[lindex [$block getRows] 0] getSite] getHeight]] / 2.0}]
+  set columns [dict create]
+  foreach entry [lsearch -all -inline -index 2 $macros replay] {
+    dict lappend columns [lindex $entry 0] [list [[[lindex $entry 1] getBBox] yMin] $entry]
+  }
+  dict for {x levels} $columns {
+    set members [lmap level [lsort -integer -index 0 $levels] {lindex $level 1}]
+    set bottom [[lindex $members 0 1] getBBox]
+    set top [[lindex $members end 1] getBBox]
+    set east [tcl::mathfunc::max {*}[lmap entry $members {[[lindex $entry 1] getBBox] xMax}]]
+    set sides [lsort -unique [lmap entry $members {lindex $entry 3}]]
+    lappend stacks [list $x $east [$bottom yMin] [$top yMax] [join $sides /] $members]
+    for {set level 1} {$level < [llength $members]} {incr level} {
+      set below [lindex $members [expr {$level - 1}] 1]
+      set above [lindex $members $level 1]
+      set gap [microns $block [expr {[[$above getBBox] yMin] - [[$below getBBox] yMax]}]]
+      if {abs($gap - $stack_gap) > $gap_tolerance} {
+        lappend problems [format "%s stands %.3f um above %s, not %.3f um" [plain_name $above] $gap [plain_name $below] $stack_gap]
+      }
+    }
+    if {[llength $members] != $replay_stack} {
+      lappend problems [format "replay stack at %.2f um holds %d macros, not %d" [microns $block $x] [llength $members] $replay_stack]
+    }
+  }
+}
+
 set counts {}
 foreach group {tagmap staging replay reorder} {
   set members [lsearch -all -inline -index 2 $macros $group]
   set span($group) [list [lindex $members 0 0] [[lindex $members end 1] getBBox]]
   lappend counts "$group [llength $members]"
 }
-verdict macros [expr {[llength $problems] == 0 && [llength $macros] == 11}] \
-  [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] macros ([join $counts ", "]), fixed, in the core, apart"}]
+set passed_macros "[llength $macros] macros ([join $counts ", "]), fixed, in the core, apart"
+if {$replay_stacked} {
+  append passed_macros ", replay in [llength $stacks] stacks of $replay_stack"
+}
+verdict macros [expr {[llength $problems] == 0 && [llength $macros] == $macro_count}] \
+  [expr {[llength $problems] ? [join $problems "; "] : $passed_macros}]
 
 # halos: no row and no cell but taps within each macro's keep-out
 lassign $macro_halo halo_x halo_y
@@ -194,7 +261,7 @@ verdict keepouts [expr {[llength $problems] == 0}] \
 
 # mirrored pairs face their channel, the tag map faces the open west end
 set problems {}
-foreach group {staging replay reorder} {
+foreach group [expr {$replay_stacked ? {staging reorder} : {staging replay reorder}}] {
   set members [lsearch -all -inline -index 2 $macros $group]
   foreach {left right} $members {
     lassign $left left_x left_inst left_group left_side
@@ -212,8 +279,50 @@ set tagmap_room [microns $block [expr {[$tagmap_box xMin] - [$core xMin]}]]
 if {[lindex $tagmap_entry 3] ne "west" || $tagmap_room < $tagmap_channel - 0.01} {
   lappend problems [format "tag map pins face %s with %.2f um to the core edge" [lindex $tagmap_entry 3] $tagmap_room]
 }
+set passed_orientation "each pair's pins face its own channel, the tag map's face west"
+
+# With shared channels the west stack's pins face east across one channel to the east stack's. With own
+# channels every stack's pins face west, with room for its channel up to the next macro or the core edge.
+if {$replay_stacked} {
+  switch $replay_channels {
+    shared {
+      foreach {west east} $stacks {
+        if {$east eq ""} {
+          lappend problems [format "replay stack at %.2f um shares its channel with no stack" [microns $block [lindex $west 0]]]
+          continue
+        }
+        set channel [microns $block [expr {[lindex $east 0] - [lindex $west 1]}]]
+        if {[lindex $west 4] ne "east" || [lindex $east 4] ne "west" || $channel < $replay_channel - 0.01} {
+          lappend problems [format "replay stacks at %.2f and %.2f um: pins %s and %s, channel %.2f um" [microns $block [lindex $west 0]] \
+            [microns $block [lindex $east 0]] [lindex $west 4] [lindex $east 4] $channel]
+        }
+      }
+      set passed_orientation [format "each pair's pins face its own channel, the replay stacks' face one shared channel of at least %.2f um, the tag map's face west" $replay_channel]
+    }
+    own {
+      foreach stack $stacks {
+        lassign $stack west_x east_x bottom top side
+        set edge [$core xMin]
+        foreach entry $macros {
+          set box [[lindex $entry 1] getBBox]
+          if {[$box xMax] <= $west_x && [$box yMin] < $top && [$box yMax] > $bottom} {
+            set edge [expr {max($edge, [$box xMax])}]
+          }
+        }
+        set room [microns $block [expr {$west_x - $edge}]]
+        if {$side ne "west" || $room < $replay_channel - 0.01} {
+          lappend problems [format "replay stack at %.2f um: pins %s with %.2f um on its west" [microns $block $west_x] $side $room]
+        }
+      }
+      set passed_orientation [format "each pair's pins face its own channel, each replay stack's face a channel of at least %.2f um on its west, the tag map's face west" $replay_channel]
+    }
+    default {
+      lappend problems "replay_channels is $replay_channels, neither shared nor own"
+    }
+  }
+}
 verdict macro_orientation [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join $problems "; "] : "each pair's pins face its own channel, the tag map's face west"}]
+  [expr {[llength $problems] ? [join $problems "; "] : $passed_orientation}]
 
 # west to east: tag map and staging, replay over the middle, reorder
 set problems {}
@@ -222,14 +331,22 @@ if {!([[lindex $span(staging) 1] xMax] <= [lindex $span(replay) 0] && [[lindex $
   lappend problems "groups are not in the order staging, replay, reorder"
 }
 if {!([lindex $span(replay) 0] <= $middle && $middle <= [[lindex $span(replay) 1] xMax])} {
-  lappend problems "replay pairs do not span the middle of the core"
+  lappend problems "replay [expr {$replay_stacked ? "stacks" : "pairs"}] do not span the middle of the core"
 }
 set band [expr {([$core yMin] + [$core yMax]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach entry $macros {
   set box [[lindex $entry 1] getBBox]
-  if {abs([center_y $box] - $band) > $row_height} {
-    lappend problems "[plain_name [lindex $entry 1]] is off the middle band"
+  if {!$replay_stacked || [lindex $entry 2] ne "replay"} {
+    if {abs([center_y $box] - $band) > $row_height} {
+      lappend problems "[plain_name [lindex $entry 1]] is off the middle band"
+    }
+  }
+}
+foreach stack $stacks {
+  lassign $stack west_x east_x bottom top
+  if {abs(($bottom + $top) / 2 - $band) > $row_height} {
+    lappend problems [format "replay stack at %.2f um is off the middle band" [microns $block $west_x]]
   }
 }
 verdict macro_order [expr {[llength $problems] == 0}] \

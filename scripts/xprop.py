@@ -8,8 +8,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x34.sv",
-          "tb/models/icg_cell.sv"]
+MODEL_DIR = "tb/models"
 RESET_CYCLES = 8
 SETTLE_EDGES = 3
 CORE_RUN = 400
@@ -151,7 +150,11 @@ def main():
     top_file = next((path for path in files if Path(path).stem == design["top"]), None)
     if top_file is None:
         fail(f"no file of the top {design['top']} in {args.design}")
-    for path in files + MODELS:
+    # the simulation models of the design's macros, and the clock gate cell
+    if "macros" not in design:
+        fail(f"{args.design} names no macros")
+    models = [f"{MODEL_DIR}/{macro}.sv" for macro in design["macros"]] + [f"{MODEL_DIR}/icg_cell.sv"]
+    for path in files + models:
         if not os.path.exists(path):
             fail(f"{path} does not exist")
 
@@ -160,7 +163,7 @@ def main():
     ports = read_ports(top_file, design["top"])
     write_bench(out / "xprop_tb.sv", ports, clocks, resets, args.registers)
     # modules left out of design.json are sought in the RTL folder, as the bench does
-    (out / "files.f").write_text("\n".join(files + MODELS + [str(out / "xprop_tb.sv")]) + "\n")
+    (out / "files.f").write_text("\n".join(files + models + [str(out / "xprop_tb.sv")]) + "\n")
     command = simulator + ["-f", str(out / "files.f"), "-y", str(Path(top_file).parent), "+libext+.sv", "--top", "xprop_tb"]
     with open(out / "sim.log", "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode

@@ -19,18 +19,36 @@ proc move_pin {block name x y} {
 set core_utilization 0.55
 set signal_layer_max M8
 
-# the first replay macro turned to face away from its channel
+# the first replay macro mirrored, so that its pins face away from its channel whichever way it faced
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match {u_tx_link*} [$inst getName]]} {
     set box [$inst getBBox]
     set x [$box xMin]
     set y [$box yMin]
     $inst setPlacementStatus PLACED
-    $inst setOrient R0
+    $inst setOrient [expr {[$inst getOrient] eq "MY" ? "R0" : "MY"}]
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
     break
   }
+}
+
+# replay stacks: the top macro of the east stack moved down into the macro beneath it by a row
+if {[info exists replay_stack]} {
+  set stack {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+      lappend stack [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] $inst]
+    }
+  }
+  set stack [lsort -integer -index 0 [lsort -integer -index 1 $stack]]
+  set stack [lsearch -all -inline -exact -index 0 $stack [lindex $stack end 0]]
+  set moved [lindex $stack end 2]
+  set beneath [[lindex $stack end-1 2] getBBox]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  $moved setPlacementStatus PLACED
+  $moved setLocation [[$moved getBBox] xMin] [expr {[$beneath yMax] - $row_height}]
+  $moved setPlacementStatus LOCKED
 }
 
 # lane 0 and lane 15 swap a receive bit, and a scan input moves to the PHY edge

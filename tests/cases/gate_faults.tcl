@@ -1,5 +1,5 @@
-source build/tech/tech.tcl
-source blocks/$env(DESIGN)/settings.tcl
+source $env(TECH_DIR)/tech.tcl
+source $env(BLOCK_DIR)/settings.tcl
 source flow/stage.tcl
 read_stage gplace
 
