@@ -36,7 +36,8 @@ endef
 FORCE:
 
 all: tech synth equiv droute gds views eco-synth eco-equiv eco-gds eco-views grade-equiv grade-gds grade-views \
-  spares-equiv spares-equiv-place spares-gds spares-views timer-off-equiv timer-off-gds timer-off-views
+  spares-equiv spares-equiv-place spares-gds spares-views timer-off-equiv timer-off-gds timer-off-views \
+  r128-equiv r128-equiv-place r128-gds r128-views
 
 include tools/tools.mk
 
@@ -62,36 +63,37 @@ $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
 # equivalence of the placed netlist, with its scan chains, and the RTL
 equiv-place: $(LAYOUT_DIR)/equiv_place/verdict.txt
 
-# continuous integration: the function checks of releases 1.3 and 1.1 and the early sign-off of release 1.3 on
-# its synthesized netlist; release 1.2's flow through placement with its gates, the equivalence of its placed
-# netlist, the early sign-off on its placed layout, and the floorplan and scan targets; the same for the 1.2 GHz
-# grade. Release 1.0's function checks and flow are left to make signoff, which rebuilds and judges them.
+# continuous integration: the function checks of release 3.0 and 1.1 and the early sign-off of release 3.0 on its
+# synthesized netlist; release 3.0's flow through placement with its gates, the equivalence of its placed netlist,
+# the early sign-off on its placed layout, and the floorplan and scan targets with their planted faults; the same
+# for the 1.2 GHz grade. Releases 1.0, 1.2 and 1.3 are left to make signoff, which rebuilds and judges them.
 ci:
-	$(MAKE) timer-off-synth
-	signoff run $(TIMER_OFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/timer-off-function
-	signoff run $(TIMER_OFF_CONFIG) --early $(TIMER_OFF_DIR)/synth/$(DESIGN).v --out build/ci/timer-off-early
+	$(MAKE) r128-synth
+	signoff run $(R128_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/r128-function
+	signoff run $(R128_CONFIG) --early $(R128_DIR)/synth/$(DESIGN).v --out build/ci/r128-early
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco-function
-	$(MAKE) spares-place spares-equiv-place
-	signoff run $(SPARES_CONFIG) --early $(SPARES_DIR)/place/$(DESIGN).def --out build/ci/spares-early
-	$(MAKE) spares-check-floorplan spares-check-floorplan-bad spares-check-gates-bad
+	$(MAKE) r128-place r128-equiv-place
+	signoff run $(R128_CONFIG) --early $(R128_DIR)/place/$(DESIGN).def --out build/ci/r128-early-place
+	$(MAKE) r128-check-floorplan r128-check-floorplan-bad r128-check-gates-bad r128-check-stacks-bad
 	$(MAKE) grade-src
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/grade-function
 	$(MAKE) grade-place grade-equiv-place grade-check-floorplan
 	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/place/$(DESIGN).def --out build/ci/grade-early
 
-# The whole sign-off of release 1.0's routed block, of the ECO of release 1.1, of the 1.2 GHz grade, of release 1.2
-# and of release 1.3, one after the other, each followed by the project's own checks on its layout, which run
-# beside the next sign-off. All run to the end before the verdict. SIGNOFF_FLAGS, ECO_SIGNOFF_FLAGS,
-# GRADE_SIGNOFF_FLAGS, SPARES_SIGNOFF_FLAGS and TIMER_OFF_SIGNOFF_FLAGS pass options such as --release or --record
-# to each.
+# The whole sign-off of release 1.0's routed block, of the ECO of release 1.1, of the 1.2 GHz grade, of releases 1.2
+# and 1.3 and of the derivative, release 3.0, one after the other, each followed by the project's own checks on its
+# layout, which run beside the next sign-off. All run to the end before the verdict. SIGNOFF_FLAGS,
+# ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, SPARES_SIGNOFF_FLAGS, TIMER_OFF_SIGNOFF_FLAGS and R128_SIGNOFF_FLAGS pass
+# options such as --release or --record to each.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?=
 SPARES_SIGNOFF_FLAGS ?=
 TIMER_OFF_SIGNOFF_FLAGS ?=
+R128_SIGNOFF_FLAGS ?=
 OWN_CHECK_LOGS := build/signoff/own-checks
 signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views spares-gds spares-views timer-off-synth \
-  timer-off-gds timer-off-views
+  timer-off-gds timer-off-views r128-synth r128-gds r128-views
 	rm -rf $(OWN_CHECK_LOGS)
 	mkdir -p $(OWN_CHECK_LOGS)
 	status=0; \
@@ -104,9 +106,11 @@ signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views spar
 	signoff run $(SPARES_CONFIG) $(SPARES_SIGNOFF_FLAGS) --out build/signoff/$(SPARES) || status=1; \
 	{ $(MAKE) spares-own-checks > $(OWN_CHECK_LOGS)/$(SPARES).log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/$(SPARES).exit; } & \
 	signoff run $(TIMER_OFF_CONFIG) $(TIMER_OFF_SIGNOFF_FLAGS) --out build/signoff/$(TIMER_OFF) || status=1; \
+	{ $(MAKE) timer-off-own-checks > $(OWN_CHECK_LOGS)/$(TIMER_OFF).log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/$(TIMER_OFF).exit; } & \
+	signoff run $(R128_CONFIG) $(R128_SIGNOFF_FLAGS) --out build/signoff/$(R128) || status=1; \
 	wait; \
-	$(MAKE) timer-off-own-checks > $(OWN_CHECK_LOGS)/$(TIMER_OFF).log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/$(TIMER_OFF).exit; \
-	for name in $(DESIGN) eco $(GRADE) $(SPARES) $(TIMER_OFF); do \
+	$(MAKE) r128-own-checks > $(OWN_CHECK_LOGS)/$(R128).log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/$(R128).exit; \
+	for name in $(DESIGN) eco $(GRADE) $(SPARES) $(TIMER_OFF) $(R128); do \
 	  tail -3 $(OWN_CHECK_LOGS)/$$name.log; \
 	  test "$$(cat $(OWN_CHECK_LOGS)/$$name.exit)" = 0 || { echo "own checks of $$name failed"; status=1; }; \
 	done; \
@@ -122,6 +126,7 @@ signoff: droute gds views eco-synth eco-gds eco-views grade-gds grade-views spar
 -include eco/timer_off.mk
 -include derivative/derivative.mk
 -include derivative/bench.mk
+-include derivative/checks.mk
 -include scripts/timer_off_checks.mk
 -include grade/grade.mk
 -include grade/diag/diag.mk

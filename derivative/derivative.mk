@@ -28,7 +28,7 @@ $(R128_DIR)/design.json: $(R128_SRC)/inputs.sha256
 # synthesis of the patched RTL, which the layout is built from and which is the reference of the equivalence
 # checks
 R128_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R128_DIR)/design.json"))["files"]))')
-R128_SYNTH_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(R128_DIR)/synth EQUIV_DIR=$(R128_DIR)/equiv \
+R128_SYNTH_MAKE = $(MAKE) --no-print-directory BLOCK_DIR=$(R128_BLOCK) SYNTH_DIR=$(R128_DIR)/synth EQUIV_DIR=$(R128_DIR)/equiv \
   RTL_FILES="$(R128_RTL)"
 
 .PHONY: r128-synth r128-equiv
@@ -50,3 +50,33 @@ R128_STEPS := floorplan pdn gplace place equiv-place cts groute droute routed-ec
 
 $(addprefix r128-,$(R128_STEPS)): r128-src
 	$(R128_MAKE) $(patsubst r128-%,%,$@)
+
+# release 3.0's views, committed beside those of the earlier releases
+.PHONY: r128-release-views r128-picture
+
+r128-release-views: r128-gds r128-views
+	mkdir -p views/3.0
+	cp $(addprefix $(R128_DIR)/views/,$(RELEASE_VIEWS)) views/3.0/
+	cd $(R128_DIR)/views && sha256sum $(RELEASE_VIEWS)
+	python3 scripts/view_digests.py --gds $(R128_DIR)/gds/$(DESIGN).gds --spef $(R128_DIR)/views/$(DESIGN).spef \
+	  | tee $(R128_DIR)/views/digests.txt
+
+# the final layout with the replay macros in the first highlight colour and the spare groups in the second
+R128_FINAL_DEF := $(R128_DIR)/routed_eco/$(DESIGN).def
+
+r128-picture: r128-routed-eco flow/picture.tcl
+	DEF=$(R128_FINAL_DEF) PICTURE=$(abspath $(R128_DIR)/routed_eco/layout.png) PICTURE_HIGHLIGHT='u_tx_link.g_replay*' \
+	  PICTURE_HIGHLIGHT_2='spare_g*' QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl \
+	  > $(R128_DIR)/routed_eco/layout.png.log 2>&1
+	test -s $(R128_DIR)/routed_eco/layout.png
+
+# the replay stacks of a placed layout: routing heat map on M2 to M5 in and around the replay group, and the
+# replay read path, in OpenROAD
+.PHONY: r128-replay-stacks
+
+r128-replay-stacks: r128-place
+	mkdir -p $(R128_DIR)/stacks
+	TECH_DIR=$(TECH_DIR) BLOCK_DIR=$(R128_BLOCK) DESIGN=$(DESIGN) BUILD_DIR=$(R128_DIR) SDC=$(SDC_FUNC) \
+	  OUT_DIR=$(R128_DIR)/stacks QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads 4 scripts/replay_stacks.tcl \
+	  > $(R128_DIR)/stacks/run.log 2>&1 || { tail -20 $(R128_DIR)/stacks/run.log; exit 1; }
+	grep -E '^(replay|usage)' $(R128_DIR)/stacks/run.log
