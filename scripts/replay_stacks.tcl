@@ -92,7 +92,7 @@ foreach layer {M2 M3 M4 M5} {
   }
   close $channel
   foreach scope {die replay} {
-    puts [format "usage %s %s: mean %.1f%%, largest %.1f%%, gcells above 90%% %d of %d" $layer $scope \
+    puts [format "usage %s %s: mean %.1f%%, largest %.1f%%, bins above 90%% %d of %d" $layer $scope \
       [expr {$sum($scope) / max(1, $count($scope))}] $peak($scope) $high($scope) $count($scope)]
   }
 }
