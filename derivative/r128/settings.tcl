@@ -67,15 +67,17 @@ set max_fanout 32
 set place_scan_enable_slew_margin 25
 set report_endpoints 5000
 set place_clock clk
-# Placement's uncertainty follows the bias that the stage-margin check measured on this level's third trial
-# layout with its own wire values: register-to-register slack read 14.9 ps pessimistic at the median, input
-# paths 14.3 ps optimistic beyond their extra 25 ps (runs spares-trial-3, spares-trial-4).
-set place_setup_uncertainty 42
-set place_clock_gate_advance 95
+# Placement's uncertainty follows the bias that the stage-margin check measured on this level's layouts with
+# their own wire values. Register-to-register slack read 7.1 ps optimistic at the median in the second trial; once
+# setup repair after the tree kept to failing paths it read 23.0 ps pessimistic in the fourth, and the setting
+# came down by 10 ps, which the fifth read 9.9 ps pessimistic (runs r128-trial-2, r128-trial-4, r128-trial-5).
+set place_setup_uncertainty 39
+# the clock gates' advance at or below the routed tree's median, 87.7 ps in the fourth trial
+set place_clock_gate_advance 87
 set place_setup_margin 28
 set place_hold_margin -0.1
 set place_input_hold_advance 40
-set place_input_setup_advance 54
+set place_input_setup_advance 30
 set place_input_hold_ports {phy_rx_valid phy_rx_flit[*] mc_cmd_ready mc_rsp_*}
 
 # clock tree
@@ -83,6 +85,10 @@ set macro_clock clk
 set macro_clock_pin clk
 set cts_max_skew 25
 set cts_setup_margin 50
+# Setup repair after the tree sized 5,532 cells together for slack and area in the third trial, most on paths
+# that met, and slowed the packer's line select by 110 ps after placement had timed it. It keeps to the cells of
+# failing paths here.
+set cts_setup_repair_options {-skip_size_down -skip_buffer_removal -skip_vt_swap}
 set cts_hold_margin -0.1
 
 # global route
