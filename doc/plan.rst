@@ -851,3 +851,39 @@ staging"), and a longer round trip lengthens the credit loop, so between a 100 a
 credit pools, not the depth, set the DRAM rate. The replay run of the 1.1 GHz grade, with REPLAY_WINDOW at 128,
 reads 33.36 GB/s at 116.4 ns, against 34.88 GB/s for the workload at 100 ns (*Verification of the host-link
 terminator*). The workload keeps its 100 ns round trip and its goal of 34.5 GB/s.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows release 1.0's rule: 2:1 at 52% utilization of the core by the synthesized netlist with scan
+flops, macros, taps and end caps at the floorplan, before spares, the clock tree and repair. It was fixed on the
+derivative's RTL after its first full pass and stays fixed since, and the floorplan stage fails if the netlist
+no longer meets 52% within 0.25 points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells with scan, 35,408 cells
+     - 6,623.0
+   * - Taps and end caps, 5,527 cells
+     - 161.2
+   * - Macros, 15
+     - 11,994.4
+   * - Total
+     - 18,778.6
+
+At 52% the core needs 36,113 um2. Its height is 124 rows of 1.08 um (133.920 um), and its width 4,994 sites of
+0.054 um (269.676 um), an aspect of 2.014 within the 1% that the floorplan check allows, for 36,115.0 um2 and a
+utilization of 52.00%. With the 2.16 um margin on each side the die is 273.996 by 138.240 um (37,877 um2), inside
+the bounds of 36,500 to 39,000 um2 of the derivative's limits.
+
+The macro band keeps release 1.2's order across the middle of the core: the tag map and the staging pair in the
+west, below the command pins, the replay buffer in the middle, above the middle of the PHY edge, and the reorder
+pairs in the east, below the read-response pins. The eight replay macros stand in two stacks of four, macro 0 at
+the bottom of the west stack, with one row between stacked macros (89.64 um a stack): abutted, a read-data pin
+48 nm above a macro's lower edge is closer than M4's spacing to the obstruction of the macro below. The west stack
+is mirrored, so that both stacks face one channel of 10.8 um, as each 256x128 pair does. That arrangement and
+stacks with a channel each were placed and compared by the routing heat map on M2 to M5 and the replay read path;
+they differ by a few percent in either direction, and the shared channel is the narrower, so it was kept.
