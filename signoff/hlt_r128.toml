@@ -58,6 +58,30 @@ scheme = "qualified"
 from = ["u_regs.rdata_id", "u_regs.rdata_low"]
 reason = "held by the registers while the acknowledge is high; the ring node takes them only once the synchronized acknowledge has risen"
 
+[[rebuilt]]
+committed = "views/3.0/hlt.lef"
+built = "$layout/views/hlt.lef"
+
+[[rebuilt]]
+committed = "views/3.0/hlt_ss.lib"
+built = "$layout/views/hlt_ss.lib"
+
+[[rebuilt]]
+committed = "views/3.0/hlt_tt.lib"
+built = "$layout/views/hlt_tt.lib"
+
+[[rebuilt]]
+committed = "views/3.0/hlt_ff.lib"
+built = "$layout/views/hlt_ff.lib"
+
+[[rebuilt]]
+committed = "views/3.0/hlt_func.sdc"
+built = "$layout/views/hlt_func.sdc"
+
+[[rebuilt]]
+committed = "views/3.0/hlt_shift.sdc"
+built = "$layout/views/hlt_shift.sdc"
+
 # The derivative keeps release 1.3's ports and their order on each edge, against release 1.3's final layout,
 # which make rebuilds byte-equal in build/hlt_timer_off.
 # Not kept, with their reasons:
