@@ -1158,3 +1158,204 @@ Running
 -------
 
 ``make bench`` builds the bench once in Verilator and runs every plusargs entry of the design description, and ``make bench-sim`` runs them in the simulator. A single run is ``tb/run.sh verilator +test=crc``. The bench of release 1.1 runs the same way in the patched copy, after ``make eco-src``: ``cd build/eco/src && tb/run.sh verilator +test=reset_twice``. The bench of release 1.3 runs in its own copy after ``make timer-off-src``: ``cd build/hlt_timer_off/src && tb/run.sh verilator +test=link_rules``. The bench takes ``+seed=N`` for other traffic (default 1). Outside sign-off, the kit's clock-gate cell is modelled by ``tb/models/icg_cell.sv``, which sign-off replaces with its own cell models.
+
+Release 3.0
+-----------
+
+Release 3.0 (``hlt_r128``) has a replay depth of 128. REPLAY_WINDOW resets to 128 and stores a written 0 or a
+value above 128 as 128, and the ID register reads 0x484C5412 (*Interface of the host-link terminator*, "Replay" and
+"Registers"). Its bench is the patch ``derivative/r128/tb.patch``, which ``make r128-src`` applies after the
+derivative's design and RTL patches to release 1.3's patched copy, in ``build/hlt_r128/src``. It keeps every run
+and check of release 1.3's bench and adds no run, so the design description still has twelve. The design patch
+adds ``+replay_depth=128 +id_value=484C5412`` to every run.
+
+Changes
+~~~~~~~
+
+The bench takes the depth and the ID as run options, as it takes ``+period_ns``. Without them it behaves as
+release 1.3's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Use
+   * - ``+replay_depth=N``
+     - 256
+     - REPLAY_WINDOW after a core reset and in the reference model's write rule, the window that the transmit
+       checks start from after each reset, the value restored after the slots run and the lost-ack stall, and
+       the window writes of the ring run (0, ``N`` + 44, ``N`` - 56 and ``N``, which are 0, 300, 200 and 256 at
+       the default)
+   * - ``+id_value=H``
+     - 484C5402
+     - The reference model's ID
+   * - ``+no_wait_at_binding``
+     - Off
+     - Judges the binding round trip of ``+test=replay128`` by the checks of the 116 ns case, which must then fail
+
+At a depth other than 256, ``+test=replay128`` runs the round-trip cases below with REPLAY_WINDOW at its reset
+value, and then the full-window replay and four corrupted flits to the host as before. At 256 it runs as in
+release 1.3, with REPLAY_WINDOW written to 128 at a round trip of 128 cycles.
+
+Round trip
+~~~~~~~~~~
+
+The bench counts the flits outstanding in two ways whenever the block sends a new sequenced flit on the transmit
+pins in cycle ``p``. At the pins, the count runs from the newest acknowledgement on the receive pins up to cycle
+``p``. In the block's own count it runs from the newest one up to cycle ``p - 7``, the last that the block can
+have acted on when it took the flit (an acknowledgement in cycle ``n`` acts in ``n + 4``, and the flit was taken
+in ``p - 2``). The own count must never exceed REPLAY_WINDOW. A pacing slot (every cycle but the last of the
+pacing pattern) that carries no sequenced flit while no replay runs and the own count equals the window is
+counted as a slot lost to the window.
+
+Transmit takes at most 10 flits in any 11 cycles, so ``k`` cycles hold at most ``k - floor(k/11)`` flits at the
+pattern's worst alignment. An entry is held for the round trip ``R`` plus 7 cycles, and 7 cycles hold at most 7
+flits, so the bound at the pins is the window less 7, 121 at 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Round trip
+     - Derived from the interface
+     - Checks
+   * - No wait
+     - 128 cycles, 116.4 ns (116 ns is 127.6 cycles)
+     - Own count at most 135 - 12 = 123, at the pins at most 128 - 11 = 117
+     - Own count below 128, at the pins below 121, no slot lost
+   * - Binding
+     - 137 cycles, 124.5 ns
+     - At full pacing 144 cycles would need up to 144 - 13 = 131 entries
+     - Own count reaches 128, at the pins at least 121, at least one slot lost
+
+The longest round trip that the window covers at full pacing is 128 x 11/10 - 7 = 133.8 cycles (121.6 ns) on
+average, and 133 cycles (120.9 ns) at the worst alignment. The bench computes the binding round trip as that
+average limit rounded up plus 3 cycles, about 3 ns beyond it. Each case runs workload traffic, drained between
+the two while both delay lines are empty. The counts hold over the whole case, traffic and drain. The rate of
+sequenced flits is taken over 1,600 cycles after 600 cycles of traffic and printed as ``FIGURE link_gbps_no_wait``
+and ``FIGURE link_gbps_binding`` (64 bytes a flit, so the link's full rate is 64 GB/s).
+
+Full window through the wrap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At depth 128, release 1.3's runs already replay a full window of 128 flits: the timer's replays while the host
+is silent in ``+test=crc`` (from flit 761) and two in ``+test=link_rules`` (from flits 114 and 104). None of these
+replays crosses the wrap of the sequence number from 1023 to 0. After the binding case, ``+test=replay128``
+therefore waits until the host expects a sequence number from 960 to 1023, holds its acknowledgements there, and
+lets the window fill. The timer's replay after 512 cycles must start from the held number with exactly 128 flits
+outstanding, so that it reads every entry of the buffer, and it must run to the newest flit across the wrap of
+the sequence number from 1023 to 0. Every replayed flit is compared with its first transmission, as in every run.
+REPLAY_TIMEOUTS must read 1 at the end of the run.
+
+Results
+~~~~~~~
+
+The runs were made on commit cabe5e6, whose design and RTL patches of the derivative are those of commit e782317,
+with the bench patch and ``derivative/bench.mk`` as in this commit, in Verilator 5.046 with seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - *r128-tb-defaults-1*
+     - ``tb/run.sh verilator`` in a copy of ``build/hlt_timer_off/src`` with the bench patch applied
+     - Release 1.3's RTL. Twelve of twelve pass, and every log equals line for line that of release 1.3's bench
+       on the same copy, apart from the simulator's closing report
+   * - *r128-bench-1*
+     - ``make r128-bench``
+     - Twelve of twelve pass, 2.9 s in all (``+test=replay128`` 0.24 s, ``+test=link_rules`` 0.90 s)
+   * - *r128-bench-sim-1*
+     - ``make r128-bench-sim``
+     - Twelve of twelve pass in the simulator, 4.4 s in all, with the same figures
+   * - *r128-window-bad-1*
+     - ``make r128-window-bad``
+     - The binding case fails three checks (below), ``BENCH FAIL replay128: 3 errors``, and the target passes
+   * - *r128-tb-check-bench-1*
+     - ``signoff run signoff/hlt_r128.toml --only bench --out build/hlt_r128/tb-check/bench``
+     - PASS, 16 of 16 items, 67 s with the build; the twelve runs simulate in 1.98 s
+   * - *r128-tb-check-coverage-1*
+     - ``signoff run signoff/hlt_r128.toml --only coverage --out build/hlt_r128/tb-check/coverage``
+     - PASS, lines 99.56% (679 of 682), branches 98.38% (303 of 308), as in release 1.3
+   * - *r128-tb-check-mutants-1*
+     - ``signoff run signoff/hlt_r128.toml --only mutants --out build/hlt_r128/tb-check/mutants``
+     - PASS, 30 of 30 and 20 of 20 in control logic, one proved equivalent in each draw and two set aside (an
+       address bit of a replay macro inverted at every access, and the replay read enable stuck at 1)
+   * - *r128-tb-check-mutants-2*
+     - The same with ``--seed 2`` and ``--out build/hlt_r128/tb-check/mutants-seed2``
+     - PASS, 30 of 30 and 20 of 20, no survivor
+
+The lines of ``+test=replay128`` in *r128-bench-1*:
+
+.. code-block:: text
+
+   window 128: round trip at most 133.8 cycles (121.6 ns) at full pacing
+   round trip 128 cycles (116.4 ns), window 128: at most 117 flits outstanding at the pins (bound 121) and 123 in the block's own count, 0 pacing slots lost to the window
+   round trip 128 cycles: 1368 sequenced flits in 1600 cycles, 0.941 a ns (60.2 GB/s); 33.35 GB/s at the controller
+   round trip 137 cycles (124.5 ns), window 128: at most 125 flits outstanding at the pins (bound 121) and 128 in the block's own count, 16 pacing slots lost to the window
+   round trip 137 cycles: 1296 sequenced flits in 1600 cycles, 0.891 a ns (57.0 GB/s); 31.37 GB/s at the controller
+   full window: acks held at 960, 128 flits outstanding, replay from 960 at cycle 9523, 1 replays
+   sent 4864 new flits, 128 flits outstanding at most, 5 replays
+
+At 116.4 ns the counts equal the derived maxima, 117 and 123, so transmit ran at full pacing for at least a round
+trip and the window still kept 5 entries to spare. At 124.5 ns the own count reached the window and 16 pacing
+slots were lost. The rate of sequenced flits stays below 64 GB/s in both cases because transmit is at full pacing
+only in stretches with this traffic. Of the drop from 60.2 to 57.0 GB/s, the 16 lost slots account for at most
+0.7 GB/s, and the rest comes from the longer credit loop, which also lowers the DRAM rate from 33.35 to
+31.37 GB/s. A window that binds all the time at 137 cycles would give 128 flits in 144 cycles, 62.6 GB/s. The
+workload run reads ``FIGURE dram_gbps`` 34.88 at 100 ns, as in release 1.3. The other runs keep release 1.3's
+cycle counts except ``+test=crc`` (7,947 against 7,969), ``+test=ring`` (10,609 against 10,631, from its window
+writes) and ``+test=link_rules`` (71,456 against 71,654).
+
+Failing runs
+~~~~~~~~~~~~
+
+Each new check was seen to fail. Copies of ``build/hlt_r128/src``, each with one planted fault, were built and
+run with the derivative's options under ``build/hlt_r128/tb-work``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing runs and first checks
+   * - None, with ``+no_wait_at_binding`` (*r128-window-bad-1*)
+     - ``+test=replay128``: ``round trip 137 cycles: 128 flits outstanding in the block's own count, window 128``,
+       ``125 flits outstanding at the pins, not below the bound 121`` and ``flits waited for the window in 16
+       pacing slots``
+   * - The window one flit short (``window_open`` compares one more than the count)
+     - ``+test=replay128``: ``round trip 137 cycles: at most 127 flits outstanding in the block's own count,
+       window 128``, ``no flit waited for the window``, and the full-window replay with 127 flits outstanding.
+       ``+test=link_rules`` and ``+test=slots`` fail as well
+   * - REPLAY_WINDOW stores values up to 256, and ID reads 0x484C5402
+     - ``+test=ring``: ``register 03 write returned 000000ac, expected 00000080`` and ``register 00 read
+       484c5402, expected 484c5412``; ``+test=workload`` on the ID
+   * - Release 1.3's RTL (depth 256) run with the derivative's options
+     - ``+test=replay128``: REPLAY_WINDOW read 256, the own count at 131 in the binding case, flits sent with 129
+       and more outstanding against a window of 128, and a full window of 256
+
+Readings
+~~~~~~~~
+
+* The interface lets a flit take a freed entry in ``n + 5`` at the earliest. The binding case requires the own
+  count to reach the window, which holds only if a waiting flit is taken in that cycle, as the specification's
+  derivation of ``R`` + 7 assumes. A block that took it later would fail there.
+* At 116 ns the bench runs 128 cycles (116.4 ns), the round trip of release 1.3's replay run, which lies above
+  116 ns.
+
+Not checked
+~~~~~~~~~~~
+
+* Whether a flit was ready in a lost slot. The bench cannot see it, so in the binding case a slot counts
+  whenever the own count is at the window. In the no-wait case the own count stayed below the window, so no slot
+  could count.
+* A block that waits short of the window at 116 ns is caught only by the binding case, whose own count then
+  stays below 128, and by the window's register reads.
+* Round trips between 128 and 137 cycles, the exact limit of 133 cycles, other seeds, and the round-trip cases
+  on netlists (sign-off's gate-level runs were not run here).
+* A REPLAY_WINDOW write whose bits 8:0 differ from its value, such as 513. The reference model applies the
+  rule to bits 8:0, and the bench writes no value above 511.
+
+The bench of release 3.0 runs in its copy after ``make r128-src``:
+``cd build/hlt_r128/src && tb/run.sh verilator +test=replay128 +replay_depth=128 +id_value=484C5412``.
