@@ -44,6 +44,23 @@ hlt_link_restarts,setup_slack_ns,0.012086
 hlt_link_restarts,synth_cells,35161
 hlt_link_restarts,timed_endpoints,48902
 hlt_link_restarts,wire_length_um,542437
+hlt_r128,bench_cycles,7980
+hlt_r128,bench_dram_gbps,34.88
+hlt_r128,bench_link_gbps_binding,57.03
+hlt_r128,bench_link_gbps_no_wait,60.2
+hlt_r128,cell_area_um2,7538.52
+hlt_r128,core_area_um2,36115
+hlt_r128,die_area_um2,37877.2
+hlt_r128,excepted_endpoints,836
+hlt_r128,exceptions,10
+hlt_r128,hold_slack_ns,0.002514
+hlt_r128,max_delays_ns,0.909
+hlt_r128,period_ns,0.909
+hlt_r128,power_mw,118.296
+hlt_r128,setup_slack_ns,0.02232
+hlt_r128,synth_cells,35408
+hlt_r128,timed_endpoints,48970
+hlt_r128,wire_length_um,531305
 hlt_spares,bench_cycles,7980
 hlt_spares,bench_dram_gbps,34.88
 hlt_spares,cell_area_um2,7716.36
