@@ -1003,3 +1003,129 @@ before it reached this repository; their files landed in commits 21272cf to 192a
      -
      - 0
      - 22,599
+   * - r128-setup-proof
+     - ed3af70, ``make gds eco-gds grade-gds spares-gds timer-off-gds`` in a fresh clone with an empty build folder, 8 threads
+     - released layouts with the 128x64 macro in the technology set-up: all ten DEF and GDS digests of releases 1.0, 1.1, 2.0, 1.2 and 1.3 equal, 456 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r128-trial-1
+     - 45b7abc (files as committed there), ``make r128-routed-eco``
+     - release 3.0's first layout: stacks abutted, one shared channel, release 1.2's wire values; 6 M4 spacing markers at the stacked macros' read-data pins; 983 hold buffers padded by the routed repair
+     - +15.3
+     - 0
+     - +6.8
+     - 0
+     - 6
+     -
+   * - r128-stacks-shared
+     - 45b7abc, ``scripts/replay_stacks.tcl`` in OpenROAD on *r128-trial-1*'s placement
+     - replay stacks facing one channel: M2 to M5 heat map in the replay area 38.8, 33.5, 19.5, 19.9% mean; replay read path +609.4 (run record)
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - r128-stacks-own
+     - 45b7abc with ``replay_channels own``, placement on 4 threads, then ``scripts/replay_stacks.tcl``
+     - replay stacks each with its own channel: 40.7, 37.7, 19.0, 21.0% mean; replay read path +605.2 (run record)
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - r128-trial-2
+     - 56b6dbf, ``make r128-routed-eco``
+     - a row between stacked macros, wire values of *r128-trial-1*, the derivative's constraints, detailed-route hold margin -0.1 ps; stage margins fail at placement (82 optimistic, 73.2 ps written)
+     - +16.5
+     - 0
+     - +1.9
+     - 0
+     - 0
+     -
+   * - r128-trial-2-signoff
+     - 56b6dbf with the supply bumps of 914e66e, ``signoff run signoff/hlt_r128.toml --only`` the layout and timing checks
+     - sign-off of *r128-trial-2* (17 passed; frozen could not run without release 1.3's layout in the build, power and drop failed on a bench that did not yet take the ID option)
+     - +17.2
+     - 0
+     - +2.7
+     -
+     - 0
+     -
+   * - r128-trial-3
+     - 914e66e with placement's uncertainty 49 ps and input advance 30 ps (not committed as such)
+     - stage margins fail at placement, 62 optimistic: the tree's setup repair resized 5,532 cells
+     - +15.4
+     - 0
+     - +1.3
+     - 0
+     - 0
+     -
+   * - r128-trial-4
+     - 72d0c91 with setup repair after the tree kept to failing paths (not committed as such)
+     - placement 1 optimistic, 73.5 ps written against 72.7
+     - +21.8
+     - 0
+     - +1.6
+     - 0
+     - 0
+     -
+   * - r128-cts-proof
+     - 72d0c91, the command of *r128-setup-proof* in its clone and build
+     - the clock-tree stage of releases 1.0, 2.0 and 1.2 rerun with the changed script gave equal databases; the ten digests held, 99 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r128-trial-5
+     - 1ca05d2's settings (placement's uncertainty 39 ps, clock-gate advance 87 ps), in a folder of its own
+     - stage margins pass: placement 5 optimistic, 53.6 ps written; equal byte for byte to the final layout
+     - +15.1
+     - 0
+     - +2.4
+     - 0
+     - 0
+     -
+   * - r128-trial-5b
+     - as *r128-trial-5* with placement's uncertainty 44 ps
+     - stage margins pass with 36 optimistic; not kept
+     - +6.8
+     - 0
+     - +3.7
+     - 0
+     - 0
+     -
+   * - r128-final
+     - 1ca05d2, ``make r128-routed-eco``
+     - release 3.0's layout: placed DEF c40cb0ac..., routed DEF 43d73445...
+     - +15.1
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 19,694
+   * - r128-signoff-record
+     - cabe5e6 (layout and timing checks) and 059a271 (function checks), ``signoff run signoff/hlt_r128.toml --record --only`` in two parts
+     - sign-off of the final layout in two parts: every check passes; goals, run only in the function part, which measures no die area, pass the throughput goal and error on the die-area goal, left to the release run; 12 and 5 rows written to runs/signoff.csv (run record)
+     - +22.3
+     - 0
+     - +2.5
+     -
+     - 0
+     - 19,694
+   * - r128-own-checks
+     - 059a271, ``make r128-own-checks`` and ``make r128-own-checks-bad``
+     - own checks on the final layout all pass (scan shift, four-state, SLVT 0%, floorplan, RC within 4.0%, stage margins, views, port registers, spares); every planted fault fails as it must
+     -
+     -
+     -
+     -
+     -
+     -
