@@ -528,3 +528,62 @@ folded into it. Each row names the test or run that covers it.
      - Release 1.3's bench, coverage and mutants run in CI in place of release 1.0's function checks, which
        ``make signoff`` still runs, and release 1.3 gets an early sign-off on its synthesized netlist.
      - ``make ci``; CI's time on the release commit beside a whole sign-off (*ci-7*)
+
+Review of the derivative (release 3.0)
+--------------------------------------
+
+The plan of release 3.0 (*Specification of the host-link terminator*, "Derivative with a 128-flit replay buffer
+(release 3.0)") was read against the requirements, the interface's replay timing, the verification plan's
+round-trip runs, release 1.3's record, the technology set-up and the kit's views of the 128x64 and 256x128 macros
+before the derivative was built, and two serious findings and three minor points were folded into it. Each row
+names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With REPLAY_WINDOW at 128, transmit at full pacing and a round trip of 118 ns, an entry is held for the
+       round trip plus 7 cycles, at most about 124.5 flits, so nothing waits: the bench's case where the window
+       was to bind could not fail. A printed DRAM rate cannot show the window either, since the credit pools,
+       sized for 100 ns, bind first.
+     - Serious
+     - The specification derives the limit from the interface's cycles (about 122 ns at 128, 5 entries to spare
+       at 116 ns). The bench runs a no-wait case at 116 ns and a binding case beyond the limit, judged by the
+       largest count outstanding at the pins against the window less the block's own 7 flits and by the slots
+       lost to the window, and prints the link's rate of sequenced flits.
+     - ``+test=replay128`` at depth 128: 116.4 ns with 117 outstanding (bound 121) and 0 slots lost, 124.5 ns
+       with 125 and 16; ``make r128-window-bad`` judges the binding case as no-wait and fails (run
+       *r128-window-bad-1*); sign-off's bench check (*r128-signoff-record*)
+   * - M2
+     - CI took 24.3 minutes beside a whole sign-off (*ci-8*); the derivative's function checks and early
+       sign-off would bring it to about 28.5 minutes before its synthesis, and CI would never place the
+       derivative.
+     - Serious
+     - The derivative's bench, coverage, mutants and early sign-off take the place of release 1.3's, and its flow
+       through placement with the floorplan check and its planted faults the place of release 1.2's. ``make
+       signoff`` still builds and judges both.
+     - ``make ci``; CI's time on the release commit beside a whole sign-off (table of runs)
+   * - Minor 1
+     - The locked bench assumes depth 256 and release 1.3's ID in four places.
+     - Minor
+     - The derivative's bench patch takes depth and ID as run options, as it takes ``+period_ns``.
+     - ``+replay_depth`` and ``+id_value`` on every run of the derivative; the patch without them leaves release
+       1.3's runs line for line as they were (run *r128-tb-defaults-1*)
+   * - Minor 2
+     - The technology set-up lists its macros by name, so adding the 128x64 macro changes the set-up of every
+       release.
+     - Minor
+     - Shown before the derivative's first layout to leave every released DEF and GDS as it was, and proved
+       again by the release run.
+     - *r128-setup-proof*, *r128-cts-proof*; the release run
+   * - Minor 3
+     - "Full rate to 116 ns" holds for the link, while the DRAM rate at 116 ns is set by the credit pools.
+     - Minor
+     - The release notes state both.
+     - Release notes 3.0

@@ -387,6 +387,21 @@ The router's own report in the scratch session is kept as a log only. It also co
 
 The step reads DEF wiring as the router writes it (wires, vias and patches, with tapers and extensions), and stops on polygons, masks, styles and rotated vias. A cut that would reach V5 stops the step: that net has to be changed in another way.
 
+Derivatives
+-----------
+
+Release 3.0 (``hlt_r128``) is laid out by the shared stages from a block folder of its own, ``derivative/r128``,
+which holds what a new block brings: ``block.mk`` (its RTL list from the patched copy's design description, its
+constraints and the stage that the GDS is made from), ``settings.tcl``, ``macros.tcl`` (the macro band with the
+replay stacks), ``pins.tcl`` (release 1.0's port plan), ``rc_layers.tcl`` (wire values fitted on its first
+layout) and the patches that make its sources from release 1.3's. ``derivative/derivative.mk`` runs the flow's
+rules with ``BLOCK_DIR`` and ``LAYOUT_DIR`` set to the level's folders. The stages changed only where the
+derivative needed a setting: the clock-tree stage passes ``cts_setup_repair_options`` to its setup repair when a
+block sets it, and the floorplan check reads replay stacks when the settings name ``replay_stack``. Both leave the
+released levels as they were (runs *r128-setup-proof* and *r128-cts-proof*). The derivative's constraints add the
+128x64 macro to the macros' derate, in files of their own, because the released views' constraints would gain a
+line otherwise.
+
 Make targets of the releases
 ----------------------------
 
@@ -401,12 +416,12 @@ The Makefile builds every release from the same checkout. Each level keeps its r
    * - ``.ci/run``
      - The test command of CI: installs what it uses and runs ``make ci``
    * - ``make ci``
-     - Testbench, coverage and mutants of releases 1.3 and 1.1 and the grade, and release 1.3's early sign-off on its synthesized netlist; release 1.2's and the grade's flow through placement, with the equivalence and early sign-off of each placed layout; floorplan and scan checks, with their planted faults on release 1.2's layout
+     - Testbench, coverage and mutants of releases 3.0 and 1.1 and the grade, and release 3.0's early sign-off on its synthesized netlist; release 3.0's and the grade's flow through placement, with the equivalence and early sign-off of each placed layout; floorplan and scan checks, with their planted faults on release 3.0's layout
    * - ``make``
-     - Technology set-up, synthesis, equivalence, layout, GDS and views of releases 1.0, 1.1, 2.0, 1.2 and 1.3
+     - Technology set-up, synthesis, equivalence, layout, GDS and views of releases 1.0, 1.1, 2.0, 1.2, 1.3 and 3.0
    * - ``make signoff``
-     - ``make``, then the whole sign-off of each level with the project's own checks on its layout; ``SIGNOFF_FLAGS``, ``ECO_SIGNOFF_FLAGS``, ``GRADE_SIGNOFF_FLAGS``, ``SPARES_SIGNOFF_FLAGS`` and ``TIMER_OFF_SIGNOFF_FLAGS`` pass options such as ``--release``
-   * - ``make release-views``, ``eco-release-views``, ``grade-release-views``, ``spares-release-views``, ``timer-off-release-views``
+     - ``make``, then the whole sign-off of each level with the project's own checks on its layout; ``SIGNOFF_FLAGS``, ``ECO_SIGNOFF_FLAGS``, ``GRADE_SIGNOFF_FLAGS``, ``SPARES_SIGNOFF_FLAGS``, ``TIMER_OFF_SIGNOFF_FLAGS`` and ``R128_SIGNOFF_FLAGS`` pass options such as ``--release``
+   * - ``make release-views``, ``eco-release-views``, ``grade-release-views``, ``spares-release-views``, ``timer-off-release-views``, ``r128-release-views``
      - Views copied into ``views/`` and its release folders, with the digests of the GDS and the parasitics
    * - ``make eco``, ``eco-src``, ``eco-synth``, ``eco-equiv``, ``eco-gds``, ``eco-views``, ``eco-own-checks``, ``eco-picture``
      - Release 1.1: patched copy, reference synthesis and equivalence, the ECO on release 1.0's routed database, GDS, views, own checks, picture
@@ -416,6 +431,8 @@ The Makefile builds every release from the same checkout. Each level keeps its r
      - Release 1.2 in ``build/hlt_spares``, its new checks on planted layouts, its pictures
    * - ``make timer-off-src``, ``timer-off-synth``, ``timer-off-equiv``, ``timer-off``, ``timer-off-gds``, ``timer-off-views``, ``timer-off-picture``, ``timer-off-own-checks``, ``timer-off-own-checks-bad``, ``timer-off-views-previous``, ``mask-listing``
      - Release 1.3 in ``build/hlt_timer_off``: patched copy, reference synthesis and equivalence, the metal-only stage on release 1.2's routed layout, GDS, views, picture, own checks and their planted faults, release 1.2's views against its layout, and the masks that differ from release 1.2
+   * - ``make r128-src``, ``r128-synth``, ``r128-equiv``, ``r128-place``, ``r128-routed-eco``, ``r128-gds``, ``r128-views``, ``r128-equiv-place``, ``r128-replay-stacks``, ``r128-picture``, ``r128-bench``, ``r128-window-bad``, ``r128-own-checks``, ``r128-own-checks-bad``, ``r128-check-stacks-bad``, ``r128-rc-calibrate``
+     - Release 3.0 in ``build/hlt_r128``: patched copy, synthesis and equivalence, the flow's stages from ``derivative/r128``, GDS, views, the replay stacks' heat map, picture, bench and its failing round-trip case, own checks and their planted faults, and the wire fit
    * - ``make diag-grade``, ``diag-reference``
      - The credit-loop diagnostic of the grade and of release 1.1's RTL (``DIAG_*`` variables measure a changed copy)
    * - ``make pools-src``, ``pools-synth``, ``pools-equiv``, ``pools-eco``, ``pools-gds``, ``pools-views``, ``pools-own-checks``, ``pools-assertion-bad``, ``pools-round-trip``
