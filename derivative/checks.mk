@@ -20,11 +20,13 @@ r128-own-checks-bad: r128-src
 	$(R128_CHECK_MAKE) port-register-places-bad port-register-clocks-bad spares-check-bad replay-stacks-bad
 
 # The floorplan check on the placed layout with the planted faults of check-floorplan-bad, among them the top
-# macro of the east replay stack moved a row into the one beneath it, which must fail the stacks.
+# macro of the east replay stack moved a row into the one beneath it, the west stack's bottom macro two rows
+# lower and its third one site east, which must fail the stacks.
 r128-check-stacks-bad: r128-src
 	$(R128_CHECK_MAKE) replay-stacks-bad
 
 replay-stacks-bad:
 	$(call expect_failure,replay_stacks_bad,FAULTS=tests/cases/floorplan_faults.tcl \
 	  FLOORPLAN_DEF=$(CHECK_LAYOUT_DIR)/floorplan/$(DESIGN).def PLACED_DEF=$(PLACED_DEF) \
-	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl,'FAIL macros: .* overlaps ' 'um above .* not [0-9]' 'FAIL macro_orientation: replay stack')
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl,'FAIL macros: .* overlaps ' 'um above .* not [0-9]' 'stands 1.5[0-9]* um above' \
+	  'holds 3 macros' 'FAIL macro_orientation: replay stack')

@@ -49,6 +49,22 @@ if {[info exists replay_stack]} {
   $moved setPlacementStatus PLACED
   $moved setLocation [[$moved getBBox] xMin] [expr {[$beneath yMax] - $row_height}]
   $moved setPlacementStatus LOCKED
+
+  # the west stack's bottom macro two rows lower, and its third one site east, out of the stack
+  set west {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+      lappend west [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] $inst]
+    }
+  }
+  set west [lsort -integer -index 1 [lsearch -all -inline -exact -index 0 $west [lindex [lsort -integer -index 0 $west] 0 0]]]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach {entry dx dy} [list [lindex $west 0] 0 [expr {-2 * $row_height}] [lindex $west 2] $site_width 0] {
+    set inst [lindex $entry 2]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[[$inst getBBox] xMin] + $dx}] [expr {[[$inst getBBox] yMin] + $dy}]
+    $inst setPlacementStatus LOCKED
+  }
 }
 
 # lane 0 and lane 15 swap a receive bit, and a scan input moves to the PHY edge
