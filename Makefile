@@ -8,6 +8,8 @@ BLOCK_DIR := blocks/$(DESIGN)
 
 # LVT and RVT only: the specification's limit on SLVT is then met by construction
 VT_TAGS := L R
+# the SRAM macros of the technology set-up, release 1.0's three unless a level names others
+TECH_MACROS :=
 
 SYNTH_THREADS := 8
 EQUIV_THREADS := 4
@@ -45,7 +47,7 @@ include tools/tools.mk
 tech: $(TECH_DIR)/kit.sha256
 
 $(TECH_DIR)/kit.sha256: FORCE
-	tclsh flow/tech/make_tech.tcl $(TECH_DIR) $(VT_TAGS)
+	TECH_MACROS="$(TECH_MACROS)" tclsh flow/tech/make_tech.tcl $(TECH_DIR) $(VT_TAGS)
 	$(call content_stamp,$$(cat $(TECH_DIR)/kit_files.txt) $(TECH_DIR)/*.txt $(TECH_DIR)/*.tcl $(TECH_DIR)/tech.mk,$(VT_TAGS))
 
 # synthesis

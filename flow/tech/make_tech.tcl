@@ -81,7 +81,11 @@ foreach tag $vt_tags {
 set primary [lindex $vt_tags 0]
 
 # liberty by corner, standard cells first because the first file sets the units
-set macros {fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeram7_128x64}
+# A block with other macros names them in TECH_MACROS; the default is release 1.0's three.
+set macros {fakeram_256x128 fakeram7_64x256 fakeram7_256x34}
+if {[info exists env(TECH_MACROS)] && $env(TECH_MACROS) ne ""} {
+  set macros $env(TECH_MACROS)
+}
 set lib_dir [file join $platform_dir lib NLDM]
 foreach {corner template} {slow WC_NLDM_LIB_FILES_T fast BC_NLDM_LIB_FILES_T typical TC_NLDM_LIB_FILES_T} {
   set files {}
