@@ -579,9 +579,10 @@ names the test or run that covers it.
      - The technology set-up lists its macros by name, so adding the 128x64 macro changes the set-up of every
        release.
      - Minor
-     - Shown before the derivative's first layout to leave every released DEF and GDS as it was, and proved
-       again by the release run.
-     - *r128-setup-proof*, *r128-cts-proof*; the release run
+     - Shown before the derivative's first layout to leave every released DEF and GDS as it was. The first
+       release run then found the released constraint views naming the new library in their header, so the
+       shared set-up keeps its three macros and the derivative has a set-up of its own.
+     - *r128-setup-proof*, *r128-cts-proof*, *release-3.0-try-1*, *r128-setup-proof-2*; the release run
    * - Minor 3
      - "Full rate to 116 ns" holds for the link, while the DRAM rate at 116 ns is set by the credit pools.
      - Minor

@@ -397,10 +397,12 @@ replay stacks), ``pins.tcl`` (release 1.0's port plan), ``rc_layers.tcl`` (wire 
 layout) and the patches that make its sources from release 1.3's. ``derivative/derivative.mk`` runs the flow's
 rules with ``BLOCK_DIR`` and ``LAYOUT_DIR`` set to the level's folders. The stages changed only where the
 derivative needed a setting: the clock-tree stage passes ``cts_setup_repair_options`` to its setup repair when a
-block sets it, and the floorplan check reads replay stacks when the settings name ``replay_stack``. Both leave the
-released levels as they were (runs *r128-setup-proof* and *r128-cts-proof*). The derivative's constraints add the
-128x64 macro to the macros' derate, in files of their own, because the released views' constraints would gain a
-line otherwise.
+block sets it, and the floorplan check reads replay stacks when the settings name ``replay_stack``. The
+derivative's technology set-up is its own (``build/hlt_r128/tech``), made with ``TECH_MACROS`` naming the 128x64
+macro beside release 1.0's three, and its constraints add that macro to the macros' derate in files of their own.
+With the macro in the shared set-up or constraints, every released level's constraint views would name one more
+library or derate, although its DEF and GDS stay as they were (runs *r128-setup-proof*, *r128-cts-proof* and
+*r128-setup-proof-2*).
 
 Make targets of the releases
 ----------------------------

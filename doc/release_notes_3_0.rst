@@ -187,7 +187,5 @@ adds these:
 * Above a round trip of about 122 ns new flits wait for the window, and the link rate falls with the round trip.
 * The bench's binding case assumes that a waiting flit is taken exactly 5 cycles after the acknowledgement acts,
   as the specification's derivation does; round trips between 128 and 137 cycles are not simulated.
-* The floorplan check's limits on the replay stacks were seen failing for overlap, gap and orientation; a stack of
-  the wrong size and a gap wider than the setting were not planted.
 * The stage-margin check passed with placement 9.9 ps pessimistic at the median on register paths; trials of the
   same settings moved that median by up to 20 ps, so the bias is known only to that spread.

@@ -12,11 +12,11 @@ runs used 8 threads (4 for floorplan and grid), as the flow pins them; the one e
 Technology set-up before the first layout
 -----------------------------------------
 
-The technology set-up lists the kit's macros by name, so adding the 128x64 macro changes its Liberty lists and
-macro LEFs for every level, and with them the content hash of every stage. Run *r128-setup-proof*: a fresh clone
-of commit ed3af70, whose only change is that list, with an empty build folder, ``make gds eco-gds grade-gds
-spares-gds timer-off-gds`` (7 minutes 36 seconds). Every stage of releases 1.0, 1.1, 2.0, 1.2 and 1.3 ran again
-with the new set-up, and every DEF and GDS equals its release's digest:
+The technology set-up lists the kit's macros by name. Commit ed3af70 added the 128x64 macro to its list, which
+changes the Liberty lists and macro LEFs of every level, and with them the content hash of every stage. Run
+*r128-setup-proof*: a fresh clone of ed3af70 with an empty build folder, ``make gds eco-gds grade-gds spares-gds
+timer-off-gds`` (7 minutes 36 seconds). Every stage of releases 1.0, 1.1, 2.0, 1.2 and 1.3 ran again with the new
+set-up, and every DEF and GDS equals its release's digest:
 
 .. code-block:: text
 
@@ -34,7 +34,19 @@ with the new set-up, and every DEF and GDS equals its release's digest:
 The clock-tree stage later gained a setting for the derivative (see "Trial layouts"). Run *r128-cts-proof*: the
 same clone at commit 72d0c91 with the build of *r128-setup-proof*, the same command. The clock-tree stage of
 releases 1.0, 2.0 and 1.2 ran again, its databases came out equal, so no later stage ran, and the ten digests
-above held. The release run proves both again from an empty build folder.
+above held.
+
+Neither run built the views. The first release run, *release-3.0-try-1* on commit 154af33, stopped at release
+1.0's sign-off: its ``rebuilt`` check found the constraint views ``hlt_func.sdc`` and ``hlt_shift.sdc`` differing
+in their second line, the list of libraries that the writer read, which now named ``fakeram7_128x64.lib``. Every
+released level's constraint views would differ the same way. Commit 8ed3c34 therefore keeps release 1.0's three
+macros in the shared set-up, and the derivative builds a set-up of its own in ``build/hlt_r128/tech`` with the
+128x64 macro (``TECH_MACROS``), as the grade builds its own with SLVT. The shared set-up is then the one before
+ed3af70. Run *r128-setup-proof-2*: the clone of *r128-setup-proof* at 8ed3c34, ``make gds eco-gds grade-gds
+spares-gds timer-off-gds views eco-views grade-views spares-views timer-off-views``, gave the ten digests above and
+views equal to ``views/``, ``views/1.1/``, ``views/2.0/``, ``views/1.2/`` and ``views/1.3/``. The derivative's
+layout, built again with its own set-up, equals the one judged below (run *r128-own-tech*). The release run proves
+both again from an empty build folder.
 
 Trial layouts
 -------------

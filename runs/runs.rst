@@ -1129,3 +1129,48 @@ before it reached this repository; their files landed in commits 21272cf to 192a
      -
      -
      -
+   * - r128-stacks-bad-2
+     - 478291e, ``make r128-check-stacks-bad``
+     - the floorplan check on the final placement with the stack faults, a gap of 1.596 um against 1.080 and a stack of 3 macros among them: fails as it must
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r128-ci-trial
+     - 1794a03, ``.ci/run`` in a fresh clone with an empty build folder and HOME, beside the function part of *r128-signoff-record*
+     - CI (passes in 719 s, 12.0 minutes; release 3.0's placed DEF equals the working build's)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-3.0-try-1
+     - 154af33, the release run's command in a fresh clone with an empty build folder
+     - stopped after release 1.0's sign-off found its constraint views differing in their list of libraries (``rebuilt`` 4 of 6), the 128x64 macro having entered the shared technology set-up; CI *ci-11* beside it was stopped with it
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r128-setup-proof-2
+     - 8ed3c34, ``make gds eco-gds grade-gds spares-gds timer-off-gds views eco-views grade-views spares-views timer-off-views`` in the clone of *r128-setup-proof*
+     - with release 1.0's three macros in the shared set-up again: the ten DEF and GDS digests and all 30 views of releases 1.0, 1.1, 2.0, 1.2 and 1.3 equal, 609 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r128-own-tech
+     - 8ed3c34, ``make r128-gds r128-views``
+     - release 3.0 with its own technology set-up: synthesis and every stage again; routed DEF, GDS and the six views of ``views/3.0/`` equal, 134 s
+     - +15.1
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 19,694
