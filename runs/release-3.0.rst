@@ -53,8 +53,8 @@ Trial layouts
 
 The netlist is the derivative's synthesis: 35,423 cells, 10,836 registers, 15 macros, 5,833.1 um2 of standard
 cells. Its outline was sized on the first netlist (*Specification*, "Floorplan") and never changed; the floorplan
-stage read 52.00% in every trial. Trials 1 to 5 below were laid out in folders of their own, so that a trial's
-sign-off could run while the next one was built. The final layout, built by ``make r128-routed-eco`` from the
+stage read 52.00% in every trial. Trials 1 and 2 were laid out in the level's folder, and trials 3 to 5 in
+folders of their own, so that trial 2's sign-off could run while they were built. The final layout, built by ``make r128-routed-eco`` from the
 committed settings, equals trial 5 byte for byte (placed DEF ``c40cb0ac...``, routed DEF ``43d73445...``).
 
 .. list-table::
@@ -284,3 +284,91 @@ its throughput goal passed, and the die-area goal was left to the release run, w
 ``runs/signoff.csv``. The frozen items are release 1.3's ports and their order on each edge. The own checks
 (``make r128-own-checks``) all passed on this layout, and every planted fault of ``make r128-own-checks-bad``
 failed as it must (run *r128-own-checks*).
+
+Release run
+-----------
+
+Run *release-3.0*: ``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release
+SPARES_SIGNOFF_FLAGS=--release TIMER_OFF_SIGNOFF_FLAGS=--release R128_SIGNOFF_FLAGS=--release`` in a fresh clone
+of commit 8347207 with an empty build folder. The grade is judged without the release bars, as ``make signoff``
+does by default. It built every level in about 12 minutes and then judged the six levels one after the other,
+release 3.0's sign-off taking 836 s. Every layout was rebuilt byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release (level)
+     - DEF sha256
+     - GDS sha256
+     - Verdict
+   * - 1.0 (``hlt``)
+     - ``f86cf60651e70e49...``
+     - ``e88f54eaba4b8166...``
+     - SIGNOFF PASS under ``--release``, 30 passed
+   * - 1.1 (``hlt_link_restarts``)
+     - ``6a1d0b41ede45ce3...``
+     - ``c435a91818775647...``
+     - SIGNOFF PASS under ``--release``, 31 passed
+   * - 2.0 (``hlt_1200``)
+     - ``5e49d70c683c1c9e...``
+     - ``b88e72216178bebf...``
+     - SIGNOFF OPEN, 30 passed, open: goals (the throughput goal alone)
+   * - 1.2 (``hlt_spares``)
+     - ``20c884e2d3226f55...``
+     - ``c5f1aa408ff1fca3...``
+     - SIGNOFF PASS under ``--release``, 31 passed
+   * - 1.3 (``hlt_timer_off``)
+     - ``50bdf5ff8250d213...``
+     - ``6d73f28d4e15ca00...``
+     - SIGNOFF PASS under ``--release``, 31 passed
+   * - 3.0 (``hlt_r128``)
+     - ``43d7344570f5d8a0...``
+     - ``582aab3c8045cfb0...``
+     - SIGNOFF PASS under ``--release``, 31 passed
+
+The digests in full are those of "Technology set-up before the first layout" for the released levels, and
+``43d7344570f5d8a0a9b01bb1ba7439005fb78ec02b3228ea7b62f11efd92b733`` (DEF) and
+``582aab3c8045cfb0d1e3b5e3bb19a01cba6bda7beed14f62b61bf403efe09917`` (GDS) for release 3.0, equal to the layout of
+*r128-signoff-record*. Release 3.0's sign-off in the release run:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 85 s
+   PASS  coverage     3 of 3 items passed, 164 s
+   PASS  slack        36 of 36 items passed, 176 s
+   PASS  mutants      2 of 2 items passed, 189 s
+   PASS  frozen       2 of 2 items passed, 198 s
+   PASS  gatesim      24 of 24 items passed, 270 s
+   PASS  lvs          7 of 7 items passed, 300 s
+   PASS  routing      6 of 6 items passed, 345 s
+   PASS  power        4 of 4 items passed, 372 s
+   PASS  rtl          7 of 7 items passed, 406 s
+   PASS  drc          3 of 3 items passed, 477 s
+   PASS  ir           2 of 2 items passed, 484 s
+   PASS  clocks       16 of 16 items passed, 834 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hlt_r128: 31 passed; not applicable: antenna, levels, faults
+
+The goals are the throughput (34.88 GB/s against at least 34.5) and the die area (37,877 um2, at least 36,500
+and at most 39,000, two items). Every other check of the level passed as well (lock, size, structure, placement, grid, equiv,
+parasitics, electrical, crossings, design, corners, macros, exceptions, constrained, sdc).
+
+The project's own checks passed on every level (``own checks passed`` with exit 0 for all six), release 3.0's with
+the same readings as run *r128-own-checks*: stage margins 53.6, 63.6 and 19.1 ps written, placement optimistic
+at 16 of 1,000 endpoints against the release run's sign-off; port registers within 0.67 um and 15.0 ps; spare
+coverage 24.13 um; RC within 4.0%. The whole run took 8,159 s (136 minutes), exit 0, as long as release 1.3's
+with one level fewer, so the release run still ends well within a session.
+
+CI
+--
+
+Run *ci-12*: ``.ci/run`` in a fresh clone of the release commit 8347207 with an empty build folder and HOME,
+started as the release run began release 1.0's sign-off, passed in 892 s (14.9 minutes). It ran release 3.0's
+bench, coverage, mutants and early sign-off on its synthesized netlist, release 1.1's function checks, release
+3.0's flow through placement with the equivalence and early sign-off of its placed layout, the floorplan check and
+its planted faults and the stack faults, and the grade's as before. Its placed DEF of release 3.0 equals the
+release run's (``c40cb0ac...``). The trial run *r128-ci-trial* on commit 1794a03 passed in 719 s beside a
+sign-off of the function checks. Run *ci-11*, on the first release commit 154af33, was stopped with the release
+run that it ran beside.

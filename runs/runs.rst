@@ -1174,3 +1174,21 @@ before it reached this repository; their files landed in commits 21272cf to 192a
      - 0
      - 0
      - 19,694
+   * - release-3.0
+     - 8347207, ``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release SPARES_SIGNOFF_FLAGS=--release TIMER_OFF_SIGNOFF_FLAGS=--release R128_SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder, 8,159 s, exit 0
+     - release run: every level rebuilt byte for byte; SIGNOFF PASS under the release bars for 1.0 (30), 1.1, 1.2, 1.3 and 3.0 (31 each, record 19 of 19 for 3.0), SIGNOFF OPEN for 2.0 on its throughput goal alone; own checks pass on all six
+     - +22.3
+     - 0
+     - +2.5
+     -
+     - 0
+     - 19,694
+   * - ci-12
+     - 8347207, ``.ci/run`` in a fresh clone with an empty build folder and HOME, beside *release-3.0* during release 1.0's sign-off
+     - CI (passes in 892 s, 14.9 minutes; release 3.0's placed DEF equals the release run's)
+     -
+     -
+     -
+     -
+     -
+     -
