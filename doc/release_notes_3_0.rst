@@ -9,8 +9,11 @@ Its ports and their order on each edge are release 1.3's. Releases 1.0 to 1.3 an
 rebuilding byte for byte. ``make signoff`` builds release 3.0 from its own settings and judges it with its own
 sign-off configuration and the project's own checks.
 
-The figures below are from run *r128-signoff-record*, the whole sign-off of the final layout with ``--record``
-(run record *Release 3.0: the derivative with a 128-flit replay buffer*).
+The figures below are from the release run *release-3.0*: ``make signoff`` with ``--release`` for releases 1.0,
+1.1, 1.2, 1.3 and 3.0 from a clean checkout of commit 8347207, which rebuilt every level byte for byte (release
+3.0's digests are given under "Hand-off") and gave SIGNOFF PASS for release 3.0 (31 checks passed, record 19 of
+19) and for releases 1.0, 1.1, 1.2 and 1.3, with every own check passing. They equal those of run
+*r128-signoff-record*. The run record *Release 3.0: the derivative with a 128-flit replay buffer* gives both.
 
 For firmware
 ------------
@@ -148,7 +151,7 @@ Sign-off
 
    * - Figure
      - Release 1.3 (*release-1.3*)
-     - Release 3.0 (*r128-signoff-record*)
+     - Release 3.0 (*release-3.0*)
    * - Setup slack at SS, ``func`` and ``shift``
      - +17.3 ps, +111.6 ps
      - +22.3 ps, +242.9 ps
@@ -169,7 +172,7 @@ Sign-off
      - 99.6% lines, 98.4% branches; 30 of 30, 20 of 20
    * - Die area (goal 36,500 to 39,000 um2)
      - 43,161 um2 (goal 43,100 to 43,200)
-     - 37,877 um2, judged by the release run
+     - 37,877 um2
    * - Every other check of the configuration
      - pass
      - pass

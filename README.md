@@ -8,13 +8,13 @@ The picture is made by `make timer-off-picture` from the final layout of release
 
 ## Status
 
-Release 1.3 is signed off under the release bars and released: its release run *release-1.3*, `make signoff` with `--release` for releases 1.0, 1.1, 1.2 and 1.3 from a clean checkout of commit 192a06d, rebuilt every level byte for byte and gave SIGNOFF PASS for all four, with every own check passing. Release 3.0 passes every check of its sign-off configuration and every own check on its final layout (run *r128-signoff-record*). Release 2.0 is built and released but not signed off, because its throughput goal is open. Releases 1.0 and 1.1 stay as released (runs *release-1.0*, *release-1.1*).
+Release 1.3 is signed off and released (run *release-1.3*). Release 3.0 is signed off under the release bars and released: its release run *release-3.0*, `make signoff` with `--release` for releases 1.0, 1.1, 1.2, 1.3 and 3.0 from a clean checkout of commit 8347207, rebuilt every level byte for byte and gave SIGNOFF PASS for all five, with every own check passing. Release 2.0 is built and released but not signed off, because its throughput goal is open. Releases 1.0 and 1.1 stay as released (runs *release-1.0*, *release-1.1*).
 
-The figures below come from the layout of commit 192a06d for release 1.3 (release run *release-1.3*), of commit 1ca05d2 for release 3.0 (sign-off on commits cabe5e6 and 059a271, which leave the layout as it is) and of commit bc994cb for release 2.0.
+The figures below come from the layout of commit 192a06d for release 1.3, of commit 8347207 for release 3.0 (release run *release-3.0*) and of commit bc994cb for release 2.0; the release run rebuilt all three from 8347207 byte for byte.
 
 ## Targets and results
 
-Release 3.0's figures are from its whole sign-off, run *r128-signoff-record*, and its own checks, run *r128-own-checks*. Release 2.0's are from run *signoff-grade-2* and the own checks on the same layout, except the place of its transmit port registers, which the port-register check of commit 8635eb4 read on its layout. Release 1.3's are from its sign-off and own checks in the release run *release-1.3*, and equal those of its record runs *timer-off-signoff-record* and *release-1.3-record*, the latter on the release commit.
+Release 3.0's are from its sign-off and own checks in the release run *release-3.0*, equal to those of *r128-signoff-record*. Release 2.0's are from run *signoff-grade-2* and the own checks on the same layout, except the place of its transmit port registers, which the port-register check of commit 8635eb4 read on its layout. Release 1.3's are from its sign-off and own checks in the release run *release-1.3*, and equal those of its record runs *timer-off-signoff-record* and *release-1.3-record*, the latter on the release commit.
 
 | Target | Limit at 1.1 GHz | Release 1.3 | Release 3.0 | Limit at 1.2 GHz | Release 2.0 |
 |---|---|---|---|---|---|
@@ -58,13 +58,12 @@ Closed:
 * The grade's credit loop and three changes of it judged on held-out seeds, none kept (H1 to H3, J1 to J5; *Release notes, hlt 2.0*).
 * Release 1.2, the base re-spin with spare cells (K1 to K5; *Release notes, hlt 1.2*).
 * Release 1.3's function, model, bench, metal-only stage, sign-off and own checks (L1, L2; *Release notes, hlt 1.3*; run record *Release 1.3: the replay timer off, in metal*; run *release-1.3*).
-* Release 3.0's function, bench, floorplan, layout, sign-off and own checks (M1, M2; *Release notes, hlt 3.0*; run record *Release 3.0: the derivative with a 128-flit replay buffer*; runs *r128-trial-1* to *r128-trial-5*, *r128-signoff-record*, *r128-own-checks*).
+* Release 3.0, the derivative (M1, M2; *Release notes, hlt 3.0*; run record *Release 3.0: the derivative with a 128-flit replay buffer*; run *release-3.0*).
 
 Open:
 
-* **Release 3.0's release run**: `make signoff` from a clean checkout with `--release` for releases 1.0, 1.1, 1.2, 1.3 and 3.0 has not been run on the release commit, nor CI beside it.
 * **Release 2.0's throughput goal**: 37.60 GB/s at seed 1 against 37.64. The staging credits were sized for the credit loop at 1.1 GHz, and no change of the loop passed the held-out rule, so the grade gives SIGNOFF OPEN, and FAIL under the release bars (*Release notes, hlt 2.0*, "Open item").
-* CI's time has ranged from 14.6 to 24.3 minutes on this machine (runs *ci-9*, *ci-10* on the release commit, *ci-7*, *ci-8* before it), within its 30-minute bound; the 8 minutes between them are not explained.
+* CI's time has ranged from 12.0 to 24.3 minutes on this machine (14.9 minutes in *ci-12* on release 3.0's commit; *ci-7* to *ci-10*, *r128-ci-trial* before), within its 30-minute bound; the spread is not explained.
 * The known weaknesses of each release, listed in its release notes, such as the grade's extra hold delay on its PHY inputs, the cut-down restart model and power without glitches.
 
 `signoff/pending` holds one row, the grade's throughput goal. Every other check of every level passes.
@@ -76,7 +75,7 @@ The project's sign-off is the installed command `signoff`. The project also need
 | Command | Result |
 |---|---|
 | `.ci/run` | The test command of CI: installs what it uses and runs `make ci` |
-| `make ci` | Testbench, coverage and mutants of releases 3.0 and 1.1 and the grade, with release 3.0's early sign-off on its synthesized netlist; release 3.0's and the grade's flow through placement with their checks |
+| `make ci` | Testbench, coverage and mutants of releases 3.0 and 1.1 and the grade, with release 3.0's early sign-off on its synthesized netlist; release 3.0's and the grade's flow through placement with their checks (14.9 minutes in run *ci-12*) |
 | `make` | Technology set-up, synthesis, equivalence, layout, GDS and views of releases 1.0, 1.1, 2.0, 1.2, 1.3 and 3.0 |
 | `make signoff` | `make`, then the whole sign-off of each level with the project's own checks; `SIGNOFF_FLAGS` and the level's own `*_SIGNOFF_FLAGS` pass options such as `--release` |
 
