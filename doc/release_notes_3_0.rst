@@ -12,8 +12,9 @@ sign-off configuration and the project's own checks.
 The figures below are from the release run *release-3.0*: ``make signoff`` with ``--release`` for releases 1.0,
 1.1, 1.2, 1.3 and 3.0 from a clean checkout of commit 8347207, which rebuilt every level byte for byte (release
 3.0's digests are given under "Hand-off") and gave SIGNOFF PASS for release 3.0 (31 checks passed, record 19 of
-19) and for releases 1.0, 1.1, 1.2 and 1.3, with every own check passing. They equal those of run
-*r128-signoff-record*. The run record *Release 3.0: the derivative with a 128-flit replay buffer* gives both.
+19) and for releases 1.0, 1.1, 1.2 and 1.3, with every own check passing. They equal those of runs
+*r128-signoff-record* and *release-3.0-record*, the latter a ``--record`` run on the release commit that wrote
+the level's 17 rows of ``runs/signoff.csv`` unchanged. The run record *Release 3.0: the derivative with a 128-flit replay buffer* gives both.
 
 For firmware
 ------------

@@ -372,3 +372,12 @@ its planted faults and the stack faults, and the grade's as before. Its placed D
 release run's (``c40cb0ac...``). The trial run *r128-ci-trial* on commit 1794a03 passed in 719 s beside a
 sign-off of the function checks. Run *ci-11*, on the first release commit 154af33, was stopped with the release
 run that it ran beside.
+
+Rows of the table of figures
+----------------------------
+
+Run *release-3.0-record*: ``signoff run signoff/hlt_r128.toml --record`` in the clone of *release-3.0* after it,
+on commit 8347207 and its layout, 834 s: SIGNOFF PASS, 30 passed (``record`` not applicable, as the run writes
+it). It wrote the level's 17 rows of ``runs/signoff.csv``, and the file stayed equal to the committed one, so the
+rows that the release commit carries, first written by *r128-signoff-record*, are those of a run with
+``--record`` on the release commit.

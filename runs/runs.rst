@@ -1192,3 +1192,12 @@ before it reached this repository; their files landed in commits 21272cf to 192a
      -
      -
      -
+   * - release-3.0-record
+     - 8347207, ``signoff run signoff/hlt_r128.toml --record`` in the clone of *release-3.0* after it, on its layout
+     - sign-off (SIGNOFF PASS, 30 passed, ``record`` not applicable as the run writes it); the 17 rows it wrote equal the committed ones
+     - +22.3
+     - 0
+     - +2.5
+     -
+     - 0
+     - 19,694

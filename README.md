@@ -14,7 +14,7 @@ The figures below come from the layout of commit 192a06d for release 1.3, of com
 
 ## Targets and results
 
-Release 3.0's are from its sign-off and own checks in the release run *release-3.0*, equal to those of *r128-signoff-record*. Release 2.0's are from run *signoff-grade-2* and the own checks on the same layout, except the place of its transmit port registers, which the port-register check of commit 8635eb4 read on its layout. Release 1.3's are from its sign-off and own checks in the release run *release-1.3*, and equal those of its record runs *timer-off-signoff-record* and *release-1.3-record*, the latter on the release commit.
+Release 3.0's are from its sign-off and own checks in the release run *release-3.0*, equal to those of its record runs *r128-signoff-record* and *release-3.0-record*, the latter on the release commit. Release 2.0's are from run *signoff-grade-2* and the own checks on the same layout, except the place of its transmit port registers, which the port-register check of commit 8635eb4 read on its layout. Release 1.3's are from its sign-off and own checks in the release run *release-1.3*, and equal those of its record runs *timer-off-signoff-record* and *release-1.3-record*, the latter on the release commit.
 
 | Target | Limit at 1.1 GHz | Release 1.3 | Release 3.0 | Limit at 1.2 GHz | Release 2.0 |
 |---|---|---|---|---|---|
