@@ -111,7 +111,7 @@ Link initialization
 
 Init flits bring the link up. A request has the *up* flag at 0 and is sent by a side whose link is down, and an answer has the flag at 1 and is sent by a side whose link is up. After a core reset the block sends requests until it receives an answer, and both sides then restart at sequence 0 with empty replay buffers. The block grants its full credit pools (36 command and 28 data flits) in its first sequenced flits.
 
-The block takes an answer only once its init guard has run out, 1,024 ``clk`` cycles after its link went down (930 ns in release 1.1, 853 ns in the 1.2 GHz grade), and drops earlier answers. The guard keeps out answers to requests sent before the link went down, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles.
+The block takes an answer only once its init guard of 1,024 ``clk`` cycles has run out (930 ns in release 1.1, 853 ns in the 1.2 GHz grade), counted from the end of a core reset or from a restart by the host, and drops earlier answers. *Interface of the host-link terminator*, "Initialization", gives the first cycle at which an answer passes the guard. The guard keeps out answers to requests sent before the link went down, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles.
 
 The host's link layer must treat a request received while its link is up as a restart of the device: it restarts its sequence numbers, empties its replay buffer, drops its credits, abandons its outstanding commands and answers. The host can also restart its link alone, without a core reset of the block, by sending requests. The block then abandons every command it holds, waits for the controller to return the abandoned reads, and initializes again with its guard counted from the restart (*Interface of the host-link terminator*, "Initialization"). A controller that never returns a read keeps the link down.
 

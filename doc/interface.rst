@@ -157,6 +157,8 @@ Every port except the ring ports is sampled or driven on the rising edge of ``cl
 
 The PHY ports are grouped in 16 lanes. Lane ``L`` carries bits ``32L+31`` to ``32L`` of both flit buses.
 
+A value that is on the pins in cycle n is sampled at the rising edge that ends cycle n. Cycle r is the core cycle in which ``rst_n`` is first sampled high at the end of a core reset, so the first cycle after a core reset ends is r + 1.
+
 Flit format
 -----------
 
@@ -176,10 +178,10 @@ Every flit is 512 bits. Bits 31 to 0 are the header, slot ``s`` (0 to 6) occupie
      - Sequence number of a command or data flit; 0 in idle flits; bit 2 is the *up* flag in init flits (0 a request, 1 an answer)
    * - 21:12
      - ack
-     - Cumulative acknowledgement: every flit with a sequence number before ``ack`` has been accepted, and ``ack`` itself has not
+     - Cumulative acknowledgement: every flit with a sequence number before ``ack`` has been accepted, and ``ack`` itself has not. It is 0 in init flits
    * - 22
      - nak
-     - 1 asks the receiver to replay from ``ack``, the first flit not accepted
+     - 1 asks the receiver to replay from ``ack``, the first flit not accepted. It is 0 in init flits
    * - 25:23
      - slots
      - Number of used slots, 0 to 7, counted from slot 0
@@ -261,10 +263,10 @@ Init flits bring the link up. One with the *up* flag at 0 is a request, sent by 
 
 After a core reset the link is *down*. While it is down, the block sends a request at every opportunity that pacing allows, accepts no command or data flit, ignores every ack and nak field and drops every request it receives. The first answer with a good CRC that it receives once both of these hold brings the link *up*:
 
-* the init guard has run out, 1,024 cycles after the link went down (its time at each grade is given in "Grades") (after a core reset, counted from the first cycle after the units leave reset);
-* every command accepted before the link went down is finished: no local tag is in use and ``mc_cmd_valid`` is low.
+* The init guard of 1,024 cycles has run out (its time at each grade is given in "Grades"). After a core reset, an answer on the receive pins in r + 1,024 or later passes the guard, and one in r + 1,023 is dropped. After a restart by the host, an answer passes from 1,025 cycles after the request is on the receive pins, and one at 1,024 cycles is dropped.
+* Every command accepted before the link went down is finished: no local tag is in use and ``mc_cmd_valid`` is low. This is judged on the state of the cycle after the answer is on the receive pins.
 
-Both conditions are judged on the state of the cycle after the answer is on the receive pins. Answers received before both hold are dropped. The guard keeps out answers to requests sent before the link went down, which would otherwise bring the link up while the host has not restarted, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles. Both directions then start at sequence number 0 with empty replay buffers, and the block grants its full credit pools. While the link is up the block sends no init flit and ignores every answer it receives.
+Answers received before both hold are dropped. The guard keeps out answers to requests sent before the link went down, which would otherwise bring the link up while the host has not restarted, so the link round trip, including the host's time to answer, must be shorter than 1,024 cycles. Both directions then start at sequence number 0 with empty replay buffers, and the block grants its full credit pools. The block's first sequenced flit is on the transmit pins no sooner than 5 cycles after the answer that brings the link up is on the receive pins, and how much later is free. While the link is up the block sends no init flit and ignores every answer it receives.
 
 A request received with a good CRC while the link is up means that the host has restarted its link. The link goes down at once, and the block abandons every command that it has accepted:
 
@@ -296,14 +298,14 @@ A bad CRC or a flit ahead sends one NAK, and every later flit is dropped until t
 Acknowledgement
 ~~~~~~~~~~~~~~~
 
-Every flit that the block sends carries in ``ack`` the expected receive sequence number at the time it is sent. The flit that carries a NAK has ``nak`` set; it is the first flit sent after the error is found, and only that flit has it. An acknowledgement is due when ``ack`` has changed since the last flit sent, when a NAK is waiting, and when a duplicate has been received since the last flit sent. The last case answers a host that replays because the flit carrying its acknowledgement was lost. When an acknowledgement is due and no other flit is ready, the block sends an idle flit.
+Every flit but an init flit that the block sends carries in ``ack`` the expected receive sequence number. A flit on the transmit pins in cycle t carries the expected number after every flit on the receive pins up to cycle t - 4. The flit that carries a NAK has ``nak`` set, and only that flit has it. For an error on the receive pins in cycle n, it is the first flit on the transmit pins from cycle n + 4 on. An acknowledgement is due when ``ack`` has changed since the last flit sent, when a NAK is waiting, and when a duplicate has been received since the last flit sent. The last case answers a host that replays because the flit carrying its acknowledgement was lost. When an acknowledgement is due and no other flit is ready, the block sends an idle flit.
 
 A received ack or nak field whose value lies in the outstanding window, from the oldest unacknowledged sequence number to the next one to be sent with both ends included, frees every flit before it. A value equal to the oldest unacknowledged number frees nothing, and one equal to the next number frees every outstanding flit. A value outside the window is ignored. A nak within the window also starts a replay from that number; a nak received during a replay starts the replay again from its own number at the next flit. Each nak that starts or restarts a replay is counted in NAKS_RECEIVED.
 
 Replay
 ~~~~~~
 
-Sent command and data flits are kept until they are acknowledged. A replay sends them again from the requested number up to the newest, with the ``ack`` and ``nak`` fields and the CRC of the time of sending and every other field unchanged. No new sequenced flit is sent during a replay. A replay is also started from the oldest unacknowledged flit when no acknowledgement has advanced the window for REPLAY_TIMEOUT cycles while flits are outstanding, and is then counted in REPLAY_TIMEOUTS. The timer restarts when the window advances and when a replay starts.
+Sent command and data flits are kept until they are acknowledged. A replay sends them again from the requested number up to the newest, with the ``ack`` and ``nak`` fields and the CRC of the time of sending and every other field unchanged. A replay also resends the flits that an acknowledgement frees while it runs. No new sequenced flit is sent during a replay. A replay is also started from the oldest unacknowledged flit when no acknowledgement has advanced the window for REPLAY_TIMEOUT cycles while flits are outstanding, and is then counted in REPLAY_TIMEOUTS. The timer restarts when the window advances and when a replay starts.
 
 At most REPLAY_WINDOW flits are outstanding. When the window is full, only replays, idle flits and no new sequenced flits are sent.
 
@@ -319,7 +321,9 @@ outstanding flit, and counts down by one in each other cycle. A replay by the ti
 reads 0 with flits outstanding, unless the window advances or a nak starts a replay in that cycle. An ack or nak on
 the receive pins in core cycle n acts in cycle n + 4: with REPLAY_TIMEOUT = T, an ack that advances the window
 loads the timer in cycle n + 4, and without a later advance or nak the timer's replay starts in cycle n + 5 + T.
-A replay started by the timer in cycle m loads it again, so the next one starts in cycle m + 1 + T. A new
+A replay started by the timer in cycle m loads it again, so the next one starts in cycle m + 1 + T. A nak
+likewise starts its replay in the cycle in which it acts. The first flit of a replay that starts in cycle m is on
+the transmit pins in cycle m + 5, or in m + 6 when m + 5 is the last cycle of the pacing pattern. A new
 sequenced flit that is on the transmit pins in cycle p while no other flit was outstanding is timed from cycle
 p - 2, when it was taken: without an advance or nak, the timer's replay starts in cycle p - 1 + T. REPLAY_TIMEOUTS counts a timer's replay that starts in cycle m in cycle m + 1: a register read in that
 cycle returns the value before it, and the value after it is read from cycle m + 2 on.
@@ -426,8 +430,9 @@ Pacing
 Transmit is paced in a pattern of ``P`` cycles, whose length each grade sets (see "Grades"). The pattern
 repeats without a break from the end of a core reset on, a link restart does not move it, and its last cycle
 never carries a flit. ``phy_tx_valid`` is therefore high in at most ``P`` - 1 of any ``P`` consecutive cycles.
-Every other cycle of the pattern may carry a flit of any kind, a replayed flit included. While the link is down
-the block sends a request in each of them.
+After a core reset the last cycle of the pattern is on the transmit pins in cycles r + 3 + kP, for k = 0, 1, 2 and
+so on. Every other cycle of the pattern may carry a flit of any kind, a replayed flit included. While the link is
+down the block sends a request in each of them.
 
 Credits
 ~~~~~~~
@@ -453,12 +458,12 @@ The block issues commands to one line in host order and does not compare address
 Latency
 ~~~~~~~
 
-With no command waiting in the command layer and ``mc_cmd_ready`` high, the first command of a command flit is on the controller pins 7 cycles after the cycle in which the flit is on ``phy_rx_flit`` with ``phy_rx_valid``, and the second command 8 cycles after. For a write whose line completes in a later data flit, the count starts with the data flit that completes it. The count assumes that the flit is accepted and that its staging ring is empty, so the flit bypasses staging.
+With no command waiting in the command layer and ``mc_cmd_ready`` high, the first command of a command flit is on the controller pins 7 cycles after the cycle in which the flit is on ``phy_rx_flit`` with ``phy_rx_valid``, and the second command 8 cycles after. A write whose line completes in a later data flit is on the controller pins 6 cycles after the cycle in which that data flit is on ``phy_rx_flit``, or at its command flit's own count if that is later. The count assumes that the flit is accepted and that its staging ring is empty, so the flit bypasses staging.
 
 Read responses
 ~~~~~~~~~~~~~~
 
-``mc_rsp_ready`` is low in reset and may be low in any cycle. A response is taken in a cycle with ``mc_rsp_valid`` and ``mc_rsp_ready`` high. A response whose tag is not allocated, or whose tag already holds data that has not been sent, is dropped and counted in STALE_RESPONSES. Read data is sent to the host in the order of the reads, with the host tag of each restored, whatever the order of the responses.
+``mc_rsp_ready`` is low in reset and may be low in any cycle. A response is taken in a cycle with ``mc_rsp_valid`` and ``mc_rsp_ready`` high. An offered response may change or be withdrawn until it is taken. A response whose tag is not allocated, or whose tag already holds data that has not been sent, is dropped and counted in STALE_RESPONSES. Read data is sent to the host in the order of the reads, with the host tag of each restored, whatever the order of the responses.
 
 Register ring
 -------------
@@ -490,9 +495,11 @@ The ring moves packets of six bytes. ``ring_in_valid`` is high for the six bytes
      - 7:0
      - Data, least significant byte first; 0 in a read request
 
-Every byte that passes the node is delayed by exactly one ``ring_clk`` cycle, valid included. A request for this node is removed from the ring, so no byte of it leaves the node. The node then accesses the register in the core clock domain and sends its response when ``ring_in_valid`` is low: byte 0 with bit 7 set, the address, and the register's value after the access (for a read, the value read; for a write, the value the register then holds). Bytes that arrive while the node sends a response are dropped, so the ring master must keep one request outstanding at a time. A request for another node and every response pass unchanged.
+Every byte that passes the node is delayed by exactly one ``ring_clk`` cycle, valid included. A request for this node is removed from the ring, so no byte of it leaves the node. The node then accesses the register in the core clock domain and sends its response when ``ring_in_valid`` is low: byte 0 with bit 7 set, the address, and the register's value after the access (for a read, the value read; for a write, the value the register then holds).
 
-After a ring reset, the node starts to parse packets only after a cycle in which ``ring_in_valid`` is low; a packet already in progress passes unchanged. ``ring_rst_n`` is registered twice before it reaches the node, so the node leaves reset two ``ring_clk`` cycles after ``ring_rst_n`` is sampled high. During a ring reset every byte passes unchanged, one cycle late.
+The node's request to the core clock domain (``ring_req``, an internal signal) rises at the ``ring_clk`` edge that ends the cycle after the request's last byte. The access falls in core cycle a, the second core cycle after the one in which ``ring_req`` rises, or one cycle later when the synchronizer resolves late. The response's first byte is on ``ring_out_data`` 6 ``ring_clk`` cycles after the request's last byte, or later while ``ring_in_valid`` is high. Bytes that arrive while the node sends a response are dropped, so the ring master must keep one request outstanding at a time. A request for another node and every response pass unchanged.
+
+After a ring reset, the node starts to parse packets only after a cycle in which ``ring_in_valid`` is low, and a packet already in progress passes unchanged. ``ring_rst_n`` is registered twice before it reaches the node, so the node leaves reset two ``ring_clk`` cycles after ``ring_rst_n`` is sampled high. With q the ``ring_clk`` cycle in which ``ring_rst_n`` is first sampled high, a request whose first byte is in q, q + 1 or q + 2 passes unchanged. The node answers a request whose first byte is in q + 3 or later, after a cycle with ``ring_in_valid`` low. During a ring reset every byte passes unchanged, one cycle late.
 
 Registers
 ~~~~~~~~~
@@ -528,8 +535,8 @@ Registers are 32 bits. Unused bits read 0. Addresses that are not listed read 0 
      - REPLAY_WINDOW
      - RW
      - 256, and 128 in release 3.0
-     - Bits 8:0: largest number of outstanding sequenced flits, at most the replay depth. A written value of 0 or
-       above 256 is stored as 256. In release 3.0 a written value of 0 or above 128 is stored as 128
+     - Bits 8:0: largest number of outstanding sequenced flits, at most the replay depth. A written 32-bit value of
+       0 or above 256 is stored as 256. In release 3.0 a written 32-bit value of 0 or above 128 is stored as 128
    * - 0x10
      - CRC_ERRORS
      - RC
@@ -607,7 +614,7 @@ Where requests meet
    * - A host restart in the core cycle of a ring access to LINK_RESTARTS
      - The increment falls three core cycles after the request is on the receive pins; a read or clearing write in that cycle is treated as above. A clear in the request's own cycle leaves the counter at 1
    * - A configuration write during traffic
-     - Takes effect in the core cycle after the write. A new REPLAY_TIMEOUT applies from the next load of the timer. A REPLAY_WINDOW below the number of outstanding flits only stops new sequenced flits until enough are acknowledged. In release 1.3 a write of 0 turns the timer off, and a nonzero write turns it on, from the second cycle after the write's access (see "Replay timer off (release 1.3)")
+     - A register holds a written value from the next core cycle, and a new REPLAY_TIMEOUT applies from the next load of the timer. REPLAY_WINDOW acts on new sequenced flits from the second cycle after the access (a + 2). A flit that a raised window lets out is taken then and is on the transmit pins two cycles later. A REPLAY_WINDOW below the number of outstanding flits only stops new sequenced flits until enough are acknowledged. In release 1.3 a write of 0 turns the timer off, and a nonzero write turns it on, from the second cycle after the write's access (see "Replay timer off (release 1.3)")
    * - A timer's replay in the cycle of a ring write of 0 to REPLAY_TIMEOUT, or in the cycle after it (release 1.3)
      - The replay happens and is counted in REPLAY_TIMEOUTS; none starts from the second cycle after the access on
    * - Credits due while a replay runs
@@ -623,11 +630,11 @@ Where requests meet
    * - A host restart while the block holds a partly received write
      - The write and the data words held for it are dropped with staging, so no later data flit completes its line
    * - Core reset alone (``rst_n``)
-     - Link state, credits, tags, staging, the reorder buffer's valid bits, the transmit queues and the registers return to reset. ``mc_cmd_valid`` and ``phy_tx_valid`` are low, ``mc_rsp_ready`` is low and received flits are dropped from two cycles after ``rst_n`` is first sampled low until two cycles after it is sampled high, because the reset passes two registers before it reaches the units. The link then initializes again. The ring keeps moving; a ring request that arrives during a core reset is answered once the reset ends
+     - Link state, credits, tags, staging, the reorder buffer's valid bits, the transmit queues and the registers return to reset. ``mc_cmd_valid`` and ``phy_tx_valid`` are low and ``mc_rsp_ready`` is low from two cycles after ``rst_n`` is first sampled low until two cycles after it is sampled high, because the reset passes two registers before it reaches the units. Received flits are dropped from two cycles after ``rst_n`` is first sampled low. A flit on the receive pins in r or r + 1 is dropped without a count. From r + 2 on, flits are received with the link down. The link then initializes again. The ring keeps moving; a ring request that arrives during a core reset is answered once the reset ends
    * - Ring reset alone (``ring_rst_n``)
      - Only the ring node's parsing and response state is cleared. Bytes keep passing, one cycle late. A request removed before the reset may be lost without a response, and a write in progress may or may not take effect. Core traffic is not affected
-   * - A flit in the first cycle after a core reset ends
-     - Dropped, since the link is down; an init flit in that cycle is also dropped, and the host keeps sending init flits
+   * - A flit in the first cycle after a core reset ends (r + 1)
+     - Dropped without a count, as under "Core reset alone". An init flit there is dropped too, and the host keeps sending init flits
    * - A read response in the first cycle after a core reset ends
      - Not taken: ``mc_rsp_ready`` is low until two cycles after ``rst_n`` is sampled high
    * - A read response for a tag issued before a core reset

@@ -744,8 +744,8 @@ released.
 Function
 ~~~~~~~~
 
-``REPLAY_DEPTH`` is 128. REPLAY_WINDOW resets to 128, and a write of 0 or of a value above 128 stores 128. Both
-follow from the package constant, and the register keeps its 9 bits. Sequence numbers stay 10 bits, so a
+``REPLAY_DEPTH`` is 128. REPLAY_WINDOW resets to 128, and a written 32-bit value of 0 or above 128 is stored as
+128. Both follow from the package constant, and the register keeps its 9 bits. Sequence numbers stay 10 bits, so a
 duplicate is still never taken for new data. Since 1,024 is a multiple of 128, the replay address, which is the
 sequence number's low 7 bits, runs on without a break when the sequence number wraps.
 

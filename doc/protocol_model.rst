@@ -243,7 +243,7 @@ Where the documents leave a choice, the models take the reading below. The rules
    * - Outstanding window for ack and nak values
      - From the oldest unacknowledged sequence number to the next new one, both included
    * - An acknowledgement that frees the flit at the replay pointer
-     - The replay continues from the oldest flit left, and ends if none is left
+     - The replay continues from the oldest flit left, and ends if none is left. The RTL differs, since its replay resends the freed flits, which the host drops as duplicates (*Interface of the host-link terminator*, "Replay")
    * - Init answers
      - A host answers every request by one answer, and sends nothing else while that answer waits. A host whose link is down comes up on a request and answers that request too
    * - "A request from the block reaches the host only while the block is down"
@@ -276,7 +276,7 @@ With the initialization as first written, in which the first init answer after a
 #. Taking the write returns its credit on top of the full grant, so the block has granted more than its pool.
 #. The host never learns of the second reset. It expects flit 1 from the block and drops the block's new flit 0, which carries the write completion, as a duplicate. Its acknowledgement 1 then frees that flit at the block, so the completion is lost, as is every command that the block held at the second reset.
 
-Rule (*Initialization*): after a core reset the block takes an init flit as the host's answer only from 1,024 cycles after it leaves reset, and the link round trip must be shorter than that. Every answer to an init flit sent before the reset has then arrived and been dropped, so an answer that the block takes was sent after the host restarted on this reset. The link model passes with this rule (constant ``INIT_GUARD``, modelled as described under *Link model*), and fails as above without it.
+Rule (*Initialization*): after a core reset the block takes an init flit as the host's answer only once its guard of 1,024 cycles has run out, and the link round trip must be shorter than that. *Interface of the host-link terminator*, "Initialization", gives the first cycle at which an answer passes the guard. Every answer to an init flit sent before the reset has then arrived and been dropped, so an answer that the block takes was sent after the host restarted on this reset. The link model passes with this rule (constant ``INIT_GUARD``, modelled as described under *Link model*), and fails as above without it.
 
 A bench case for it resets the block a second time after the host has sent a write and while answers to the first reset's init flits are still in flight. It checks that the link does not come up within 1,024 cycles of the end of the second reset, that the host restarts after it, that the write either completes or is abandoned at that restart and never issues after it, and that the credits granted after the link comes up never exceed the pools.
 

@@ -30,8 +30,8 @@ For firmware
      - 0x484C5412. Bits 7:4 give the part (0 for the 256-flit part, 1 for this one), bits 3:0 the revision (2),
        so 0x484C5401 and 0x484C5402 keep their meaning
    * - REPLAY_WINDOW (0x03)
-     - resets to 256; a write of 0 or above 256 stores 256
-     - resets to 128; a write of 0 or above 128 stores 128
+     - resets to 256; a written 32-bit value of 0 or above 256 is stored as 256
+     - resets to 128; a written 32-bit value of 0 or above 128 is stored as 128
 
 Every other register, the timer-off setting of REPLAY_TIMEOUT, the link restart and its counter, the credit pools
 and the ring map are release 1.3's. Firmware that sets REPLAY_WINDOW reads the part from ID first.

@@ -139,21 +139,18 @@ Readings of the documents
 
 Where the documents leave a choice, the bench takes the reading below.
 
-* First cycle after a reset. This is the cycle after the edge at which ``rst_n`` is first sampled high. The flit in the cycle after that one is not driven, because whether it is taken is not fixed.
+* First cycle after a reset. This is the cycle after the edge at which ``rst_n`` is first sampled high, which *Interface of the host-link terminator* names r + 1.
 * Replayed flits carry the ``ack``, ``nak`` and CRC of the time they are replayed, and every other field of their first transmission.
 * Counters marked RC are cleared by a write. The bench never relies on a read clearing them, and reads each counter once before writing it.
 * The response of the ring node repeats the write bit of its request in byte 0, with bit 7 set and the node number.
 * A write whose byte-enable slot lies beyond ``slots`` is dropped, so it takes no words of the data stream.
-* After a ring reset, a packet that began while the node was in reset passes. The bench sends no request for node 1 in the two cycles after the node leaves reset.
-* The init guard counts from the first cycle after the units leave reset. Since the documents do not say at which register the count is compared, an init flit within 4 cycles of the guard's end may or may not bring the link up.
 * The documents give no bound on the answer to a duplicate or on the first sequenced flit after link-up. The bench allows 40 and 60 cycles, several times the depth of the receive and transmit pipelines.
 * A third command that is a write takes its byte-enable slot, so the slot after that is decoded next, and the write counts once in SLOT_ERRORS.
 * How many flits beyond the pool a full staging ring takes is not fixed by the interface. The specification gives the command ring 36 entries and a register after it (register 4) whose flit still holds its credit. With the command layer stalled and every credit spent, register 4 holds one of the 36 credited flits, so the first flit beyond the pool takes the last ring entry and the second is dropped.
-* A host request while the link is up takes the link down when it is on the receive pins, and the guard counts from that cycle, with the same band of 4 cycles. Commands that the issue stage passes to the controller within 6 cycles of it are abandoned commands, not faults, and sequenced flits already in the transmit stages may leave for 12 cycles after it. The restarted host ignores them.
+* A host request while the link is up takes the link down when it is on the receive pins. Commands that the issue stage passes to the controller within 6 cycles of it are abandoned commands, not faults, and sequenced flits already in the transmit stages may leave for 12 cycles after it. The restarted host ignores them.
 * Once the last abandoned read has returned, its tag and those behind it are freed as the release pointer passes them, at most one every other cycle. The bench therefore allows the first sequenced flit until 60 cycles after the later of the answer and the last return plus two cycles for each abandoned tag plus 24.
 * The host answers the request that brings its link up. A host that restarts sends one request even when a request from the block arrives in the same cycle.
 * That a request from the block reaches the host only while the block is down is checked where the block sends: no request follows a sequenced flit of the same link-up. Requests already on the link when the block comes up still reach the host, which is why the host takes each as a restart.
-* The bound of 16 cycles from a NAK on the receive pins to the replayed flit on the transmit pins counts the three receive registers, the replay buffer's registered read and its retiming register, the select, two CRC stages and the port register (nine), one cycle of pacing, and six cycles of margin.
 * The read burst's run bounds follow from the specification's queue of four entries drained every other cycle, which fills after about eight reads taken one a cycle.
 * The round bound of the staging run assumes that staging is read in every cycle without an arrival and that the controller takes one command a cycle, with reads slowed to one every other cycle by the tag map's write queue.
 * The order of staging reads is that of *Specification of the host-link terminator*, "Staging reads". The reference model applies it to the arrivals at staging, three cycles after the receive pins, and to the flits that the command layer takes from each register 4, which are not seen at the ports. In the read-order phase the flits taken while the controller port is closed are counted from the credits returned, and each is taken as soon as it is in register 4. Once the port is open, every command flit is taken in the cycle in which it is in register 4, so a one-read flit read from the ring in cycle ``t`` lands at the end of ``t+1``, is in register 4 in ``t+2`` and is on the controller pins in ``t+5``.
@@ -166,7 +163,11 @@ Known gaps
 * A flit that reaches an empty ring in the cycle in which the command layer empties its register 4 takes the staging port like a staging write (*Specification of the host-link terminator*, "Staging reads"), so no read of the other ring goes out in that cycle. No check times that case. The read-order phase does not depend on it, because only the command ring asks while its data flits bypass.
 * Latency is checked only for commands that meet the conditions of the latency rule (listed above), so a command behind a run of reads that fills the tag-map write queue is not timed.
 * The bounds on the answer to a duplicate (40 cycles) and on the first flit after link-up (60 cycles) are the bench's own, not the documents'.
-* The content of the flits that leave the block after a host request (the 12-cycle tail) is not checked, and the cycle at which the link comes up after a restart is known only within the bands above.
+* The content of the flits that leave the block after a host request (the 12-cycle tail) is not checked.
+* The reference model lets the init guard end anywhere within 4 cycles of its nominal end, counted from the first cycle after the units leave reset or from the host's request on the receive pins, so an answer in that band may or may not bring the link up. The link-up after a restart is also judged only within the release band above. No check times the first cycle at which an answer passes the guard (*Interface of the host-link terminator*, "Initialization").
+* After a core reset the bench drives a flit in r + 1 and none in r + 2, the first cycle in which the block receives flits again (*Interface of the host-link terminator*, "Where requests meet"), so the boundary between flits dropped without a count and flits received with the link down is not checked.
+* After a ring reset the bench sends no request for node 1 in the two cycles after the node leaves reset, so the boundary between q + 2, whose request passes, and q + 3, whose request is answered (*Interface of the host-link terminator*, "Packets"), is not checked.
+* The NAK phase of ``+test=link_rules`` allows 16 cycles from a NAK on the receive pins to the replayed flit on the transmit pins. For a NAK in cycle n the interface gives n + 9, or n + 10 when n + 9 is the last cycle of the pacing pattern ("Replay"). The bound counts the three receive registers, the replay buffer's registered read and its retiming register, the select, two CRC stages and the port register (nine), one cycle of pacing, and six cycles of margin.
 * In the restart phase of the ``reset_twice`` run the first three restarts meet a closed controller port, so the issue window of 6 cycles is exercised only by the fourth.
 
 Release 1.1
@@ -215,7 +216,7 @@ In the table, ``n`` is the cycle in which the host's request is on the receive p
 Ring accesses aimed at a core cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface gives the cycle of the increment but not the number of core cycles between a ring request and its access, which passes two synchronizers. The bench therefore measures it. A request whose first byte the ring master drives at a rising edge of ``ring_clk`` is taken by the registers a fixed number of core cycles after the core cycle that holds that edge, as long as no ring edge of the crossing falls on or close to a rising edge of ``clk``. The ring period of 10 ns is 11 core periods plus 1 ps, so the ring edges drift by 1 ps a ring cycle against the core clock. The bench uses a ring edge only when it and the next 12 ring edges lie at least 30 ps from every rising edge of ``clk``. The host sends its request in the cycle after the bench restarts it, and the request reaches the receive pins 54 cycles later, so the bench restarts the host in the cycle that puts ``n`` where it is wanted. A request or ring byte that misses its aimed cycle is reported as an error.
+The interface gives the cycle of the increment, and the core cycle of a ring access only to within one cycle, because the request passes a synchronizer that may resolve a cycle late (*Interface of the host-link terminator*, "Packets"). The bench therefore measures the number of core cycles between a ring request and its access. A request whose first byte the ring master drives at a rising edge of ``ring_clk`` is taken by the registers a fixed number of core cycles after the core cycle that holds that edge, as long as no ring edge of the crossing falls on or close to a rising edge of ``clk``. The ring period of 10 ns is 11 core periods plus 1 ps, so the ring edges drift by 1 ps a ring cycle against the core clock. The bench uses a ring edge only when it and the next 12 ring edges lie at least 30 ps from every rising edge of ``clk``. The host sends its request in the cycle after the bench restarts it, and the request reaches the receive pins 54 cycles later, so the bench restarts the host in the cycle that puts ``n`` where it is wanted. A request or ring byte that misses its aimed cycle is reported as an error.
 
 The offset is measured with CRC_ERRORS, which counts a flit with a bad CRC on the receive pins in cycle ``n`` in cycle ``n + 3``, the cycle of the LINK_RESTARTS increment. It lies between the node's receipt of the whole request, six ring cycles (66 core cycles) after its first byte, and the start of the response less the two ring cycles in which the node synchronizes the acknowledge. A read of LINK_RESTARTS gives that range. With the host silent, the bench then places an idle flit with one inverted bit on the receive pins in every cycle from four cycles before the range to two cycles before its end, so that the increments cover the range with one cycle to spare at each end, and it aims a read of CRC_ERRORS inside the range. The read returns the increments of the cycles before its own, because an increment in the cycle of the read is not yet seen, and that count places the access. In run *eco-function-2* the range was 66 to 110 core cycles, the burst held 47 flits, and the read returned 14, which gives an offset of 79 cycles. The measurement takes one ring read and no restart.
 
@@ -973,9 +974,10 @@ Timer-off phase
 In the table, ``n`` is the core cycle of a write's access, ``T`` the value written, ``a`` the cycle of an ack on
 the receive pins, ``p`` the cycle of a new flit on the transmit pins and ``m`` the cycle in which a timer's replay
 starts. Replay cycles are judged on the transmit pins, where a replay that starts in ``m`` appears a fixed number of
-cycles later, or one more when that cycle is the last of the pacing pattern. The step ``timer_replay_latency``
-measures that number, and the bench finds the pacing pattern's last cycle from the requests sent while the link is
-down. The steps run in this order, and most end with every counter read against the reference model.
+cycles later, or one more when that cycle is the last of the pacing pattern. The interface gives 5 cycles
+("Replay"). The step ``timer_replay_latency`` measures the number rather than assuming it, and the bench finds the
+pacing pattern's last cycle from the requests sent while the link is down. The steps run in this order, and most
+end with every counter read against the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -1162,9 +1164,9 @@ Running
 Release 3.0
 -----------
 
-Release 3.0 (``hlt_r128``) has a replay depth of 128. REPLAY_WINDOW resets to 128 and stores a written 0 or a
-value above 128 as 128, and the ID register reads 0x484C5412 (*Interface of the host-link terminator*, "Replay" and
-"Registers"). Its bench is the patch ``derivative/r128/tb.patch``, which ``make r128-src`` applies after the
+Release 3.0 (``hlt_r128``) has a replay depth of 128. REPLAY_WINDOW resets to 128 and stores a written 32-bit
+value of 0 or above 128 as 128, and the ID register reads 0x484C5412 (*Interface of the host-link terminator*,
+"Replay" and "Registers"). Its bench is the patch ``derivative/r128/tb.patch``, which ``make r128-src`` applies after the
 derivative's design and RTL patches to release 1.3's patched copy, in ``build/hlt_r128/src``. It keeps every run
 and check of release 1.3's bench and adds no run, so the design description still has twelve. The design patch
 adds ``+replay_depth=128 +id_value=484C5412`` to every run.
@@ -1354,8 +1356,9 @@ Not checked
   stays below 128, and by the window's register reads.
 * Round trips between 128 and 137 cycles, the exact limit of 133 cycles, other seeds, and the round-trip cases
   on netlists (sign-off's gate-level runs were not run here).
-* A REPLAY_WINDOW write whose bits 8:0 differ from its value, such as 513. The reference model applies the
-  rule to bits 8:0, and the bench writes no value above 511.
+* A REPLAY_WINDOW write whose bits 8:0 differ from its value, such as 513. The interface compares the whole
+  32-bit value ("Registers"), whereas the reference model applies the rule to bits 8:0. The bench writes no value
+  above 511, so the two never differ in a run.
 
 The bench of release 3.0 runs in its copy after ``make r128-src``:
 ``cd build/hlt_r128/src && tb/run.sh verilator +test=replay128 +replay_depth=128 +id_value=484C5412``.
