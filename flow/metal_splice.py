@@ -68,6 +68,8 @@ class Library:
                 layer["width"] = round(float(words[1]) * units)
             elif words[:1] == ["SPACING"] and len(words) == 3 and not layer["spacing"]:
                 layer["spacing"] = round(float(words[1]) * units)
+            elif words[:1] == ["AREA"] and len(words) >= 3 and words[2] == ";":
+                layer["area"] = round(float(words[1]) * units * units)
             index += 1
         self.layers[name] = layer
         return index + 1
@@ -668,6 +670,49 @@ def cut_branches(net, lost, removed=()):
     return sorted(removed)
 
 
+def union_area(rects):
+    xs = sorted({value for rect in rects for value in (rect[0], rect[2])})
+    ys = sorted({value for rect in rects for value in (rect[1], rect[3])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if any(rect[0] <= left and right <= rect[2] and rect[1] <= bottom and top <= rect[3] for rect in rects):
+                area += (right - left) * (top - bottom)
+    return area
+
+
+def small_pieces(net, cut):
+    # metal left at the ends of the cut that, joined with what touches it on its layer, is below the layer's minimum
+    # area; the wire that the cut removes there had given it that area
+    elements = net.elements
+    _, edges, incident = wire_graph(net, elements)
+    library = net.design.library
+    gone = {number for number, (index, _, _) in enumerate(edges) if index in cut}
+    kept = [(layer, rect) for index, element in enumerate(elements) if index not in cut
+            for layer, rect in net.shapes(element)]
+    found = []
+    for number in sorted(gone):
+        for node in edges[number][1:]:
+            if not incident[node] - gone:
+                continue
+            x, y, layer = node
+            minimum = library.layers.get(layer, {}).get("area", 0)
+            piece = [rect for shape_layer, rect in kept
+                     if shape_layer == layer and rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]]
+            grown = True
+            while grown and piece and union_area(piece) < minimum:
+                grown = False
+                for shape_layer, rect in kept:
+                    if shape_layer == layer and rect not in piece and any(
+                            rect[0] <= other[2] and other[0] <= rect[2] and rect[1] <= other[3] and other[1] <= rect[3]
+                            for other in piece):
+                        piece.append(rect)
+                        grown = True
+            if piece and union_area(piece) < minimum:
+                found.append((x, y, layer, union_area(piece), minimum))
+    return found
+
+
 def dead_ends(net, elements):
     _, _, incident = wire_graph(net, elements)
     pins = pin_shapes(net.design, net.connections)
@@ -908,6 +953,18 @@ def prepare(args):
         if not candidates[name]:
             removed[name] = list(range(len(net.elements)))
             whole[name] = "new" if not net.elements and set(net.connections) <= set(connections) else "whole"
+
+    # a cut that leaves a piece of metal below its layer's minimum area reroutes its net whole
+    for name, cut in sorted(removed.items()):
+        if name in whole or not cut:
+            continue
+        small = small_pieces(design.nets[name], set(cut))
+        if small:
+            x, y, layer, area, minimum = small[0]
+            print(f"metal small: {name} would keep {area} of {minimum} square units on {layer} at ( {x} {y} ), "
+                  f"routed whole")
+            removed[name] = list(range(len(design.nets[name].elements)))
+            whole[name] = "whole"
 
     for name, cut in sorted(removed.items()):
         net = design.nets[name]
