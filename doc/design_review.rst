@@ -588,3 +588,33 @@ names the test or run that covers it.
      - Minor
      - The release notes state both.
      - Release notes 3.0
+
+Fault found in the released register crossing
+---------------------------------------------
+
+A case worked through releases 1.3, 2.0 and 3.0 after their release showed a fault in the register crossing,
+whose plan had been reviewed with the rest of the specification. The change that mends it (*Specification of the
+host-link terminator*, the register crossing, and *Interface*, "Where requests meet") was made as releases 1.4,
+2.1 and 3.1 without a review of its own, and the table records the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A ring read of STATUS at 909 ps with ``ring_clk`` at 10 ns: a core reset of 14 cycles begins 10 ns after
+       the access, after the ring node has sampled the acknowledge once. The reset clears the acknowledge and the
+       request's synchronizer, and when it ends ``ring_req`` is still high, so the registers access the request
+       again at the ring node's capture edge and reload the read data under it. A write in flight is applied
+       twice.
+     - Serious
+     - The registers' half of the handshake has no core reset and returns to idle while ``ring_req`` is low; the
+       access waits while the registers are in reset. Made in metal on each released layout.
+     - The ``core_reset`` run's phase of 124 cases at each level, which fails on the released RTL (67, 72 and 67
+       cases) and passes on the mended; sign-off of releases 1.4, 2.1 and 3.1 (run record *Releases 1.4, 2.1 and
+       3.1: the register crossing kept out of the core reset*)

@@ -344,6 +344,7 @@ Each net in the table is treated by what happened to its pins:
 * Wire that still touches a lost pin on the pin's own layer, or lies on M2 over its M1, is removed too, even where it runs on to other pins. The scan flop's D, SI and SE pins have metal of their own on M2, which the released wire meets with no via, so a tie wire that passes through such a pin to the next cell is no dead end and the walk back keeps it. Left in place, it would short the pin to its old net. The pins that this cut separates from the net's driver rejoin the net by branches, as new pins do, and the step stops if any wire of a net is still left on a pin that left it.
 * A net that gained pins keeps all its wire. Each new pin joins the nearest wire of the net on M2 to M5 that is at least 72 nm long (the joint), and the new pins with one joint form one branch.
 * A net that has no such wire left, a new net among them, is routed whole.
+* A cut net is also routed whole when the metal that it keeps at an end of the cut, with all that touches it on that layer, is smaller than the layer's minimum area in the technology LEF. The wire that the cut removes there had given that metal its area, and the step reports the net on a line ``metal small``.
 
 ``flow/metal_splice.py prepare`` makes the cuts and writes a scratch DEF. In it every net except the branches and the nets routed whole is special wiring, drawn shape for shape as released, so the router neither moves nor reroutes it. Shapes of clock nets on M2 to M5 are widened by the extra spacing of their rule, which new wire must keep. Each branch is a net of its own whose pins are the new pins and a pin drawn over the joint, and the joint is left out of its net's held wiring. A pin on the joint is used rather than the nearest old pin, because the released via on that pin would belong to another net in the scratch session. ``flow/metal_route.tcl`` routes the scratch design on M2 to M5, with the M1 pins reached by V1 as usual. ``metal_splice.py splice`` then adds each branch's wires to its net, without the metal that the router draws over the joint itself, writes the new nets' wires and the cut nets' remaining wire, and copies every other line of the connected DEF unchanged. A branch wire that runs on along the joint's line keeps only the part beside the joint, because the stretch on the joint would lie on the net's own metal, which the router's check in a full session reports as an overlap.
 
@@ -418,12 +419,12 @@ The Makefile builds every release from the same checkout. Each level keeps its r
    * - ``.ci/run``
      - The test command of CI: installs what it uses and runs ``make ci``
    * - ``make ci``
-     - Testbench, coverage and mutants of releases 3.0 and 1.1 and the grade, and release 3.0's early sign-off on its synthesized netlist; release 3.0's and the grade's flow through placement, with the equivalence and early sign-off of each placed layout; floorplan and scan checks, with their planted faults on release 3.0's layout
+     - Testbench, coverage and mutants of releases 3.1, 1.4 and 2.1, and release 3.1's early sign-off on its synthesized netlist; release 3.0's and the grade's flow through placement, with the equivalence and early sign-off of each placed layout; floorplan and scan checks, with their planted faults on release 3.0's layout
    * - ``make``
-     - Technology set-up, synthesis, equivalence, layout, GDS and views of releases 1.0, 1.1, 2.0, 1.2, 1.3 and 3.0
+     - Technology set-up, synthesis, equivalence, layout, GDS and views of releases 1.0, 1.1, 2.0, 1.2, 1.3, 3.0, 1.4, 2.1 and 3.1
    * - ``make signoff``
-     - ``make``, then the whole sign-off of each level with the project's own checks on its layout; ``SIGNOFF_FLAGS``, ``ECO_SIGNOFF_FLAGS``, ``GRADE_SIGNOFF_FLAGS``, ``SPARES_SIGNOFF_FLAGS``, ``TIMER_OFF_SIGNOFF_FLAGS`` and ``R128_SIGNOFF_FLAGS`` pass options such as ``--release``
-   * - ``make release-views``, ``eco-release-views``, ``grade-release-views``, ``spares-release-views``, ``timer-off-release-views``, ``r128-release-views``
+     - ``make``, then the whole sign-off of each level with the project's own checks on its layout; ``SIGNOFF_FLAGS``, ``ECO_SIGNOFF_FLAGS``, ``GRADE_SIGNOFF_FLAGS``, ``SPARES_SIGNOFF_FLAGS``, ``TIMER_OFF_SIGNOFF_FLAGS``, ``R128_SIGNOFF_FLAGS``, ``RING_HOLD_SIGNOFF_FLAGS``, ``GRADE_RING_HOLD_SIGNOFF_FLAGS`` and ``R128_RING_HOLD_SIGNOFF_FLAGS`` pass options such as ``--release``
+   * - ``make release-views``, ``eco-release-views``, ``grade-release-views``, ``spares-release-views``, ``timer-off-release-views``, ``r128-release-views``, ``ring-hold-release-views``, ``grade-ring-hold-release-views``, ``r128-ring-hold-release-views``
      - Views copied into ``views/`` and its release folders, with the digests of the GDS and the parasitics
    * - ``make eco``, ``eco-src``, ``eco-synth``, ``eco-equiv``, ``eco-gds``, ``eco-views``, ``eco-own-checks``, ``eco-picture``
      - Release 1.1: patched copy, reference synthesis and equivalence, the ECO on release 1.0's routed database, GDS, views, own checks, picture
@@ -435,6 +436,8 @@ The Makefile builds every release from the same checkout. Each level keeps its r
      - Release 1.3 in ``build/hlt_timer_off``: patched copy, reference synthesis and equivalence, the metal-only stage on release 1.2's routed layout, GDS, views, picture, own checks and their planted faults, release 1.2's views against its layout, and the masks that differ from release 1.2
    * - ``make r128-src``, ``r128-synth``, ``r128-equiv``, ``r128-place``, ``r128-routed-eco``, ``r128-gds``, ``r128-views``, ``r128-equiv-place``, ``r128-replay-stacks``, ``r128-picture``, ``r128-bench``, ``r128-window-bad``, ``r128-own-checks``, ``r128-own-checks-bad``, ``r128-check-stacks-bad``, ``r128-rc-calibrate``
      - Release 3.0 in ``build/hlt_r128``: patched copy, synthesis and equivalence, the flow's stages from ``derivative/r128``, GDS, views, the replay stacks' heat map, picture, bench and its failing round-trip case, own checks and their planted faults, and the wire fit
+   * - ``make ring-hold-src``, ``ring-hold-synth``, ``ring-hold-equiv``, ``ring-hold``, ``ring-hold-gds``, ``ring-hold-views``, ``ring-hold-own-checks``, ``ring-hold-connect-bad``, and the same with ``grade-ring-hold-`` and ``r128-ring-hold-``
+     - Releases 1.4, 2.1 and 3.1 in ``build/hlt_ring_hold``, ``build/hlt_1200_ring_hold`` and ``build/hlt_r128_ring_hold``: patched copy, reference synthesis and equivalence, the metal-only stage on the final routed layout of release 1.3, 2.0 or 3.0, GDS, views, own checks, and the connection step on the level's own result, where it must stop
    * - ``make diag-grade``, ``diag-reference``
      - The credit-loop diagnostic of the grade and of release 1.1's RTL (``DIAG_*`` variables measure a changed copy)
    * - ``make pools-src``, ``pools-synth``, ``pools-equiv``, ``pools-eco``, ``pools-gds``, ``pools-views``, ``pools-own-checks``, ``pools-assertion-bad``, ``pools-round-trip``

@@ -104,7 +104,7 @@ Reset coupling
 
 ``rst_n`` must be asserted only together with the reset of the memory-controller fabric that ``mc_cmd`` and ``mc_rsp`` connect to. A read that is in flight across a core reset would otherwise return after the reset with a tag that the block has given to a new read. The block drops and counts a response whose tag is not allocated (STALE_RESPONSES), but a tag that has been allocated again cannot be told apart, so this coupling is a requirement of the system and not a check of the block.
 
-Both resets are synchronous. ``rst_n`` must be held low for at least four ``clk`` cycles, and ``ring_rst_n`` for at least four ``ring_clk`` cycles, so that the registered reset trees settle. Each can be asserted alone. The ring keeps moving during either reset, and the core keeps carrying traffic during a ring reset.
+Both resets are synchronous. ``rst_n`` must be held low for at least four ``clk`` cycles, and ``ring_rst_n`` for at least four ``ring_clk`` cycles, so that the registered reset trees settle. Each can be asserted alone. The ring keeps moving during either reset, and the core keeps carrying traffic during a ring reset. At power-up both must be asserted with both clocks running: in releases 1.4, 2.1 and 3.1 the core side of the register crossing has no core reset and is cleared by the ring reset, which holds the ring node's request low.
 
 Link initialization
 -------------------

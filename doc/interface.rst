@@ -9,7 +9,9 @@ Grades
 The block is built in two grades, which differ only in the core clock and in the two values below. Releases 1.1
 to 1.3 are the 1.1 GHz grade and release 2.0 the 1.2 GHz grade (``hlt_1200``). Everything else in this document
 holds for both, in cycles of ``clk``, except where a release is named: release 1.3 differs from release 1.2 only in
-a REPLAY_TIMEOUT of 0 (see "Replay timer off (release 1.3)") and in the ID register's revision.
+a REPLAY_TIMEOUT of 0 (see "Replay timer off (release 1.3)") and in the ID register's revision. Releases 1.4, 2.1
+and 3.1 are releases 1.3, 2.0 and 3.0 with one change, a ring access in flight across a core reset (see "Where
+requests meet"), and keep their ID values.
 
 .. list-table::
    :header-rows: 1
@@ -631,6 +633,8 @@ Where requests meet
      - The write and the data words held for it are dropped with staging, so no later data flit completes its line
    * - Core reset alone (``rst_n``)
      - Link state, credits, tags, staging, the reorder buffer's valid bits, the transmit queues and the registers return to reset. ``mc_cmd_valid`` and ``phy_tx_valid`` are low and ``mc_rsp_ready`` is low from two cycles after ``rst_n`` is first sampled low until two cycles after it is sampled high, because the reset passes two registers before it reaches the units. Received flits are dropped from two cycles after ``rst_n`` is first sampled low. A flit on the receive pins in r or r + 1 is dropped without a count. From r + 2 on, flits are received with the link down. The link then initializes again. The ring keeps moving; a ring request that arrives during a core reset is answered once the reset ends
+   * - A ring access in flight when a core reset starts
+     - The request is accessed once. If the access falls before the reset reaches the registers, two cycles after ``rst_n`` is first sampled low, the response carries the value of that access: for a read, the value before the reset, and for a write, the written value, which the reset then clears. Otherwise the access waits and falls in r + 2, or later by the rules under "Packets", and the response carries the value after the reset, with a write taking effect then. Releases 1.0 to 1.3, 2.0 and 3.0 clear the crossing with the core reset, so there a request accessed before the reset can be accessed again after it while the ring node takes its read data, and the response can carry a value that the register never held. With those releases, ``rst_n`` must not be asserted while a ring request is outstanding
    * - Ring reset alone (``ring_rst_n``)
      - Only the ring node's parsing and response state is cleared. Bytes keep passing, one cycle late. A request removed before the reset may be lost without a response, and a write in progress may or may not take effect. Core traffic is not affected
    * - A flit in the first cycle after a core reset ends (r + 1)

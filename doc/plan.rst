@@ -237,7 +237,7 @@ These signals connect the units in ``hlt``. All are in the core domain unless st
      - registers, ring node (ring domain)
      - Acknowledge of the crossing: the registers hold the data steady while ``regs_ack`` is high
 
-The crossing is a four-phase handshake. The registers synchronize ``ring_req`` with ``hlt_sync``, perform the access once on its rise, and raise ``regs_ack``, which falls once ``ring_req`` has fallen. The ring node synchronizes ``regs_ack``, takes the data, and drops ``ring_req``. It raises the next request only once the synchronized acknowledge is low. Either side's reset returns its half to idle, and the other half follows: a core reset during a request repeats the access after the reset, and a ring reset drops the request. The held address, data and write signals and the held read data are qualified by the synchronized request and acknowledge.
+The crossing is a four-phase handshake. The registers synchronize ``ring_req`` with ``hlt_sync``, perform the access once on its rise, and raise ``regs_ack``, which falls once ``ring_req`` has fallen. The ring node synchronizes ``regs_ack``, takes the data, and drops ``ring_req``. It raises the next request only once the synchronized acknowledge is low. The registers' half is kept out of the core reset and returns to idle while ``ring_req`` is low, so a request that has been accessed is never accessed again and its read data stays until the ring node has taken it. An access waits while the registers are in reset, and a request that arrives then is accessed once the reset ends. A ring reset drops ``ring_req``, which returns both halves to idle. This holds from releases 1.4, 2.1 and 3.1 on; what the earlier releases do is given in *Interface of the host-link terminator*, "Where requests meet". The held address, data and write signals and the held read data are qualified by the synchronized request and acknowledge.
 
 Clock gating and scan
 ---------------------

@@ -1362,3 +1362,58 @@ Not checked
 
 The bench of release 3.0 runs in its copy after ``make r128-src``:
 ``cd build/hlt_r128/src && tb/run.sh verilator +test=replay128 +replay_depth=128 +id_value=484C5412``.
+
+Releases 1.4, 2.1 and 3.1
+-------------------------
+
+Each of the three benches is its released level's bench with one phase more at the end of the ``core_reset`` run
+(``eco/ring_hold/tb.patch`` for release 1.4, ``grade/hlt_1200_ring_hold/tb.patch`` and
+``derivative/r128_ring_hold/tb.patch``). The bench already has twelve runs, sign-off's limit, so the phase has no
+run of its own. It locks ``ring_clk`` to a whole number of core periods (11 at 909 ps, 9.999 ns, and 12 at
+833 ps, 9.996 ns), with its rising edge a third of a core period after a core edge, so that the core cycle of each
+access follows from the ring edge of the request's first byte by the cycle rules of *Interface*, "Packets".
+
+Every case sends one ring request and aims a core reset at its access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Resets
+     - Outcome checked at the ports
+   * - A read of REPLAY_WINDOW after a write of a value other than its reset value, a write of REPLAY_WINDOW, and
+       a read of CRC_ERRORS after a burst of CRC errors
+     - ``rst_n`` sampled low 0 to 12 cycles after the access, held 4, 30 and 5 + 2 x (start) cycles (the counter
+       read with the last length alone)
+     - One response, with the value of the access before the reset; for the write, REPLAY_WINDOW read back at its
+       reset value, so the write was not applied again
+   * - The same three
+     - ``rst_n`` sampled low 1 to 6 cycles before the access, held 4 cycles, and 1, 2, 16, 31 and 32 cycles
+       before it, held 30 cycles
+     - One response, with the value after the reset; for the write, the written value read back
+   * - Any of them
+     - Where the late cycle of the synchronizer ("or one later") would put the access on the other side of the
+       reset's arrival at the registers
+     - One response, with either value, and a write applied at most once
+
+That is 124 cases at each level, of which 91 are accessed before the reset, 27 after it and 6 fall in the open
+cycle (all 6 accessed after the reset in these runs). Every response must begin exactly 6 ``ring_clk`` cycles
+after its request's last byte when no reset is near, and a second response to one request fails the run. After
+the phase the link must come up again and traffic drain with every counter at its model value.
+
+On the unmended RTL, the released levels' sources with only the bench patch applied, the phase fails at every
+level: 67 of the 124 cases at release 1.3's and 3.0's RTL and 72 at the grade's, the first of them
+
+::
+
+  read of REPLAY_WINDOW accessed in cycle 7592 or 7593, rst_n sampled low from cycle 7592 for 4 cycles: returned 00000100, expected 00000035, the value before the reset
+  write of REPLAY_WINDOW accessed in cycle 7966 or 7967, rst_n sampled low from cycle 7966 for 4 cycles: REPLAY_WINDOW read 0000005a after the reset, expected 00000100
+
+The read was accessed again after the reset and returned the reset value, and the write was applied a second
+time after the reset. With the RTL patch every run of the three benches passes, the other eleven runs line for
+line as on the released bench. Sign-off's bench, gate-level, coverage and mutant checks run the patched bench
+on each level.
+
+Not checked: the read data's stability itself, which a zero-delay simulation cannot show, since it samples the
+old value at a shared edge; it follows from each request being accessed once. Ring resets during the phase, and
+the power-up case of both resets together, are covered only by the runs that were there before.

@@ -6,16 +6,17 @@ RING_HOLD_RTL_PATCH := eco/ring_hold/rtl.patch
 RING_HOLD_ROUTE_THREADS := 6
 RING_HOLD_LEVELS := ring-hold grade-ring-hold r128-ring-hold
 
-# Per level, under its make prefix: the level's name and release, the released level it changes (its folder, its final
-# layout, the target that builds that layout), the folder of its bench patch, the make variables of its synthesis
-# and of its layout, its technology set-up and functional constraints, its views folder, and its own checks with
-# their settings. The own checks are those of the released level, less the stage margins, since the change runs
-# none of the flow's stages, and with the masks that differ from the released GDS.
+# Per level, under its make prefix: the level's name and release, the released level it changes (its folder, its
+# final layout, the targets that build that layout and its GDS), the folder of its bench patch, the make variables
+# of its synthesis and of its layout, its technology set-up and functional constraints, its views folder, and its
+# own checks with their settings. The own checks are those of the released level, less the stage margins, since
+# the change runs none of the flow's stages, and with the masks that differ from the released GDS.
 ring-hold.level := hlt_ring_hold
 ring-hold.release := 1.4
 ring-hold.base := $(TIMER_OFF_DIR)
 ring-hold.start := $(TIMER_OFF_DIR)/droute
 ring-hold.base-layout := timer-off
+ring-hold.base-gds := timer-off-gds
 ring-hold.patches := eco/ring_hold
 ring-hold.synth-vars :=
 ring-hold.layout-vars := BLOCK_DIR=blocks/$(SPARES)
@@ -32,6 +33,7 @@ grade-ring-hold.release := 2.1
 grade-ring-hold.base := $(GRADE_DIR)
 grade-ring-hold.start := $(GRADE_DIR)/routed_eco
 grade-ring-hold.base-layout := grade-routed-eco
+grade-ring-hold.base-gds := grade-gds
 grade-ring-hold.patches := grade/hlt_1200_ring_hold
 grade-ring-hold.synth-vars := BLOCK_DIR=blocks/$(GRADE) TECH_DIR=$(GRADE_DIR)/tech VT_TAGS="$(GRADE_VT_TAGS)"
 grade-ring-hold.layout-vars := $(grade-ring-hold.synth-vars)
@@ -46,6 +48,7 @@ r128-ring-hold.release := 3.1
 r128-ring-hold.base := $(R128_DIR)
 r128-ring-hold.start := $(R128_DIR)/routed_eco
 r128-ring-hold.base-layout := r128-routed-eco
+r128-ring-hold.base-gds := r128-gds
 r128-ring-hold.patches := derivative/r128_ring_hold
 r128-ring-hold.synth-vars := $(R128_TECH) BLOCK_DIR=$(R128_BLOCK)
 r128-ring-hold.layout-vars := $(r128-ring-hold.synth-vars)
@@ -157,7 +160,7 @@ $(1).check-make = $$($(1).layout-make) FINAL_DEF=$$($(1).dir)/droute/$$(DESIGN).
 
 .PHONY: $(1)-own-checks $(1)-connect-bad
 
-$(1)-own-checks: $(1)-src
+$(1)-own-checks: $(1)-src $$($(1).base-gds)
 	$$($(1).check-make) OWN_CHECKS="$$($(1).checks)" own-checks 2>&1 | grep -v 'recipe for target'; exit $$$${PIPESTATUS[0]}
 
 # pictures of the final layout with the reconnected cells in the first highlight colour and the rerouted nets in

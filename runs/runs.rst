@@ -1201,3 +1201,57 @@ before it reached this repository; their files landed in commits 21272cf to 192a
      -
      - 0
      - 19,694
+   * - ring-hold-tb-base
+     - 592aeeb's bench patches on the sources of releases 1.3, 2.0 and 3.0 without the RTL patch, in the bench's own copies
+     - bench (``core_reset`` run): BENCH FAIL, 67, 72 and 67 of 124 cases; with the RTL patch 0 of 124 and every run passing
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ring-hold-try-1
+     - 1.4's first mapping (first stage's data pin on ``ring_req``), working files before 64ac1ba
+     - metal stage: 9 nets rerouted, 1 router violation (corner spacing on M3) in the whole-layout check, stopped
+     -
+     -
+     -
+     -
+     - 1
+     -
+   * - grade-ring-hold-try-1
+     - 2.1 with running from the reset tree's buffers, working files before 64ac1ba
+     - metal stage, extracted: 0 violations; setup missed at the counters through the reset tree
+     - -8.3
+     - -9.8
+     - +7.4
+     -
+     - 0
+     -
+   * - r128-ring-hold-try-1
+     - 3.1 before the cut step's minimum-area rule, working files before 64ac1ba
+     - metal stage: 1 router violation (minimum area on M4, ``net4293``), stopped
+     -
+     -
+     -
+     -
+     - 1
+     -
+   * - ring-hold-final, grade-ring-hold-final, r128-ring-hold-final
+     - 9a2006e (working files of the same content)
+     - metal stage, extracted: 8, 9 and 8 nets rerouted, 0 router violations each
+     - +14.2, +12.0, +8.6
+     - 0
+     - +3.4, +7.4, +2.6
+     -
+     - 0
+     -
+   * - ring-hold-signoff-1, r128-ring-hold-signoff-1, grade-ring-hold-signoff-1
+     - the files of 9a2006e with the bench patches before their last edit (run record)
+     - sign-off: every check passed but ``rebuilt`` (1.4, views not yet committed), ``record`` (no rows) and the grade's throughput goal
+     - +17.3, +22.3, +17.6
+     - 0
+     - +3.1, +2.5, +6.4
+     -
+     - 0
+     - as released
