@@ -87,8 +87,10 @@ Known weaknesses
 ----------------
 
 * The ID does not change, so a system that mixes releases cannot read which one it holds.
-* The bench predicts the access cycle exactly except in the one cycle that the synchronizer leaves open; there it
-  accepts either value (6 of 124 cases at each level).
+* The bench predicts the access cycle exactly except in one cycle, where it accepts either value (6 of 124 cases
+  at each level). It names the sampling of ``rst_n`` one cycle later than the interface, so that cycle is one
+  early: it accepts either value where the interface gives the value after the reset, and demands the value
+  before it where the interface leaves the outcome open (*Verification*, "Releases 1.4, 2.1 and 3.1").
 * A zero-delay simulation cannot show the read data changing under the ring node's capture, so the bench checks
   that each request is accessed once and that its response and the register read back afterwards carry one value.
 * ``req_seen`` keeps its flop and its place in a scan chain with no functional load.

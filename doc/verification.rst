@@ -1396,8 +1396,8 @@ Every case sends one ring request and aims a core reset at its access:
        reset's arrival at the registers
      - One response, with either value, and a write applied at most once
 
-That is 124 cases at each level, of which 91 are accessed before the reset, 27 after it and 6 fall in the open
-cycle (all 6 accessed after the reset in these runs). Every response must begin exactly 6 ``ring_clk`` cycles
+That is 124 cases at each level, of which 91 are accessed before the reset, 27 after it and 6 fall in what the
+bench takes as the open cycle (all 6 accessed after the reset in these runs). Every response must begin exactly 6 ``ring_clk`` cycles
 after its request's last byte when no reset is near, and a second response to one request fails the run. After
 the phase the link must come up again and traffic drain with every counter at its model value.
 
@@ -1414,6 +1414,23 @@ time after the reset. With the RTL patch every run of the three benches passes, 
 line as on the released bench. Sign-off's bench, gate-level, coverage and mutant checks run the patched bench
 on each level.
 
+Each check of the phase was also seen failing on a fault planted in a scratch copy of release 1.3's mended
+sources: an extra acknowledge register in the ring node (a response 7 ring cycles after the request's last
+byte), a node request one ring cycle late (a second response), the access without its reset term (a held-off
+write read back at the reset value, 5 cases), and ``rst_n`` driven one cycle late by the bench (its check of the
+sampled reset edges).
+
+The bench counts a core cycle from the rising edge that starts it, and names the sampling of ``rst_n`` after the
+edge that samples it, one cycle later than the interface, which names the cycle that the edge ends. Its boundary
+is therefore one cycle late. With ``rst_n`` sampled low at the access's predicted cycle (start 0), the interface
+leaves the outcome open, since a late synchronizer puts the access in reset, and the bench demands the value
+before the reset, which the design gives in simulation. One cycle earlier (start -1) the interface gives the
+value after the reset, and the bench accepts either. The 6 open cases of each level are those at start -1, and
+all of them ended after the reset, as the interface says.
+
 Not checked: the read data's stability itself, which a zero-delay simulation cannot show, since it samples the
 old value at a shared edge; it follows from each request being accessed once. Ring resets during the phase, and
-the power-up case of both resets together, are covered only by the runs that were there before.
+the power-up case of both resets together, are covered only by the runs that were there before. The
+phase stretches one low phase of ``ring_clk`` to lock it, so one ring period is up to about 11.2 ns, and the time
+of a response after a reset, which the interface leaves free, is bounded only by the ring master's timeout of
+600 ring cycles.
