@@ -29,6 +29,21 @@ hlt_1200,setup_slack_ns,0.018069
 hlt_1200,synth_cells,35637
 hlt_1200,timed_endpoints,48902
 hlt_1200,wire_length_um,548380
+hlt_1200_ring_hold,bench_cycles,8060
+hlt_1200_ring_hold,bench_dram_gbps,37.6
+hlt_1200_ring_hold,cell_area_um2,7590.44
+hlt_1200_ring_hold,core_area_um2,41280.4
+hlt_1200_ring_hold,die_area_um2,43161.1
+hlt_1200_ring_hold,excepted_endpoints,836
+hlt_1200_ring_hold,exceptions,10
+hlt_1200_ring_hold,hold_slack_ns,0.006372
+hlt_1200_ring_hold,max_delays_ns,0.833
+hlt_1200_ring_hold,period_ns,0.833
+hlt_1200_ring_hold,power_mw,118.927
+hlt_1200_ring_hold,setup_slack_ns,0.017629
+hlt_1200_ring_hold,synth_cells,35430
+hlt_1200_ring_hold,timed_endpoints,48902
+hlt_1200_ring_hold,wire_length_um,548379
 hlt_link_restarts,bench_cycles,7980
 hlt_link_restarts,bench_dram_gbps,34.88
 hlt_link_restarts,cell_area_um2,7509.18
@@ -61,6 +76,38 @@ hlt_r128,setup_slack_ns,0.02232
 hlt_r128,synth_cells,35408
 hlt_r128,timed_endpoints,48970
 hlt_r128,wire_length_um,531305
+hlt_r128_ring_hold,bench_cycles,7980
+hlt_r128_ring_hold,bench_dram_gbps,34.88
+hlt_r128_ring_hold,bench_link_gbps_binding,57.03
+hlt_r128_ring_hold,bench_link_gbps_no_wait,60.2
+hlt_r128_ring_hold,cell_area_um2,7538.52
+hlt_r128_ring_hold,core_area_um2,36115
+hlt_r128_ring_hold,die_area_um2,37877.2
+hlt_r128_ring_hold,excepted_endpoints,836
+hlt_r128_ring_hold,exceptions,10
+hlt_r128_ring_hold,hold_slack_ns,0.002518
+hlt_r128_ring_hold,max_delays_ns,0.909
+hlt_r128_ring_hold,period_ns,0.909
+hlt_r128_ring_hold,power_mw,118.296
+hlt_r128_ring_hold,setup_slack_ns,0.02232
+hlt_r128_ring_hold,synth_cells,35238
+hlt_r128_ring_hold,timed_endpoints,48970
+hlt_r128_ring_hold,wire_length_um,531296
+hlt_ring_hold,bench_cycles,7980
+hlt_ring_hold,bench_dram_gbps,34.88
+hlt_ring_hold,cell_area_um2,7716.36
+hlt_ring_hold,core_area_um2,41280.4
+hlt_ring_hold,die_area_um2,43161.1
+hlt_ring_hold,excepted_endpoints,836
+hlt_ring_hold,exceptions,10
+hlt_ring_hold,hold_slack_ns,0.003125
+hlt_ring_hold,max_delays_ns,0.909
+hlt_ring_hold,period_ns,0.909
+hlt_ring_hold,power_mw,110.358
+hlt_ring_hold,setup_slack_ns,0.01734
+hlt_ring_hold,synth_cells,35310
+hlt_ring_hold,timed_endpoints,48906
+hlt_ring_hold,wire_length_um,554549
 hlt_spares,bench_cycles,7980
 hlt_spares,bench_dram_gbps,34.88
 hlt_spares,cell_area_um2,7716.36
