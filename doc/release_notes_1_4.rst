@@ -10,8 +10,11 @@ change costs masks from M2 to M5 and V1 to V4 alone. The released levels stay as
 byte for byte. ``make signoff`` builds the three on their released levels' rebuilt layouts and judges them with
 their own sign-off configurations and the project's own checks.
 
-The figures below are from the whole sign-offs of the three levels named in the run record *Releases 1.4, 2.1
-and 3.1: the register crossing kept out of the core reset*, which also gives the runs that followed them.
+The figures below are from run *ring-hold-record*, ``make signoff`` with ``--record`` for the three levels from a
+clean checkout of commit cae5972, equal to those of the first sign-offs in the run record *Releases 1.4, 2.1 and
+3.1: the register crossing kept out of the core reset*. The release run *ring-hold-release-1* on commit 08d0aa4
+gave SIGNOFF PASS under the release bars for releases 1.4 and 3.1, and FAIL for release 2.1 on its throughput goal
+alone, on the same layouts byte for byte.
 
 For firmware
 ------------
@@ -54,6 +57,9 @@ For the integrator
        crossing has no core reset and is cleared by the ring reset (*Integration*, "Reset coupling")
    * - Masks
      - M2 to M5 and V1 to V4 (the own checks' mask listing against each released GDS)
+   * - GDS and final DEF, SHA-256 (run *ring-hold-record*)
+     - 1.4: ``2476028642c9b4d1...``, ``44b6c0d1770b686a...``; 2.1: ``b1d23202248780df...``,
+       ``d0bfe8915748e27c...``; 3.1: ``94135d1b7bbf448a...``, ``6dd71287db619fa7...``
 
 .. list-table::
    :header-rows: 1

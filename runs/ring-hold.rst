@@ -230,3 +230,71 @@ case, and the bench's check that its reset was placed in time, which the check o
 
 The whole sign-offs ran beside the bench's own runs, so their times are longer than release 3.0's 836 s in its
 release run.
+
+Run from a clean checkout
+-------------------------
+
+Run *ring-hold-record*: ``make signoff RING_HOLD_SIGNOFF_FLAGS=--record GRADE_RING_HOLD_SIGNOFF_FLAGS=--record
+R128_RING_HOLD_SIGNOFF_FLAGS=--record`` in a fresh clone of commit cae5972 with an empty build folder, 09:12 to
+11:21 (129 minutes, exit 0), beside CI (*ci-13*) during the base levels' build. It built every level from the
+checkout, judged the three new ones one after the other and ran each one's own checks beside the next sign-off.
+
+::
+
+  SIGNOFF PASS hlt_ring_hold: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF OPEN hlt_1200_ring_hold (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS hlt_r128_ring_hold: 30 passed; not applicable: antenna, levels, faults, record
+  OPEN  goals        7 of 8 items passed, 0 s
+          fail bench_dram_gbps: 37.6 (at least 37.64) [open: 37.60 GB/s against 37.64 in the workload run ...
+  own checks passed      (51, 36 and 49 checks for 1.4, 2.1 and 3.1, none failing)
+  PASS mask_allowed: every layer that differs is among M1 M2 M3 M4 M5 V1 V2 V3 V4      (each level)
+
+Each figure of the table above but the time of the run came out the same in this run: setup, hold, frozen items,
+cells and nets, power, drop on both rails and the two skews. Its
+``rebuilt`` check passed 6 of 6 at each level, release 1.4's views included. The rows it wrote (15, 15 and 17
+figures) are committed in ``runs/signoff.csv``.
+
+Digests of the layouts that the run built (SHA-256, first 16 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Final DEF
+     - GDS
+     - Against
+   * - 1.0, 1.1, 2.0, 1.2, 1.3, 3.0
+     - as released
+     - ``e88f54eaba4b8166``, ``c435a91818775647``, ``b88e72216178bebf``, ``c5f1aa408ff1fca3``, ``6d73f28d4e15ca00``, ``582aab3c8045cfb0``
+     - equal to the release run *release-3.0*
+   * - 1.4
+     - ``44b6c0d1770b686a``
+     - ``2476028642c9b4d1``
+     - equal to the first sign-off's layout
+   * - 2.1
+     - ``d0bfe8915748e27c``
+     - ``b1d23202248780df``
+     - equal
+   * - 3.1
+     - ``6dd71287db619fa7``
+     - ``94135d1b7bbf448a``
+     - equal
+
+An earlier run of the same command on commit 9a2006e, in another clean clone, was cut off by the machine's stop
+during release 3.1's sign-off, and its log and build folder were lost. The rows that it had written for releases
+1.4 and 2.1 equal those of *ring-hold-record* line for line; its own verdicts are not known and stand for nothing.
+
+Release run
+-----------
+
+Run *ring-hold-release-1*: ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 08d0aa4, which holds
+the rows of *ring-hold-record*, with an empty build folder, 11:23 to 13:23 (120 minutes, exit 2 from the grade's
+verdict). Every level's DEF and GDS came out with the digests above.
+
+::
+
+  SIGNOFF PASS hlt_ring_hold: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF FAIL hlt_1200_ring_hold (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+  SIGNOFF PASS hlt_r128_ring_hold: 31 passed; not applicable: antenna, levels, faults
+  PASS  record       17 of 17 items passed / 17 of 17 / 19 of 19
+  own checks passed      (each level)

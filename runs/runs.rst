@@ -1255,3 +1255,39 @@ before it reached this repository; their files landed in commits 21272cf to 192a
      -
      - 0
      - as released
+   * - ring-hold-release
+     - 9a2006e, the same command in another fresh clone
+     - cut off by the machine's stop during release 3.1's sign-off; log and build lost; the rows it wrote for 1.4 and 2.1 equal those of *ring-hold-record*
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ring-hold-record
+     - cae5972, ``make signoff`` with ``--record`` for releases 1.4, 2.1 and 3.1 in a fresh clone with an empty build folder (129 minutes, exit 0)
+     - sign-off: SIGNOFF PASS for 1.4 and 3.1 (30 passed each), OPEN for 2.1 on the throughput goal alone (29 passed); every own check passing; the six released layouts byte for byte as *release-3.0*; rows committed in 08d0aa4
+     - +17.3, +17.6, +22.3
+     - 0
+     - +3.1, +6.4, +2.5
+     -
+     - 0
+     - as released
+   * - ring-hold-release-1
+     - 08d0aa4, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder (120 minutes)
+     - release sign-off: SIGNOFF PASS for 1.4 and 3.1 (31 passed, record 17 of 17 and 19 of 19), FAIL for 2.1 on the throughput goal alone; every own check passing; every layout as in *ring-hold-record*
+     - +17.3, +17.6, +22.3
+     - 0
+     - +3.1, +6.4, +2.5
+     -
+     - 0
+     - as released
+   * - ci-13
+     - cae5972, ``.ci/run`` in the working checkout with an empty build folder and HOME, beside *ring-hold-record* during the base levels' build
+     - CI (passes in 1,216 s, 20.3 minutes; function checks of 3.1, 1.4 and 2.1 pass, 3.1's early sign-off PARTIAL with every run check passing)
+     -
+     -
+     -
+     -
+     -
+     -
